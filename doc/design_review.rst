@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who got only the requirements and the plan. Each finding below is a case
+worked through the plan that failed. The plan was then fixed. The table names
+the testbench run (``+test=NAME``) or the layout run that covers each finding.
+A second reading of the plan added cases R1 to R5, which were settled in the
+interface specification before the engine's RTL was written.
+
+First review
+------------
+
+====  ==========================================================================  ========  ==================================================================================  =================================
+ID    Failing case                                                                Severity  Fix                                                                                 Covered by
+====  ==========================================================================  ========  ==================================================================================  =================================
+DR1   Node rows keep stale bucket pointers through power-up and reset             serious   Initialization clears all four node macros in parallel; NODE_WRITE has a new-node    ``reset``, ``review``
+                                                                                            flag that clears the bucket fields and releases the bucket
+DR2   A covering insert that splits its bucket lands only in the new bucket       serious   A new route that covers C is written into both F and B                              ``review``, ``splits``
+DR3   A merged bucket can hold a route twice                                      serious   The partner's entries that match the first sibling's key are dropped; a delete or   ``review``, ``merges``
+                                                                                            replace changes every equal entry
+DR4   A bucket shared by two nodes cannot be split, and merges with itself        serious   A shared bucket splits at the key's own node; a merge skips a partner that shares   ``review``, ``splits``
+                                                                                            the bucket (and, after R3, any shared bucket)
+DR5   An insert costs two slots for one write                                     serious   A packet that finds the engine idle walks in its own cycle                          every run (slot check), ``review``
+DR6   The free list never refills once it is empty                                serious   A delete that empties a bucket with one owner frees it; merges need no free bucket  ``review``, ``inserts``
+                                                                                            once they write in place, so no bucket is kept back
+DR7   The merge partner search is unbounded                                       serious   The partner is the nearest set bit of the parent's bitmap, read in one bubble       ``merges`` (split_merge_slots)
+DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   placement IR run (run records)
+      edges                                                                                 IR (R4)
+DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            placed timing (run records)
+DR10  The sizing rule lands on PREFIXES = 42, which the floorplan did not         serious   The floorplan script takes 10 to 14 bucket macros; PREFIXES chosen by IR first      trial placement (run records)
+      handle
+DR11  Macro input hold at FF is not covered                                       minor     Delay cells on trie and free-list macro inputs, hold cells in the channels          hold at FF in sign-off
+DR12  The select stage's delay and cell count were underestimated                 minor     Parallel select: length vector, priority encoder, AND-OR gather                     placed timing (run records)
+DR13  One node buffer cannot carry a merge's two flips                            minor     Two node buffers (an in-place merge flips only the partner)                         ``merges``
+DR14  req_ready stays high into the first reset cycles                            minor     req_ready, the in valid and rsp_valid reset from rst_n directly                     ``reset``
+DR15  The kit's macro models OR writes, and one is an empty stub                  minor     The project's own models, named as the macros' models in the sign-off setup         every run
+====  ==========================================================================  ========  ==================================================================================  =================================
+
+Second reading
+--------------
+
+====  ==========================================================================  ========  ==================================================================================  =================================
+ID    Failing case                                                                Severity  Fix                                                                                 Covered by
+====  ==========================================================================  ========  ==================================================================================  =================================
+R1    Clearing an emptied bucket's pointer brings back a covering route that      serious   A delete that frees a bucket removes the routes covering its node from the bucket   ``review``
+      was deleted from the split buckets but not from the bucket above                      above, in the same bubble that clears the pointer
+R2    The split refuses a bucket whose routes all lie under one node, and         serious   Every node of the path is tried from the shallowest usable depth, and a candidate   ``review``, ``splits``
+      accepts a split that leaves no room for the new route                                 must leave room for the new route in every bucket that receives it
+R3    Merging a bucket that is already shared leaves stale copies, and a later    serious   A merge runs only when both buckets have a node count of 1                          ``review``, ``merges``
+      merge revives a deleted route
+R4    The plan misses the 3% IR limit by its own figures, and the sizing rule     serious   PREFIXES is chosen by the calculated drop first: 30                                  placement IR run (run records)
+      makes it worse
+R5    req_ready falls one cycle late in reset, so a request is accepted and       serious   As DR14: req_ready and the in valid reset from rst_n directly                       ``reset``, ``review``
+      lost
+====  ==========================================================================  ========  ==================================================================================  =================================

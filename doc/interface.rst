@@ -1,0 +1,386 @@
+Suevite-LPM interface
+=====================
+
+Suevite-LPM answers one longest-prefix-match lookup per cycle of ``clk`` and
+applies route and node updates that arrive in band on the same request
+channel. This page gives what you see at the ports: the packet and response
+layouts, the lookup result, the effect and cost of each update, the order in
+which results appear, and the reset behaviour. It is written so that a
+testbench can be built from it alone. The sizes below are for ``PREFIXES``
+prefixes per bucket (P in formulas), which is 30 in the delivered block.
+
+Ports
+-----
+
+=============  ====  =====  ====================================================
+Port           Dir   Width  Description
+=============  ====  =====  ====================================================
+``clk``        in    1      Functional clock, 943 ps
+``scan_clk``   in    1      Shift clock, 10 ns, used only while ``scan_mode`` is 1
+``rst_n``      in    1      Reset, active low, synchronous to ``clk``
+``req_valid``  in    1      Request valid
+``req_ready``  out   1      Request ready, driven from a register
+``req_data``   in    128    Lookup or configuration packet
+``rsp_valid``  out   1      Response valid, one cycle per response, no back-pressure
+``rsp_data``   out   48     Lookup result or update status
+``scan_mode``  in    1      Test mode: selects ``scan_clk`` and blocks every SRAM enable
+``scan_en``    in    1      Scan shift enable, also the test enable of every clock gate
+``scan_in``    in    8      Scan chain inputs
+``scan_out``   out   8      Scan chain outputs, 0 in the RTL and driven after stitching
+=============  ====  =====  ====================================================
+
+A request is transferred at a rising edge of ``clk`` where ``req_valid`` and
+``req_ready`` are both 1. Every transferred request gets exactly one response.
+Keep ``scan_mode`` and ``scan_en`` at 0 in functional operation.
+
+Request packets
+---------------
+
+Bits [127:125] hold the opcode. Reserved bits are ignored.
+
+======  ==========  =================================================
+Code    Opcode      Meaning
+======  ==========  =================================================
+0       LOOKUP      Longest match of a key in a VRF
+1       INSERT      Add a route, or replace the next hop of an equal one
+2       DELETE      Remove a route
+3       NODE_WRITE  Write the structure fields of one trie node
+4       NODE_COPY   Copy a whole node row to another row of its level
+5 to 7  (none)      Answered with status BAD
+======  ==========  =================================================
+
+Every packet but a LOOKUP is a configuration packet.
+
+LOOKUP, INSERT and DELETE
+
+=========  ===========  ================================================
+Bits       Field        Notes
+=========  ===========  ================================================
+[124:117]  vrf          Selects the root
+[116:53]   key          Search key; for INSERT and DELETE also the steering key
+[52:46]    length       INSERT, DELETE: prefix length, 0 to 64
+[45:32]    next_hop     INSERT only
+[31:16]    (reserved)
+[15:0]     tag          Returned in the response
+=========  ===========  ================================================
+
+The route of an INSERT or DELETE is the pair (value, length), where value is
+the key with every bit below the top ``length`` bits cleared. The bits of the
+key below ``length`` still steer the packet through the trie.
+
+NODE_WRITE
+
+=========  ================  =====================================================
+Bits       Field             Notes
+=========  ================  =====================================================
+[124:123]  level             0 root, 1 level two, 2 level three
+[122:114]  address           Row within the level
+[113]      new_node          1: clear the row's bucket pointer and release its bucket
+[112:49]   bitmap            Child bitmap; written as 0 at level three
+[48:40]    child_base        First child's row in the next level
+[39:26]    default_next_hop  Root only; written as 0 at other levels
+[25]       default_valid     Root only; written as 0 at other levels
+[15:0]     tag
+=========  ================  =====================================================
+
+NODE_COPY
+
+=========  ========  =======================================
+Bits       Field     Notes
+=========  ========  =======================================
+[124:123]  level     0, 1 or 2 as above
+[122:114]  source    Row that is read
+[113:105]  target    Row that is overwritten
+[15:0]     tag
+=========  ========  =======================================
+
+A configuration packet is BAD, and changes nothing, when its opcode is 5 to 7,
+when an INSERT or DELETE has a length above 64, when a NODE_WRITE or NODE_COPY
+has level 3, or when a row number is 256 or more at level 0 or 1. Level three
+has rows 0 to 511.
+
+Responses
+---------
+
+Bit 47 gives the kind of response.
+
+Lookup response (bit 47 = 0)
+
+=========  ================  =================================================
+Bits       Field             Notes
+=========  ================  =================================================
+[46]       hit               A route matched, or the VRF default was used
+[45]       default_used      No route matched and the root's default is valid
+[44:38]    length            Length of the matching route, 0 with the default
+[37:24]    next_hop          Next hop of the matching route or of the default
+[23:16]    (zero)
+[15:0]     tag               The request's tag
+=========  ================  =================================================
+
+With no match and no valid default, hit, default_used, length and next_hop
+are all 0.
+
+Update response (bit 47 = 1)
+
+=========  ================  =================================================
+Bits       Field             Notes
+=========  ================  =================================================
+[46:44]    status            See below
+[43]       split             A split ran
+[42]       merge             A merge ran
+[41:34]    bucket            The bucket that the update touched
+[33:28]    occupancy         Occupied entries of that bucket afterwards
+[27:16]    (zero)
+[15:0]     tag               The packet's tag
+=========  ================  =================================================
+
+====  ==========  ================================================================
+Code  Status      Meaning
+====  ==========  ================================================================
+0     OK          Done
+1     REPLACED    INSERT found an equal route and wrote the new next hop
+2     NOT_FOUND   DELETE found no equal route
+3     FULL        INSERT found the bucket full and no node at which to split it
+4     NO_BUCKET   INSERT needed a new bucket and the free list is empty
+5     BAD         Malformed packet, nothing changed
+====  ==========  ================================================================
+
+The bucket and occupancy fields are 0 for NODE_WRITE, NODE_COPY and BAD, and
+for an INSERT or DELETE whose key reads no bucket. Otherwise they are given
+in the tables of the operations below.
+
+Tables
+------
+
+The engine holds these tables. They are not visible at the ports, but every
+result is defined from them, and every one of them is cleared by a reset.
+
+==============  ====  =======================================================
+Table           Rows  Row contents
+==============  ====  =======================================================
+Roots           256   bitmap, child_base, bucket pointer and valid, default next hop and valid
+Level two       256   bitmap, child_base, bucket pointer and valid
+Level three     512   bucket pointer and valid (bitmap always 0)
+Buckets         256   P entries of (value 64, length 7, next hop 14); length 127 marks an empty entry
+Free list       256   per bucket: occupancy, node count (rows that point at it), link
+==============  ====  =======================================================
+
+Trie walk
+~~~~~~~~~
+
+A key K in VRF v walks the trie as follows. The slice at depth 1 is K[63:58]
+and the slice at depth 2 is K[57:52].
+
+1. The root is row v of the roots. It is the node at depth 0.
+2. If bit K[63:58] of the root's bitmap is set, the node at depth 1 is row
+   (child_base + the number of set bitmap bits below bit K[63:58]) mod 256 of
+   level two.
+3. If that node exists and bit K[57:52] of its bitmap is set, the node at depth
+   2 is row (child_base + the number of set bits below bit K[57:52]) mod 512 of
+   level three.
+
+The nodes found are the key's path. The owner is the deepest node on the path
+whose bucket pointer is valid, and its bucket is the bucket that the key reads.
+
+An entry matches K when its length L is 64 or less and its value equals K in
+the top L bits. A route lies under a node at depth d of the path when its
+length is 6d or more and it equals K in the top 6d bits. A route covers that
+node when it matches K and its length is below 6d.
+
+Lookup result
+~~~~~~~~~~~~~
+
+The result is the matching entry of the key's bucket with the greatest length,
+and of those the one with the lowest entry number. With no owner, or no
+matching entry, the result is the root's default if it is valid, and a miss
+otherwise.
+
+Entry order within a bucket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new route goes to the first empty entry of the bucket in the scan order of
+the node that points at that bucket on the key's path. For a root the order
+is ascending from entry 0. For a node at depth d, it is ascending from entry 0
+when bit 0 of the key's slice at depth d is 0, and descending from entry P-1
+when it is 1. Entries that are copied keep their numbers.
+
+Free list
+~~~~~~~~~
+
+After a reset every bucket is free, and buckets are taken in the order 0, 1,
+2 and so on. A freed bucket is put at the head of the list, so it is the next
+one taken. A bucket is freed when its node count falls to 0, or as stated
+below.
+
+Updates
+-------
+
+Configuration packets are applied one at a time, in arrival order, and their
+statuses appear in that order. Each is decided on the tables as all earlier
+packets left them.
+
+INSERT
+~~~~~~
+
+Let B be the bucket that the key reads and O its owner.
+
+1. With no owner: a free bucket N is taken, written with the route in entry 0
+   and every other entry empty, and pointed at by the root. Status OK, bucket
+   N, occupancy 1. With no free bucket, NO_BUCKET.
+2. If B holds entries equal to the route (same length and value), each gets the
+   new next hop. Status REPLACED, bucket B, occupancy unchanged.
+3. Otherwise, if B has an empty entry, the route goes into the first empty
+   entry in scan order. Status OK, bucket B, its occupancy.
+4. Otherwise B is full and is split. The candidates are the nodes of the path
+   at depth d0 and below, where d0 is O's depth when B's node count is above 1
+   and O's depth plus 1 when it is 1. For a candidate C at depth d, let U be
+   the entries of B under C and V the entries of B that cover C. C is usable
+   when U and V together leave at least one entry of P free, and, if the new
+   route covers C, U is not empty. The first usable candidate, from the
+   shallowest, is taken.
+
+   - With none, the status is FULL, with bucket B and occupancy P.
+   - With no free bucket, NO_BUCKET, with bucket B and occupancy P.
+   - Otherwise a free bucket F is taken. F holds U and V at their entry
+     numbers, and the new route in its first empty entry in C's scan order.
+     C points at F. B loses U, and, if the new route covers C, gains it in its
+     first empty entry in O's scan order. If C was O, B's node count falls by
+     one. Status OK with the split flag, bucket F, F's occupancy.
+
+DELETE
+~~~~~~
+
+Let B be the bucket that the key reads, O its owner, and E the entries of B
+equal to the route.
+
+1. With no owner, or E empty: NOT_FOUND, with bucket B and its occupancy (0
+   and 0 with no owner).
+2. If E is all of B's occupied entries and B's node count is 1, B is freed and
+   O's pointer is cleared. If a node above O on the path has a valid pointer,
+   the deepest such node's bucket A loses, in the same step, every entry that
+   matches the key with a length below 6 times O's depth. Status OK, bucket B,
+   occupancy 0.
+3. Otherwise E's entries are emptied. If then B holds P/4 entries or fewer
+   (rounded down), B's node count is 1 and O is not a root, a merge is tried:
+
+   - The partner is the node of O's level whose bit in the parent's bitmap is
+     the nearest set bit to O's bit, on either side, the lower on a tie. The
+     parent is the node above O on the path.
+   - The merge runs when the partner has a valid pointer to a bucket Q other
+     than B, Q's node count is 1, Q holds P/4 entries or fewer, and every entry
+     of Q that is occupied and does not match the key is empty in B.
+   - B then takes those entries of Q at their entry numbers, the partner points
+     at B, and Q is freed. The entries of Q that match the key are dropped:
+     they are copies of covering routes that B holds.
+
+   Status OK (with the merge flag if it ran), bucket B, B's occupancy.
+
+NODE_WRITE
+~~~~~~~~~~
+
+The row gets the packet's bitmap, child_base and (at a root) default fields.
+Its bucket pointer and valid bit are kept, unless new_node is 1: then they are
+cleared, and the bucket that the row pointed at has its node count reduced by
+one, and is freed at 0. Status OK.
+
+NODE_COPY
+~~~~~~~~~
+
+The target row becomes equal to the source row, bucket fields included. The
+source's bucket, if valid, gains one node. The bucket that the target pointed
+at before, if valid, loses one and is freed at 0. Status OK.
+
+Slots and timing
+----------------
+
+Lookups
+~~~~~~~
+
+A lookup transferred at edge 0 is answered at edge 12: ``rsp_valid`` is 1 at
+the twelfth rising edge after the transfer. Lookups are answered in transfer
+order. While no configuration packet is waiting, ``req_ready`` stays 1 and a
+lookup can be transferred at every edge.
+
+Slots
+~~~~~
+
+The engine reaches the tables only through the lookup pipeline. Each access
+costs one slot: a cycle in which ``req_ready`` is 0, so that no request can be
+transferred. A configuration packet that finds no other packet waiting or in
+progress reads its path in its own transfer cycle, which costs no slot. A
+packet that waits behind another costs one more slot for that read. The slots
+taken in each case are as follows.
+
+======================================================  =====
+Operation and outcome                                   Slots
+======================================================  =====
+LOOKUP                                                  0
+BAD, NOT_FOUND, FULL, NO_BUCKET                         0
+INSERT OK into a bucket with room, REPLACED             1
+INSERT OK with no bucket on the path                    1
+INSERT OK with a split                                  2
+DELETE OK, no merge tried, bucket not freed             1
+DELETE OK, merge tried (whether it runs or not)         2
+DELETE OK that frees the bucket, no bucket above        1
+DELETE OK that frees the bucket, bucket above           2
+NODE_WRITE, NODE_COPY                                   1
+Any of the above after waiting behind another packet    one more
+======================================================  =====
+
+So a split or a merge takes at most three slots. ``req_ready`` may also be 0
+while configuration packets are waiting in the four-entry queue. A testbench
+should not depend on the exact cycles of that.
+
+Update status
+~~~~~~~~~~~~~
+
+The status of a configuration packet goes out in the response slot of the
+last slot that the packet used: 12 cycles after its last slot, or after its
+own transfer when it used none. A status therefore never coincides with a
+lookup response.
+
+Lookups against updates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup whose response comes after an update's status sees the tables with
+that update applied. A lookup transferred after an update but answered before
+its status may see the tables before or after the update, for its own VRF and
+key. For one VRF and key, once a lookup sees an update applied, every later
+lookup of that VRF and key sees it too. Splits and merges do not change the
+result of any lookup. What can be seen is the route that the packet adds or
+removes, the covering routes that a DELETE removes from the bucket above when
+it frees a bucket, and the structure that a NODE_WRITE or NODE_COPY changes. Two lookups of
+different keys may see one update at different times.
+
+Two updates to the same bucket or node are applied in arrival order, each on
+the result of the one before. Nothing else in the order is free.
+
+Reset and initialization
+------------------------
+
+``rst_n`` is sampled at rising edges of ``clk``. Hold it at 0 for at least 4
+consecutive rising edges.
+
+- ``req_ready`` and ``rsp_valid`` are 0 from the first edge that samples
+  ``rst_n`` at 0. A request transferred at that edge is void: it gets no
+  response and changes nothing.
+- A request that was transferred before and not yet answered is dropped, and
+  a configuration packet in progress may be left half done. The tables are
+  cleared anyway.
+- After ``rst_n`` is sampled at 1, the engine clears every node row and builds
+  the free list, which takes 256 cycles. ``req_ready`` rises within 270 cycles
+  of the first edge that samples ``rst_n`` at 1. Until then ``rsp_valid``
+  stays 0.
+- After reset every lookup misses, and every bucket is free.
+
+The block has a single functional clock and one reset, so there is nothing to
+say about one clock's reset alone.
+
+Scan
+----
+
+With ``scan_mode`` at 1 every register runs on ``scan_clk``, every SRAM chip
+enable and write enable is held at 0, and with ``scan_en`` at 1 the eight
+chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains invert data in
+places: the value that leaves a chain is fixed by the stitched netlist.
+Functional operation after scan needs a reset.

@@ -1,0 +1,326 @@
+Suevite-LPM specification
+=========================
+
+Suevite-LPM is the algorithmic longest-prefix-match route-lookup engine of the
+switch. Eight copies share the route space by VRF and leading address bits.
+Each copy holds the routes of its share in a three-level compressed multibit
+trie of stride 6 and in 256 buckets, answers one lookup per cycle of ``clk``
+(943 ps at SS, 0.63 V, 100 C), and applies route inserts and deletes that
+arrive in band on the request channel. The block is one hardened level,
+closed on ASAP7 with M8 and M9 removed, so signals and the power grid share M1
+to M7, and the top level owns every third M7 track.
+
+What you see at the ports is in the interface specification (Suevite-LPM
+interface), which is written to verify from. This page adds the structure
+behind it: the pipeline, the memories, the update engine, the clocks, the
+floorplan and the budgets.
+
+Names and size
+--------------
+
+=====================  ==============================================
+Item                   Name or value
+=====================  ==============================================
+Top module and level   ``lpm``
+Clocks                 ``clk`` (943 ps), ``scan_clk`` (10 ns, shift only)
+Modes                  ``func``, ``shift``
+Sizing parameter       ``PREFIXES``, prefixes per bucket, 30
+Bucket macros          ``PREFIXES / 3`` = 10 of fakeram7_256x256
+Trie macros            4 of fakeram_256x128
+Free-list macro        1 of fakeram7_256x32
+=====================  ==============================================
+
+``PREFIXES`` is chosen by the static IR drop first and by instance count
+second. The plan's grid calculation gives 3.2% at 36 prefixes with M3 straps,
+for 110 mW (85 mW of macros and 25 mW of cells at TT). For a block fed from
+its north and south edges, the drop at the middle is I H / (8 W s) for a
+current I spread evenly over a core of width W and height H, with s the sheet
+conductance of the vertical grid. With W = 1.6 H that is I / (12.8 s), which
+does not depend on the outline, so the drop scales with the power alone.
+
+========  ===========  ==========  ===========  ====================
+PREFIXES  All macros   Macro mW    Total mW     Calculated drop
+========  ===========  ==========  ===========  ====================
+30        15           73          95           2.76%
+33        16           79          103          2.99%
+36        17           85          110          3.2%
+42        19           97          124          3.6%
+========  ===========  ==========  ===========  ====================
+
+Only 30 keeps a margin below the 3% limit, so ``PREFIXES`` is 30. The cost is
+a smaller block than the instance target of about 50,000: the trial placement
+count and the expected routed count are recorded in the run records. Each
+row of bucket macros then holds five macros, two facing pairs and one
+unpaired macro at the east end.
+
+Lookup pipeline
+---------------
+
+A request transferred at edge 0 is answered by the response register at edge
+11, and the receiver samples it at edge 12. The pipeline never stalls. A cycle
+in which no request is transferred sends a bubble down it, and the update
+engine uses such bubbles, which it asks for, to reach the tables.
+
+=====  =========  ==============================================================
+Edge   Stage      Work
+=====  =========  ==============================================================
+0      in         Request register at the west edge, or an engine bubble
+1      root       Root macro reads row vrf
+2      root_q     Root row registered with eight per-byte counts of the bitmap below key[63:58]
+3      l2         Level-two macro reads child_base plus the sum of the counts
+4      l2_q       Row registered with per-byte counts below key[57:52]
+5      l3         One of the two level-three macros reads
+6      l3_q       Row registered
+7      bucket     Every bucket macro reads the deepest valid pointer of the path
+8      capture    Bucket row registered in the compare array after a cycle that only crosses the bus
+9      match      Per entry: match, exact, under-node and covering flags, length, next hop
+10     select     Longest matching length and its next hop
+11     respond    Response register at the west edge, default next hop when nothing matched
+=====  =========  ==============================================================
+
+A node write happens at the edge where its macro is read (1, 3 or 5), and a
+bucket write at edge 7. A slot therefore meets the writes of every earlier
+slot at every stage, and none of a later one.
+
+The popcount that turns a bitmap bit into a child address is split across two
+cycles. In the read cycle eight per-byte counts of the masked bitmap are
+formed from the macro output and registered, and the next cycle adds eight
+4-bit counts and the 9-bit child base. A whole 64-bit count and the add in one
+cycle would take about 850 ps at LVT.
+
+The select stage finds the longest match in parallel. A 65-bit vector marks
+the lengths present among matching entries, a priority encoder takes the
+highest, and an AND-OR tree gathers the next hop of the lowest-numbered entry
+at that length.
+
+Memories
+--------
+
+=================  ==========  ==========================================
+Macro              Instances   Contents
+=================  ==========  ==========================================
+fakeram_256x128    1           Roots, one row per VRF
+fakeram_256x128    1           Level-two nodes
+fakeram_256x128    2           Level-three nodes 0 to 255 and 256 to 511
+fakeram7_256x256   10          Bucket rows, three entries per macro
+fakeram7_256x32    1           Free list: occupancy, node count, link
+=================  ==========  ==========================================
+
+==========  ======================================
+Node bits   Field
+==========  ======================================
+[63:0]      Child bitmap
+[72:64]     Child base
+[80:73]     Bucket pointer
+[81]        Bucket pointer valid
+[95:82]     Default next hop (roots)
+[96]        Default valid (roots)
+==========  ======================================
+
+A bucket entry is 85 bits: value [84:21], length [20:14] and next hop [13:0].
+Entry k is held in bucket macro k / 3 at bit 85 (k mod 3), and bit 255 is
+written as 0. A free-list row holds the occupancy in [5:0], the node count in
+[15:6] and the next-free link in [23:16].
+
+Every macro sits behind a wrapper that holds its chip and write enables low
+while ``scan_mode`` is 1. The macros' behavioural models are the project's own
+(models/), because the kit's models OR new data into the old row and the
+256x256 model is an empty stub. The models overwrite on a write and return the
+row's old contents on ``rd_out`` in a write cycle, as the kit's models do. The
+engine uses that only in NODE_COPY, to learn which bucket the target row held.
+
+After reset the engine writes every row of the four node macros (in parallel)
+and every free-list row, in 256 cycles, with ``req_ready`` low.
+
+Update engine
+-------------
+
+The engine takes one configuration packet at a time, in arrival order, from
+a four-entry queue in the front end. Lookups behind a queued packet go ahead
+of it. The engine never reaches a node or bucket macro directly: it asks the
+front end for a slot, the front end holds ``req_ready`` low for a cycle, and
+the engine's bubble passes every stage as a lookup would. A bubble can walk
+the trie for a key, override the level-two, level-three or bucket address,
+write any node macro from one of two 128-bit node buffers, write the bucket
+row from the write lanes, and load the write lanes. The free-list macro is
+the engine's alone and costs no slot. At most one bubble is in flight, which
+adds latency but no slots.
+
+A packet that finds the engine idle and the queue empty walks in its own
+transfer cycle, which carries no lookup. A packet that waited spends a bubble
+on that walk. The engine records, for its own slots, the three node rows,
+which node's pointer the bucket stage used, and the per-entry flags of the
+match stage.
+
+Write lanes
+~~~~~~~~~~~
+
+Bucket write data is formed in one write lane per bucket macro, placed at that
+macro's pins. A lane holds the macro's 255 data bits. It loads them from the
+macro's read data when an engine slot asks for it, either whole or, for a
+merge, only those incoming entries that are occupied and that the engine
+allows. For a write, each of its three entries takes one of keep, empty or
+the engine's 85-bit new entry. The only wide bus in the block is therefore
+the read bus into the compare array.
+
+Sequences
+~~~~~~~~~
+
+Each row below is one bubble.
+
+=======================  ========================================================
+Update                   Bubbles after the walk
+=======================  ========================================================
+Insert into room         Write B with the route in its first empty entry
+Replace                  Write B with the new next hop in each equal entry
+First route              Write N whole and point the root at N
+Split                    S1: write F and point C at F. S2: write B without U, with the route if it covers C
+Delete                   Write B with the equal entries emptied
+Delete, merge tried      M1: read the partner's row and bucket, load the lanes. W: write B, merged or not, and point the partner at B if merged
+Delete that frees B      X1: read the bucket above, A. X2: write A without the covering routes and clear O's pointer (X2 alone when there is no A)
+NODE_WRITE, NODE_COPY    Write the row
+=======================  ========================================================
+
+In S1, C's node stage comes before the bucket stage, so a lookup behind the
+bubble that reads C's new pointer also reads the new F.
+
+Race argument
+~~~~~~~~~~~~~
+
+At every stage, a lookup meets the writes of all bubbles ahead of it and none
+behind it, so it sees the tables exactly as earlier bubbles left them. A
+pointer flip and the reuse of the bucket that it orphaned are ordered by the
+bubbles that carry them, and no drain counter is needed. For each key, an
+update has at most one visible write:
+
+- A split's S1 changes only the keys under C, which see their routes and the
+  new route in F. S2 changes only keys that read B, by the new route if it
+  covers C.
+- A merge's W adds to B only entries that no key under O matches, and points
+  the partner at a row that gives its keys the same results as Q did.
+- A delete that frees B changes keys under O and the keys that read A in the
+  one bubble X2.
+
+Two lookups of different keys may see one update at different times. The
+interface specification states the order rule per VRF and key for that
+reason.
+
+Changes to the plan
+~~~~~~~~~~~~~~~~~~~
+
+The plan wrote a merge into a new bucket G. Here G is the first sibling's own
+bucket B, which is written in place: the partner's entries that B takes do
+not match any key under the first sibling, so the write is invisible to those
+lookups. A merge then needs no free bucket, so the plan's reserve bucket is
+dropped, and a merge costs two slots rather than three. Merging only buckets
+with a node count of 1 keeps copies of routes from surviving in a bucket
+shared with another node. A delete that frees a bucket also removes the routes
+covering its node from the bucket above, since the empty bucket shows that
+none of them is live. A split tries every node of the key's path from the
+shallowest usable depth, so that a bucket whose routes all lie under one node
+is still split one level further down.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``scan_clk`` meet in one clock-mux wrapper near the clock pins,
+selected by ``scan_mode``. The design has one functional clock domain and no
+crossings. Clock gates are ICG wrappers with ``scan_en`` as the test enable,
+on the capture registers (one per bucket macro), the write lanes, the wide
+pipeline registers and the engine's buffers.
+
+Every flop has a synchronous reset or none. ``rst_n`` is sampled by a
+two-stage reset pipeline that resets the rest of the design. ``req_ready``,
+the in register's valid and ``rsp_valid`` are reset from ``rst_n`` directly,
+so they are low from the edge after ``rst_n`` is first sampled low, and only
+the handshake at that edge is void. The minimum reset of four edges covers the
+two pipeline stages, the edge that clears every stage valid, and one more.
+
+=====  ============  =================================  ==========================================
+Mode   Clock         Held by case analysis              Timed
+=====  ============  =================================  ==========================================
+func   clk 943 ps    ``scan_mode`` 0, ``scan_en`` 0     Functional paths, ports at their budgets
+shift  scan_clk 10   ``scan_mode`` 1                    Shift and capture paths, every port at 2 ns
+=====  ============  =================================  ==========================================
+
+Full scan uses SDFH flops in eight chains of equal length (within 5%),
+stitched by location after the first global placement, each from
+``scan_in[i]`` to ``scan_out[i]`` on the west edge. Memories are not in the
+chains.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6 to 1 with the short side west, at a
+starting utilization of 48% (standard cells, taps and macros over the core).
+With 33,899 um2 of macros and about 5,000 um2 of cells the core is about 360
+um wide and 225 um tall. The first synthesis fixes the numbers (see the run
+records), and the outline is frozen at RTL freeze.
+
+- The bucket macros stand in two rows, one against the north edge and one
+  against the south edge, in facing pairs: a macro with its pins east, a
+  channel of about 25 um, a macro with its pins west. The channel holds both
+  macros' write lanes. An unpaired macro has its own channel at the east end
+  of its row. Bucket macros turn their read data toward the middle band
+  (north row R0 and MY, south row MX and R180), and trie macros turn their
+  address pins toward it.
+- The compare array runs along the middle band between the rows. Each
+  macro's capture flops and entry comparators sit beside its channel, so each
+  part of the read bus is at most about one macro height long.
+- The west region holds the trie macros as two facing pairs (root and level
+  two against the south edge, the two level-three macros against the north
+  edge), the free-list macro, the front end, the update engine and the select
+  and response stages.
+- The macros draw about three quarters of the power and sit against the north
+  and south edges, where the supply enters.
+
+Top-level nets own every M7 track whose index, counted from the die's west
+edge, is a multiple of three. The floorplan script blocks those tracks for
+routing, and the LEF abstract shows them as M7 obstructions. Nothing is drawn
+on M8 or above.
+
+The grid uses M1 and M2 rails, M5 straps (over the macros too, joining their
+M4 supply), M6 straps and one-track M7 straps on free tracks. Each of M5, M6
+and M7 is held within 25% of its unreserved tracks. M3 straps, which that
+limit does not cover, are added where signal routing allows. IR analysis
+feeds each rail only at its M7 strap ends on the north and south edges.
+
+Timing budget
+-------------
+
+=========================================  =================================================
+Path                                       Plan at SS
+=========================================  =================================================
+Request port to in register                380 ps outside, registered at the pin
+root_q to level-two address                Sum of eight counts and a 9-bit add, about 350 ps, plus 55 ps macro setup
+l3_q to the bucket address pins            Pointer select and a fan-out to ten macros, about 600 ps
+Bucket macro to capture                    218 ps read plus 10% derate, plus the bus, about 450 ps
+Capture to match                           64-bit masked compare and reduce, about 400 ps
+Match to select                            Length vector, priority encoder, next-hop gather, about 700 ps
+respond to rsp port                        Registered output, 425 ps outside
+=========================================  =================================================
+
+The fakeram Liberty is typical only, so its 50 ps input hold (55 ps with the
+10% derate) applies at FF too. Hold cells at the bucket macros' inputs are
+budgeted in the channels, and the trie and free-list macros get delay cells
+on their inputs.
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model (a package
+used by the testbench, which cannot use DPI) are written ahead of the RTL. Two
+Murphi models check the update protocol against lookups in flight (see Update
+protocol models). The testbench is written from the interface specification
+independently of the RTL. Its runs print these figures, which the locked
+limits hold:
+
+==================================  =======================================================  ============
+Line                                Meaning                                                  Bound
+==================================  =======================================================  ============
+``FIGURE lookup_rate_pct N``        Lookups per 100 cycles, one offered every cycle          at least 100
+``FIGURE lookup_latency_cycles N``  Longest lookup latency seen in the run                   at most 14
+``FIGURE split_merge_slots N``      Most slots one split or merge took, at the request port  at most 8
+``FIGURE splits N``                 Splits done in the run                                   at least 1
+``FIGURE merges N``                 Merges done in the run                                   at least 1
+==================================  =======================================================  ============

@@ -1,0 +1,94 @@
+# Suevite-LPM limits
+
+kind = "block"
+kit = "asap7"
+
+# Synthesized cells: twice the planned 35,000
+cells = 70000
+
+[limits]
+ir_drop_pct = 3
+
+# Reduced stack
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Macro power at full rate, for IR
+[power]
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_256x32 = 1.0
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Request channel
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# Response channel
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+# Other ports in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.425]
+
+# Every port in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput and latency
+[[goal]]
+figure = "bench_lookup_rate_pct"
+min = 100
+
+[[goal]]
+figure = "bench_max_lookup_latency_cycles"
+max = 14
+
+# Update cost
+[[goal]]
+figure = "bench_max_split_merge_slots"
+max = 8
+
+[[goal]]
+figure = "bench_max_splits"
+min = 1
+
+[[goal]]
+figure = "bench_max_merges"
+min = 1
+
+# Macros: at least the ten bucket macros of 30 prefixes
+[[goal]]
+figure = "macro_area_um2"
+min = 33899
