@@ -1,0 +1,72 @@
+# Tools and their options
+
+SYNTH := gatesyn
+PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
+PNR = laypnr $(PNR_FLAGS)
+SIM := poppy
+EQUIV := eqcheck
+
+# Signoff's port budget helper, which the constraints source
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Liberty at SS for a list of flavors, macros last
+ss_libs = $(foreach vt,$(1),\
+    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(MACRO_LIBS)
+SYNTH_LIBS := $(call ss_libs,RVT LVT)
+EQ_LIBS := $(call ss_libs,RVT LVT SLVT)
+
+# Synthesis
+SYNTH_DIR := build/synth
+
+$(SYNTH_DIR)/inputs.sha: private STAMP_WORDS = PREFIXES=$(PREFIXES) $(SYNTH_LIBS) $(shell $(SYNTH) --version)
+$(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) $(STACK_LEF) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp_inputs)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(TOP), PREFIXES=$(PREFIXES), $(THREADS) threads"
+	@rm -rf $@ $(SYNTH_DIR)/stages
+	@SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(SYNTH_DIR) \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(STACK_LEF) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	    $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(SYNTH_DIR)/synth.log | head -20; exit 1; }
+	@grep -h -E "FLOW-04[0-2]|PROOF-001|OUT-01" $(SYNTH_DIR)/synth.log | cut -c1-200
+	@sed -n '2,5p' $(SYNTH_DIR)/results.txt
+
+# Equivalence of a netlist with the RTL
+# The job runs in the real folder, with its inputs one folder below it, since
+# the checker refuses paths through a link and inputs in its working folder.
+EQ_DIR := build/eqcheck
+EQ_NETLIST ?= $(EQ_DIR)/5_stitch.v
+EQ_WALL_S ?= 1800
+EQ_REMOVED_PORTS := scan_out
+
+$(EQ_DIR)/5_stitch.v: $(PNR_DIR)/5_stitch.odb
+	@mkdir -p $(@D)
+	STAGE_DB=$< STAGE_NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1
+
+$(EQ_DIR)/inputs.sha: private STAMP_WORDS = PREFIXES=$(PREFIXES) $(EQ_LIBS) $(EQ_WALL_S) \
+    $(shell $(SYNTH) --version) $(shell $(EQUIV) --version)
+$(EQ_DIR)/inputs.sha: $(RTL) $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/eqcheck_netlist.tcl \
+    tools/tools.mk FORCE
+	$(stamp_inputs)
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	@rm -rf $@ $(EQ_DIR)/job
+	@mkdir -p $(EQ_DIR)/job/in
+	@echo "eqcheck: $(EQ_NETLIST) against the RTL"
+	@$(SYNTH) ref --top $(TOP) -G PREFIXES=$(PREFIXES) $(addprefix --lib ,$(EQ_LIBS)) \
+	    $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --findings $(EQ_DIR)/job/findings.txt \
+	    -o $(EQ_DIR)/job/in/ref.v $(RTL) > $(EQ_DIR)/job/ref.log 2>&1 \
+	    || { grep -E "ERROR|Error" $(EQ_DIR)/job/ref.log | head -20; exit 1; }
+	@tclsh tools/eqcheck_netlist.tcl $(TOP) $(EQ_NETLIST) $(EQ_DIR)/job/in/net.v $(EQ_REMOVED_PORTS)
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/job/in/stages
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	    -e "s|@LIBERTY@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job/job.yaml
+	@cd $$(realpath $(EQ_DIR)/job) && start=$$(date +%s) \
+	    && { $(EQUIV) --config job.yaml > eqcheck.out 2>&1; status=$$?; } \
+	    ; grep -h "Verdict" eqcheck.out | sed 's/.*Verdict/eqcheck: verdict/' | cut -c1-300 \
+	    ; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" \
+	    ; test $$status -eq 0
+	@touch $@
