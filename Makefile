@@ -1,0 +1,69 @@
+# Suevite-LPM build
+
+PREFIXES ?= 30
+THREADS ?= 4
+
+TOP := lpm
+RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/lpm_func.sdc
+SHIFT_SDC := constraints/lpm_shift.sdc
+SIGNOFF_CONFIG := signoff/lpm.toml
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM)/lib/NLDM
+KIT_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+MACROS := fakeram_256x128 fakeram7_256x256 fakeram7_256x32
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Build results
+STACK_LEF := build/stack/asap7_tech_m7.lef
+SYNTH_NETLIST := build/synth/lpm.v
+PNR_DIR := build/pnr
+
+export PREFIXES THREADS
+
+.DEFAULT_GOAL := place
+.PHONY: synth place ci-flow equiv early model bench FORCE
+FORCE:
+
+# Record the content of a stage's inputs
+# The stamp is rewritten only when that content changes, so a stage reruns
+# after an edit but not after a fresh checkout, which gives every file a new
+# date. STAMP_WORDS adds settings and tool versions to the record.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ echo "$(strip $(STAMP_WORDS))"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Reduced stack
+build/stack/inputs.sha: $(KIT_TECH_LEF) scripts/reduced_stack.tcl FORCE
+	$(stamp_inputs)
+
+$(STACK_LEF): build/stack/inputs.sha
+	tclsh scripts/reduced_stack.tcl $(KIT_TECH_LEF) $@
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Stages
+synth: $(SYNTH_NETLIST)
+
+place: repair
+
+ci-flow: synth stitch
+
+equiv: $(EQ_DIR)/pass
+
+# Constraints and taps of the last placed database
+EARLY_DEF ?= $(PNR_DIR)/5_stitch.def
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+
+# Models and testbench
+model:
+	bash model/run.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench

@@ -1,0 +1,51 @@
+# Timing repair
+
+source flow/settings.tcl
+set start [clock seconds]
+open_stage 6_dplace $place_corner
+set block [ord::get_db_block]
+setup_timing
+estimate_parasitics -placement
+puts "repair: before, WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis in the functional constraints, and the
+# repair leaves such ports unbuffered unless told, so its tree comes from here.
+repair_design -case_ports
+
+# Repair setup with the clock ideal
+repair_timing -setup -setup_margin $setup_margin
+
+# Legalize the new cells
+detailed_placement
+check_placement
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3
+report_failing_paths -format tsv -slack_max $report_slack -max_count 40 -file [stage_path 7_repair].failing.tsv
+puts [format "repair: after, WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+
+# Count the instances and the threshold flavors of the logic cells
+set flavors [dict create R 0 L 0 SL 0]
+set logic 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"
+            && [regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor]} {
+        dict incr flavors $flavor
+        incr logic
+    }
+}
+puts [format "repair: %d instances, %d logic cells, RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" \
+    [llength [$block getInsts]] $logic {*}[lmap flavor {R L SL} {expr {100.0 * [dict get $flavors $flavor] / $logic}}]]
+
+# Report routing room
+check_routability -report_file [stage_path 7_repair].congestion.rpt
+
+save_stage 7_repair
+report_runtime repair $start
