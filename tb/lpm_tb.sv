@@ -51,6 +51,8 @@ module lpm_tb;
 
   // Clocks
   real    period_ns = 0.943;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  bit     clock_held = 1'b0;
 
   initial begin
     string  text;
@@ -59,7 +61,7 @@ module lpm_tb;
     period_ps = longint'(period_ns * 1000.0 + 0.5);
     forever begin
       #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
-      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+      #(real'(period_ps - period_ps / 2) / 1000.0) if (!clock_held) clk = 1'b0;
     end
   end
 
@@ -1273,6 +1275,10 @@ module lpm_tb;
       filled.shuffle();
       foreach (filled[i]) delete_route(25, filled[i], 24);
       note($sformatf("%0d merges so far", merges));
+
+      note("merge rounds over occupancies, entry numbers and partner bits in VRFs 100 to 175");
+      merge_rounds(76, 100, 130);
+      note($sformatf("%0d merges so far", merges));
     endtask
 
     // Node writes and copies
@@ -1715,6 +1721,19 @@ module lpm_tb;
       random_traffic(1000, 72, 4, 32, 128);
     endtask
 
+    // Tables after scan and reset
+    task run_after_scan();
+      bit [63:0] key = fresh_key(5, 5);
+      background = 30;
+      foreach (probes[i]) if (i < 32) look(probes[i][71:64], probes[i][63:0]);
+      settle();
+      insert(76, key, 24, 21);
+      expect_bucket(0, 1, "first insert after scan mode and reset");
+      look(76, key);
+      build_tries(72, 4, 8, 4, 0, 0, 1'b1);
+      random_traffic(1000, 72, 4, 32, 128);
+    endtask
+
     // Review findings
 
     // Give a root, a level-two and a level-three node buckets, reset, rebuild the nodes without
@@ -1997,6 +2016,230 @@ module lpm_tb;
       for (int vrf = 2; vrf < 6; vrf++) insert(8'(vrf), fresh_key(9, 9), 24, 8);
     endtask
 
+    // Longest-match sweep
+
+    // A route of length L above 0 has the value 1 << (64 - L), so of the ladder only it and the
+    // route of length 0 match a key with L - 1 leading zeros and then a one. The key 0 matches the
+    // route of length 0 alone.
+    function automatic bit [63:0] ladder_value(int length);
+      return length == 0 ? 64'd0 : 64'd1 << (64 - length);
+    endfunction
+
+    function automatic bit [63:0] ladder_key(int length);
+      return length == 0 ? 64'd0 : ladder_value(length) | (rand64() & ~prefix_mask(length));
+    endfunction
+
+    // Over the rounds each entry of the bucket holds the unique longest match of every length, and
+    // the route that frees the bucket sits at every entry.
+    task sweep_longest(bit [7:0] first_vrf);
+      int freed = -1;
+      for (int round = 0; round < 65; round++) begin
+        bit [7:0] vrf = first_vrf + 8'(round % 2);
+        int last = round % PREFIXES;
+        int bucket;
+
+        // fill entries 0 to 29
+        for (int i = 0; i < PREFIXES; i++) begin
+          int length = (round + i) % 65;
+          put(insert_packet(vrf, ladder_value(length), length, (round * PREFIXES + i) % 16384));
+        end
+        quiet();
+        bucket = model.bucket_of(vrf, 64'd0);
+        intent(freed < 0 || bucket == freed,
+               $sformatf("round %0d takes bucket %0d, freed %0d", round, bucket, freed));
+        for (int i = 0; i < PREFIXES; i++)
+          intent(int'(model.buckets[bucket][i].length) == (round + i) % 65,
+                 $sformatf("round %0d entry %0d", round, i));
+
+        // look up every route
+        for (int i = 0; i < PREFIXES; i++) look(vrf, ladder_key((round + i) % 65));
+        look(vrf, 64'd0);
+        look(vrf, ladder_key((round + PREFIXES) % 65));
+
+        // empty the bucket
+        for (int i = 1; i <= PREFIXES; i++) begin
+          int entry = (last + i) % PREFIXES;
+          int length = (round + entry) % 65;
+          put(delete_packet(vrf, ladder_value(length), length));
+        end
+        quiet();
+        intent(model.last_freed && model.free_list[0] == bucket,
+               $sformatf("round %0d frees bucket %0d", round, bucket));
+        freed = bucket;
+        if (round % 13 == 12) note($sformatf("%0d ladder rounds done", round + 1));
+      end
+      settle();
+    endtask
+
+    task run_sweep();
+      background = 10;
+      note("longest match at every entry and length");
+      sweep_longest(60);
+    endtask
+
+    // Merge rounds
+
+    // Shared leading bits
+    function automatic int common_bits(bit [5:0] first, bit [5:0] second);
+      int count = 0;
+      for (int i = 5; i >= 0 && first[i] == second[i]; i--) count++;
+      return count;
+    endfunction
+
+    // Next untaken entry from start
+    function automatic int next_entry(ref bit [PREFIXES-1:0] taken, input int start);
+      for (int i = 0; i < PREFIXES; i++) begin
+        int entry = (start + i) % PREFIXES;
+        if (!taken[entry]) begin
+          taken[entry] = 1'b1;
+          return entry;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The partner's and the owner's buckets come from splits of a full root bucket, so their routes
+    // keep the entry numbers that the root fill chose.
+    task merge_round(int round, bit [7:0] vrf, int level2_base, int partner_bit, bit partner_above);
+      int        distance = partner_above && partner_bit < 2 ? 1 : 1 + round % 2;
+      int        owner_bit = partner_above ? partner_bit - distance : partner_bit + distance;
+      int        other_bit = -1;
+      bit [63:0] bitmap;
+      int        gain = 1 + (round * 3) % 7;
+      bit        has_cover = round % 4 != 1 && gain < 7;
+      int        kept = 1 + (round * 5) % 7;
+      int        owned = kept - int'(has_cover);
+      int        cover_length;
+      int        cover_entry = -1;
+      int        partner_new_entry = -1;
+      bit [PREFIXES-1:0] taken = '0;
+      bit [PREFIXES-1:0] partner_entries = '0;
+      bit [PREFIXES-1:0] owner_entries = '0;
+      bit [63:0] keys [$];
+      bit [63:0] partner_keys [$];
+      bit [63:0] values [PREFIXES];
+      int        lengths [PREFIXES];
+      bit [63:0] owner_new;
+      bit [63:0] partner_new;
+      int        root_bucket;
+      int        owner_bucket;
+      int        partner_bucket;
+      int        free_before = model.free_count();
+
+      // owner, partner, farther neighbour
+      if (round % 3 != 0) other_bit = partner_above ? owner_bit - distance - 1 - round % 2 :
+                                                      owner_bit + distance + 1 + round % 2;
+      if (other_bit > 63) other_bit = -1;
+      bitmap = bit64(owner_bit) | bit64(partner_bit) | (other_bit >= 0 ? bit64(other_bit) : 64'd0);
+      put(write_packet(0, vrf, 1'b1, bitmap, level2_base));
+      for (int row = 0; row < $countones(bitmap); row++)
+        put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // entry numbers per route
+      if (has_cover) begin
+        cover_entry = (round * 11 + 3) % PREFIXES;
+        taken[cover_entry] = 1'b1;
+      end
+      for (int i = 0; i < gain - 1; i++) begin
+        int entry = next_entry(taken, (round * 7) % PREFIXES);
+        partner_entries[entry] = 1'b1;
+      end
+      for (int i = 0; i < PREFIXES && partner_new_entry < 0; i++) begin
+        int entry = partner_bit % 2 == 1 ? PREFIXES - 1 - i : i;
+        if (!taken[entry]) partner_new_entry = entry;
+      end
+      taken[partner_new_entry] = 1'b1;
+      for (int i = 0; i < owned; i++) begin
+        int entry = next_entry(taken, (round * 7 + 13) % PREFIXES);
+        owner_entries[entry] = 1'b1;
+      end
+      cover_length = common_bits(6'(owner_bit), 6'(partner_bit)) - round % 2;
+      if (cover_length < 0) cover_length = 0;
+
+      // full root bucket, in entry order
+      for (int entry = 0; entry < PREFIXES; entry++) begin
+        bit [63:0] key;
+        int length = 24;
+        if (entry == cover_entry) begin
+          key = key_at(owner_bit, $urandom_range(63), 52'(rand64()));
+          length = cover_length;
+        end else if (partner_entries[entry]) begin
+          key = fresh_key(partner_bit, $urandom_range(63));
+          partner_keys.push_back(key);
+        end else if (owner_entries[entry]) begin
+          key = fresh_key(owner_bit, $urandom_range(63));
+        end else begin
+          key = fresh_key(free_first(vrf, 0, 63), $urandom_range(63));
+        end
+        values[entry] = key & prefix_mask(length);
+        lengths[entry] = length;
+        keys.push_back(key);
+        put(insert_packet(vrf, key, length, 3000 + round * 40 + entry));
+      end
+      quiet();
+      root_bucket = model.bucket_of(vrf, keys[0]);
+      for (int entry = 0; entry < PREFIXES; entry++)
+        intent(model.buckets[root_bucket][entry].value == values[entry] &&
+               int'(model.buckets[root_bucket][entry].length) == lengths[entry],
+               $sformatf("round %0d: root entry %0d", round, entry));
+
+      // partner split, refill, owner split
+      partner_new = fresh_key(partner_bit, $urandom_range(63));
+      partner_keys.push_back(partner_new);
+      insert(vrf, partner_new, 24, 3000 + round * 40 + 30);
+      expect_split(1, $sformatf("round %0d: partner gets a bucket", round));
+      partner_bucket = int'(last_expected[41:34]);
+      intent(model.occupancy(partner_bucket) == gain + int'(has_cover) &&
+             model.holds(partner_bucket, partner_new & prefix_mask(24), 24) &&
+             model.buckets[partner_bucket][partner_new_entry].value == (partner_new & prefix_mask(24)),
+             $sformatf("round %0d: partner's bucket", round));
+      filled.delete();
+      fill_root(vrf, 0, 63, gain - 1);
+      foreach (filled[i]) keys.push_back(filled[i]);
+      owner_new = fresh_key(owner_bit, $urandom_range(63));
+      insert(vrf, owner_new, 24, 3000 + round * 40 + 31);
+      expect_split(1, $sformatf("round %0d: owner gets a bucket", round));
+      owner_bucket = int'(last_expected[41:34]);
+      intent(model.occupancy(owner_bucket) == kept + 1, $sformatf("round %0d: owner's bucket", round));
+
+      // the owner's delete merges
+      delete_route(vrf, owner_new, 24);
+      expect_merge_tried(1'b1, $sformatf("round %0d: owner merges with the partner", round));
+      expect_bucket(owner_bucket, kept + gain, $sformatf("round %0d: merge", round));
+      intent(model.node_count[owner_bucket] == 2 && model.free_list[0] == partner_bucket,
+             $sformatf("round %0d: partner's bucket freed", round));
+
+      // look up every key
+      keys.push_back(owner_new);
+      for (int bit_index = 0; bit_index < 64; bit_index++)
+        if (bitmap[bit_index]) keys.push_back(key_at(bit_index, $urandom_range(63), 52'(rand64())));
+      look_around(vrf, keys);
+      foreach (partner_keys[i]) look(vrf, partner_keys[i]);
+
+      // release the VRF
+      put(write_packet(0, vrf, 1'b1, 64'd0, 0));
+      for (int row = 0; row < $countones(bitmap); row++)
+        put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+      intent(model.free_count() == free_before, $sformatf("round %0d: every bucket back", round));
+      foreach (partner_keys[i]) look(vrf, partner_keys[i]);
+      settle();
+    endtask
+
+    // The partner lies above the owner at every bit from 1 to 63, and below it in one round in six.
+    task merge_rounds(int count, bit [7:0] first_vrf, int level2_base);
+      int above = 0;
+      for (int round = 0; round < count; round++) begin
+        bit partner_above = round % 6 != 5;
+        int partner_bit = partner_above ? 1 + above % 63 : (round * 13) % 56;
+        if (partner_above) above++;
+        merge_round(round, first_vrf + 8'(round), level2_base, partner_bit, partner_above);
+        if (round % 15 == 14)
+          note($sformatf("%0d merge rounds done, %0d buckets free", round + 1, model.free_count()));
+      end
+    endtask
+
     // Random traffic
 
     task run_random();
@@ -2017,6 +2260,44 @@ module lpm_tb;
   endclass
 
   bench_runs runs = new();
+
+  // Scan mode
+
+  // With clk held high, only scan_clk can reset the block. No falling edge of clk comes to copy the
+  // inputs, so this module task drives the ports itself.
+  task automatic scan_reset(int edges);
+    clock_held = 1'b1;
+    @(posedge clk);
+    #(period_ns);
+    if (req_ready !== 1'b1) fail($sformatf("req_ready is %b before scan mode", req_ready));
+    enter_reset();
+    rst_next = 1'b0;
+    rst_n = 1'b0;
+    req_valid = 1'b0;
+    port_rst_n = 1'b0;
+    port_req_valid = 1'b0;
+    scan_mode = 1'b1;
+    for (int i = 1; i <= edges; i++) begin
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b1;
+      #(SCAN_PERIOD_NS / 2.0) scan_clk = 1'b0;
+      if (req_ready !== 1'b0 || rsp_valid !== 1'b0)
+        fail($sformatf("scan_clk edge %0d with rst_n low and clk held high: req_ready %b rsp_valid %b", i,
+                       req_ready, rsp_valid));
+    end
+    note($sformatf("%0d scan_clk edges reset the block", edges));
+    #(SCAN_PERIOD_NS / 2.0) scan_mode = 1'b0;
+    clock_held = 1'b0;
+  endtask
+
+  task automatic run_scan();
+    background = 0;
+    runs.settle();
+    note("scan mode with clk held high");
+    scan_reset(6);
+    note("reset after scan mode");
+    runs.apply_reset(8);
+    runs.run_after_scan();
+  endtask
 
   // Main
 
@@ -2042,9 +2323,13 @@ module lpm_tb;
       "nodes": runs.run_nodes();
       "race": runs.run_race();
       "bad": runs.run_bad();
-      "reset": runs.run_reset();
+      "reset": begin
+        runs.run_reset();
+        run_scan();
+      end
       "review": runs.run_review();
       "random": runs.run_random();
+      "sweep": runs.run_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
