@@ -24,7 +24,7 @@ PNR_DIR := build/pnr
 export PREFIXES THREADS
 
 .DEFAULT_GOAL := place
-.PHONY: synth place ci-flow equiv early model bench FORCE
+.PHONY: synth place ci-flow gate equiv early model bench ci FORCE
 FORCE:
 
 # Record the content of a stage's inputs
@@ -52,18 +52,26 @@ synth: $(SYNTH_NETLIST)
 
 place: repair
 
-ci-flow: synth stitch
+ci-flow: synth stitch gate
+
+# Stop the flow on loose constraints, illegal macros or supply faults
+gate: $(PNR_DIR)/5_stitch.odb
+	$(call run_layout,flow/gate.tcl,gate)
 
 equiv: $(EQ_DIR)/pass
 
 # Constraints and taps of the last placed database
 EARLY_DEF ?= $(PNR_DIR)/5_stitch.def
 early: $(EARLY_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early
 
 # Models and testbench
 model:
 	bash model/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh

@@ -2,7 +2,7 @@
 
 .PHONY: floorplan pdn scan gplace stitch dplace repair ir grid-share check-floorplan picture
 
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) PNR_DIR=$(PNR_DIR)
+PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR)
 PNR_COMMON := flow/settings.tcl
 OPENROAD ?= openroad
 
@@ -81,3 +81,109 @@ picture: $(PICTURE_DEF)
 	@echo "picture: $(PICTURE_PNG)"
 
 export IR_STAGE CHECK_DB GRID_DB
+
+# Stages after placement
+
+.PHONY: cts groute droute fill eco final gds views check-layers clock-report power-sources
+
+FINAL_STAGE ?= 12_eco
+export FINAL_STAGE
+
+# Stage inputs
+$(PNR_DIR)/8_cts.sha: $(PNR_DIR)/7_repair.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+$(PNR_DIR)/9_groute.sha: $(PNR_DIR)/8_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/global_route.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+$(PNR_DIR)/10_droute.sha: $(PNR_DIR)/9_groute.odb $(FUNC_SDC) $(SHIFT_SDC) flow/detail_route.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+$(PNR_DIR)/11_fill.sha: $(PNR_DIR)/10_droute.odb flow/fill.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+$(PNR_DIR)/12_eco.sha: $(PNR_DIR)/11_fill.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+$(PNR_DIR)/final.sha: private STAMP_WORDS = FINAL_STAGE=$(FINAL_STAGE)
+$(PNR_DIR)/final.sha: $(PNR_DIR)/$(FINAL_STAGE).odb $(FUNC_SDC) $(SHIFT_SDC) flow/final.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+# Stages
+$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.sha
+	$(call run_layout,flow/cts.tcl,8_cts)
+$(PNR_DIR)/9_groute.odb: $(PNR_DIR)/9_groute.sha
+	$(call run_layout,flow/global_route.tcl,9_groute)
+$(PNR_DIR)/10_droute.odb: $(PNR_DIR)/10_droute.sha
+	$(call run_layout,flow/detail_route.tcl,10_droute)
+$(PNR_DIR)/11_fill.odb: $(PNR_DIR)/11_fill.sha
+	$(call run_layout,flow/fill.tcl,11_fill)
+$(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.sha
+	$(call run_layout,flow/eco.tcl,12_eco)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.sha
+	$(call run_layout,flow/final.tcl,final)
+
+$(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
+
+cts: $(PNR_DIR)/8_cts.odb
+groute: $(PNR_DIR)/9_groute.odb
+droute: $(PNR_DIR)/10_droute.odb
+fill: $(PNR_DIR)/11_fill.odb
+eco: $(PNR_DIR)/12_eco.odb
+final: $(PNR_DIR)/final.odb
+
+# GDS on the reduced stack, with the kit's cells
+# The kit has no layout for the memories, which stay empty black boxes.
+GDS_DIR := build/gds
+LAYOUT_GDS := $(GDS_DIR)/lpm.gds
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+LAYOUT_LEFS := $(STACK_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(GDS_DIR)/inputs.sha: $(PNR_DIR)/final.def $(LAYOUT_LEFS) $(CELL_GDS) scripts/merge_gds.py FORCE
+	$(stamp_inputs)
+
+$(LAYOUT_GDS): $(GDS_DIR)/inputs.sha
+	@echo "gds: $@"
+	@start=$$(date +%s); $(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --lyt $(KLAYOUT_TECH) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --allow-empty ,$(MACROS)) \
+	    --out $@ > $(GDS_DIR)/merge_gds.log 2>&1; status=$$?; \
+	    grep -h "^merge_gds: " $(GDS_DIR)/merge_gds.log; \
+	    echo "gds: took $$(( $$(date +%s) - start )) s"; exit $$status
+
+gds: $(LAYOUT_GDS)
+
+# Layer and track check of the final GDS and DEF
+CHECK_GDS ?= $(LAYOUT_GDS)
+CHECK_DEF ?= $(PNR_DIR)/final.def
+
+check-layers: $(CHECK_GDS) $(CHECK_DEF)
+	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
+	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3
+
+# Hand-off views, the timing model of each corner in a session of its own
+VIEW_DIR := build/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(FUNC_SDC) flow/views.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "layout: views at $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1; \
+	    status=$$?; grep -h -E "^[a-z_]+: " $(VIEW_DIR)/views_$$corner.log | cut -c1-160; \
+	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(VIEW_DIR)/views_$$corner.log | head -10; exit $$status; fi; \
+	done
+
+views: $(VIEW_DIR)/lpm.lef
+
+# Clock figures of a stage, and the sign-off feed points of the final grid
+CLOCK_STAGE ?= final
+export CLOCK_STAGE
+
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	$(call run_layout,scripts/clock_report.tcl,clock_report)
+
+signoff/lpm.sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
+	$(call run_layout,scripts/power_sources.tcl,power_sources)
+
+power-sources: signoff/lpm.sources.toml

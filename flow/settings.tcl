@@ -99,6 +99,59 @@ proc setup_timing {} {
         -clock $::min_clock_layer-$::max_routing_layer
 }
 
+# Timing scenes
+# From the clock tree on, both modes are timed at the slow and the fast
+# corner in one session, each mode by its own constraints.
+set scene_corners {SS FF}
+set shift_sdc_file [setting_from_env SHIFT_SDC constraints/lpm_shift.sdc]
+
+proc read_mode_constraints {} {
+    read_sdc -mode func $::sdc_file
+    read_sdc -mode shift $::shift_sdc_file
+}
+
+proc scene_names {} {
+    set names {}
+    foreach mode {func shift} {
+        foreach corner $::scene_corners {
+            lappend names ${mode}_[string tolower $corner]
+        }
+    }
+    return $names
+}
+
+proc open_scenes {stage} {
+    set_thread_count $::threads
+    read_db [stage_path $stage].odb
+    set read {}
+    foreach corner $::scene_corners {
+        foreach file [liberty_files $corner] {
+            if {$file ni $read} {
+                read_liberty $file
+                lappend read $file
+            }
+        }
+    }
+    read_mode_constraints
+    foreach scene [scene_names] {
+        lassign [split $scene _] mode corner
+        define_scene $scene -mode $mode -liberty [liberty_files [string toupper $corner]]
+    }
+    source_for_stack $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+        -clock $::min_clock_layer-$::max_routing_layer
+}
+
+# Print setup and hold of every scene on one line each
+proc report_scenes {label} {
+    foreach scene [scene_names] {
+        puts [format "%s: %-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %6.1f ps, TNS %8.1f ps" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
 proc save_stage {stage} {
     write_db [stage_path $stage].odb
     write_def [stage_path $stage].def
@@ -164,3 +217,262 @@ set ir_source_size 1.0
 set supply_volts 0.7
 set ir_limit_pct 3.0
 set macro_power_mw [dict create $bucket_master 6.0 $trie_master 3.0 $free_list_master 1.0]
+
+# Clock tree
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Clock wires are estimated as M5, the layer they mostly take, since the
+# kit's clock estimate is close to three times its resistance. The slew aim
+# at SS leaves room under the sign-off's 60 ps, which is judged at TT.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_slew 45.0
+set clock_max_skew 25.0
+
+# Macro clocks, in ps and um
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set bucket_clock_lead 60.0
+set macro_clock_tolerance 8.0
+set macro_clock_tries 8
+set macro_clock_wire_delay 0.1
+set macro_clock_reach 150.0
+
+# Clock measures
+# Late rising arrival of clk at a pin
+proc clock_arrival {pin {scene func_ss}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "clk does not reach [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc mean_arrival {clock_pins {scene func_ss}} {
+    set sum 0.0
+    foreach pin $clock_pins {
+        set sum [expr {$sum + [clock_arrival $pin $scene]}]
+    }
+    return [expr {$sum / [llength $clock_pins]}]
+}
+
+# Collect the nets of a clock tree, root first, through its buffers and
+# inverters. Nets behind clock gates are left out.
+proc tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Find the net that the clock mux drives
+# The walk from the clk port passes any buffer that repair put on the port.
+proc clock_root_net {} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    while 1 {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
+                break
+            }
+        }
+        if {$next eq ""} {
+            error "clk drives no cell"
+        }
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return $next
+        }
+        set net $next
+    }
+}
+
+# Find the registers that a macro talks to
+# They are the registers that its outputs reach and those that feed its
+# inputs, given as their clock pins. For a bucket macro the inputs are the
+# write data alone, which the lane registers drive.
+proc is_register {cell} {
+    if {$cell eq "NULL" || [get_full_name $cell] eq ""} {
+        return 0
+    }
+    return [expr {![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]}]
+}
+
+proc macro_registers {inst inputs} {
+    set name [$inst getName]
+    set found {}
+    set ends [get_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] -endpoints_only]
+    foreach pin $ends {
+        if {[is_register [$pin instance]]} {
+            lappend found {*}[get_pins -quiet -of_objects [$pin instance] -filter "is_register_clock == 1"]
+        }
+    }
+    foreach pin [get_fanin -to [get_pins $name/$inputs] -startpoints_only] {
+        if {[is_register [$pin instance]] && [get_property $pin is_register_clock]} {
+            lappend found $pin
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Find a macro's clock pin
+proc macro_clock_pin {inst} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+            return $pin
+        }
+    }
+    error "[$inst getName] has no clock pin"
+}
+
+# Measure how far each macro's clock runs ahead of its registers
+# A bucket macro aims to be clocked ahead of its lanes and capture
+# registers by the lead, the other macros with their registers.
+proc macro_clock_leads {{scene func_ss}} {
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bucket [expr {[[$inst getMaster] getName] eq $::bucket_master}]
+        set aim [expr {$bucket ? $::bucket_clock_lead : 0.0}]
+        set registers [macro_registers $inst [expr {$bucket ? "wd_in*" : "*"}]]
+        set clock_pin [macro_clock_pin $inst]
+        set lead [expr {[mean_arrival $registers $scene] - [clock_arrival $clock_pin $scene]}]
+        lappend leads [list $inst $clock_pin $aim $lead]
+    }
+    return $leads
+}
+
+# Timing repair after the tree
+# The hold margin covers the gap to sign-off, which times each corner in a
+# session of its own and so refers the port budgets to another register.
+set hold_margin 8.0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+# The router always runs on eight threads, whatever THREADS says, so that
+# its runs can be compared.
+set route_threads 8
+set global_route_adjustment 0.25
+set route_start_slack 20.0
+set route_end_iterations 64
+set route_time_limit 3600
+set route_repair_rounds 3
+set route_repair_reach {0.3 0.1}
+set route_repair_shift 3
+
+# Count the entries of a router's report
+proc count_violations {report} {
+    set count 0
+    if {[file exists $report]} {
+        set handle [open $report r]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $handle
+    }
+    return $count
+}
+
+# Route in detail and mend what is left
+# A run that does not converge ends at the limits with its violations left.
+# The markers that the router leaves sit where dense cells crowd the M2 pin
+# access. Shifting the cells under them by a few sites, more in each round,
+# and routing their nets again clears them, where ripping up more wire did
+# not. The count of violations left is returned.
+proc route_and_mend {drc_report label} {
+    detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
+        -droute_time_limit $::route_time_limit -verbose 1
+    set violations [count_violations $drc_report]
+    puts "$label: $violations router violations after the first route"
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $::route_repair_reach reach_x reach_y
+    set reach_x [expr {round($reach_x * $dbu)}]
+    set reach_y [expr {round($reach_y * $dbu)}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    for {set round 1} {$round <= $::route_repair_rounds && $violations} {incr round} {
+        set handle [open $drc_report r]
+        set text [read $handle]
+        close $handle
+        set nets [dict create]
+        set moved [dict create]
+        foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+                {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+            foreach source $sources {
+                if {[regsub {^net:} $source {} name]} {
+                    dict set nets $name 1
+                }
+            }
+            set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
+            set y [expr {round(($y1 + $y2) / 2 * $dbu)}]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $moved [$inst getName]]
+                        || [$box xMax] <= $x - $reach_x || [$box xMin] >= $x + $reach_x
+                        || [$box yMax] <= $y - $reach_y || [$box yMin] >= $y + $reach_y} {
+                    continue
+                }
+                dict set moved [$inst getName] 1
+                set shift [expr {([dict size $moved] % 2 ? 1 : -1) * $round * $::route_repair_shift * $site_width}]
+                lassign [$inst getLocation] inst_x inst_y
+                $inst setLocation [expr {$inst_x + $shift}] $inst_y
+            }
+        }
+        global_route -start_incremental
+        detailed_placement
+        check_placement
+        foreach name [dict keys $moved] {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
+            -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
+            -droute_time_limit $::route_time_limit -verbose 1
+        set violations [count_violations $drc_report]
+        puts "$label: round $round moved [dict size $moved] cells, routed [dict size $nets] nets again, $violations violations left"
+    }
+    return $violations
+}
+
+# Fill
+# Each threshold flavor has its own implant, so its gaps take its own fill.
+set fill_cells {}
+foreach flavor $vt_flavors {
+    lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+
+# Final files and views
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -1,0 +1,121 @@
+# Timing ECO on the routed design
+
+source flow/settings.tcl
+set start [clock seconds]
+set ::clock_tree_built 1
+open_scenes 11_fill
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Time the routed wires
+set routed_spef [stage_path 11_fill].spef
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $routed_spef
+read_spef $routed_spef
+report_scenes "eco: routed"
+
+# Find what is left to repair
+set misses {}
+foreach scene [scene_names] {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+        lappend misses $scene
+    }
+}
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+if {![llength $misses] && !$limits} {
+    foreach kind {odb def} {
+        file copy -force [stage_path 11_fill].$kind [stage_path 12_eco].$kind
+    }
+    puts "eco: nothing to repair, 12_eco is 11_fill"
+    report_runtime eco $start
+    exit
+}
+puts "eco: [llength $misses] scenes miss, $limits limit violations"
+
+# Record every instance and the pins on every signal net
+proc signal_nets {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            dict set nets [$net getName] [lsort $pins]
+        }
+    }
+    return $nets
+}
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+remove_fillers
+set nets_before [signal_nets]
+set cells_before [placed_cells]
+
+# Keep the routed parasitics for the nets that stay
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef $routed_spef
+
+# Repair timing and limits
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+# Remove the wires of every net whose pins changed or moved
+set cells_after [placed_cells]
+set changed {}
+dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+        lappend changed $name
+    }
+}
+set touched [dict create]
+foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+dict for {name pins} [signal_nets] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+
+# Route the touched nets and fill again
+global_route -end_incremental
+set violations [route_and_mend [stage_path 12_eco].drc.rpt eco]
+puts "eco: $violations router violations"
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Save, then time the result
+# Extraction drops the router's patches, so the database is written first.
+save_stage 12_eco
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_scenes "eco: repaired"
+report_runtime eco $start
+if {$violations} {
+    exit 1
+}

@@ -1,0 +1,43 @@
+# Global routing
+
+source flow/settings.tcl
+set start [clock seconds]
+set ::clock_tree_built 1
+open_scenes 8_cts
+set_thread_count $route_threads
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+
+# Route the nets
+# An overflow stops the stage with an error, so detailed routing never
+# starts from one.
+set congestion_report [stage_path 9_groute].congestion.rpt
+global_route -congestion_report_file $congestion_report -verbose
+puts "groute: no overflow on $min_routing_layer to $max_routing_layer"
+estimate_parasitics -global_routing
+report_scenes "groute: routed"
+
+# Repair on the routes and route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+# Report
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach scene [scene_names] {
+    report_checks -path_delay max -scenes $scene -group_path_count 2 -format full_clock_expanded
+    report_checks -path_delay min -scenes $scene -group_path_count 2
+}
+report_scenes "groute: repaired"
+puts "groute: the congestion report lists [count_violations $congestion_report] gcell edges over the capacity that the adjustment of $global_route_adjustment leaves, none short of tracks"
+puts "groute: [check_antennas -report_file [stage_path 9_groute].antenna.rpt] antenna violations that bridges cannot cure"
+
+save_stage 9_groute
+report_runtime groute $start
