@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+missed=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name: $*"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Bench, design rules and mutants on the RTL
+step function signoff run signoff/lpm.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# Flow through global placement and stitching, with its gate
+step flow make ci-flow
+
+# Equivalence of the stitched netlist with the RTL
+step equiv make equiv
+
+# Constraints and taps of the placed design
+step early signoff run signoff/lpm.toml --early build/pnr/5_stitch.def --out build/signoff-early
+
+# Floorplan and scan targets of the placed design
+step floorplan make check-floorplan
+
+# Summary
+for name in "${missed[@]+"${missed[@]}"}"; do
+    echo "ci: missed $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0

@@ -1,0 +1,48 @@
+include = ["signoff/lpm.limits.toml", "signoff/lpm.sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/lpm.v"
+def = "build/pnr/final.def"
+gds = "build/gds/lpm.gds"
+
+# Reduced stack: the kit's technology LEF without M8, M9 and their vias
+[platform]
+lef = ["build/stack/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_shift.sdc"]
+
+# Memories, with the project's behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# Power workload and feeds
+[power]
+mode = "func"
+workload = "test=workload"
