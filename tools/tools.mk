@@ -70,3 +70,13 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	    ; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" \
 	    ; test $$status -eq 0
 	@touch $@
+
+# Simulation
+# Every run is four-state, so registers and memory rows start unknown.
+# Netlists run on the kit's cell models without their timing.
+SIM_FLAGS = --threads $(THREADS)
+SIM_NETLIST_FLAGS := -nospecify
+
+# Run one bench into a log
+# Arguments: top, log, cell model files, include folders, sources, plusargs
+simulate = $(SIM) sim $(SIM_FLAGS) $(addprefix -v ,$(3)) $(addprefix +incdir+,$(4)) $(5) --top $(1) $(6) > $(2) 2>&1
