@@ -40,14 +40,16 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
-# Put M3 straps under each M5 strap of the same supply and halfway between
-# them. An M3 strap under an M5 strap of the other supply would block the
-# via stacks from the rails up to M5. Outside the macros the M3 straps also
-# halve the length of rail that a cell's current runs along.
+# Put M3 straps halfway between the M5 straps of each supply
+# An M3 strap under an M5 strap of the other supply would block the via
+# stacks from the rails up to M5, and one under an M5 strap of its own supply
+# joins it over its whole length in one M4 shape far wider than M4 allows.
+# Outside the macros the M3 straps halve the length of rail that a cell's
+# current runs along.
+# The first strap stands half a pitch in, since a strap on the core's west
+# edge would put rail vias beyond the rails' ends.
 add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m5_strap_pitch \
-    -offset [expr {$m5_strap_pitch / 4}] -snap_to_grid
-add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m5_strap_pitch \
-    -offset 0 -starts_with GROUND -snap_to_grid
+    -offset [expr {$m5_strap_pitch / 2}] -snap_to_grid
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
     -offset [expr {$m5_strap_pitch / 4}] -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
@@ -57,7 +59,6 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_strap_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M3 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $m6_m7_cut_pitch $m6_m7_cut_pitch]
 

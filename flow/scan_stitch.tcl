@@ -79,9 +79,14 @@ proc free_output {port} {
     return $net
 }
 
+# Gate each scan output with scan_mode
+# Outside scan mode the last flop of a chain is a data register that may
+# hold no reset value, so the output is held at 0, as in the RTL.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+
 # Cut the die into equal stripes of flops, south to north, one a chain
 set flops [lsort -integer -index 2 $flops]
-set buffer_master [$db findMaster $scan_out_buffer]
+set gate_master [$db findMaster $scan_out_gate]
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $scan_chain_count}]
@@ -102,11 +107,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set last_place [list $x $y]
     }
     set out_net [free_output "scan_out\[$chain\]"]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[lrange [lindex $order end] 1 2]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[lrange [lindex $order end] 1 2]
+    $gate setPlacementStatus PLACED
     lappend lengths [llength $order]
     puts [format "stitch: chain %d has %d flops, %.0f um between them" $chain [llength $order] [expr {$wire / double($dbu)}]]
 }
@@ -120,7 +126,7 @@ if {$spread > $scan_length_tolerance} {
     error "chain lengths differ by more than [expr {100 * $scan_length_tolerance}]%"
 }
 
-# Connect the output buffers' supplies
+# Connect the output gates' supplies
 global_connect
 
 save_stage 5_stitch

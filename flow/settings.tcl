@@ -204,7 +204,7 @@ set scan_chain_count 8
 set scan_length_tolerance 0.05
 set scan_band_height 5.0
 set scan_master_prefix SDFH
-set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Timing repair
 set setup_margin 0.0
@@ -364,6 +364,7 @@ proc macro_clock_leads {{scene func_ss}} {
 # The hold margin covers the gap to sign-off, which times each corner in a
 # session of its own and so refers the port budgets to another register.
 set hold_margin 8.0
+set eco_hold_margin 3.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing

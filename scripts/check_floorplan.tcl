@@ -335,7 +335,8 @@ judge m7_tracks [expr {[llength $faults] == 0 && $reserved > 0}] \
 
 # Trace each scan chain from scan_in to scan_out
 # Repair may have put buffers or inverter pairs on the functional nets that
-# the chains share, so loads are followed through them.
+# the chains share, so loads are followed through them, and through the A
+# input of the gate that holds each scan output low outside scan mode.
 proc loads_through_repeaters {net} {
     set loads {}
     set ports {}
@@ -351,7 +352,9 @@ proc loads_through_repeaters {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp $::repeater_pattern [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            set gate_input [expr {[string match AND2* $master] && [[$iterm getMTerm] getName] eq "A"}]
+            if {[regexp $::repeater_pattern $master] || $gate_input} {
                 lappend frontier [[$inst findITerm Y] getNet]
             } else {
                 lappend loads $iterm
