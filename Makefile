@@ -24,7 +24,7 @@ PNR_DIR := build/pnr
 export PREFIXES THREADS
 
 .DEFAULT_GOAL := place
-.PHONY: synth place ci-flow gate equiv early model bench ci FORCE
+.PHONY: synth place ci-flow gate equiv early model bench ci signoff own-checks FORCE
 FORCE:
 
 # Record the content of a stage's inputs
@@ -71,6 +71,17 @@ model:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
+
+# The project's own checks of the routed block
+own-checks: final gds
+	@status=0; for target in check-layers grid-share check-floorplan vt-share scan-shift xcheck; do \
+	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# Whole rebuild and sign-off
+# The command's verdict and the own checks both count; each prints its misses.
+signoff: final gds views
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	    signoff run $(SIGNOFF_CONFIG) --out build/signoff-all || status=1; exit $$status
 
 # Continuous integration
 ci:

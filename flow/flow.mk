@@ -187,3 +187,97 @@ signoff/lpm.sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
 	$(call run_layout,scripts/power_sources.tcl,power_sources)
 
 power-sources: signoff/lpm.sources.toml
+
+# Own sign-off checks
+
+.PHONY: scan-shift xcheck vt-share
+
+# No check names the final files as prerequisites, so none of them can start
+# a layout stage. Each one stops where its input is missing.
+OWN_CHECKS := build/own-checks
+CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS := $(sort $(wildcard models/*.sv))
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
+SCAN_REFERENCE ?= $(SCAN_NETLIST)
+SCAN_SEED ?= 1
+XCHECK_NETLIST ?= $(PNR_DIR)/final.v
+VT_DATABASE ?= $(PNR_DIR)/final.odb
+
+# Stop a check on a missing input
+define need_file
+	@test -f $(2) || { echo "$(1): $(2) is missing"; echo "$(1): FAIL"; exit 1; }
+endef
+
+# Write the flavor twins of a netlist's cells
+define flavor_twins
+	@$(PYTHON_EXE) tests/gate/flavor_twins.py $(addprefix --model ,$(CELL_MODELS)) --out $(2) $(3) \
+	    || { echo "$(1): FAIL"; exit 1; }
+endef
+
+# Scan shift on the netlist
+# The chains are traced in SCAN_REFERENCE, which is the netlist under test
+# unless set to another, such as the routed netlist beside a copy of it.
+SCAN_RUN := $(OWN_CHECKS)/scan
+SCAN_MODELS = $(CELL_MODELS) $(SCAN_RUN)/flavor_twins.v
+SCAN_SOURCES = $(SIM_NETLIST_FLAGS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/lpm_scan_tb.sv
+
+scan-shift:
+	$(call need_file,scan_shift,$(SCAN_NETLIST))
+	$(call need_file,scan_shift,$(SCAN_REFERENCE))
+	@echo "scan_shift: $(SCAN_NETLIST), chains traced in $(SCAN_REFERENCE)"
+	@mkdir -p $(SCAN_RUN)
+	@$(PYTHON_EXE) tests/scan/scan_chains.py --out $(SCAN_RUN)/scan_chains.svh $(SCAN_REFERENCE) \
+	    || { echo "scan_shift: FAIL"; exit 1; }
+	$(call flavor_twins,scan_shift,$(SCAN_RUN)/flavor_twins.v,$(SCAN_NETLIST))
+	@echo "scan_shift: shifting every chain with scan_mode and scan_en at 1"
+	@start=$$(date +%s); \
+	    $(call simulate,lpm_scan_tb,$(SCAN_RUN)/scan_shift.log,$(SCAN_MODELS),$(SCAN_RUN),$(SCAN_SOURCES),+seed=$(SCAN_SEED)); \
+	    status=$$?; grep -h "^lpm_scan_tb: " $(SCAN_RUN)/scan_shift.log; \
+	    echo "scan_shift: simulation took $$(( $$(date +%s) - start )) s, log in $(SCAN_RUN)/scan_shift.log"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^lpm_scan_tb: PASS" $(SCAN_RUN)/scan_shift.log; then \
+	        echo "scan_shift: FAIL"; exit 1; fi; \
+	    echo "scan_shift: PASS"
+
+# Reset test in four states
+XCHECK_RUN := $(OWN_CHECKS)/xcheck
+XCHECK_BENCH := tb/lpm_ref_pkg.sv tb/lpm_tb.sv tests/xcheck/lpm_xcheck.sv
+
+# Run the reset test on one view
+# Arguments: view, cell model files, design sources. The verdict is kept in
+# a file, so that a failed view does not stop the next.
+define xcheck_view
+	@echo "xcheck: $(1): reset test"
+	@start=$$(date +%s); \
+	    $(call simulate,lpm_xcheck,$(XCHECK_RUN)/$(1).log,$(2),,$(3) $(XCHECK_BENCH),+test=reset); status=$$?; \
+	    grep -h -E "^lpm_xcheck: |^BENCH " $(XCHECK_RUN)/$(1).log | sed -e 's/^lpm_xcheck: //' -e 's/^BENCH /bench /' \
+	        -e 's/^/xcheck: $(1): /'; \
+	    if [ $$status -eq 0 ] && grep -q "^lpm_xcheck: PASS" $(XCHECK_RUN)/$(1).log; then verdict=pass; \
+	        else verdict=FAIL; fi; \
+	    echo "xcheck: $(1): $$verdict in $$(( $$(date +%s) - start )) s, log in $(XCHECK_RUN)/$(1).log"; \
+	    echo "$(1) $$verdict" >> $(XCHECK_RUN)/verdicts
+endef
+
+xcheck:
+	$(call need_file,xcheck,$(XCHECK_NETLIST))
+	@echo "xcheck: reset test from an unknown state on the RTL and on $(XCHECK_NETLIST)"
+	@mkdir -p $(XCHECK_RUN)
+	@rm -f $(XCHECK_RUN)/verdicts
+	$(call flavor_twins,xcheck,$(XCHECK_RUN)/flavor_twins.v,$(XCHECK_NETLIST))
+	$(call xcheck_view,rtl,$(CELL_MODELS),$(RTL) $(MACRO_MODELS))
+	$(call xcheck_view,netlist,$(CELL_MODELS) $(XCHECK_RUN)/flavor_twins.v,\
+	    $(SIM_NETLIST_FLAGS) $(MACRO_MODELS) $(XCHECK_NETLIST))
+	@if grep -q FAIL $(XCHECK_RUN)/verdicts; then echo "xcheck: FAIL"; exit 1; fi; echo "xcheck: PASS"
+
+# Threshold flavor share
+# The limit is SLVT_LIMIT_PERCENT in the environment, 25 by default.
+vt-share:
+	$(call need_file,vt_share,$(VT_DATABASE))
+	@mkdir -p $(OWN_CHECKS)
+	@echo "layout: vt_share"
+	@start=$$(date +%s); \
+	    VT_DATABASE=$(VT_DATABASE) $(PNR_ENV) $(PNR) scripts/vt_share.tcl > $(OWN_CHECKS)/vt_share.log 2>&1; \
+	    status=$$?; \
+	    grep -h -E "^[a-z_]+: " $(OWN_CHECKS)/vt_share.log | cut -c1-160; \
+	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(OWN_CHECKS)/vt_share.log | head -10; \
+	        grep -q "^vt_share: FAIL" $(OWN_CHECKS)/vt_share.log || echo "vt_share: FAIL"; fi; \
+	    echo "layout: vt_share took $$(( $$(date +%s) - start )) s"; exit $$status
