@@ -26,7 +26,7 @@ Port           Dir   Width  Description
 ``scan_mode``  in    1      Test mode: selects ``scan_clk`` and blocks every SRAM enable
 ``scan_en``    in    1      Scan shift enable, also the test enable of every clock gate
 ``scan_in``    in    8      Scan chain inputs
-``scan_out``   out   8      Scan chain outputs, 0 in the RTL and driven after stitching
+``scan_out``   out   8      Scan chain outputs, 0 while ``scan_mode`` is 0
 =============  ====  =====  ====================================================
 
 A request is transferred at a rising edge of ``clk`` where ``req_valid`` and

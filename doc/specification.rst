@@ -246,16 +246,19 @@ shift  scan_clk 10   ``scan_mode`` 1                    Shift and capture paths,
 Full scan uses SDFH flops in eight chains of equal length (within 5%),
 stitched by location after the first global placement, each from
 ``scan_in[i]`` to ``scan_out[i]`` on the west edge. Memories are not in the
-chains.
+chains. Each scan output is gated with ``scan_mode``, because the last flop
+of a chain is a data register that may have no reset value, and the RTL
+ties the outputs to 0.
 
 Floorplan
 ---------
 
 The outline is a rectangle of about 1.6 to 1 with the short side west, at a
 starting utilization of 48% (standard cells, taps and macros over the core).
-With 33,899 um2 of macros and about 5,000 um2 of cells the core is about 360
-um wide and 225 um tall. The first synthesis fixes the numbers (see the run
-records), and the outline is frozen at RTL freeze.
+With 33,899 um2 of macros and the 5,202 um2 of cells of the first synthesis,
+the core is 361.5 um wide and 226.0 um tall (1.60 to 1), and the die 365.85
+um by 230.31 um (84,259 um2). This outline is frozen with the RTL. The
+west region is 112.3 um wide and the middle band 58.0 um tall.
 
 - The bucket macros stand in two rows, one against the north edge and one
   against the south edge, in facing pairs: a macro with its pins east, a

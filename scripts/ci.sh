@@ -26,8 +26,8 @@ step() {
     fi
 }
 
-# Bench, design rules and mutants on the RTL
-step function signoff run signoff/lpm.toml --only lock,design,bench,mutants --out build/signoff-function
+# Bench, design rules, coverage and mutants on the RTL
+step function signoff run signoff/lpm.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Flow through global placement and stitching, with its gate
 step flow make ci-flow
