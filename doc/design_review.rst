@@ -54,3 +54,22 @@ R4    The plan misses the 3% IR limit by its own figures, and the sizing rule   
 R5    req_ready falls one cycle late in reset, so a request is accepted and       serious   As DR14: req_ready and the in valid reset from rst_n directly                       ``reset``, ``review``
       lost
 ====  ==========================================================================  ========  ==================================================================================  =================================
+
+Protocol models
+---------------
+
+The Murphi models of the update protocol (see Update protocol models) found
+three further cases. They are recorded here with the rules that the
+interface specification states today.
+
+====  ==========================================================================  ========  ==================================================================================  =================================
+ID    Failing case                                                                Severity  Fix                                                                                 Covered by
+====  ==========================================================================  ========  ==================================================================================  =================================
+M1    A split of a shared bucket at the key's own node leaves covering copies     serious   Open. Proposed: in a bucket with one owner, an entry that neither lies under nor    packet model (with the change);
+      that no key of the remaining owner matches; a later merge puts a route                covers the owner counts as empty, and a DELETE empties it with the equal entries.   no bench test yet
+      into one bucket twice, and in a larger case shows a deleted route again               Not yet in the interface, the reference model or the RTL
+M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    pipeline model; no bench test yet
+      partner's own                                                                         masks the other levels), as the interface's merge rule already requires
+M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Open. The interface frees a bucket only when its node count falls to 0, so the      not modelled
+      allocated                                                                             free list can run short with few routes installed
+====  ==========================================================================  ========  ==================================================================================  =================================
