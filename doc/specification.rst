@@ -213,8 +213,9 @@ bucket B, which is written in place: the partner's entries that B takes do
 not match any key under the first sibling, so the write is invisible to those
 lookups. A merge then needs no free bucket, so the plan's reserve bucket is
 dropped, and a merge costs two slots rather than three. Merging only buckets
-with a node count of 1 keeps copies of routes from surviving in a bucket
-shared with another node. A delete that frees a bucket also removes the routes
+with a node count of 1 keeps a merge from leaving copies in a bucket shared
+with another node, but a split of a shared bucket can still leave copies that
+no key of the remaining owner matches (case M1 of the design review, open). A delete that frees a bucket also removes the routes
 covering its node from the bucket above, since the empty bucket shows that
 none of them is live. A split tries every node of the key's path from the
 shallowest usable depth, so that a bucket whose routes all lie under one node

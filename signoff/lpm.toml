@@ -35,6 +35,13 @@ model = ["models/fakeram7_256x256.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]",
+         "req_data[21]", "req_data[22]", "req_data[23]", "req_data[24]"]
+reason = "bits 24 to 16 are reserved in every packet format and ignored, as the interface specifies"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
