@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is a run of the flow or of the sign-off command that decided
+something. The record named in the last column gives the paths or report
+lines, the diagnosis and what followed. Slack is in ps, at SS unless the
+column says otherwise; hold is the worst of SS and FF. Area is the standard
+cell area without fill, taps or macros.
+
+====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
+Run   Commit (RTL)  PREFIXES  Stage reached       WNS     TNS    Hold   Overflow  DRC    Area     Record
+====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
+R1    db9e665       30        synthesis           (+3)    0      n/a    n/a       n/a    5,202    ``trial_synthesis.rst``
+R2    db9e665       30        timing repair       +55.9   0      -2.0   n/a       n/a    6,375    ``trial_placement.rst``
+R3    db9e665       30        placement IR        n/a     n/a    n/a    n/a       n/a    6,375    ``trial_placement.rst``
+R4    db9e665       30        routed, extracted   +20.9   0      +9.2   0         0      6,456    ``first_route.rst``
+R5    5694b33       30        sign-off, timing    +31.4   0      +8.7   0         0      6,456    ``first_route.rst``
+R6    5694b33       30        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_and_mutants.rst``
+R7    5694b33       30        whole sign-off      n/a     n/a    n/a    0         117    6,456    ``signoff_r8.rst``
+R8    dcb8b56       30        whole sign-off      +31.3   0      +12.0  0         0      6,572    ``signoff_r8.rst``
+====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
+
+The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
+and R3 time the placed design with ideal clocks. R4 is the flow's own
+extracted timing, R5, R7 and R8 the sign-off command's. The DRC count of R7
+is the number of markers in rules that stock blocks do not break, on the
+windows that the deck ran on.
