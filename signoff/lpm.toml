@@ -25,15 +25,15 @@ sdc = ["constraints/lpm_shift.sdc"]
 # Memories, with the project's behavioural models
 [[macro]]
 name = "fakeram_256x128"
-model = ["models/fakeram_256x128.sv"]
+model = ["models/fakeram_256x128.sv", "models/lpm_ram_model.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.sv"]
+model = ["models/fakeram7_256x256.sv", "models/lpm_ram_model.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
+model = ["models/fakeram7_256x32.sv", "models/lpm_ram_model.sv"]
 
 # Reserved request bits
 [[allow]]
