@@ -256,9 +256,9 @@ Floorplan
 
 The outline is a rectangle of about 1.6 to 1 with the short side west, at a
 starting utilization of 48% (standard cells, taps and macros over the core).
-With 33,899 um2 of macros and the 5,202 um2 of cells of the first synthesis,
-the core is 361.5 um wide and 226.0 um tall (1.60 to 1), and the die 365.85
-um by 230.31 um (84,259 um2). This outline is frozen with the RTL. The
+With 33,899 um2 of macros and the 5,202 um2 of cells of the first synthesis
+(run R1), the floorplan of run R2 has a core 361.5 um wide and 226.0 um tall
+(1.60 to 1), and a die of 365.85 um by 230.31 um (84,259 um2). This outline is frozen with the RTL. The
 west region is 112.3 um wide and the middle band 58.0 um tall.
 
 - The bucket macros stand in two rows, one against the north edge and one
