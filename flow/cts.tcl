@@ -8,26 +8,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Buffer every port that meets logic directly
-# Sign-off wants a buffer at each port that switches. A port whose net
-# already ends in one buffer keeps it, and the clock ports get theirs from
-# the tree builder.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk scan_clk}} {
-        continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
-    incr port_buffers
-}
-detailed_placement
-puts "cts: buffered $port_buffers ports"
-
 # Find the clock mux and the net it drives
 set root_net [clock_root_net]
 set mux [[$root_net getFirstOutput] getInst]

@@ -8,6 +8,41 @@ setup_timing
 estimate_parasitics -placement
 puts "repair: before, WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
 
+# Buffer every port that meets logic directly
+# Sign-off wants a buffer at each port that switches. A port whose net
+# already ends in one buffer keeps it, and the clock ports get theirs from
+# the tree builder.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk scan_clk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+}
+puts "repair: buffered $port_buffers ports"
+
+# Keep the port buffers through setup repair
+# The repair removes buffers that it finds useless for timing, the port
+# buffers among them, so they are held until it is done.
+set port_buffer_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk scan_clk}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+        lappend port_buffer_cells [[[lindex $iterms 0] getInst] getName]
+    }
+}
+set_dont_touch $port_buffer_cells
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis in the functional constraints, and the
 # repair leaves such ports unbuffered unless told, so its tree comes from here.
@@ -15,6 +50,7 @@ repair_design -case_ports
 
 # Repair setup with the clock ideal
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $port_buffer_cells
 
 # Legalize the new cells
 detailed_placement
