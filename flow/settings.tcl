@@ -364,7 +364,10 @@ proc macro_clock_leads {{scene func_ss}} {
 # The hold margin covers the gap to sign-off, which times each corner in a
 # session of its own and so refers the port budgets to another register.
 set hold_margin 8.0
-set eco_hold_margin 3.0
+
+# The ECO keeps 6 ps of hold in every scene, because flat timing at the top
+# reads hold inside the block 4 to 6 ps worse than the block alone.
+set eco_hold_margin 6.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
