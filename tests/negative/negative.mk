@@ -1,0 +1,12 @@
+# Own checks on bad inputs
+
+.PHONY: own-checks-negative
+
+NEGATIVE_DIR := build/negative
+
+# Each check runs on its good input and on bad copies made from it, in
+# NEGATIVE_DIR. The target passes when every good input passes and every bad
+# copy fails with the check's own line for its fault.
+own-checks-negative:
+	@NEGATIVE_DIR=$(NEGATIVE_DIR) NEGATIVE_MAKE="$(MAKE)" NEGATIVE_PNR="$(PNR)" NEGATIVE_PNR_ENV="$(PNR_ENV)" \
+	    PYTHON_EXE=$(PYTHON_EXE) bash tests/negative/run.sh

@@ -1,0 +1,180 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+
+set -u
+cd "$(dirname "$0")/../.."
+out=${NEGATIVE_DIR:-build/negative}
+make_command=${NEGATIVE_MAKE:-make}
+python=${PYTHON_EXE:-python3}
+pnr=${NEGATIVE_PNR:?run this through make own-checks-negative}
+read -r -a pnr_env <<< "${NEGATIVE_PNR_ENV:?run this through make own-checks-negative}"
+passed=0
+failed=0
+missed=()
+start=$SECONDS
+
+# Count one outcome
+score() {
+    if [ "$1" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        missed+=("$2")
+    fi
+}
+
+# Make a bad input, which must succeed
+make_input() {
+    local name=$1 log=$2
+    shift 2
+    mkdir -p "$(dirname "$log")"
+    if "$@" > "$log" 2>&1; then
+        grep -h -E "^[a-z_]+: " "$log" | sed "s/^/negative: $name: /"
+        return 0
+    fi
+    echo "negative: $name: the bad input could not be made, see $log"
+    tail -n 5 "$log" | sed 's/^/    /'
+    score fail "$name input"
+    return 1
+}
+
+# Run a check on its good input, which must pass and print the given line
+# The words of the message can be set in good_word and bad_word.
+good() {
+    local name=$1 log=$2 pattern=$3
+    shift 3
+    mkdir -p "$(dirname "$log")"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -h -m 1 -E "$pattern" "$log")
+    if [ $status -eq 0 ] && [ -n "$line" ]; then
+        echo "negative: $name: good input ${good_word:-passes}: $line"
+        score pass
+    else
+        echo "negative: $name: good input FAILS (exit $status), see $log"
+        tail -n 5 "$log" | sed 's/^/    /'
+        score fail "$name good"
+    fi
+}
+
+# Run a check on a bad input, which must fail with the given line
+bad() {
+    local name=$1 log=$2 pattern=$3
+    shift 3
+    mkdir -p "$(dirname "$log")"
+    "$@" > "$log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -h -m 1 -E "$pattern" "$log")
+    if [ $status -ne 0 ] && [ -n "$line" ]; then
+        echo "negative: $name: bad input ${bad_word:-fails} (exit $status): $line"
+        score pass
+    elif [ $status -eq 0 ]; then
+        echo "negative: $name: bad input PASSES, see $log"
+        score fail "$name bad"
+    else
+        echo "negative: $name: bad input fails (exit $status) without the line /$pattern/, see $log"
+        tail -n 5 "$log" | sed 's/^/    /'
+        score fail "$name bad"
+    fi
+}
+
+# Look for a further line in a log already judged
+also() {
+    local name=$1 log=$2 pattern=$3
+    local line
+    line=$(grep -h -m 1 -E "$pattern" "$log")
+    if [ -n "$line" ]; then
+        echo "negative: $name: also: $line"
+        score pass
+    else
+        echo "negative: $name: no line /$pattern/ in $log"
+        score fail "$name line"
+    fi
+}
+
+layout() {
+    env "${pnr_env[@]}" "$@"
+}
+
+fault_copy() {
+    layout FAULT=$1 FAULT_SOURCE=$2 FAULT_TARGET=$3 $pnr tests/negative/layout_faults.tcl
+}
+
+run_make() {
+    $make_command --no-print-directory "$@"
+}
+
+rm -rf "$out"
+mkdir -p "$out"
+echo "negative: bad inputs and logs in $out"
+
+# Layer and track check
+# The GDS copy holds an M8 wire and an M7 wire on a reserved track. Both
+# runs take the DEF through a link, so that make sees no layout stage to run.
+dir=$out/check_layers
+mkdir -p "$dir/good"
+ln -s "$(realpath build/gds/lpm.gds)" "$dir/good/lpm.gds"
+ln -s "$(realpath build/pnr/final.def)" "$dir/good/final.def"
+ln -s "$(realpath build/pnr/final.def)" "$dir/final.def"
+good check_layers "$dir/good.log" "^check_layers: pass$" \
+    run_make check-layers CHECK_GDS="$dir/good/lpm.gds" CHECK_DEF="$dir/good/final.def"
+if make_input check_layers "$dir/input.log" \
+        "$python" tests/negative/gds_faults.py --def build/pnr/final.def --out "$dir/lpm.gds" build/gds/lpm.gds; then
+    bad check_layers "$dir/bad.log" "lpm.gds: FAIL, shapes above the top layer" \
+        run_make check-layers CHECK_GDS="$dir/lpm.gds" CHECK_DEF="$dir/final.def"
+    also check_layers "$dir/bad.log" "lpm.gds: FAIL, [0-9]+ shapes within spacing of a reserved track"
+fi
+
+# Grid share, with the M6 straps three times as wide
+dir=$out/grid_share
+good grid_share "$dir/good.log" "^grid_share: pass$" \
+    layout GRID_DB=build/pnr/2_pdn.odb $pnr scripts/grid_share.tcl
+if make_input grid_share "$dir/input.log" fault_copy grid_wide build/pnr/2_pdn.odb "$dir/2_pdn.odb"; then
+    bad grid_share "$dir/bad.log" "^grid_share: M6 .*limit 25%: FAIL$" \
+        layout GRID_DB="$dir/2_pdn.odb" $pnr scripts/grid_share.tcl
+fi
+
+# Floorplan and scan check, with a macro off its edge and with a chain cut
+dir=$out/check_floorplan
+good check_floorplan "$dir/good.log" "^check_floorplan: pass$" \
+    layout CHECK_DB=build/pnr/5_stitch.odb $pnr scripts/check_floorplan.tcl
+if make_input check_floorplan "$dir/macro/input.log" \
+        fault_copy macro_off_edge build/pnr/5_stitch.odb "$dir/macro/5_stitch.odb"; then
+    bad check_floorplan "$dir/macro/bad.log" "^check_floorplan: macro_edges +FAIL .*against neither edge" \
+        layout CHECK_DB="$dir/macro/5_stitch.odb" $pnr scripts/check_floorplan.tcl
+fi
+if make_input check_floorplan "$dir/chain/input.log" \
+        fault_copy chain_cut build/pnr/5_stitch.odb "$dir/chain/5_stitch.odb"; then
+    bad check_floorplan "$dir/chain/bad.log" "^check_floorplan: scan_chains +FAIL .*is broken after" \
+        layout CHECK_DB="$dir/chain/5_stitch.odb" $pnr scripts/check_floorplan.tcl
+fi
+
+# SLVT share, with cells swapped to SLVT up to 30%
+dir=$out/vt_share
+good vt_share "$dir/good.log" "^vt_share: PASS$" \
+    run_make vt-share VT_DATABASE=build/pnr/final.odb OWN_CHECKS="$dir/good"
+if make_input vt_share "$dir/input.log" fault_copy slvt_swap build/pnr/final.odb "$dir/final.odb"; then
+    bad vt_share "$dir/bad.log" "^vt_share: SLVT .*limit 25%: FAIL$" \
+        run_make vt-share VT_DATABASE="$dir/final.odb" OWN_CHECKS="$dir/bad"
+fi
+
+# Clock report
+# It gives figures and no verdict. The one stop it has is a clock that it
+# cannot trace, which a copy with the clk port cut from its loads shows.
+dir=$out/clock_report
+good_word=reports good clock_report "$dir/good.log" "^clock_report: func_ss insertion delay" \
+    layout CLOCK_STAGE=final $pnr scripts/clock_report.tcl
+if make_input clock_report "$dir/input.log" fault_copy clock_open build/pnr/final.odb "$dir/final.odb"; then
+    bad_word=stops bad clock_report "$dir/bad.log" "clk drives no cell" \
+        layout PNR_DIR="$dir" CLOCK_STAGE=final $pnr scripts/clock_report.tcl
+fi
+
+# Summary
+for name in "${missed[@]+"${missed[@]}"}"; do
+    echo "negative: missed $name"
+done
+echo "negative: took $((SECONDS - start)) s"
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
