@@ -151,6 +151,25 @@ if make_input check_floorplan "$dir/chain/input.log" \
         layout CHECK_DB="$dir/chain/5_stitch.odb" $pnr scripts/check_floorplan.tcl
 fi
 
+# Scan shift simulation
+# The trace of the chains runs first and must catch a cut chain. An inverted
+# link passes the trace of its own netlist, so that copy is shifted against
+# the chains of the good netlist.
+dir=$out/scan_shift
+good scan_shift "$dir/good.log" "^scan_shift: PASS$" \
+    run_make scan-shift OWN_CHECKS="$dir/good"
+if make_input scan_chains "$dir/cut/input.log" "$python" tests/negative/netlist_faults.py scan-cut \
+        --register "u_front.u_queue.count[1]" --out "$dir/cut/final.v" build/pnr/final.v; then
+    bad scan_chains "$dir/cut/bad.log" "^scan_chains: chain [0-9]+: broken after" \
+        run_make scan-shift SCAN_NETLIST="$dir/cut/final.v" OWN_CHECKS="$dir/cut"
+fi
+if make_input scan_shift "$dir/inverted/input.log" "$python" tests/negative/netlist_faults.py scan-invert \
+        --register "u_front.u_queue.count[1]" --out "$dir/inverted/final.v" build/pnr/final.v; then
+    bad scan_shift "$dir/inverted/bad.log" "^lpm_scan_tb: chain [0-9]+: [0-9]+ bits checked, [1-9][0-9]* mismatches: FAIL" \
+        run_make scan-shift SCAN_NETLIST="$dir/inverted/final.v" SCAN_REFERENCE=build/pnr/final.v \
+        OWN_CHECKS="$dir/inverted"
+fi
+
 # SLVT share, with cells swapped to SLVT up to 30%
 dir=$out/vt_share
 good vt_share "$dir/good.log" "^vt_share: PASS$" \
@@ -158,6 +177,29 @@ good vt_share "$dir/good.log" "^vt_share: PASS$" \
 if make_input vt_share "$dir/input.log" fault_copy slvt_swap build/pnr/final.odb "$dir/final.odb"; then
     bad vt_share "$dir/bad.log" "^vt_share: SLVT .*limit 25%: FAIL$" \
         run_make vt-share VT_DATABASE="$dir/final.odb" OWN_CHECKS="$dir/bad"
+fi
+
+# Four-state reset check, with the reset of the engine's emit_pending removed
+dir=$out/xcheck
+good xcheck "$dir/good.log" "^xcheck: PASS$" \
+    run_make xcheck OWN_CHECKS="$dir/good"
+if make_input xcheck "$dir/input.log" "$python" tests/negative/netlist_faults.py reset-drop \
+        --register u_engine.emit_pending --out "$dir/final.v" build/pnr/final.v; then
+    bad xcheck "$dir/bad.log" \
+        "^xcheck: netlist: (bench FAIL .*(req_ready|rsp_valid) is unknown|FAIL, [0-9]+ of [0-9]+ edges after reset saw an unknown)" \
+        run_make xcheck XCHECK_NETLIST="$dir/final.v" OWN_CHECKS="$dir/bad"
+    also xcheck "$dir/bad.log" "^xcheck: netlist: FAIL in"
+    also xcheck "$dir/bad.log" "^xcheck: rtl: pass"
+fi
+
+# Flavor twins, on a netlist that holds a decap cell
+# Both simulations write the twins first, so the good input is the xcheck run above.
+dir=$out/flavor_twins
+also flavor_twins "$out/xcheck/good.log" "^flavor_twins: [0-9]+ LVT and SLVT cells mapped to RVT"
+if make_input flavor_twins "$dir/input.log" "$python" tests/negative/netlist_faults.py unmodeled-cell \
+        --out "$dir/final.v" build/pnr/final.v; then
+    bad flavor_twins "$dir/bad.log" "^flavor_twins: DECAP[0-9a-z]+_ASAP7_75t_L has no RVT model" \
+        run_make xcheck XCHECK_NETLIST="$dir/final.v" OWN_CHECKS="$dir"
 fi
 
 # Clock report
