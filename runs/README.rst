@@ -18,10 +18,12 @@ R5    5694b33       30        sign-off, timing    +31.4   0      +8.7   0       
 R6    5694b33       30        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_and_mutants.rst``
 R7    5694b33       30        whole sign-off      n/a     n/a    n/a    0         117    6,456    ``signoff_r8.rst``
 R8    dcb8b56       30        whole sign-off      +31.3   0      +12.0  0         0      6,572    ``signoff_r8.rst``
+N1    dcb8b56       30        own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``own_checks_failing.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
 and R3 time the placed design with ideal clocks. R4 is the flow's own
 extracted timing, R5, R7 and R8 the sign-off command's. The DRC count of R7
 is the number of markers in rules that stock blocks do not break, on the
-windows that the deck ran on.
+windows that the deck ran on. N1 runs the project's own checks on the R8
+build and on bad copies of their inputs.
