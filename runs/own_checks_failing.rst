@@ -106,12 +106,16 @@ bad input of the trace.
 
 In the four-state reset run the fault is found by the bench inside the
 run, which checks ``req_ready`` and ``rsp_valid`` at every edge and ends the
-run at the first unknown value. The reset module's own tally then prints
-``lpm_xcheck: PASS, 3 edges after reset without an unknown control output``
-in the same log, and the view fails only on the simulator's exit status.
-The tally alone therefore never sees an unknown ``req_ready`` or
-``rsp_valid``. Its own count covers the scan outputs and the ``scan_clk``
-edges, which the bench does not check, and no bad input of N1 reaches it.
+run at the first unknown value. In N1 the reset module's own tally then
+printed ``lpm_xcheck: PASS, 3 edges after reset without an unknown control
+output`` in the same log, and the view failed only on the simulator's exit
+status. The module now also fails when the bench has counted a failure, and
+on the same bad copy it prints::
+
+    xcheck: netlist: FAIL, the bench failed 1 checks, 3 edges after reset
+
+Its own count still covers only the scan outputs and the ``scan_clk`` edges
+beyond what the bench checks, and no bad input of N1 reaches that count.
 
 The layer and track check had been seen failing on three GDS and DEF copies
 after R8 (``signoff_r8.rst``), made by a script that the project does not hold. N1 repeats two of

@@ -76,8 +76,15 @@ module lpm_xcheck;
                  unknown_count[index], unknown_count[index] == 1 ? "" : "s", first_unknown[index],
                  last_unknown[index]);
     end
+    // Fail on the bench's own misses too
+    // The bench checks req_ready and rsp_valid at every edge and ends the run
+    // at its first unknown one, which can come a few edges after this module
+    // arms.
     if (!armed)
       $display("lpm_xcheck: FAIL, the run ended before req_ready rose");
+    else if (bench.failures > 0)
+      $display("lpm_xcheck: FAIL, the bench failed %0d checks, %0d edges after reset", bench.failures,
+               edges_checked);
     else if (unknown_edges > 0)
       $display("lpm_xcheck: FAIL, %0d of %0d edges after reset saw an unknown control output", unknown_edges,
                edges_checked);
