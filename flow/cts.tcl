@@ -61,10 +61,13 @@ proc hang_macro {inst clock_iterm target} {
     $buffer setPlacementStatus PLACED
     set pin "[$inst getName]/[[$clock_iterm getMTerm] getName]"
 
-    # Try the nets within reach of the pin first, then all of them
+    # Try the nets within reach of the pin first, then the farther ones
     # A long wire from the middle band to the pin's end of the macro routes
     # faster than its estimate, and the macro's clock then runs early, so a
     # far net is taken only where no near one comes within the tolerance.
+    # Nets from across the die are never tried: hung on the root's first
+    # levels, the east bucket macros broke the clock slew limit at their
+    # buffers and ran 110 to 160 ps earlier than estimated once routed.
     set near {}
     set far {}
     foreach tree_net $tree {
@@ -74,7 +77,7 @@ proc hang_macro {inst clock_iterm target} {
         set candidate [list $tree_net [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] $distance]
         if {$distance <= $::macro_clock_reach} {
             lappend near $candidate
-        } else {
+        } elseif {$distance <= $::macro_clock_far_reach} {
             lappend far $candidate
         }
     }

@@ -238,6 +238,7 @@ set macro_clock_tolerance 8.0
 set macro_clock_tries 8
 set macro_clock_wire_delay 0.1
 set macro_clock_reach 150.0
+set macro_clock_far_reach 300.0
 
 # Clock measures
 # Late rising arrival of clk at a pin
