@@ -64,6 +64,7 @@ CHECK_DB ?= $(PNR_DIR)/5_stitch.odb
 GRID_DB ?= $(PNR_DIR)/2_pdn.odb
 PICTURE_DEF ?= $(PNR_DIR)/7_repair.def
 PICTURE_PNG ?= $(PNR_DIR)/lpm.png
+PICTURE_LAYERS ?=
 
 ir: $(PNR_DIR)/$(IR_STAGE).odb
 	$(call run_layout,flow/ir.tcl,ir)
@@ -75,7 +76,7 @@ check-floorplan: $(CHECK_DB)
 	$(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
 
 picture: $(PICTURE_DEF)
-	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_LAYERS="$(PICTURE_LAYERS)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE_PNG)"

@@ -12,9 +12,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def_file
 
-# Show the cells and macros without wires
+# Show the cells and macros, and the wires of the layers asked for
+set wire_layers [setting_from_env PICTURE_LAYERS ""]
 set options {}
-foreach {control visible} {Layers/* false Nets/* false {Misc/Detailed view} true} {
+set controls [list Layers/* false Nets/* [expr {[llength $wire_layers] > 0}] {Misc/Detailed view} true]
+foreach layer $wire_layers {
+    lappend controls Layers/$layer true
+}
+foreach {control visible} $controls {
     lappend options -display_option [list $control $visible]
 }
 
