@@ -251,16 +251,20 @@ DELETE
 ~~~~~~
 
 Let B be the bucket that the key reads, O its owner, and E the entries of B
-equal to the route.
+equal to the route. When B's node count is 1 and O is not a root, an occupied
+entry of B that neither lies under O nor covers O is a stale copy, and S is
+the set of them. A split of a bucket shared by two nodes leaves such copies
+in the bucket that the other node keeps (INSERT step 4 with C equal to O).
+When the node count is above 1, or O is a root, S is empty.
 
 1. With no owner, or E empty: NOT_FOUND, with bucket B and its occupancy (0
-   and 0 with no owner).
-2. If E is all of B's occupied entries and B's node count is 1, B is freed and
-   O's pointer is cleared. If a node above O on the path has a valid pointer,
+   and 0 with no owner). Stale copies count in that occupancy.
+2. If E and S together are all of B's occupied entries and B's node count is
+   1, B is freed and O's pointer is cleared. If a node above O on the path has a valid pointer,
    the deepest such node's bucket A loses, in the same step, every entry that
    matches the key with a length below 6 times O's depth. Status OK, bucket B,
    occupancy 0.
-3. Otherwise E's entries are emptied. If then B holds P/4 entries or fewer
+3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries or fewer
    (rounded down), B's node count is 1 and O is not a root, a merge is tried:
 
    - The partner is the node of O's level whose bit in the parent's bitmap is

@@ -215,7 +215,17 @@ lookups. A merge then needs no free bucket, so the plan's reserve bucket is
 dropped, and a merge costs two slots rather than three. Merging only buckets
 with a node count of 1 keeps a merge from leaving copies in a bucket shared
 with another node, but a split of a shared bucket can still leave copies that
-no key of the remaining owner matches (case M1 of the design review, open). A delete that frees a bucket also removes the routes
+no key of the remaining owner matches (case M1 of the design review).
+
+After the RTL freeze, a DELETE also empties these stale copies (interface,
+DELETE). The packet model's counterexample to the frozen rule is the reason
+for that RTL change (run record Protocol fix, run F1): a merge after such a
+split put a route into one bucket twice, and in a larger case showed a
+deleted route again. The engine forms the stale set from the flags that the
+walk already captures (occupied, under and covering at O's depth, exact) and
+the node count, so the change costs no slot and no logic in the lookup path.
+
+A delete that frees a bucket also removes the routes
 covering its node from the bucket above, since the empty bucket shows that
 none of them is live. A split tries every node of the key's path from the
 shallowest usable depth, so that a bucket whose routes all lie under one node

@@ -388,7 +388,6 @@ module lpm_engine
   logic [PREFIXES-1:0] cover2_b;
   logic any_exact;
   logic full;
-  logic all_exact;
   logic usable1;
   logic usable2;
   logic [5:0] occupancy_b;
@@ -411,11 +410,24 @@ module lpm_engine
     cover2_b <= cover2_now;
     any_exact <= |match_exact;
     full <= &match_occupied;
-    all_exact <= !(|(match_occupied & ~match_exact));
     usable1 <= usable1_now;
     usable2 <= usable2_now;
     occupancy_b <= occupied_now;
   end
+
+  // Drop stale copies with the route
+  // In a bucket with one owner below the root, an entry that neither lies
+  // under nor covers the owner was left by a split of the bucket while it was
+  // shared. A delete empties it with the route.
+  logic [PREFIXES-1:0] under_o_b;
+  logic [PREFIXES-1:0] cover_o_b;
+  logic [PREFIXES-1:0] stale_b;
+  logic [PREFIXES-1:0] dropped_b;
+
+  assign under_o_b = (depth_o == 2'd1) ? under1_b : under2_b;
+  assign cover_o_b = (depth_o == 2'd1) ? cover1_b : cover2_b;
+  assign stale_b = (depth_o != 2'd0 && count_b == 10'd1) ? (occupied_b & ~under_o_b & ~cover_o_b) : '0;
+  assign dropped_b = exact_b | stale_b;
 
   // Flags of a second bucket (merge partner or the bucket above)
   logic second_clk;
@@ -507,7 +519,7 @@ module lpm_engine
     case (state)
       SPLIT_COUNT: count_bits = under_c | cover_c;
       SPLIT_SIZE: count_bits = under_c;
-      DELETE_COUNT: count_bits = occupied_b & ~exact_b;
+      DELETE_COUNT: count_bits = occupied_b & ~dropped_b;
       FREE_COUNT: count_bits = occupied_s & ~cover_o_s;
       MERGE_COUNT: count_bits = occupied_s;
       default: count_bits = taken & ~hit_s;
@@ -573,7 +585,7 @@ module lpm_engine
   // Lower side wins a tie
   assign take_lower = lower_found_q && (!upper_found_q || ((o_slice - lower_index_q) <= (upper_index_q - o_slice)));
 
-  assign run_now = partner_read && (bucket_q != bucket_b) && (count_q == 10'd1) && (size_q <= 6'(QUARTER)) && !(|(occupied_s & ~hit_s & occupied_b & ~exact_b));
+  assign run_now = partner_read && (bucket_q != bucket_b) && (count_q == 10'd1) && (size_q <= 6'(QUARTER)) && !(|(occupied_s & ~hit_s & occupied_b & ~dropped_b));
 
   // New entry
   logic [63:0] value_mask;
@@ -786,16 +798,16 @@ module lpm_engine
         empty_bits = under_c;
       end
       DELETE: begin
-        empty_bits = exact_b;
+        empty_bits = dropped_b;
       end
       FREE_CLEAR: begin
         empty_bits = cover_o_s;
       end
       default: begin
         if (run_now) begin
-          empty_bits = (exact_b & ~taken) | (taken & hit_s);
+          empty_bits = (dropped_b & ~taken) | (taken & hit_s);
         end else begin
-          empty_bits = exact_b | taken;
+          empty_bits = dropped_b | taken;
         end
       end
     endcase
@@ -813,7 +825,7 @@ module lpm_engine
     end
   end
 
-  assign allow_next = ~occupied_b | exact_b;
+  assign allow_next = ~occupied_b | dropped_b;
 
   assign controls_load = (state == FIRST) || (state == REPLACE) || (state == ROOM) || (state == SPLIT_FILL) || (state == SPLIT_REWRITE && !free_busy) || (state == DELETE) || (state == FREE_CLEAR && !free_busy) || (state == MERGE_DECIDE && !free_busy) || (state == MERGE_READ);
 
@@ -1033,7 +1045,7 @@ module lpm_engine
         end
 
         DELETE_CHOOSE: begin
-          if (all_exact && count_b == 10'd1) begin
+          if (remain == 6'd0 && count_b == 10'd1) begin
             state <= FREE;
           end else if (remain <= 6'(QUARTER) && count_b == 10'd1 && depth_o != 2'd0) begin
             state <= MERGE_SEARCH;
@@ -1262,7 +1274,7 @@ module lpm_engine
         remain <= count_result;
       end
       DELETE_CHOOSE: begin
-        status_occupancy <= (all_exact && count_b == 10'd1) ? 6'd0 : remain;
+        status_occupancy <= remain;
       end
       DELETE: begin
         bucket_row <= bucket_b;

@@ -152,6 +152,13 @@ package lpm_ref_pkg;
     return entry_matches(entry, key) && entry.length < 6 * depth;
   endfunction
 
+  // In a bucket with one owner below the root, an entry that neither lies under nor covers the
+  // owner is a stale copy, left by a split of the bucket while it was shared.
+  function automatic bit entry_stale(entry_t entry, bit [63:0] key, int depth, int owners);
+    return occupied(entry) && owners == 1 && depth > 0 && !entry_under(entry, key, depth) &&
+           !entry_covers(entry, key, depth);
+  endfunction
+
   function automatic bit [5:0] slice(bit [63:0] key, int depth);
     return depth == 1 ? key[63:58] : key[57:52];
   endfunction
@@ -239,6 +246,7 @@ package lpm_ref_pkg;
     bit          last_merge_tried;
     bit          last_freed;
     bit          last_above;
+    int          last_stale;
     int          last_split_depth;
 
     function new();
@@ -416,6 +424,7 @@ package lpm_ref_pkg;
       last_merge_tried = 1'b0;
       last_freed = 1'b0;
       last_above = 1'b0;
+      last_stale = 0;
       last_split_depth = -1;
       case (packet[127:125])
         OP_INSERT: response = insert(packet);
@@ -548,6 +557,7 @@ package lpm_ref_pkg;
       int owner_depth;
       int bucket;
       int equal = 0;
+      int stale = 0;
       int used;
       node_t node;
       node_t parent;
@@ -566,18 +576,21 @@ package lpm_ref_pkg;
       owner_depth = int'(path.owner);
       bucket = int'(path.bucket);
       used = occupancy(bucket);
-      for (int i = 0; i < PREFIXES; i++)
+      for (int i = 0; i < PREFIXES; i++) begin
         if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) equal++;
+        else if (entry_stale(buckets[bucket][i], key, owner_depth, node_count[bucket])) stale++;
+      end
       if (equal == 0) return status_word(ST_NOT_FOUND, 1'b0, 1'b0, 8'(bucket), used, tag);
 
-      // last routes of a bucket with one node
-      if (equal == used && node_count[bucket] == 1) begin
+      // last routes of a bucket with one node, besides stale copies
+      if (equal + stale == used && node_count[bucket] == 1) begin
         node = path.node[owner_depth];
         node.bucket = 8'd0;
         node.bucket_valid = 1'b0;
         write_node(owner_depth, int'(path.row[owner_depth]), node);
         release_bucket(bucket);
         last_freed = 1'b1;
+        last_stale = stale;
         last_slots = 1;
         for (int depth = owner_depth - 1; depth >= 0; depth--)
           if (path.node[depth].bucket_valid) begin
@@ -592,10 +605,12 @@ package lpm_ref_pkg;
         return status_word(ST_OK, 1'b0, 1'b0, 8'(bucket), 0, tag);
       end
 
-      // remove the equal entries
+      // remove the equal entries and the stale copies
       for (int i = 0; i < PREFIXES; i++)
-        if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value)
+        if ((buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) ||
+            entry_stale(buckets[bucket][i], key, owner_depth, node_count[bucket]))
           write_entry(bucket, i, empty_entry());
+      last_stale = stale;
       last_slots = 1;
 
       // merge with the nearest sibling

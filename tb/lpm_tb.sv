@@ -2016,6 +2016,106 @@ module lpm_tb;
       for (int vrf = 2; vrf < 6; vrf++) insert(8'(vrf), fresh_key(9, 9), 24, 8);
     endtask
 
+    // Protocol model findings
+
+    // Delete a route once in every bucket that its keys read and that holds it.
+    task delete_everywhere(bit [7:0] vrf, bit [63:0] value, int length);
+      bit [63:0] keys [$];
+      bit [63:0] base = value & prefix_mask(length);
+      steering_keys(vrf, base, length, keys);
+      foreach (keys[i]) begin
+        int bucket;
+        quiet();
+        bucket = model.bucket_of(vrf, keys[i]);
+        if (bucket >= 0 && model.holds(bucket, base, length)) delete_route(vrf, keys[i], length);
+      end
+    endtask
+
+    // B at root bit 4 and C at bit 9 share a bucket after a merge. A covering route of B splits it
+    // at B and leaves a copy in the bucket that C keeps, which no key of C matches. The route is
+    // deleted everywhere, then C's bucket merges with B's again.
+    task stale_copy(bit [7:0] vrf, int level2_base);
+      bit [63:0] keys_b [$];
+      bit [63:0] keys_c [$];
+      bit [63:0] covering = key_at(4, 0, 0) & prefix_mask(5);
+      bit [63:0] key;
+      int bucket_b;
+      int shared;
+      int split_b;
+
+      // trie and the two siblings' buckets
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(9), level2_base));
+      put(write_packet(1, level2_base, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_base + 1, 1'b1, 64'd0, 0));
+      quiet();
+      filled.delete();
+      fill(vrf, 4, -1, 10);
+      keys_b = filled;
+      filled.delete();
+      fill(vrf, 9, -1, 10);
+      keys_c = filled;
+      fill_root(vrf, 16, 63, 10);
+      key = fresh_key(4, 1);
+      insert(vrf, key, 24, 2200);
+      expect_split(1, "B gets a bucket");
+      bucket_b = int'(last_expected[41:34]);
+      keys_b.push_back(key);
+      fill_root(vrf, 16, 63, 10);
+      key = fresh_key(9, 1);
+      insert(vrf, key, 24, 2201);
+      expect_split(1, "C gets a bucket");
+      shared = int'(last_expected[41:34]);
+      keys_c.push_back(key);
+
+      // merge B's bucket into C's
+      shrink(vrf, bucket_b, QUARTER, 1'b1);
+      expect_merge_tried(1'b0, "partner above a quarter");
+      shrink(vrf, shared, QUARTER, 1'b1);
+      expect_merge_tried(1'b1, "C takes B's routes");
+      intent(model.node_count[shared] == 2, "B and C share a bucket");
+
+      // fill the shared bucket, then split it at B with a covering route
+      filled.delete();
+      fill(vrf, 4, -1, (PREFIXES - model.occupancy(shared)) / 2);
+      foreach (filled[i]) keys_b.push_back(filled[i]);
+      filled.delete();
+      fill(vrf, 9, -1, PREFIXES - model.occupancy(shared));
+      foreach (filled[i]) keys_c.push_back(filled[i]);
+      intent(model.occupancy(shared) == PREFIXES, "shared bucket full");
+      insert_everywhere(vrf, covering, 5, 2202);
+      split_b = model.bucket_of(vrf, key_at(4, 0, 0));
+      intent(split_b != shared && model.node_count[shared] == 1, "split at B leaves the bucket to C");
+      intent(model.holds(shared, covering, 5) && model.holds(split_b, covering, 5), "covering route in both buckets");
+      look_around(vrf, keys_b);
+
+      // delete the covering route everywhere: C's bucket keeps its copy
+      delete_everywhere(vrf, covering, 5);
+      intent(model.holds(shared, covering, 5), "copy that no key of C matches");
+      for (int i = 0; i < 8; i++) look(vrf, key_at(4 + i % 2, $urandom_range(63), 52'(rand64())));
+      settle();
+
+      // shrink both buckets: the first delete in C's drops the copy
+      shrink(vrf, split_b, QUARTER, 1'b1);
+      expect_merge_tried(1'b0, "C's bucket above a quarter");
+      key = keys_c.pop_back();
+      delete_route(vrf, key, 24);
+      intent(model.last_stale == 1 && !model.holds(shared, covering, 5), "delete in C's bucket drops the copy");
+      shrink(vrf, shared, QUARTER, 1'b1);
+      expect_merge_tried(1'b1, "C's bucket takes B's routes again");
+      for (int i = 0; i < 16; i++) look(vrf, key_at(4, $urandom_range(63), 52'(rand64())));
+      look_around(vrf, keys_b);
+      look_around(vrf, keys_c);
+    endtask
+
+    task run_models();
+      background = 25;
+      note("model findings from a fresh reset");
+      apply_reset(8);
+
+      note("M1: stale copy after a split of a shared bucket");
+      stale_copy(100, 10);
+    endtask
+
     // Longest-match sweep
 
     // A route of length L above 0 has the value 1 << (64 - L), so of the ladder only it and the
@@ -2327,7 +2427,10 @@ module lpm_tb;
         runs.run_reset();
         run_scan();
       end
-      "review": runs.run_review();
+      "review": begin
+        runs.run_review();
+        runs.run_models();
+      end
       "random": runs.run_random();
       "sweep": runs.run_sweep();
       default: fail($sformatf("unknown test %s", test_name));
