@@ -260,12 +260,18 @@ When the node count is above 1, or O is a root, S is empty.
 1. With no owner, or E empty: NOT_FOUND, with bucket B and its occupancy (0
    and 0 with no owner). Stale copies count in that occupancy.
 2. If E and S together are all of B's occupied entries and B's node count is
-   1, B is freed and O's pointer is cleared. If a node above O on the path has a valid pointer,
-   the deepest such node's bucket A loses, in the same step, every entry that
-   matches the key with a length below 6 times O's depth. Status OK, bucket B,
-   occupancy 0.
-3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries or fewer
-   (rounded down), B's node count is 1 and O is not a root, a merge is tried:
+   1, B is freed and O's pointer is cleared. If a node above O on the path has
+   a valid pointer, the deepest such node N's bucket A loses, in the same
+   step, every entry that matches the key with a length below 6 times O's
+   depth. If A is then empty and its node count is 1, A is freed too and N's
+   pointer is cleared, and the rule repeats with N in place of O: the bucket
+   of the deepest node above N with a valid pointer loses the entries that
+   match the key with a length below 6 times N's depth, and is freed when that
+   empties it and its node count is 1. Buckets are put on the free list in the
+   order they are freed, B first. Status OK, bucket B, occupancy 0.
+3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries
+   or fewer (rounded down), B's node count is 1 and O is not a root, a merge is
+   tried:
 
    - The partner is the node of O's level whose bit in the parent's bitmap is
      the nearest set bit to O's bit, on either side, the lower on a tie. The
@@ -327,11 +333,14 @@ DELETE OK, no merge tried, bucket not freed             1
 DELETE OK, merge tried (whether it runs or not)         2
 DELETE OK that frees the bucket, no bucket above        1
 DELETE OK that frees the bucket, bucket above           2
+Each bucket above that such a DELETE frees as well      one more
+Each further bucket above that it then rewrites         one more
 NODE_WRITE, NODE_COPY                                   1
 Any of the above after waiting behind another packet    one more
 ======================================================  =====
 
-So a split or a merge takes at most three slots. ``req_ready`` may also be 0
+So a split or a merge takes at most three slots, and a DELETE that frees
+buckets at all three depths takes five, six after waiting. ``req_ready`` may also be 0
 while configuration packets are waiting in the four-entry queue. A testbench
 should not depend on the exact cycles of that.
 
@@ -352,7 +361,7 @@ its status may see the tables before or after the update, for its own VRF and
 key. For one VRF and key, once a lookup sees an update applied, every later
 lookup of that VRF and key sees it too. Splits and merges do not change the
 result of any lookup. What can be seen is the route that the packet adds or
-removes, the covering routes that a DELETE removes from the bucket above when
+removes, the covering routes that a DELETE removes from the buckets above when
 it frees a bucket, and the structure that a NODE_WRITE or NODE_COPY changes. Two lookups of
 different keys may see one update at different times.
 

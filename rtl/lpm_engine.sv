@@ -108,6 +108,8 @@ module lpm_engine
     FREE_WAIT,
     FREE_COUNT,
     FREE_CLEAR,
+    FREE_HOLD,
+    FREE_UP,
     MERGE_SEARCH,
     MERGE_PICK,
     MERGE_READ,
@@ -327,7 +329,7 @@ module lpm_engine
   end
 
   // Read the node count of the bucket that a slot reads
-  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT);
+  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT || state == FREE_WAIT);
   assign free_read_row = bucket_pointer;
 
   always_ff @(posedge clk) begin
@@ -342,7 +344,7 @@ module lpm_engine
     if (count_pending && state == WALK) begin
       count_b <= free_read_count;
     end
-    if (count_pending && state == MERGE_WAIT) begin
+    if (count_pending && (state == MERGE_WAIT || state == FREE_WAIT)) begin
       count_q <= free_read_count;
     end
   end
@@ -430,6 +432,7 @@ module lpm_engine
   assign dropped_b = exact_b | stale_b;
 
   // Flags of a second bucket (merge partner or the bucket above)
+  logic [1:0] free_depth;
   logic second_clk;
   logic second_load;
   logic [PREFIXES-1:0] occupied_s;
@@ -445,11 +448,11 @@ module lpm_engine
     .gated_clk   (second_clk)
   );
 
-  // Keep the entries that cover the owner's depth
+  // Keep the entries that cover the node being cleared
   always_ff @(posedge second_clk) begin
     occupied_s <= match_occupied;
     hit_s <= match_hit;
-    cover_o_s <= (depth_o == 2'd1) ? cover1_now : cover2_now;
+    cover_o_s <= (free_depth == 2'd1) ? cover1_now : cover2_now;
   end
 
   // Sequence values
@@ -469,7 +472,9 @@ module lpm_engine
   logic [5:0] size_a;
   logic above_found;
   logic [7:0] above_bucket;
+  logic [1:0] above_depth;
   logic has_above;
+  logic chain_now;
   logic [7:0] bucket_a;
   logic partner_found;
   logic [8:0] partner_row;
@@ -499,17 +504,22 @@ module lpm_engine
 
   assign order_c = (depth_c == 2'd1) ? key[58] : key[52];
 
-  // Find the deepest valid pointer above the owner
+  // Find the deepest valid pointer above the node being cleared
   always_comb begin
     above_found = 1'b0;
     above_bucket = root_held[NODE_POINTER_HI:NODE_POINTER_LO];
-    if (depth_o == 2'd2 && depth1_node && l2_held[NODE_POINTER_VALID]) begin
+    above_depth = 2'd0;
+    if (free_depth == 2'd2 && depth1_node && l2_held[NODE_POINTER_VALID]) begin
       above_found = 1'b1;
       above_bucket = l2_held[NODE_POINTER_HI:NODE_POINTER_LO];
-    end else if (depth_o != 2'd0 && root_held[NODE_POINTER_VALID]) begin
+      above_depth = 2'd1;
+    end else if (free_depth != 2'd0 && root_held[NODE_POINTER_VALID]) begin
       above_found = 1'b1;
     end
   end
+
+  // Free the bucket above as well when the rewrite empties it and it has one node
+  assign chain_now = has_above && (size_a == 6'd0) && (count_q == 10'd1);
 
   // Shared population count
   logic [PREFIXES-1:0] count_bits;
@@ -730,6 +740,7 @@ module lpm_engine
       FREE_CLEAR: begin
         free_start = has_above && !free_busy;
         free_row = bucket_a;
+        free_step = chain_now ? STEP_DOWN : STEP_HOLD;
         free_occupancy = size_a;
       end
       MERGE_DECIDE: begin
@@ -882,7 +893,7 @@ module lpm_engine
         buffer_next[NODE_POINTER_VALID] = 1'b1;
       end
       FREE_CLEAR: begin
-        case (depth_o)
+        case (free_depth)
           2'd0: buffer_next = root_held;
           2'd1: buffer_next = l2_full;
           default: buffer_next = l3_full;
@@ -1063,7 +1074,7 @@ module lpm_engine
           state <= ISSUE;
         end
 
-        FREE: begin
+        FREE, FREE_UP: begin
           if (above_found) begin
             l2_mode <= MODE_OFF;
             l3_mode <= MODE_OFF;
@@ -1090,15 +1101,28 @@ module lpm_engine
 
         FREE_CLEAR: begin
           if (!free_busy) begin
-            root_write <= (depth_o == 2'd0);
-            l2_mode <= (depth_o == 2'd1) ? MODE_OVERRIDE : MODE_OFF;
-            l2_write <= (depth_o == 2'd1);
-            l3_mode <= (depth_o == 2'd2) ? MODE_OVERRIDE : MODE_OFF;
-            l3_write <= (depth_o == 2'd2);
+            root_write <= (free_depth == 2'd0);
+            l2_mode <= (free_depth == 2'd1) ? MODE_OVERRIDE : MODE_OFF;
+            l2_write <= (free_depth == 2'd1);
+            l3_mode <= (free_depth == 2'd2) ? MODE_OVERRIDE : MODE_OFF;
+            l3_write <= (free_depth == 2'd2);
             bucket_mode <= has_above ? MODE_OVERRIDE : MODE_OFF;
             bucket_write <= has_above;
             lane_load <= LOAD_NONE;
-            state <= ISSUE;
+            if (chain_now) begin
+              bubble_request <= 1'b1;
+              bubble_last <= 1'b0;
+              state <= FREE_HOLD;
+            end else begin
+              state <= ISSUE;
+            end
+          end
+        end
+
+        // Let the write pass the bucket stage before the next read
+        FREE_HOLD: begin
+          if (capture_engine) begin
+            state <= FREE_UP;
           end
         end
 
@@ -1275,11 +1299,12 @@ module lpm_engine
       end
       DELETE_CHOOSE: begin
         status_occupancy <= remain;
+        free_depth <= depth_o;
       end
       DELETE: begin
         bucket_row <= bucket_b;
       end
-      FREE: begin
+      FREE, FREE_UP: begin
         has_above <= above_found;
         bucket_a <= above_bucket;
         bucket_row <= above_bucket;
@@ -1288,6 +1313,9 @@ module lpm_engine
         size_a <= count_result;
       end
       FREE_CLEAR: begin
+        if (!free_busy && chain_now) begin
+          free_depth <= above_depth;
+        end
         bucket_row <= bucket_a;
         l2_row <= l2_path_row;
         l3_row <= l3_path_row;

@@ -247,6 +247,7 @@ package lpm_ref_pkg;
     bit          last_freed;
     bit          last_above;
     int          last_stale;
+    int          last_freed_above;
     int          last_split_depth;
 
     function new();
@@ -425,6 +426,7 @@ package lpm_ref_pkg;
       last_freed = 1'b0;
       last_above = 1'b0;
       last_stale = 0;
+      last_freed_above = 0;
       last_split_depth = -1;
       case (packet[127:125])
         OP_INSERT: response = insert(packet);
@@ -558,6 +560,7 @@ package lpm_ref_pkg;
       int bucket;
       int equal = 0;
       int stale = 0;
+      int cleared;
       int used;
       node_t node;
       node_t parent;
@@ -592,15 +595,27 @@ package lpm_ref_pkg;
         last_freed = 1'b1;
         last_stale = stale;
         last_slots = 1;
+
+        // The bucket above loses the routes covering the freed node. When that empties a
+        // bucket with one node, it is freed in turn, one slot for clearing its pointer.
+        cleared = owner_depth;
         for (int depth = owner_depth - 1; depth >= 0; depth--)
           if (path.node[depth].bucket_valid) begin
             int above = int'(path.node[depth].bucket);
             for (int i = 0; i < PREFIXES; i++)
-              if (entry_matches(buckets[above][i], key) && buckets[above][i].length < 7'(6 * owner_depth))
+              if (entry_matches(buckets[above][i], key) && buckets[above][i].length < 7'(6 * cleared))
                 write_entry(above, i, empty_entry());
             last_above = 1'b1;
-            last_slots = 2;
-            break;
+            last_slots++;
+            if (occupancy(above) > 0 || node_count[above] != 1) break;
+            node = path.node[depth];
+            node.bucket = 8'd0;
+            node.bucket_valid = 1'b0;
+            write_node(depth, int'(path.row[depth]), node);
+            release_bucket(above);
+            last_freed_above++;
+            last_slots++;
+            cleared = depth;
           end
         return status_word(ST_OK, 1'b0, 1'b0, 8'(bucket), 0, tag);
       end

@@ -132,6 +132,7 @@ module lpm_tb;
   int         isolated_checked = 0;
   int         resets_done = 0;
   int         void_transfers = 0;
+  int         freed_above = 0;
   bit [7:0]   statuses_seen = '0;
 
   bit         noise = 1'b0;
@@ -368,6 +369,7 @@ module lpm_tb;
       item.packet = packet;
       item.expected = model.apply(packet);
       item.slots = model.last_slots;
+      freed_above += model.last_freed_above;
       item.isolated = configs.size() == 0;
       item.low_count = 0;
       item.last_low = 0;
@@ -2107,10 +2109,195 @@ module lpm_tb;
       look_around(vrf, keys_c);
     endtask
 
+    // Send one packet of a route per bucket that its keys read, and one for the keys that read none,
+    // as the cooperating control plane does. done is 0 when an INSERT ended FULL or NO_BUCKET.
+    task route_everywhere(bit [2:0] opcode, bit [7:0] vrf, bit [63:0] value, int length, int hop, output bit done);
+      bit [63:0] keys [$];
+      bit [BUCKETS-1:0] seen = '0;
+      bit unowned = 1'b0;
+      done = 1'b1;
+      steering_keys(vrf, value & prefix_mask(length), length, keys);
+      foreach (keys[i]) begin
+        int bucket;
+        quiet();
+        bucket = model.bucket_of(vrf, keys[i]);
+        if (bucket >= 0 ? seen[bucket] : unowned) continue;
+        if (bucket >= 0) seen[bucket] = 1'b1;
+        else unowned = 1'b1;
+        if (opcode == OP_INSERT) alone(insert_packet(vrf, keys[i], length, hop));
+        else alone(delete_packet(vrf, keys[i], length));
+        if (last_expected[46:44] == ST_FULL || last_expected[46:44] == ST_NO_BUCKET) done = 1'b0;
+        remember(vrf, keys[i]);
+      end
+    endtask
+
+    // Take every free bucket with a first route in VRFs that own none, expect NO_BUCKET after the
+    // given count, and delete those routes again.
+    task count_free(int expected);
+      bit [63:0] key = key_at(63, 63, 52'h5a5a5);
+      int taken [$];
+      int vrf = 0;
+      background = 0;
+      while (taken.size() < expected && vrf < 256) begin
+        if (model.bucket_of(8'(vrf), key) < 0) begin
+          put(insert_packet(8'(vrf), key, 24, vrf));
+          drain();
+          taken.push_back(vrf);
+        end
+        vrf++;
+      end
+      quiet();
+      for (vrf = 0; vrf < 256 && model.bucket_of(8'(vrf), key) >= 0; vrf++) ;
+      if (vrf < 256) begin
+        insert(8'(vrf), key, 24, 1);
+        expect_status(ST_NO_BUCKET, 0, 0, $sformatf("no bucket after %0d first routes", expected));
+      end
+      foreach (taken[i]) begin
+        put(delete_packet(8'(taken[i]), key, 24));
+        drain();
+      end
+      quiet();
+      background = 25;
+    endtask
+
+    // Fill one VRF until splits have run, then delete every route the way the control plane does.
+    // With siblings, merges share buckets, and a bucket that deletes empty while it is shared stays
+    // allocated; every other bucket must come back.
+    task returned_buckets(bit [7:0] vrf, int level2_base, int level3_base, bit siblings, int count);
+      route_t own [$];
+      int splits_before = splits;
+      int freed_before = freed_above;
+      int free_before = model.free_count();
+      int shared = 0;
+      int holding = 0;
+      bit [63:0] bitmap = siblings ? bit64(0) | bit64(2) | bit64(5) : bit64(0);
+      bit [63:0] middle = siblings ? bit64(0) | bit64(3) | bit64(4) : bit64(0);
+      int rows = $countones(bitmap);
+      int leaves = $countones(middle);
+
+      // trie with a root default
+      for (int i = 0; i < rows; i++) begin
+        put(write_packet(1, level2_base + i, 1'b1, middle, level3_base + i * leaves));
+        for (int j = 0; j < leaves; j++) put(write_packet(2, level3_base + i * leaves + j, 1'b1, 64'd0, 0));
+      end
+      put(write_packet(0, vrf, 1'b1, bitmap, level2_base, 4321, 1'b1));
+      quiet();
+
+      // routes under the nodes, beside them and covering them
+      for (int i = 0; i < count; i++) begin
+        route_t route;
+        bit done;
+        int choice = $urandom_range(99);
+        route.vrf = vrf;
+        route.key = trie_key(vrf, choice < 60 ? 0 : (choice < 80 ? 1 : 2));
+        route.length = choice % 10 == 0 ? $urandom_range(11, 1) : $urandom_range(30, 12);
+        route_everywhere(OP_INSERT, vrf, route.key, route.length, 5000 + i, done);
+        if (done) own.push_back(route);
+        else route_everywhere(OP_DELETE, vrf, route.key, route.length, 0, done);
+      end
+      note($sformatf("%0d routes installed with %0d splits, %0d buckets free", own.size(), splits - splits_before,
+                     model.free_count()));
+      intent(splits - splits_before >= 2, "splits ran");
+
+      // remove them all
+      own.shuffle();
+      foreach (own[i]) begin
+        bit done;
+        route_everywhere(OP_DELETE, vrf, own[i].key, own[i].length, 0, done);
+      end
+      for (int b = 0; b < BUCKETS; b++)
+        if (model.node_count[b] > 0) begin
+          if (model.node_count[b] > 1) shared++;
+          if (model.occupancy(b) > 0) holding++;
+          intent(model.node_count[b] > 1, $sformatf("bucket %0d with one node and %0d entries stays allocated",
+                                                   b, model.occupancy(b)));
+        end
+      note($sformatf("every route deleted: %0d buckets free, %0d freed above a freed bucket, %0d shared ones kept, %0d of them hold entries",
+                     model.free_count(), freed_above - freed_before, shared, holding));
+      if (!siblings) intent(model.free_count() == free_before, "every bucket back on the free list");
+      for (int i = 0; i < 64; i++) look(vrf, trie_key(vrf, $urandom_range(2)));
+      foreach (own[i]) look(vrf, own[i].key);
+      settle();
+      count_free(model.free_count());
+    endtask
+
+    // A /0 route is copied by two splits into a level-two and a level-three bucket. Once every other
+    // route is gone, its delete through the level-three node frees all three buckets.
+    task freed_chain(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] under_a [$];
+      bit [63:0] under_a0 [$];
+      bit [63:0] beside [$];
+      bit [63:0] key;
+      int free_before = model.free_count();
+
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_row, 1'b1, bit64(0), level3_row));
+      put(write_packet(0, vrf, 1'b1, bit64(0), level2_row, 4322, 1'b1));
+      quiet();
+      insert(vrf, 64'd0, 0, 2300);
+
+      // root bucket: 20 routes under A, 9 beside it, split at A
+      filled.delete();
+      fill(vrf, 0, 0, 4);
+      under_a0 = filled;
+      filled.delete();
+      fill(vrf, 0, -1, 16);
+      under_a = filled;
+      filled.delete();
+      fill_root(vrf, 1, 63, 9);
+      beside = filled;
+      key = fresh_key(0, 9);
+      insert(vrf, key, 24, 2301);
+      expect_split(1, "A gets a bucket");
+      under_a.push_back(key);
+
+      // A's bucket: fill and split at A0
+      filled.delete();
+      fill(vrf, 0, -1, PREFIXES - model.occupancy(model.bucket_of(vrf, key)));
+      foreach (filled[i]) under_a.push_back(filled[i]);
+      key = fresh_key(0, 0);
+      insert(vrf, key, 24, 2302);
+      expect_split(2, "A0 gets a bucket");
+      under_a0.push_back(key);
+      intent(model.holds(model.bucket_of(vrf, key), 64'd0, 0) && model.holds(model.bucket_of(vrf, key_at(0, 9, 0)), 64'd0, 0) &&
+             model.holds(model.bucket_of(vrf, key_at(9, 0, 0)), 64'd0, 0), "/0 in all three buckets");
+
+      // leave only the /0 copies
+      foreach (under_a0[i]) delete_route(vrf, under_a0[i], 24);
+      foreach (under_a[i]) delete_route(vrf, under_a[i], 24);
+      foreach (beside[i]) delete_route(vrf, beside[i], 24);
+      intent(model.free_count() == free_before - 3, "three buckets hold only the /0 route");
+      look_around(vrf, under_a0);
+
+      // delete it through A0
+      delete_route(vrf, key_at(0, 0, 52'(rand64())), 0);
+      intent(model.last_freed && model.last_freed_above == 2 && model.free_count() == free_before,
+             "delete frees the level-three, level-two and root buckets");
+      expect_slots(5, "delete that frees three buckets");
+      delete_route(vrf, key_at(0, 9, 52'(rand64())), 0);
+      expect_status(ST_NOT_FOUND, 0, 0, "nothing left in A");
+      expect_bucket(0, 0, "no bucket left in A");
+      delete_route(vrf, key_at(9, 0, 52'(rand64())), 0);
+      expect_status(ST_NOT_FOUND, 0, 0, "nothing left at the root");
+      expect_bucket(0, 0, "no bucket left at the root");
+      look_around(vrf, under_a0);
+      look_around(vrf, under_a);
+      look_around(vrf, beside);
+    endtask
+
     task run_models();
+      bit [127:0] nothing [$];
       background = 25;
       note("model findings from a fresh reset");
-      apply_reset(8);
+      settle();
+      reset_now(8, lookup_packet(0, rand64(), next_tag()), lookup_packet(1, rand64(), next_tag()), nothing);
+
+      note("M3: a delete that empties the buckets above");
+      freed_chain(103, 50, 90);
+      note("M3: one VRF filled, split and emptied, no siblings");
+      returned_buckets(101, 20, 40, 1'b0, 250);
+      note("M3: the same with siblings, which merge");
+      returned_buckets(102, 30, 60, 1'b1, 160);
 
       note("M1: stale copy after a split of a shared bucket");
       stale_copy(100, 10);
