@@ -99,9 +99,11 @@ type
                COPY_RELEASES, SELF_COPY, STALE_COPY_DROPPED };
 
   Plan: record
-    steps: 0..2;
-    step: array [0..1] of Step;
+    steps: 0..5;
+    step: array [0..4] of Step;
     note: Note;
+    rewritten: 0..2;
+    freedAbove: 0..2;
   end;
 
   ResultKind: enum { MISS, DEFAULT_HOP, ROUTE };
@@ -126,9 +128,9 @@ var
     state: EngineState;
     packet: Packet;
     queued: boolean;
-    slots: 0..3;
+    slots: 0..6;
     plan: Plan;
-    next: 0..2;
+    next: 0..5;
     status: Status;
   end;
 
@@ -391,6 +393,12 @@ begin
   plan.step[1] := b;
 end;
 
+procedure AddStep(var plan: Plan; a: Step);
+begin
+  plan.step[plan.steps] := a;
+  plan.steps := plan.steps + 1;
+end;
+
 procedure Answer(var s: Status; c: StatusCode; o: Occupancy);
 begin
   s.code := c;
@@ -547,6 +555,9 @@ var path: Path;
     every: boolean;
     above: boolean;
     a: BucketId;
+    n: Depth;
+    cleared: Depth;
+    finished: boolean;
     parent: Node;
     sibling: Slice;
     partner: Row;
@@ -577,15 +588,6 @@ begin
 
   -- last routes of a bucket with one owner
   if every & t.count[b] = 1 then
-    above := false;
-    for d: Depth do
-      if d < o & path.found[d] then
-        if t.node[d][path.row[d]].valid then
-          above := true;
-          a := t.node[d][path.row[d]].bucket;
-        end;
-      end;
-    end;
     if exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
       plan.note := STALE_COPY_DROPPED;
     end;
@@ -593,19 +595,50 @@ begin
     undefine t.node[o][path.row[o]].bucket;
     t.count[b] := 0;
     Release(t, b);
-    if above then
-      for j: EntryId do
-        if Matches(t.bucket[a][j], p.key) then
-          if t.bucket[a][j].length < Boundary(o) then
-            MakeEmpty(t.bucket[a][j]);
-            plan.note := ABOVE_LOSES_ROUTE;
+
+    -- The bucket above loses the routes covering the cleared node. A bucket that this
+    -- empties, with one node, is freed in turn, and the next one up is rewritten.
+    cleared := o;
+    finished := false;
+    for level: Depth do
+      if !finished then
+        above := false;
+        for d: Depth do
+          if d < cleared & path.found[d] then
+            if t.node[d][path.row[d]].valid then
+              above := true;
+              n := d;
+              a := t.node[d][path.row[d]].bucket;
+            end;
           end;
         end;
+        if above then
+          for j: EntryId do
+            if Matches(t.bucket[a][j], p.key) then
+              if t.bucket[a][j].length < Boundary(cleared) then
+                MakeEmpty(t.bucket[a][j]);
+                plan.note := ABOVE_LOSES_ROUTE;
+              end;
+            end;
+          end;
+          AddStep(plan, ABOVE_READ);
+          AddStep(plan, ABOVE_WRITE);
+          plan.rewritten := plan.rewritten + 1;
+          if Occupied(t.bucket[a]) = 0 & t.count[a] = 1 then
+            t.node[n][path.row[n]].valid := false;
+            undefine t.node[n][path.row[n]].bucket;
+            t.count[a] := 0;
+            Release(t, a);
+            plan.freedAbove := plan.freedAbove + 1;
+            cleared := n;
+          else
+            finished := true;
+          end;
+        else
+          AddStep(plan, ABOVE_WRITE);
+          finished := true;
+        end;
       end;
-
-      SetPlan2(plan, ABOVE_READ, ABOVE_WRITE);
-    else
-      SetPlan(plan, ABOVE_WRITE);
     end;
     AnswerBucket(s, OK, b, 0);
     return;
@@ -700,6 +733,8 @@ begin
   undefine plan;
   plan.steps := 0;
   plan.note := NOTHING;
+  plan.rewritten := 0;
+  plan.freedAbove := 0;
   switch p.op
     case INSERT: Insert(t, p, s, plan);
     case DELETE: Delete(t, p, s, plan);
@@ -781,13 +816,15 @@ end;
 
 -- Slot table of the interface, by outcome
 
-function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..3;
+function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..5;
 begin
   switch s.code
     case OK, REPLACED:
       if p.op = INSERT & s.split then return 2; end;
       if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
-      if p.op = DELETE & plan.step[0] = ABOVE_READ then return 2; end;
+      if p.op = DELETE & (plan.step[0] = ABOVE_READ | plan.step[0] = ABOVE_WRITE) then
+        return 1 + plan.rewritten + plan.freedAbove;
+      end;
       return 1;
     else
       return 0;
@@ -1238,6 +1275,11 @@ invariant "every key's bucket holds each route that matches the key, once"
   control.operation = NO_OPERATION ->
   forall k: Key do Replicated(k) end;
 
+-- Buckets that deletes empty while they are shared stay allocated (see the findings).
+invariant "no bucket with one node is left empty"
+  control.operation = NO_OPERATION ->
+  forall b: BucketId do tables.count[b] = 1 -> Occupied(tables.bucket[b]) > 0 end;
+
 liveness "every packet gets its status"
   control.operation = NO_OPERATION;
 
@@ -1255,6 +1297,7 @@ cover "merge dropped a covering copy" engine.state = WRITING & engine.plan.note 
 cover "bucket freed, none above" engine.state = WRITING & engine.plan.step[0] = ABOVE_WRITE;
 cover "bucket freed, bucket above rewritten" engine.state = WRITING & engine.plan.step[0] = ABOVE_READ;
 cover "bucket above lost a covering route" engine.state = WRITING & engine.plan.note = ABOVE_LOSES_ROUTE;
+cover "bucket above freed as well" engine.state = WRITING & engine.plan.freedAbove >= 1;
 cover "stale copy dropped by a delete" engine.state = WRITING & engine.plan.note = STALE_COPY_DROPPED;
 cover "copy released a bucket" engine.state = WRITING & engine.plan.note = COPY_RELEASES;
 cover "row copied onto itself" engine.state = WRITING & engine.plan.note = SELF_COPY;
