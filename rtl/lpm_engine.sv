@@ -108,6 +108,8 @@ module lpm_engine
     FREE_WAIT,
     FREE_COUNT,
     FREE_CLEAR,
+    FREE_HOLD,
+    FREE_UP,
     MERGE_SEARCH,
     MERGE_PICK,
     MERGE_READ,
@@ -327,7 +329,7 @@ module lpm_engine
   end
 
   // Read the node count of the bucket that a slot reads
-  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT);
+  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT || state == FREE_WAIT);
   assign free_read_row = bucket_pointer;
 
   always_ff @(posedge clk) begin
@@ -342,7 +344,7 @@ module lpm_engine
     if (count_pending && state == WALK) begin
       count_b <= free_read_count;
     end
-    if (count_pending && state == MERGE_WAIT) begin
+    if (count_pending && (state == MERGE_WAIT || state == FREE_WAIT)) begin
       count_q <= free_read_count;
     end
   end
@@ -388,7 +390,6 @@ module lpm_engine
   logic [PREFIXES-1:0] cover2_b;
   logic any_exact;
   logic full;
-  logic all_exact;
   logic usable1;
   logic usable2;
   logic [5:0] occupancy_b;
@@ -411,13 +412,27 @@ module lpm_engine
     cover2_b <= cover2_now;
     any_exact <= |match_exact;
     full <= &match_occupied;
-    all_exact <= !(|(match_occupied & ~match_exact));
     usable1 <= usable1_now;
     usable2 <= usable2_now;
     occupancy_b <= occupied_now;
   end
 
+  // Drop stale copies with the route
+  // In a bucket with one owner below the root, an entry that neither lies
+  // under nor covers the owner was left by a split of the bucket while it was
+  // shared. A delete empties it with the route.
+  logic [PREFIXES-1:0] under_o_b;
+  logic [PREFIXES-1:0] cover_o_b;
+  logic [PREFIXES-1:0] stale_b;
+  logic [PREFIXES-1:0] dropped_b;
+
+  assign under_o_b = (depth_o == 2'd1) ? under1_b : under2_b;
+  assign cover_o_b = (depth_o == 2'd1) ? cover1_b : cover2_b;
+  assign stale_b = (depth_o != 2'd0 && count_b == 10'd1) ? (occupied_b & ~under_o_b & ~cover_o_b) : '0;
+  assign dropped_b = exact_b | stale_b;
+
   // Flags of a second bucket (merge partner or the bucket above)
+  logic [1:0] free_depth;
   logic second_clk;
   logic second_load;
   logic [PREFIXES-1:0] occupied_s;
@@ -433,11 +448,11 @@ module lpm_engine
     .gated_clk   (second_clk)
   );
 
-  // Keep the entries that cover the owner's depth
+  // Keep the entries that cover the node being cleared
   always_ff @(posedge second_clk) begin
     occupied_s <= match_occupied;
     hit_s <= match_hit;
-    cover_o_s <= (depth_o == 2'd1) ? cover1_now : cover2_now;
+    cover_o_s <= (free_depth == 2'd1) ? cover1_now : cover2_now;
   end
 
   // Sequence values
@@ -457,7 +472,9 @@ module lpm_engine
   logic [5:0] size_a;
   logic above_found;
   logic [7:0] above_bucket;
+  logic [1:0] above_depth;
   logic has_above;
+  logic chain_now;
   logic [7:0] bucket_a;
   logic partner_found;
   logic [8:0] partner_row;
@@ -487,17 +504,22 @@ module lpm_engine
 
   assign order_c = (depth_c == 2'd1) ? key[58] : key[52];
 
-  // Find the deepest valid pointer above the owner
+  // Find the deepest valid pointer above the node being cleared
   always_comb begin
     above_found = 1'b0;
     above_bucket = root_held[NODE_POINTER_HI:NODE_POINTER_LO];
-    if (depth_o == 2'd2 && depth1_node && l2_held[NODE_POINTER_VALID]) begin
+    above_depth = 2'd0;
+    if (free_depth == 2'd2 && depth1_node && l2_held[NODE_POINTER_VALID]) begin
       above_found = 1'b1;
       above_bucket = l2_held[NODE_POINTER_HI:NODE_POINTER_LO];
-    end else if (depth_o != 2'd0 && root_held[NODE_POINTER_VALID]) begin
+      above_depth = 2'd1;
+    end else if (free_depth != 2'd0 && root_held[NODE_POINTER_VALID]) begin
       above_found = 1'b1;
     end
   end
+
+  // Free the bucket above as well when the rewrite empties it and it has one node
+  assign chain_now = has_above && (size_a == 6'd0) && (count_q == 10'd1);
 
   // Shared population count
   logic [PREFIXES-1:0] count_bits;
@@ -507,7 +529,7 @@ module lpm_engine
     case (state)
       SPLIT_COUNT: count_bits = under_c | cover_c;
       SPLIT_SIZE: count_bits = under_c;
-      DELETE_COUNT: count_bits = occupied_b & ~exact_b;
+      DELETE_COUNT: count_bits = occupied_b & ~dropped_b;
       FREE_COUNT: count_bits = occupied_s & ~cover_o_s;
       MERGE_COUNT: count_bits = occupied_s;
       default: count_bits = taken & ~hit_s;
@@ -573,7 +595,7 @@ module lpm_engine
   // Lower side wins a tie
   assign take_lower = lower_found_q && (!upper_found_q || ((o_slice - lower_index_q) <= (upper_index_q - o_slice)));
 
-  assign run_now = partner_read && (bucket_q != bucket_b) && (count_q == 10'd1) && (size_q <= 6'(QUARTER)) && !(|(occupied_s & ~hit_s & occupied_b & ~exact_b));
+  assign run_now = partner_read && (bucket_q != bucket_b) && (count_q == 10'd1) && (size_q <= 6'(QUARTER)) && !(|(occupied_s & ~hit_s & occupied_b & ~dropped_b));
 
   // New entry
   logic [63:0] value_mask;
@@ -718,6 +740,7 @@ module lpm_engine
       FREE_CLEAR: begin
         free_start = has_above && !free_busy;
         free_row = bucket_a;
+        free_step = chain_now ? STEP_DOWN : STEP_HOLD;
         free_occupancy = size_a;
       end
       MERGE_DECIDE: begin
@@ -786,16 +809,16 @@ module lpm_engine
         empty_bits = under_c;
       end
       DELETE: begin
-        empty_bits = exact_b;
+        empty_bits = dropped_b;
       end
       FREE_CLEAR: begin
         empty_bits = cover_o_s;
       end
       default: begin
         if (run_now) begin
-          empty_bits = (exact_b & ~taken) | (taken & hit_s);
+          empty_bits = (dropped_b & ~taken) | (taken & hit_s);
         end else begin
-          empty_bits = exact_b | taken;
+          empty_bits = dropped_b | taken;
         end
       end
     endcase
@@ -813,7 +836,7 @@ module lpm_engine
     end
   end
 
-  assign allow_next = ~occupied_b | exact_b;
+  assign allow_next = ~occupied_b | dropped_b;
 
   assign controls_load = (state == FIRST) || (state == REPLACE) || (state == ROOM) || (state == SPLIT_FILL) || (state == SPLIT_REWRITE && !free_busy) || (state == DELETE) || (state == FREE_CLEAR && !free_busy) || (state == MERGE_DECIDE && !free_busy) || (state == MERGE_READ);
 
@@ -870,7 +893,7 @@ module lpm_engine
         buffer_next[NODE_POINTER_VALID] = 1'b1;
       end
       FREE_CLEAR: begin
-        case (depth_o)
+        case (free_depth)
           2'd0: buffer_next = root_held;
           2'd1: buffer_next = l2_full;
           default: buffer_next = l3_full;
@@ -1033,7 +1056,7 @@ module lpm_engine
         end
 
         DELETE_CHOOSE: begin
-          if (all_exact && count_b == 10'd1) begin
+          if (remain == 6'd0 && count_b == 10'd1) begin
             state <= FREE;
           end else if (remain <= 6'(QUARTER) && count_b == 10'd1 && depth_o != 2'd0) begin
             state <= MERGE_SEARCH;
@@ -1051,7 +1074,7 @@ module lpm_engine
           state <= ISSUE;
         end
 
-        FREE: begin
+        FREE, FREE_UP: begin
           if (above_found) begin
             l2_mode <= MODE_OFF;
             l3_mode <= MODE_OFF;
@@ -1078,15 +1101,28 @@ module lpm_engine
 
         FREE_CLEAR: begin
           if (!free_busy) begin
-            root_write <= (depth_o == 2'd0);
-            l2_mode <= (depth_o == 2'd1) ? MODE_OVERRIDE : MODE_OFF;
-            l2_write <= (depth_o == 2'd1);
-            l3_mode <= (depth_o == 2'd2) ? MODE_OVERRIDE : MODE_OFF;
-            l3_write <= (depth_o == 2'd2);
+            root_write <= (free_depth == 2'd0);
+            l2_mode <= (free_depth == 2'd1) ? MODE_OVERRIDE : MODE_OFF;
+            l2_write <= (free_depth == 2'd1);
+            l3_mode <= (free_depth == 2'd2) ? MODE_OVERRIDE : MODE_OFF;
+            l3_write <= (free_depth == 2'd2);
             bucket_mode <= has_above ? MODE_OVERRIDE : MODE_OFF;
             bucket_write <= has_above;
             lane_load <= LOAD_NONE;
-            state <= ISSUE;
+            if (chain_now) begin
+              bubble_request <= 1'b1;
+              bubble_last <= 1'b0;
+              state <= FREE_HOLD;
+            end else begin
+              state <= ISSUE;
+            end
+          end
+        end
+
+        // Let the write pass the bucket stage before the next read
+        FREE_HOLD: begin
+          if (capture_engine) begin
+            state <= FREE_UP;
           end
         end
 
@@ -1262,12 +1298,13 @@ module lpm_engine
         remain <= count_result;
       end
       DELETE_CHOOSE: begin
-        status_occupancy <= (all_exact && count_b == 10'd1) ? 6'd0 : remain;
+        status_occupancy <= remain;
+        free_depth <= depth_o;
       end
       DELETE: begin
         bucket_row <= bucket_b;
       end
-      FREE: begin
+      FREE, FREE_UP: begin
         has_above <= above_found;
         bucket_a <= above_bucket;
         bucket_row <= above_bucket;
@@ -1276,6 +1313,9 @@ module lpm_engine
         size_a <= count_result;
       end
       FREE_CLEAR: begin
+        if (!free_busy && chain_now) begin
+          free_depth <= above_depth;
+        end
         bucket_row <= bucket_a;
         l2_row <= l2_path_row;
         l3_row <= l3_path_row;
