@@ -84,7 +84,7 @@ export IR_STAGE CHECK_DB GRID_DB
 
 # Stages after placement
 
-.PHONY: cts groute droute fill eco final gds views check-layers clock-report power-sources
+.PHONY: cts groute droute fill eco final gds views update-views check-layers clock-report power-sources
 
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
@@ -159,22 +159,36 @@ check-layers: $(CHECK_GDS) $(CHECK_DEF)
 	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
 	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3
 
-# Hand-off views, the timing model of each corner in a session of its own
+# Hand-off views
+# Each corner gets sessions of its own, since with several corners loaded
+# every timing model would get the slow corner's clock-to-output. The
+# budget sessions come first, because the model is written from their
+# constraints.
 VIEW_DIR := build/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) model:func
+COMMITTED_VIEWS := views/lpm.lef $(foreach corner,ss tt ff,views/lpm_$(corner).lib)
 
-$(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(FUNC_SDC) flow/views.tcl $(PNR_COMMON) FORCE
+$(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(FUNC_SDC) $(SHIFT_SDC) \
+    flow/views.tcl scripts/port_timing.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "layout: views at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1; \
-	    status=$$?; grep -h -E "^[a-z_]+: " $(VIEW_DIR)/views_$$corner.log | cut -c1-160; \
-	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(VIEW_DIR)/views_$$corner.log | head -10; exit $$status; fi; \
-	done
+	@for corner in $(VIEW_CORNERS); do for step in $(VIEW_STEPS); do \
+	    mode=$${step#*:}; step=$${step%%:*}; log=$(VIEW_DIR)/views_$${step}_$${mode}_$$corner.log; \
+	    echo "layout: views, $$step of $$mode at $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl \
+	        > $$log 2>&1; status=$$?; grep -h -E "^[a-z_]+: " $$log | cut -c1-160; \
+	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $$log | head -10; rm -f $@; exit $$status; fi; \
+	done; done
 
-views: $(VIEW_DIR)/lpm.lef
+views: gds $(VIEW_DIR)/lpm.lef
+
+# Copy the LEF abstract and the timing models to their committed place
+update-views: $(VIEW_DIR)/lpm.lef
+	@mkdir -p views
+	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
 
 # Clock figures of a stage, and the sign-off feed points of the final grid
 CLOCK_STAGE ?= final

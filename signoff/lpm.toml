@@ -53,3 +53,12 @@ reason = "the chains are stitched by location after global placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Committed hand-off views, written by flow/views.tcl
+[[rebuilt]]
+committed = "views/lpm.lef"
+built = "build/views/lpm.lef"
+
+[[rebuilt]]
+committed = "views/lpm_*.lib"
+built = "build/views/lpm_*.lib"
