@@ -84,7 +84,7 @@ export IR_STAGE CHECK_DB GRID_DB
 
 # Stages after placement
 
-.PHONY: cts groute droute fill eco final gds views update-views check-layers clock-report power-sources
+.PHONY: cts groute droute fill eco final gds views update-views view-check check-layers clock-report power-sources
 
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
@@ -189,6 +189,49 @@ views: gds $(VIEW_DIR)/lpm.lef
 update-views: $(VIEW_DIR)/lpm.lef
 	@mkdir -p views
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
+
+# Timing models against flat timing
+# Each corner is timed flat under the hand-off constraints, which must be
+# no looser than the block's own at any port, then flat and through its
+# model under the same constraints without port drivers. VIEW_CHECK_MODEL
+# puts another model in place of a single corner's, to see the check fail.
+VIEW_CHECK_DIR := build/view-check
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEW_CHECK_MODEL ?=
+VIEW_TOLERANCE_PS := 5.0
+HANDOFF_TOLERANCE_PS := 0.5
+
+# Run one timing session of the view check
+# Arguments: corner, side, constraints, record, model
+define view_check_session
+	VIEW_CORNER=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(3) CHECK_RECORD=$(4) CHECK_MODEL=$(5) VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR_ENV) $(PNR) scripts/view_check.tcl > $(4:.tsv=.log) 2>&1 \
+	    || { grep -h -E "ERROR|^Error" $(4:.tsv=.log) | head -5; echo "view_check: $(1) $(2) did not run"; exit 1; }; \
+	grep -h "^view_check: " $(4:.tsv=.log) | grep -v "done in"
+endef
+
+view-check:
+	$(call need_file,view_check,$(VIEW_DIR)/lpm.lef)
+	@rm -rf $(VIEW_CHECK_DIR); mkdir -p $(VIEW_CHECK_DIR); status=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    name=$$(echo $$corner | tr A-Z a-z); record=$(VIEW_CHECK_DIR)/ports_$$name; \
+	    model=$(if $(VIEW_CHECK_MODEL),$(VIEW_CHECK_MODEL),$(VIEW_DIR)/lpm_$$name.lib); \
+	    echo "view_check: $$corner: model $$model"; \
+	    for mode in $(VIEW_MODES); do \
+	        $(call view_check_session,$$corner,flat,$(VIEW_DIR)/lpm_$${mode}_$$name.sdc,$${record}_$${mode}_handoff.tsv,$$model); \
+	        $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner $$mode" --looser-only \
+	            --tolerance $(HANDOFF_TOLERANCE_PS) --reference $(VIEW_DIR)/ports_$${mode}_$${name}_block.tsv \
+	            --candidate $${record}_$${mode}_handoff.tsv --table $(VIEW_CHECK_DIR)/handoff.txt \
+	            > $${record}_$${mode}_handoff.txt; result=$$?; \
+	        grep -h -E "misses|miss:" $${record}_$${mode}_handoff.txt; [ $$result -eq 0 ] || status=1; \
+	    done; \
+	    $(call view_check_session,$$corner,flat,$(VIEW_DIR)/model_$$name.sdc,$${record}_flat.tsv,$$model); \
+	    $(call view_check_session,$$corner,model,$(VIEW_DIR)/model_$$name.sdc,$${record}_model.tsv,$$model); \
+	    $(PYTHON_EXE) scripts/compare_port_timing.py --label $$corner --tolerance $(VIEW_TOLERANCE_PS) \
+	        --reference $${record}_flat.tsv --candidate $${record}_model.tsv --table $(VIEW_CHECK_DIR)/model.txt \
+	        || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "view_check: FAIL"; exit 1; fi; echo "view_check: PASS"
 
 # Clock figures of a stage, and the sign-off feed points of the final grid
 CLOCK_STAGE ?= final
