@@ -151,13 +151,15 @@ $(LAYOUT_GDS): $(GDS_DIR)/inputs.sha
 
 gds: $(LAYOUT_GDS)
 
-# Layer and track check of the final GDS and DEF
+# Layer and track check of the final GDS, DEF and LEF abstract
 CHECK_GDS ?= $(LAYOUT_GDS)
 CHECK_DEF ?= $(PNR_DIR)/final.def
+CHECK_LEF ?= build/views/lpm.lef
 
-check-layers: $(CHECK_GDS) $(CHECK_DEF)
+check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
 	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
-	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3
+	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3 \
+	    --abstract $(CHECK_LEF) --supply VDD --supply VSS --pin-layer M4
 
 # Hand-off views
 # Each corner gets sessions of its own, since with several corners loaded

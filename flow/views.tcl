@@ -224,16 +224,20 @@ proc obstruction_rects {file layer} {
 set top_layer $max_routing_layer
 write_abstract_lef $view_dir/lpm.merged.lef
 write_abstract_lef -bloat_factor 0 $view_dir/lpm.exact.lef
-set top_rects [obstruction_rects $view_dir/lpm.exact.lef $top_layer]
+set top_rects [dict create]
+foreach rect [obstruction_rects $view_dir/lpm.exact.lef $top_layer] {
+    dict set top_rects [format "%.3f %.3f %.3f %.3f" {*}$rect] 1
+}
 set reserved 0
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] eq $top_layer} {
-        lappend top_rects [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-            {expr {$value / double($dbu)}}]]
+        dict set top_rects [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            {expr {$value / double($dbu)}}]] 1
         incr reserved
     }
 }
+set top_rects [dict keys $top_rects]
 set routing_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -274,6 +278,6 @@ foreach line $lines {
 }
 close $writer
 file delete $view_dir/lpm.merged.lef $view_dir/lpm.exact.lef
-puts "views: wrote lpm.lef with [llength $top_rects] $top_layer obstructions, $reserved of them on reserved tracks"
+puts "views: wrote lpm.lef with [llength $top_rects] $top_layer obstructions, one of them over each of $reserved reserved tracks"
 
 report_runtime views $start

@@ -2,6 +2,8 @@
 # Layer and track check
 
 import argparse
+import bisect
+import itertools
 import os
 import re
 import sys
@@ -88,6 +90,174 @@ def check(label, layout, above, track_layers, bands):
     return faults
 
 
+def def_straps(path, layer, nets):
+    """Supply stripes of a layer in a DEF, as net, centre x, half width, bottom and top in um."""
+    straps = []
+    units = None
+    net = None
+    in_special = False
+    point = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["SPECIALNETS"]:
+                in_special = True
+            elif words[:2] == ["END", "SPECIALNETS"]:
+                break
+            elif in_special and words[:1] == ["-"]:
+                net = words[1]
+            elif in_special and net in nets and layer in words and "STRIPE" in words:
+                at = words.index(layer)
+                width = float(words[at + 1])
+                coordinates = point.findall(line)
+                if len(coordinates) != 2:
+                    sys.exit(f"check_layers: cannot read the stripe of {net} in {path}: {line.strip()}")
+                (x1, y1), (x2, y2) = coordinates
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                if x1 != x2:
+                    continue
+                low, high = sorted((float(y1), float(y2)))
+                straps.append((net, float(x1) / units, width / 2 / units, low / units, high / units))
+    if units is None or not in_special:
+        sys.exit(f"check_layers: {path} has no units or no special nets")
+    return straps
+
+
+def lef_abstract(path):
+    """Size, pins and obstructions of a LEF abstract: pins as name, use and
+    (layer, box) shapes, obstructions as (layer, box) shapes, in um."""
+    size = None
+    pins = {}
+    obstructions = []
+    section = None
+    pin = None
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ; ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                section, pin, layer = "pin", words[1], None
+                pins[pin] = {"use": "SIGNAL", "shapes": []}
+            elif words[0] == "OBS":
+                section, layer = "obs", None
+            elif words[0] == "END" and len(words) > 1 and section == "pin" and words[1] == pin:
+                section = None
+            elif words[0] == "END" and len(words) == 1 and section == "obs":
+                section = None
+            elif section == "pin" and words[0] == "USE":
+                pins[pin]["use"] = words[1]
+            elif section and words[0] == "LAYER":
+                layer = words[1]
+            elif section and words[0] == "RECT":
+                box = tuple(float(word) for word in words[1:5])
+                if section == "pin":
+                    pins[pin]["shapes"].append((layer, box))
+                else:
+                    obstructions.append((layer, box))
+    if size is None:
+        sys.exit(f"check_layers: {path} has no SIZE")
+    return size, pins, obstructions
+
+
+def check_abstract(path, die, above_names, top_layer, wire_width, reserved, straps, pin_layer):
+    """Count the faults of a LEF abstract against the DEF."""
+    label = os.path.basename(path)
+    size, pins, obstructions = lef_abstract(path)
+    faults = 0
+    tolerance = 0.0005
+
+    # Compare the outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abs(size[0] - width) > tolerance or abs(size[1] - height) > tolerance:
+        faults += 1
+        print(f"check_layers: {label}: FAIL, size {size[0]} by {size[1]} against the DEF's {width:.3f} by {height:.3f}")
+    else:
+        print(f"check_layers: {label}: size {size[0]} by {size[1]} um, as the DEF's die")
+
+    # Find pins and obstructions above the top layer
+    high = [f"pin {name} on {layer}" for name, pin in pins.items() for layer, box in pin["shapes"]
+            if layer in above_names]
+    high += [f"obstruction on {layer}" for layer, box in obstructions if layer in above_names]
+    if high:
+        faults += len(high)
+        print(f"check_layers: {label}: FAIL, {len(high)} shapes above {top_layer}, such as {', '.join(high[:3])}")
+    else:
+        print(f"check_layers: {label}: no pin or obstruction above {top_layer}")
+
+    # Find a whole-height top-layer obstruction over every reserved track
+    spans = sorted(box for layer, box in obstructions
+                   if layer == top_layer and box[1] <= die[1] + tolerance and box[3] >= die[3] - tolerance)
+    starts = [box[0] for box in spans]
+    reach = list(itertools.accumulate((box[2] for box in spans), max))
+    open_tracks = []
+    for x in reserved:
+        index = bisect.bisect_right(starts, x - wire_width / 2 + tolerance)
+        if index == 0 or reach[index - 1] < x + wire_width / 2 - tolerance:
+            open_tracks.append(x)
+    if open_tracks:
+        faults += len(open_tracks)
+        print(f"check_layers: {label}: FAIL, {len(open_tracks)} of {len(reserved)} reserved tracks have no "
+              f"{top_layer} obstruction over the block's height, such as x = "
+              f"{', '.join(f'{x:.3f}' for x in open_tracks[:3])}")
+    else:
+        print(f"check_layers: {label}: every one of {len(reserved)} reserved tracks is covered by an obstruction on {top_layer} "
+              f"over the block's height")
+
+    # Match the supply pins to the strap ends of the DEF
+    nets = sorted({strap[0] for strap in straps})
+    expected = set()
+    for net, x, half, low, high_end in straps:
+        if abs(low - die[1]) <= tolerance:
+            expected.add((net, "south", round(x, 3)))
+        if abs(high_end - die[3]) <= tolerance:
+            expected.add((net, "north", round(x, 3)))
+    found = set()
+    stray = []
+    for net in nets:
+        for layer, box in pins.get(net, {"shapes": []})["shapes"]:
+            centre = round((box[0] + box[2]) / 2, 3)
+            edge = ("north" if abs(box[3] - die[3]) <= tolerance else
+                    "south" if abs(box[1] - die[1]) <= tolerance else None)
+            strap = [entry for entry in straps if entry[0] == net and abs(entry[1] - centre) <= tolerance]
+            if (layer != top_layer or edge is None or not strap
+                    or box[0] < strap[0][1] - strap[0][2] - tolerance or box[2] > strap[0][1] + strap[0][2] + tolerance):
+                stray.append(f"{net} {layer} ({', '.join(f'{value:g}' for value in box)})")
+            else:
+                found.add((net, edge, centre))
+    missing = sorted(expected - found)
+    if not straps:
+        faults += 1
+        print(f"check_layers: {label}: FAIL, the DEF has no {top_layer} supply straps to compare with")
+    elif stray or missing:
+        faults += len(stray) + len(missing)
+        print(f"check_layers: {label}: FAIL, {len(missing)} strap ends without a supply pin "
+              f"({', '.join(f'{net} {edge} x = {x}' for net, edge, x in missing[:3])}), "
+              f"{len(stray)} supply pin shapes off a strap end ({', '.join(stray[:3])})")
+    else:
+        print(f"check_layers: {label}: {len(found)} supply pins of {' and '.join(nets)}, one at each "
+              f"{top_layer} strap end on the north and south edges")
+
+    # Check that every signal pin is on the pin layer at the west edge
+    misplaced = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")
+                 and (not pin["shapes"] or any(layer != pin_layer or abs(box[0] - die[0]) > tolerance
+                                               for layer, box in pin["shapes"]))]
+    signals = sum(1 for pin in pins.values() if pin["use"] not in ("POWER", "GROUND"))
+    if misplaced:
+        faults += len(misplaced)
+        print(f"check_layers: {label}: FAIL, {len(misplaced)} signal pins off {pin_layer} at the west edge, "
+              f"such as {', '.join(misplaced[:3])}")
+    else:
+        print(f"check_layers: {label}: {signals} signal pins on {pin_layer} at the west edge")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a block's GDS and DEF against its reduced stack and reserved tracks.")
     parser.add_argument("--gds", help="merged GDS")
@@ -98,6 +268,9 @@ def main():
     parser.add_argument("--top-layer", default="M7")
     parser.add_argument("--reserved-period", type=int, default=3)
     parser.add_argument("--skip-def", action="store_true", help="check the GDS alone")
+    parser.add_argument("--abstract", help="LEF abstract of the block")
+    parser.add_argument("--supply", action="append", default=[], help="supply net whose straps end in pins")
+    parser.add_argument("--pin-layer", default="M4")
     args = parser.parse_args()
 
     # Find the layers above the top layer and their GDS numbers
@@ -146,6 +319,11 @@ def main():
         layout.read(args.def_file, options)
         bands = db.Region([db.DBox(x - reach, die[1], x + reach, die[3]).to_itype(layout.dbu) for x in reserved])
         faults += check(os.path.basename(args.def_file), layout, above, track_layers, bands)
+
+    if args.abstract:
+        straps = def_straps(args.def_file, args.top_layer, set(args.supply))
+        faults += check_abstract(args.abstract, die, above_names, args.top_layer, width, reserved, straps,
+                                 args.pin_layer)
 
     print(f"check_layers: {'FAIL' if faults else 'pass'}")
     return 1 if faults else 0
