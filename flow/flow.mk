@@ -84,7 +84,7 @@ export IR_STAGE CHECK_DB GRID_DB
 
 # Stages after placement
 
-.PHONY: cts groute droute fill eco final gds views update-views view-check check-layers clock-report power-sources
+.PHONY: cts groute droute fill eco final gds views update-views figures view-check check-layers clock-report power-sources
 
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
@@ -191,6 +191,20 @@ views: gds $(VIEW_DIR)/lpm.lef
 update-views: $(VIEW_DIR)/lpm.lef
 	@mkdir -p views
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
+
+# Layout figures for the integration notes and the specification
+# The clock and budget figures come from the views' own logs.
+FIGURES_LOG := $(VIEW_DIR)/figures.log
+
+figures: $(VIEW_DIR)/lpm.lef
+	@echo "layout: figures"
+	@$(PNR_ENV) $(PNR) scripts/layout_figures.tcl > $(FIGURES_LOG) 2>&1 \
+	    || { grep -h -E "ERROR|^Error" $(FIGURES_LOG) | head -10; exit 1; }
+	@$(PYTHON_EXE) scripts/routing_use.py --def $(PNR_DIR)/final.def --tech-lef $(STACK_LEF) \
+	    --macro-lef $(PLATFORM)/lef/fakeram7_256x256.lef --macro fakeram7_256x256 \
+	    --layer M5 --layer M6 --layer M7 >> $(FIGURES_LOG) 2>&1 || { tail -3 $(FIGURES_LOG); exit 1; }
+	@grep -h -E "^views: .* (insertion|budgets count)" $(VIEW_DIR)/views_budgets_*.log >> $(FIGURES_LOG)
+	@grep -h -E "^(figures|routing_use|views): " $(FIGURES_LOG) | grep -v -E "done in|^figures: macro"
 
 # Timing models against flat timing
 # Each corner is timed flat under the hand-off constraints, which must be

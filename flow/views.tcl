@@ -41,6 +41,25 @@ if {$view_step eq "budgets"} {
     puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps under the block's constraints, %d ports recorded" \
         $view_corner $view_mode [worst_slack -max] [worst_slack -min] $block_ports]
 
+    # Measure the insertion delay of each clock at its registers
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set count 0
+        set earliest ""
+        set latest ""
+        foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+            if {[get_property [$pin instance] is_macro]} {
+                continue
+            }
+            lassign [rising_arrival $name $pin] early late
+            set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+            set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+            incr count
+        }
+        puts [format "views: %s %s %s insertion at %d registers: mean %.1f ps, earliest %.1f ps, latest %.1f ps" \
+            $view_corner $view_mode $name $count [mean_clock_arrival $name] $earliest $latest]
+    }
+
     # Find the uncertainty of each clock
     set uncertainty [dict create]
     foreach line $lines {
