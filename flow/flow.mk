@@ -85,7 +85,7 @@ export IR_STAGE CHECK_DB GRID_DB
 
 # Stages after placement
 
-.PHONY: cts groute droute fill eco final gds views check-layers clock-report power-sources
+.PHONY: cts groute droute fill eco final gds views update-views figures view-check check-layers clock-report power-sources
 
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
@@ -152,30 +152,103 @@ $(LAYOUT_GDS): $(GDS_DIR)/inputs.sha
 
 gds: $(LAYOUT_GDS)
 
-# Layer and track check of the final GDS and DEF
+# Layer and track check of the final GDS, DEF and LEF abstract
 CHECK_GDS ?= $(LAYOUT_GDS)
 CHECK_DEF ?= $(PNR_DIR)/final.def
+CHECK_LEF ?= build/views/lpm.lef
 
-check-layers: $(CHECK_GDS) $(CHECK_DEF)
+check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
 	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
-	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3
+	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3 \
+	    --abstract $(CHECK_LEF) --supply VDD --supply VSS --pin-layer M4
 
-# Hand-off views, the timing model of each corner in a session of its own
+# Hand-off views
+# Each corner gets sessions of its own, since with several corners loaded
+# every timing model would get the slow corner's clock-to-output. The
+# budget sessions come first, because the model is written from their
+# constraints.
 VIEW_DIR := build/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) model:func
+COMMITTED_VIEWS := views/lpm.lef $(foreach corner,ss tt ff,views/lpm_$(corner).lib)
 
-$(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(FUNC_SDC) flow/views.tcl $(PNR_COMMON) FORCE
+$(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(FUNC_SDC) $(SHIFT_SDC) \
+    flow/views.tcl scripts/port_timing.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "layout: views at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1; \
-	    status=$$?; grep -h -E "^[a-z_]+: " $(VIEW_DIR)/views_$$corner.log | cut -c1-160; \
-	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(VIEW_DIR)/views_$$corner.log | head -10; exit $$status; fi; \
-	done
+	@for corner in $(VIEW_CORNERS); do for step in $(VIEW_STEPS); do \
+	    mode=$${step#*:}; step=$${step%%:*}; log=$(VIEW_DIR)/views_$${step}_$${mode}_$$corner.log; \
+	    echo "layout: views, $$step of $$mode at $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl \
+	        > $$log 2>&1; status=$$?; grep -h -E "^[a-z_]+: " $$log | cut -c1-160; \
+	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $$log | head -10; rm -f $@; exit $$status; fi; \
+	done; done
 
-views: $(VIEW_DIR)/lpm.lef
+views: gds $(VIEW_DIR)/lpm.lef
+
+# Copy the LEF abstract and the timing models to their committed place
+update-views: $(VIEW_DIR)/lpm.lef
+	@mkdir -p views
+	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
+
+# Layout figures for the integration notes and the specification
+# The clock and budget figures come from the views' own logs.
+FIGURES_LOG := $(VIEW_DIR)/figures.log
+
+figures: $(VIEW_DIR)/lpm.lef
+	@echo "layout: figures"
+	@$(PNR_ENV) $(PNR) scripts/layout_figures.tcl > $(FIGURES_LOG) 2>&1 \
+	    || { grep -h -E "ERROR|^Error" $(FIGURES_LOG) | head -10; exit 1; }
+	@$(PYTHON_EXE) scripts/routing_use.py --def $(PNR_DIR)/final.def --tech-lef $(STACK_LEF) \
+	    --macro-lef $(PLATFORM)/lef/fakeram7_256x256.lef --macro fakeram7_256x256 \
+	    --layer M5 --layer M6 --layer M7 >> $(FIGURES_LOG) 2>&1 || { tail -3 $(FIGURES_LOG); exit 1; }
+	@grep -h -E "^views: .* (insertion|budgets count)" $(VIEW_DIR)/views_budgets_*.log >> $(FIGURES_LOG)
+	@grep -h -E "^(figures|routing_use|views): " $(FIGURES_LOG) | grep -v -E "done in|^figures: macro"
+
+# Timing models against flat timing
+# Each corner is timed flat under the hand-off constraints, which must be
+# no looser than the block's own at any port, then flat and through its
+# model under the same constraints without port drivers. VIEW_CHECK_MODEL
+# puts another model in place of a single corner's, to see the check fail.
+VIEW_CHECK_DIR := build/view-check
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEW_CHECK_MODEL ?=
+VIEW_TOLERANCE_PS := 5.0
+HANDOFF_TOLERANCE_PS := 0.5
+
+# Run one timing session of the view check
+# Arguments: corner, side, constraints, record, model
+define view_check_session
+	VIEW_CORNER=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(3) CHECK_RECORD=$(4) CHECK_MODEL=$(5) VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR_ENV) $(PNR) scripts/view_check.tcl > $(4:.tsv=.log) 2>&1 \
+	    || { grep -h -E "ERROR|^Error" $(4:.tsv=.log) | head -5; echo "view_check: $(1) $(2) did not run"; exit 1; }; \
+	grep -h "^view_check: " $(4:.tsv=.log) | grep -v "done in"
+endef
+
+view-check:
+	$(call need_file,view_check,$(VIEW_DIR)/lpm.lef)
+	@rm -rf $(VIEW_CHECK_DIR); mkdir -p $(VIEW_CHECK_DIR); status=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    name=$$(echo $$corner | tr A-Z a-z); record=$(VIEW_CHECK_DIR)/ports_$$name; \
+	    model=$(if $(VIEW_CHECK_MODEL),$(VIEW_CHECK_MODEL),$(VIEW_DIR)/lpm_$$name.lib); \
+	    echo "view_check: $$corner: model $$model"; \
+	    for mode in $(VIEW_MODES); do \
+	        $(call view_check_session,$$corner,flat,$(VIEW_DIR)/lpm_$${mode}_$$name.sdc,$${record}_$${mode}_handoff.tsv,$$model); \
+	        $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner $$mode" --looser-only \
+	            --tolerance $(HANDOFF_TOLERANCE_PS) --reference $(VIEW_DIR)/ports_$${mode}_$${name}_block.tsv \
+	            --candidate $${record}_$${mode}_handoff.tsv --table $(VIEW_CHECK_DIR)/handoff.txt \
+	            > $${record}_$${mode}_handoff.txt; result=$$?; \
+	        grep -h -E "misses|miss:" $${record}_$${mode}_handoff.txt; [ $$result -eq 0 ] || status=1; \
+	    done; \
+	    $(call view_check_session,$$corner,flat,$(VIEW_DIR)/model_$$name.sdc,$${record}_flat.tsv,$$model); \
+	    $(call view_check_session,$$corner,model,$(VIEW_DIR)/model_$$name.sdc,$${record}_model.tsv,$$model); \
+	    $(PYTHON_EXE) scripts/compare_port_timing.py --label $$corner --tolerance $(VIEW_TOLERANCE_PS) \
+	        --reference $${record}_flat.tsv --candidate $${record}_model.tsv --table $(VIEW_CHECK_DIR)/model.txt \
+	        || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "view_check: FAIL"; exit 1; fi; echo "view_check: PASS"
 
 # Clock figures of a stage, and the sign-off feed points of the final grid
 CLOCK_STAGE ?= final
