@@ -25,13 +25,13 @@ DR5   An insert costs two slots for one write                                   
 DR6   The free list never refills once it is empty                                serious   A delete that empties a bucket with one owner frees it; merges need no free bucket  ``review``, ``inserts``
                                                                                             once they write in place, so no bucket is kept back
 DR7   The merge partner search is unbounded                                       serious   The partner is the nearest set bit of the parent's bitmap, read in one bubble       ``merges`` (split_merge_slots)
-DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   placement IR run (run records)
+DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   IR runs R3, R8; no bench run
       edges                                                                                 IR (R4)
-DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            placed timing (run records)
-DR10  The sizing rule lands on PREFIXES = 42, which the floorplan did not         serious   The floorplan script takes 10 to 14 bucket macros; PREFIXES chosen by IR first      trial placement (run records)
+DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            timing R2, R5, R8; no bench run
+DR10  The sizing rule lands on PREFIXES = 42, which the floorplan did not         serious   The floorplan script takes 10 to 14 bucket macros; PREFIXES chosen by IR first      trial placement R2; no bench run
       handle
 DR11  Macro input hold at FF is not covered                                       minor     Delay cells on trie and free-list macro inputs, hold cells in the channels          hold at FF in sign-off
-DR12  The select stage's delay and cell count were underestimated                 minor     Parallel select: length vector, priority encoder, AND-OR gather                     placed timing (run records)
+DR12  The select stage's delay and cell count were underestimated                 minor     Parallel select: length vector, priority encoder, AND-OR gather                     timing R2, R5, R8; no bench run
 DR13  One node buffer cannot carry a merge's two flips                            minor     Two node buffers (an in-place merge flips only the partner)                         ``merges``
 DR14  req_ready stays high into the first reset cycles                            minor     req_ready, the in valid and rsp_valid reset from rst_n directly                     ``reset``
 DR15  The kit's macro models OR writes, and one is an empty stub                  minor     The project's own models, named as the macros' models in the sign-off setup         every run
@@ -49,7 +49,7 @@ R2    The split refuses a bucket whose routes all lie under one node, and       
       accepts a split that leaves no room for the new route                                 must leave room for the new route in every bucket that receives it
 R3    Merging a bucket that is already shared leaves stale copies, and a later    serious   A merge runs only when both buckets have a node count of 1                          ``review``, ``merges``
       merge revives a deleted route
-R4    The plan misses the 3% IR limit by its own figures, and the sizing rule     serious   PREFIXES is chosen by the calculated drop first: 30                                  placement IR run (run records)
+R4    The plan misses the 3% IR limit by its own figures, and the sizing rule     serious   PREFIXES is chosen by the calculated drop first: 30                                  IR runs R3, R8; no bench run
       makes it worse
 R5    req_ready falls one cycle late in reset, so a request is accepted and       serious   As DR14: req_ready and the in valid reset from rst_n directly                       ``reset``, ``review``
       lost
@@ -59,17 +59,19 @@ Protocol models
 ---------------
 
 The Murphi models of the update protocol (see Update protocol models) found
-three further cases. They are recorded here with the rules that the
-interface specification states today.
+three further cases. M1 and the first case of M3 are fixed after the RTL
+freeze (run record Protocol fix, runs F1 and F2).
 
 ====  ==========================================================================  ========  ==================================================================================  =================================
 ID    Failing case                                                                Severity  Fix                                                                                 Covered by
 ====  ==========================================================================  ========  ==================================================================================  =================================
-M1    A split of a shared bucket at the key's own node leaves covering copies     serious   Open. Proposed: in a bucket with one owner, an entry that neither lies under nor    packet model (with the change);
-      that no key of the remaining owner matches; a later merge puts a route                covers the owner counts as empty, and a DELETE empties it with the equal entries.   no bench test yet
-      into one bucket twice, and in a larger case shows a deleted route again               Not yet in the interface, the reference model or the RTL
-M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    pipeline model; no bench test yet
-      partner's own                                                                         masks the other levels), as the interface's merge rule already requires
-M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Open. The interface frees a bucket only when its node count falls to 0, so the      not modelled
-      allocated                                                                             free list can run short with few routes installed
+M1    A split of a shared bucket at the key's own node leaves covering copies     serious   Fixed: in a bucket with one owner below the root, an entry that neither lies under  ``review`` (M1 section), packet
+      that no key of the remaining owner matches; a later merge puts a route                nor covers the owner is a stale copy, and a DELETE empties it with the equal        model
+      into one bucket twice, and in a larger case shows a deleted route again               entries (interface, DELETE)
+M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    pipeline model; no bench test
+      partner's own                                                                         masks the other levels), as the interface's merge rule already requires             yet
+M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Partly fixed: a freeing DELETE that empties the bucket above also frees it and      ``review`` (M3 sections), packet
+      allocated                                                                             rewrites the next bucket up. Open: a bucket that deletes empty while it is shared,  model
+                                                                                            and a covering copy above shared nodes, since the engine cannot find a bucket's
+                                                                                            other owners within 8 slots
 ====  ==========================================================================  ========  ==================================================================================  =================================

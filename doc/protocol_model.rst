@@ -30,23 +30,25 @@ kept in ``build/model/NAME.log``. The script exits with 1 if a model fails and
 with 2 if rumur or gcc is missing (``apt-get install -y rumur``).
 ``make model`` runs the same script, which is not part of CI.
 
-The current run gives:
+The current run (``make model`` on the commit that adds run F2) gives:
 
 ================  ===========  ========  =======
 Model             States       Check     Verdict
 ================  ===========  ========  =======
-``lpm_packets``   4,534,282    64 s      pass
-``lpm_pipeline``  5,703,435    122 s     pass
+``lpm_packets``   4,493,879    61 s      pass
+``lpm_pipeline``  5,703,435    111 s     pass
 ================  ===========  ========  =======
 
 Generating and compiling the two verifiers takes about another minute.
 Each model must stay under five minutes of checking. If a change pushes one
 past that, cut its size and record here what it no longer covers.
 
-The models contain the two rule changes that this page proposes (see
-Findings). With the rules as the interface and the specification state them
-today, the packet model fails its route check and the pipeline model its
-status check.
+Both models carry the interface's DELETE rule for stale copies (M1) and the
+pipeline model the merge read of the partner's own pointer (M2). The packet
+model also carries the freeing of an emptied bucket above (M3), with a check
+that no bucket with one node is left empty. The pipeline model does not yet
+carry that freeing, so the cycles of bubbles X3 to X5 are checked only by the
+testbench.
 
 Scaled geometry
 ---------------
@@ -383,11 +385,12 @@ case (639,707 states, one thread):
 Such buckets are used again by the next INSERT on their path, so no route is
 lost, but the free list can run out with few routes installed, and the test
 that exhausts the free list, deletes everything and inserts again depends on
-where the new routes go. For the first case, freeing the bucket above when the
-rewrite empties it and its node count is 1, and rewriting the bucket above
-that one in turn, keeps every check of the packet model (4,493,312 states),
-and at depth 2 it can cost one more slot. The shared cases need the partner's
-row and are left open.
+where the new routes go. The first case is now fixed: the bucket above is
+freed when the rewrite empties it and its node count is 1, and the bucket
+above that one is rewritten in turn. The packet model keeps every check with
+it (4,493,879 states), and its check that no bucket with one node is left
+empty fails without it (196,211 states). The shared cases need the other
+owners' rows and are left open.
 
 Checks seen failing
 -------------------
@@ -412,6 +415,7 @@ packets   Every status carries tag 0                             Statuses in pac
 packets   A bubble is left in flight after the status            Second bubble in flight                         11
 packets   A write bubble is returned as a second walk            Bubble returned in a state that expects none    876
 packets   The engine never takes a queued packet                 Deadlock                                        16
+packets   A freeing DELETE leaves the emptied bucket above       No bucket with one node is left empty           196,211
 pipeline  A split flips C in its first bubble, writes F in its   Bucket row written for another owner than the   354,917
           second                                                 pointer that the lookup read
 pipeline  A freeing DELETE leaves the bucket above as it was     Lookup result in an allowed table state         375,307

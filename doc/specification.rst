@@ -178,8 +178,13 @@ Split                    S1: write F and point C at F. S2: write B without U, wi
 Delete                   Write B with the equal entries emptied
 Delete, merge tried      M1: read the partner's row and bucket, load the lanes. W: write B, merged or not, and point the partner at B if merged
 Delete that frees B      X1: read the bucket above, A. X2: write A without the covering routes and clear O's pointer (X2 alone when there is no A)
+Delete that empties A    After X2, when A is empty with one node: X3 read the next bucket up, R. X4: write R without the routes covering A's node and clear that node's pointer (X4 alone with no R). X5 clears the root's pointer when X4 empties R
 NODE_WRITE, NODE_COPY    Write the row
 =======================  ========================================================
+
+The engine reads the node count of A from the free list in X1, as it does
+for the merge partner, and frees A when it decides X2. Before X3 it waits
+until X2 has passed the bucket stage, so that one bubble is in flight.
 
 In S1, C's node stage comes before the bucket stage, so a lookup behind the
 bubble that reads C's new pointer also reads the new F.
@@ -199,7 +204,10 @@ update has at most one visible write:
 - A merge's W adds to B only entries that no key under O matches, and points
   the partner at a row that gives its keys the same results as Q did.
 - A delete that frees B changes keys under O and the keys that read A in the
-  one bubble X2.
+  one bubble X2. When X2 empties A, the keys that read A see no route from X2
+  on, and X4 and X5 change what they read to the next bucket up, without the
+  routes that cover A's node, or to no bucket, which gives them the same
+  result.
 
 Two lookups of different keys may see one update at different times. The
 interface specification states the order rule per VRF and key for that
@@ -224,6 +232,14 @@ split put a route into one bucket twice, and in a larger case showed a
 deleted route again. The engine forms the stale set from the flags that the
 walk already captures (occupied, under and covering at O's depth, exact) and
 the node count, so the change costs no slot and no logic in the lookup path.
+
+The same applies to the second change after the freeze (case M3, run F2): a
+delete that frees a bucket and empties the bucket above frees that one too,
+and rewrites the next one up, which costs up to three more slots (five for
+the packet). Buckets that deletes empty while they are shared are still not
+freed, because the engine holds no list of the rows that point at a bucket,
+and NODE_COPY can share a bucket with any row of a level. Finding the other
+owners would cost a scan of up to 512 rows, far beyond the 8 slots allowed.
 
 A delete that frees a bucket also removes the routes
 covering its node from the bucket above, since the empty bucket shows that
