@@ -2,90 +2,254 @@ Integration notes
 =================
 
 Suevite-LPM is delivered as one hardened block, ``lpm``, for the top of the
-switch, which instantiates eight copies. This page lists what the top needs
-to know to place, route, time and power it.
+switch, which instantiates eight copies. The block is closed on ASAP7 with M8
+and M9 removed, draws nothing above M7, and leaves every third M7 track to
+the top. This page tells you how to place, power, route over and time it.
+
+Every figure on this page comes from the R8 build (commit dcb8b56, signed off
+in run R8 except for the static IR drop). The sign-off figures are those of
+run R8. The layout figures come from ``make views`` and ``make figures`` on
+that build, which print them again on any later layout, so that this page can
+be refreshed on the final one.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``.
+``make views`` builds the GDS and the hand-off views from the final database
+into ``build/views/``. The LEF abstract and the three timing models are also
+committed under ``views/``, and sign-off checks that they equal the ones just
+built. The committed copies are those of the R8 build. They will be written
+again from the final layout with ``make views update-views``.
 
-=====================  ==========================================================
-File                   Contents
-=====================  ==========================================================
-``lpm.gds``            Layout merged with the kit's cells, M1 to M7 only (``make gds``)
-``lpm.lef``            Abstract with pins, supply pins and obstructions, the reserved M7 tracks included
-``lpm_ss.lib``         Timing model at SS, 0.63 V, 100 C
-``lpm_tt.lib``         Timing model at TT
-``lpm_ff.lib``         Timing model at FF
-``lpm.v``              Final netlist
-``lpm.spef``           Parasitics of the routed block
-``lpm.sdc``            Functional constraints as the block was signed off
-=====================  ==========================================================
+==========================  ====================================================================
+File                        Contents
+==========================  ====================================================================
+``build/gds/lpm.gds``       Layout merged with the kit's cells, M1 to M7 only, memories as empty cells
+``views/lpm.lef``           Abstract: pins, supply pins and obstructions on M1 to M7
+``views/lpm_ss.lib``        Timing model at SS (0.63 V, 100 C)
+``views/lpm_tt.lib``        Timing model at TT
+``views/lpm_ff.lib``        Timing model at FF
+``lpm.v``                   Final netlist, without taps and fill
+``lpm.spef``                Parasitics of the routed block, for every corner
+``lpm_func_CORNER.sdc``     Functional constraints at SS, TT or FF, with the budgets as numbers
+``lpm_shift_CORNER.sdc``    Scan shift constraints at SS, TT or FF, with the budgets as numbers
+==========================  ====================================================================
 
-Each Liberty view is written in a session with only its own corner loaded,
-and from a copy of the constraints without ``set_driving_cell``, so the
-port's driver is not counted into every arc. The memories have typical
-Liberty only, so every figure that rests on them is an estimate.
+Use the views by corner and mode as follows:
 
-The block is a single hardened level with no partitions inside it, so its
-sign-off timing is already flat. No flat run across levels is needed for
-the block itself, but the top's own flat timing must read the final netlist
-and SPEF of each copy.
+======  ===============  ======================================  ==============================
+Corner  Check            Timing model                            Constraints
+======  ===============  ======================================  ==============================
+SS      Setup            ``lpm_ss.lib``                          ``lpm_func_ss.sdc``
+TT      Power, typical   ``lpm_tt.lib``                          ``lpm_func_tt.sdc``
+FF      Hold             ``lpm_ff.lib``                          ``lpm_func_ff.sdc``
+any     Scan shift       none, time the netlist and SPEF flat    ``lpm_shift_CORNER.sdc``
+any     Flat sign-off    none, time the netlist and SPEF flat    the top's own
+======  ===============  ======================================  ==============================
 
-Reduced stack
--------------
+Each timing model is written in a session with only its own corner loaded,
+and from a copy of that corner's functional constraints without
+``set_driving_cell``, so that no driver is counted into the arcs. The kit's
+extraction rules hold one RC model, so the single SPEF serves all three
+corners.
 
-The block uses M1 to M7. ``scripts/reduced_stack.tcl`` writes the
-technology LEF without M8, V8, M9, V9, the pad layer and every via and via
-rule that names them, and leaves every other line of the kit's file as it is.
-The top reuses the same script::
+``make view-check`` times the block's ports at each corner once through the
+model and once flat from the netlist and SPEF, under the same constraints.
+Setup and hold at every input and clock-to-output at every output agree
+within 5 ps. On the R8 build the largest difference is 1.2 ps (SS, the late
+arrival at ``rsp_data[45]``). The record is in the Views run record
+(``runs/views.rst``).
 
-    tclsh scripts/reduced_stack.tcl KIT_TECH_LEF OUTPUT_LEF
+Outline and placement
+---------------------
 
-Top-level tracks and the grid
------------------------------
+==================  =============================================================
+Item                Value
+==================  =============================================================
+Die                 365.85 um by 230.31 um, origin at the south-west corner
+Core                361.53 um by 225.99 um, 2.16 um inside the die on every side
+Layers              M1 to M7, nothing on M8 or above
+Signal pins         200, on M4 at the west edge
+Supply pins         VDD and VSS, 1,882 in all, on M7 at the north and south edges
+Orientations        R0, and MX with the pin order reversed
+==================  =============================================================
 
-Top-level nets own every M7 track whose index, counted from the die's west
-edge, is a multiple of three. M7 track k lies at 0.016 + 0.064 k um from the
-west die edge. The block draws nothing on those tracks, and its abstract
-shows each of them as an M7 obstruction over the whole block height.
+Place the block with its west edge on the top's M7 track grid, so that its M7
+track k (at 0.016 + 0.064 k um from its west edge) is a track of the top.
+The supply straps and reserved tracks then line up with the top's. R90 and
+R270 are not allowed, because M7 runs north to south. MY and R180 move the
+pins to the east edge and the straps off the top's pattern, so they are not
+allowed either. MX keeps every track, but turns the pin order shown below
+upside down.
 
-The block's M7 straps are one track wide (0.032 um) and meet the top's M7
-straps at the north and south die edges.
+The block's own cells stay 2.16 um inside its outline, so the top's cells may
+be placed against the north, south and east edges. Keep a placement halo of
+at least 2 um along the west edge, so that the top's wires can reach the 200
+M4 pins.
 
-======  ================  ===========================
-Net     M7 tracks         Pitch of each supply
-======  ================  ===========================
-VDD     12 n + 1          0.768 um
-VSS     12 n + 7          0.768 um
-======  ================  ===========================
+Routing over the block
+----------------------
 
-The supply pins are the strap ends on the north and south edges. The block's
-own static IR figure is computed with the supply applied at exactly those
-points, so the top's drop adds to it. The 3% limit has to be shared between
-the top and the block, and the block's share is set by the top's budget.
+The top may route over the block only on the reserved M7 tracks, which are
+the tracks whose index k is a multiple of three (1,906 of 5,716). The block
+draws nothing on them and nothing within 0.048 um of their centre lines. Every other M7 track and all of M1 to M6 belong to the block. The
+abstract shows the block's own M7 metal and one obstruction a wire wide over
+each reserved track, over the block's whole height, and obstructs M1 to M6
+where the block uses them.
+
+``make check-layers`` checks the GDS, the DEF and the abstract: nothing above
+M7, no block shape on or beside a reserved track, an obstruction over every
+reserved track, and one supply pin at each M7 strap end of the DEF.
+
+Supply
+------
+
+The block's M7 straps are one track wide (0.032 um) and run the full height
+of the block. VDD takes the tracks 12 n + 1 and VSS the tracks 12 n + 7, so
+each net has a strap every 0.768 um (471 VDD straps and 470 VSS straps). The
+supply pins are the strap ends, 0.032 um squares on the north and south
+edges. Your M7 straps must continue on the same tracks and meet the block's
+at the north and south edges. The block has no other supply pin.
+
+The block's own static IR drop, with the supply applied at exactly those
+strap ends, is 3.78% on VDD (26.5 mV) and 3.82% on VSS (26.8 mV) at 125 mW
+(run R8). That is above the block's 3% limit and is an open item of the
+block. The drop of your grid to the strap ends adds to it, so the budget for
+the sum has to be shared between the top and the block.
+
+Clocks
+------
+
+``clk`` and ``scan_clk`` enter on the west edge and meet in the block's clock
+mux, which ``scan_mode`` selects. The insertion delay is the clock arrival at
+the block's registers after the edge at the clock pin, driven by a
+``BUFx4_ASAP7_75t_R``. The mean is the latency that your clock tree balances
+to. The timing models hold it in their arcs.
+
+=========  ======  ==========  =================  ===============
+Clock      Corner  Registers   Mean insertion     Earliest, latest
+=========  ======  ==========  =================  ===============
+clk        SS      8,801       449.7 ps           226.6, 510.5 ps
+clk        TT      8,801       326.6 ps           168.3, 377.5 ps
+clk        FF      8,801       261.4 ps           136.1, 307.1 ps
+scan_clk   SS      8,801       448.7 ps           226.1, 509.2 ps
+scan_clk   TT      8,801       325.8 ps           167.8, 376.3 ps
+scan_clk   FF      8,801       260.5 ps           135.7, 305.9 ps
+=========  ======  ==========  =================  ===============
+
+``clk`` has a period of 943 ps and ``scan_clk`` of 10 ns. Both carry a setup
+uncertainty of 28 ps and a hold uncertainty of 8 ps, and the constraints
+derate cells and nets by 5% early and late.
+
+Port budgets
+------------
+
+The block was closed with the budgets below, each counted from the clock
+arrival at the register nearest the mean arrival. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
+
+=====================================================  ======  ===========================
+Ports                                                  Mode    Outside the block
+=====================================================  ======  ===========================
+``req_valid``, ``req_data``, ``rst_n``, scan inputs    func    380 ps late, 0 ps early
+``req_ready``                                          func    380 ps late, 0 ps early
+``rsp_valid``, ``rsp_data``, ``scan_out``              func    425 ps late, 0 ps early
+every port                                             shift   2,000 ps late, 0 ps early
+=====================================================  ======  ===========================
+
+The hand-off constraints give the same budgets as numbers from the edge at
+the block's clock pin, so that they stand alone. The views stage measures
+them on the final layout, at each corner in a session of its own:
+
+- An input's delay is the budget plus the late arrival at the reference
+  register for ``-max``, and the early arrival for ``-min``.
+- An output's ``-max`` delay is the budget less the capture time that the
+  block's constraints give at the port, which is the early arrival at the
+  reference register plus the reconvergence credit between the two clock
+  paths. Its ``-min`` delay is the budget less the late arrival less that
+  credit. The tightest port of each group sets the number. The scan outputs
+  are constant in the functional mode and take the bare arrivals.
+
+``make view-check`` times the block flat under the hand-off constraints and
+under its own, and finds no port whose slack is more than 0.5 ps better under
+the hand-off constraints. On the R8 build they agree within 0.01 ps.
+
+======================================  =======  =======  =======
+Functional delay (ps)                   SS       TT       FF
+======================================  =======  =======  =======
+Request and other inputs, max           861.39   730.15   658.98
+Request and other inputs, min           417.91   303.15   243.79
+``req_ready``, max                      -65.95   57.36    121.19
+``rsp_valid`` and ``rsp_data``, max     -20.95   102.36   166.19
+``scan_out``, max                       7.09     121.85   181.21
+Outputs but ``scan_out``, min           -453.35  -330.66  -263.95
+``scan_out``, min                       -481.39  -350.15  -278.98
+======================================  =======  =======  =======
+
+======================================  =======  =======  =======
+Shift delay (ps)                        SS       TT       FF
+======================================  =======  =======  =======
+Inputs, max                             2480.06  2348.96  2277.80
+Inputs, min                             417.38   302.61   243.28
+Outputs, max                            1555.37  1678.55  1742.37
+Outputs, min                            -452.81  -330.12  -263.45
+======================================  =======  =======  =======
 
 Pins
 ----
 
-Every signal pin is on M4 on the west edge, within the middle band. From
+Every signal pin is on M4 at the west edge, within the middle band. From
 south to north: the request channel (``req_data`` ascending, then
 ``req_valid`` and ``req_ready``), then ``rst_n``, ``clk``, ``scan_clk``,
 ``scan_mode``, ``scan_en`` and the scan chain pairs, then the response
-channel (``rsp_valid``, then ``rsp_data`` ascending). The request channel lies south of the response channel, as the
-key extractor and the next-hop stage expect.
+channel (``rsp_valid``, then ``rsp_data`` ascending). The request channel lies
+south of the response channel, as the key extractor and the next-hop stage
+expect.
 
-Ports are budgeted against the mean clock arrival at the block's registers:
-380 ps outside on the request channel and on the other inputs, 425 ps outside
-on the response channel, 2 ns on every port in shift mode, with a
-``BUFx4_ASAP7_75t_R`` driver and a 10 fF load.
+Reset
+-----
 
-Clocks and modes
-----------------
+``rst_n`` is active low and sampled at rising edges of ``clk``. Hold it at 0
+for at least 4 consecutive rising edges. ``req_ready`` rises within 270
+cycles of the first edge that samples it at 1, after the engine has cleared
+its tables. The interface specification (Suevite-LPM interface, Reset and
+initialization) gives the behaviour in full.
 
-``clk`` and ``scan_clk`` enter on the west edge and meet in the block's
-clock mux. Keep ``scan_mode`` at 0 and ``scan_en`` at 0 in functional
-operation. In shift mode the eight chains run from ``scan_in[i]`` to
-``scan_out[i]``, and the chains invert data in places.
+Scan
+----
+
+======  =============  =============  ==================================
+Mode    ``scan_mode``  ``scan_en``    Clock of every register
+======  =============  =============  ==================================
+func    0              0              ``clk``
+shift   1              1 to shift     ``scan_clk``, memories disabled
+======  =============  =============  ==================================
+
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The flops are cut
+into eight stripes of equal count from south to north, and chain i takes
+stripe i in a serpentine that starts and ends at the west edge. Chains 3 and
+7 hold 1,099 flops and the others 1,098. The memories are not in the
+chains. Each ``scan_out`` is 0 while ``scan_mode`` is 0, and the chains invert
+data in places, so the values that leave a chain are fixed by the netlist.
+
+Known limits of the views
+-------------------------
+
+- The memories have a typical Liberty view only. The block's constraints
+  derate them by 10% and raise their setup and hold checks by 10%, and every
+  model rests on that estimate at SS and FF.
+- The timing models describe the functional mode only. ``scan_out`` and
+  ``scan_clk`` have no arcs in them, so time scan shift flat.
+- A model's delay arcs carry no derate, while its setup and hold checks
+  already hold the block's own. The models agree with flat timing when your
+  constraints derate the block's cell by the same 5% as its own constraints
+  do, which the view check uses.
+- The hand-off constraints derate the memories by name
+  (``get_lib_cells */fakeram*``), which matches nothing where only the models
+  are read.
+- A router that reads the abstract as it stands sees the reserved tracks
+  blocked. Route your nets over the block on those tracks by your own track
+  assignment, or from a copy of the abstract without the reserved-track
+  obstructions, and never on other M7 tracks.
+- The committed views and the figures on this page are those of the R8
+  build, not yet of the final layout.

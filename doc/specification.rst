@@ -309,6 +309,83 @@ The fakeram Liberty is typical only, so its 50 ps input hold (55 ps with the
 budgeted in the channels, and the trie and free-list macros get delay cells
 on their inputs.
 
+Known risks
+-----------
+
+The requirements name three risks. Their measured figures below come from the
+R8 build (commit dcb8b56). The layout figures are printed by ``make figures``
+at SS, with the flow's own extraction, and can be refreshed on any later
+layout. In that extraction the block's worst setup slack is +18.6 ps, against
+the +31.3 ps of run R8, which extracts afresh.
+
+The bucket read is the bus of 2,550 bits from the ten bucket macros into the
+compare array. Each read has its own cycle, from the macro's clock at edge 7
+to the capture registers at edge 8, and every capture register sits beside its
+macro's channel. The data path from the macro's clock pin to the capture
+register is mostly the macro's read time, and the wire share is the part of
+it spent on nets:
+
+=================  ===========  ==========  ==========  ===========
+Bucket macro       Data path    On wires    Wire share  Setup slack
+=================  ===========  ==========  ==========  ===========
+``g_ram[0]``       250.1 ps     10.3 ps     4.1%        696.9 ps
+``g_ram[1]``       479.0 ps     2.3 ps      0.5%        578.5 ps
+``g_ram[2]``       246.3 ps     6.5 ps      2.6%        678.6 ps
+``g_ram[3]``       252.3 ps     12.5 ps     4.9%        667.4 ps
+``g_ram[4]``       273.5 ps     33.7 ps     12.3%       667.1 ps
+``g_ram[5]``       249.5 ps     9.7 ps      3.9%        670.6 ps
+``g_ram[6]``       247.1 ps     7.3 ps      2.9%        670.5 ps
+``g_ram[7]``       245.3 ps     5.5 ps      2.2%        686.7 ps
+``g_ram[8]``       252.7 ps     12.9 ps     5.1%        667.2 ps
+``g_ram[9]``       259.8 ps     20.0 ps     7.7%        665.1 ps
+=================  ===========  ==========  ==========  ===========
+
+The bus therefore does not limit the clock. Its largest wire share is at the
+unpaired macro at the east end of the north row.
+
+The grid and the signals share M5, M6 and M7. The table gives the share of
+each layer's track length, east of the west region, in the two macro rows and
+in the middle band (58.0 um tall) between them. The reserved share is the
+top's third of M7. The supply share is the grid's metal area over the track
+pitch, without the spacing around it, so it reads lower than the grid-share
+check (23.0%, 15.7% and 24.7% of the unreserved tracks over the whole die, run
+R8). The signal share is the routed wire length over the track length.
+
+===========  =====  ========  ======  ======  =====
+Region       Layer  Reserved  Supply  Signal  Free
+===========  =====  ========  ======  ======  =====
+North row    M5     0.0%      20.5%   8.4%    71.1%
+North row    M6     0.0%      9.9%    8.0%    82.1%
+North row    M7     33.3%     8.3%    5.7%    52.7%
+Middle band  M5     0.0%      21.1%   9.0%    69.9%
+Middle band  M6     0.0%      10.4%   13.9%   75.7%
+Middle band  M7     33.3%     8.3%    7.4%    51.0%
+South row    M5     0.0%      20.5%   8.7%    70.8%
+South row    M6     0.0%      10.2%   8.1%    81.7%
+South row    M7     33.3%     8.3%    5.9%    52.5%
+===========  =====  ========  ======  ======  =====
+
+Routing did not crowd the upper layers: at least half of every layer's track
+length is free in each region. The middle band's M6, which runs along the
+band, is the most used at 13.9%.
+
+The pointer flip must not race lookups in flight. The pipeline model (see
+Update protocol models) covers it with two assertions: at edge 7 a lookup
+must read a bucket row written for the same owner as the pointer that it
+read, and at edge 12 its result must lie in one of the table states of the
+updates in flight. The model passes with 5,703,435 states, and the planted
+fault in which a split flips C in its first bubble and writes F in its second
+fails the first assertion after 354,917 states. The model contains the two
+rule changes that the models propose. With today's rules it fails its status
+check (case M1), and not the flip. On the RTL the flip is covered only by the
+testbench, which checks every lookup's result against the table states
+allowed for it in every run, the race test included. No assertion in the RTL
+and no formal proof on the RTL cover it.
+
+The third risk, the grid under ten macros that read every cycle, is the
+static IR drop, which misses its limit: 3.78% on VDD and 3.82% on VSS against
+3% (run R8).
+
 Verification
 ------------
 

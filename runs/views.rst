@@ -1,0 +1,93 @@
+Hand-off views of the R8 build
+==============================
+
+These runs build and check the hand-off views on the R8 build (commit
+dcb8b56), whose layout run R8 signed off except for the static IR drop. The
+abstract and the three timing models that they wrote are the ones committed
+under ``views/``. They will be written again on the final layout.
+
+Before these runs, the views stage wrote one constraint file with the block's
+reference-pin budgets, which no other tool can read without the sign-off
+command's helper, and the abstract listed the threshold implants as
+obstructions and every reserved track twice. The stage now writes hand-off
+constraints for each mode and corner with the budgets as numbers, writes each
+timing model from a copy without port drivers, and keeps only M1 to M7 in the
+abstract.
+
+Timing models against flat timing
+---------------------------------
+
+``make view-check`` times the 200 ports of each corner twice, through the
+timing model and flat from the netlist and SPEF, under the corner's
+constraints without port drivers. The table gives the largest difference,
+model less flat, of each figure over all ports::
+
+    SS      rsp_data      late        48     48      812.0         +1.17  rsp_data[45]
+    TT      rsp_data      late        48     48      555.3         +0.45  rsp_data[26]
+    FF      rsp_data      late        48     48      416.3         +0.63  rsp_data[37]
+    view_check: PASS
+
+=============  ============  ============  ================  ================  ======
+Corner         Input setup   Input hold    Clock-to-output,  Clock-to-output,  Result
+                                           late              early
+=============  ============  ============  ================  ================  ======
+SS             +0.01 ps      +0.01 ps      +1.17 ps          -0.09 ps          pass
+TT             -0.02 ps      0.00 ps       +0.45 ps          -0.13 ps          pass
+FF             -0.04 ps      0.00 ps       +0.63 ps          -0.08 ps          pass
+FF, SS model   +70.96 ps     -130.42 ps    +396.73 ps        +320.98 ps        FAIL
+=============  ============  ============  ================  ================  ======
+
+The last row is the check of the FF corner with the SS model in place of the
+FF one (``make view-check VIEW_CHECK_CORNERS=FF
+VIEW_CHECK_MODEL=build/views/lpm_ss.lib``), which failed with 358 misses
+beyond 5 ps.
+
+A first try counted no derate on the model's cell, on the view that the
+models hold the block's derates. The clock-to-output times were then 34 to 38
+ps off at SS: the models' delay arcs carry no derate, while their setup and
+hold checks already hold the block's own. The check therefore derates the
+model's cell as the constraints derate every cell, and the integration notes
+ask the top to do the same.
+
+The same make target times the block flat under the hand-off constraints and
+under its own, in both modes. No port's slack differs by more than 0.01 ps at
+any corner. A copy of the SS constraints with the request budget loosened by
+20 ps failed that comparison on every request input (+20.00 ps).
+
+Left unchecked: ``scan_out``, ``scan_clk``, ``scan_mode`` and ``scan_en`` have
+no path in the functional mode, so neither side times them, and the nine
+reserved request bits (``req_data[24:16]``) are unread. The models are
+functional only, so the shift mode is checked for its constraints but has no
+model to compare.
+
+Layer and track check of the abstract
+-------------------------------------
+
+``make check-layers`` now also reads the abstract. On the R8 build::
+
+    check_layers: lpm.lef: size 365.85 by 230.31 um, as the DEF's die
+    check_layers: lpm.lef: no pin or obstruction above M7
+    check_layers: lpm.lef: every one of 1906 reserved tracks is covered by an obstruction on M7 over the block's height
+    check_layers: lpm.lef: 1882 supply pins of VDD and VSS, one at each M7 strap end on the north and south edges
+    check_layers: lpm.lef: 200 signal pins on M4 at the west edge
+    check_layers: pass
+
+==================================  =======================================================  ======
+Copy of the abstract                Finding                                                  Result
+==================================  =======================================================  ======
+As built                            none                                                     pass
+One reserved track obstruction cut  1 of 1906 reserved tracks open, at x = 0.016 um           FAIL
+One M8 obstruction added            1 shape above M7                                         FAIL
+One VDD pin moved by a track        1 strap end without a pin, 1 pin off a strap end         FAIL
+==================================  =======================================================  ======
+
+The first try of the cut copy passed, because the abstract listed every
+reserved track twice. The views stage now writes each obstruction once, and
+the cut copy fails.
+
+Sign-off of the committed views
+-------------------------------
+
+``signoff run signoff/lpm.toml --only rebuilt`` on the R8 build::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
