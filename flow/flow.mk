@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan pdn scan gplace stitch dplace repair ir grid-share check-floorplan picture
+.PHONY: floorplan pdn scan gplace stitch dplace repair ir ir-map grid-share check-floorplan picture
 
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR)
 PNR_COMMON := flow/settings.tcl
@@ -9,7 +9,7 @@ OPENROAD ?= openroad
 # Run one layout script, keep its log, and show its own summary lines
 define run_layout
 	@echo "layout: $(2)"
-	@start=$$(date +%s); $(PNR_ENV) $(PNR) $(1) > $(PNR_DIR)/$(2).log 2>&1; status=$$?; \
+	@start=$$(date +%s); $(PNR_ENV) $(if $(3),$(3),$(PNR)) $(1) > $(PNR_DIR)/$(2).log 2>&1; status=$$?; \
 	    grep -h -E "^[a-z_]+: " $(PNR_DIR)/$(2).log | cut -c1-160; \
 	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(PNR_DIR)/$(2).log | head -10; fi; \
 	    echo "layout: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
@@ -65,8 +65,27 @@ GRID_DB ?= $(PNR_DIR)/2_pdn.odb
 PICTURE_DEF ?= $(PNR_DIR)/7_repair.def
 PICTURE_PNG ?= $(PNR_DIR)/lpm.png
 
+# The drop is solved in the open solver that sign-off runs, since the layout
+# tool's own solver read 1.9 times sign-off's drop on the same layout, power
+# and feeds. It reads the stage's DEF.
+IR_ACTIVITY ?=
+export IR_ACTIVITY
+
 ir: $(PNR_DIR)/$(IR_STAGE).odb
-	$(call run_layout,flow/ir.tcl,ir)
+	$(call run_layout,flow/ir.tcl,ir,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS))
+
+# Drop maps of a sign-off run's IR check, one picture for each supply
+IR_RUN ?= I1
+IR_RUN_DIR ?= build/signoff-i1
+IR_MAP_DIR ?= runs
+
+ir-map: $(PNR_DIR)/final.def
+	@for net in VDD VSS; do \
+	    supply=$$( [ $$net = VDD ] && echo 0.7 || echo 0 ); \
+	    $(PYTHON_EXE) scripts/ir_map.py --voltage $(IR_RUN_DIR)/ir/$$net.voltage.csv --net $$net \
+	        --supply $$supply --volts 0.7 --def $(PNR_DIR)/final.def $(addprefix --lef ,$(MACRO_LEFS)) \
+	        --run $(IR_RUN) --out $(IR_MAP_DIR)/ir_$(IR_RUN)_$$net.png || exit 1; \
+	done
 
 grid-share: $(GRID_DB)
 	$(call run_layout,scripts/grid_share.tcl,grid_share)

@@ -212,11 +212,19 @@ set max_utilization 0.62
 set report_slack 100.0
 
 # Static IR at placement
+# The analysis runs in the open solver, which sign-off uses, and takes each
+# macro's added power from the locked limits. Without a sign-off activity
+# file, every net toggles at the default rate, which gave the cell power of
+# the sign-off workload at placement.
 set ir_corner TT
-set ir_source_size 1.0
+set ir_source_size 0.1
 set supply_volts 0.7
 set ir_limit_pct 3.0
-set macro_power_mw [dict create $bucket_master 6.0 $trie_master 3.0 $free_list_master 1.0]
+set ir_aim_pct 2.8
+set ir_limits_file signoff/lpm.limits.toml
+set ir_activity_file [setting_from_env IR_ACTIVITY ""]
+set ir_default_activity 0.05
+set ir_clock_sinks 200
 
 # Clock tree
 set port_buffer_cell BUFx4_ASAP7_75t_R
