@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set start [clock seconds]
 set ir_stage [setting_from_env IR_STAGE 7_repair]
-set ir_dir $pnr_dir/ir
+set ir_dir [setting_from_env IR_DIR $pnr_dir/ir]
 file mkdir $ir_dir
 
 # Read the stage from its DEF
@@ -15,7 +15,26 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def [stage_path $ir_stage].def
-read_libraries $ir_corner
+
+# Read the macros' Liberty with their clocked arcs made combinational
+# The timer carries no activity through a clocked arc, so the memories'
+# read energy, which Liberty ties to their outputs, would count for nothing.
+foreach file [liberty_files $ir_corner] {
+    set master [file rootname [file tail $file]]
+    if {$master ni $macro_masters} {
+        read_liberty $file
+        continue
+    }
+    set handle [open $file r]
+    set text [read $handle]
+    close $handle
+    regsub -all {timing_type\s*:\s*"?(rising|falling)_edge"?} $text {timing_type : combinational} text
+    set copy $ir_dir/$master.lib
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    read_liberty $copy
+}
 setup_timing
 if {[file exists [stage_path $ir_stage].spef]} {
     read_spef [stage_path $ir_stage].spef
@@ -46,16 +65,6 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
-
-# Take the macros' Liberty power at the clock's own rate
-# Their Liberty power is a charge per clock edge, which the timer finds only
-# from the clock itself, not from an annotated rate on the clock pin.
-set scene [sta::cmd_scene]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set liberty($inst) [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-    }
-}
 
 # Take the workload's activity
 # Every pin that this netlist shares with the final one gets its sign-off
@@ -105,13 +114,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 # Find each instance's power
+set scene [sta::cmd_scene]
 set design_total 0.0
 foreach inst [$block getInsts] {
-    if {[info exists liberty($inst)]} {
-        set watts $liberty($inst)
-    } else {
-        set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
-    }
+    set watts [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
     set power($inst) $watts
     set design_total [expr {$design_total + $watts}]
 }
@@ -130,7 +136,6 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set spread_text "clock tree built"
-set overridden {}
 if {[llength $sinks] > $ir_clock_sinks} {
     set share [expr {$power($driver) / [llength $sinks]}]
     set spread_text [format "%.2f mW of the unbuffered clock spread over %d sinks" [expr {1000 * $power($driver)}] [llength $sinks]]
@@ -138,7 +143,6 @@ if {[llength $sinks] > $ir_clock_sinks} {
     foreach inst $sinks {
         set power($inst) [expr {$power($inst) + $share}]
     }
-    lappend overridden $driver {*}$sinks
 }
 
 # Set each macro to its Liberty power plus the added figure
@@ -154,10 +158,10 @@ foreach inst [$block getInsts] {
         set power($inst) [expr {$power($inst) + [dict get $added_mw $master] / 1000.0}]
     }
     set macro_total [expr {$macro_total + $power($inst)}]
-    lappend overridden $inst
 }
-foreach inst [lsort -unique $overridden] {
-    psm::set_inst_power $inst $scene $power($inst)
+# Hand every instance's power to the solver
+foreach inst [$block getInsts] {
+    psm::set_inst_power $inst $scene [expr {max($power($inst), 1e-15)}]
 }
 puts [format "ir: %s at %s, %s, %s, %s" $ir_stage $ir_corner $wires $activity_text $spread_text]
 set cell_total [expr {$design_total - $liberty_total}]
