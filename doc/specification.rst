@@ -47,7 +47,12 @@ PREFIXES  All macros   Macro mW    Total mW     Calculated drop
 42        19           97          124          3.6%
 ========  ===========  ==========  ===========  ====================
 
-Only 30 keeps a margin below the 3% limit, so ``PREFIXES`` is 30. The cost is
+Only 30 keeps a margin below the 3% limit, so ``PREFIXES`` is 30. The table
+is the plan's, whose memory figures (6, 3 and 1 mW) stood in for the whole
+memory power. The locked limits now add their figure to each memory's own
+Liberty power, which gives 75 mW of memories at 30 (see Static IR drop). With
+the 7.1 mW of cells that the workload draws (run I1), the block takes 82.4 mW,
+and the calculation gives 2.39%. The cost is
 a smaller block than the instance target of about 50,000: the trial placement
 count and the expected routed count are recorded in the run records. Each
 row of bucket macros then holds five macros, two facing pairs and one
@@ -288,6 +293,59 @@ M4 supply), M6 straps and one-track M7 straps on free tracks. Each of M5, M6
 and M7 is held within 25% of its unreserved tracks. M3 straps, which that
 limit does not cover, are added where signal routing allows. IR analysis
 feeds each rail only at its M7 strap ends on the north and south edges.
+
+Static IR drop
+--------------
+
+Each rail must drop at most 3% of 0.7 V, at TT, with the power of the
+bench's sustained lookup run (one lookup per cycle) and the supply applied
+only at the M7 strap ends on the north and south edges
+(``signoff/lpm.sources.toml``, written by ``make power-sources``). The
+layout aims at 2.8%, so that later ECOs keep the drop under 3%.
+
+The power of a memory is its Liberty power at the workload plus the locked
+limits' ``macro_mw`` for its master. The kit's memory Liberty carries about
+3.0 mW at 1.06 GHz for every size (1.345 pJ on each clock edge and 0.13 mW of
+leakage), so the totals are as below.
+
+=================  ========  ===============  ================  ========
+Macro              Count     Liberty (I1)     Limits' figure    Total
+=================  ========  ===============  ================  ========
+fakeram7_256x256   10        3.02 to 3.05 mW  3.0 mW            6.0 mW
+fakeram_256x128    4         2.98 to 3.01 mW  none              3.0 mW
+fakeram7_256x32    1         2.98 mW          none              3.0 mW
+=================  ========  ===============  ================  ========
+
+The memories draw 75.3 mW and the cells 7.1 mW (run I1). The 256x32 stays
+2 mW above the 1 mW that its requirement gives, because its Liberty power
+alone exceeds that figure. Note that the limits' rows of 0 mW for the other
+two masters stop the sign-off command's power and IR checks, which refuse a
+figure of 0. Run I1 was made with those two rows left out, which adds the same
+power.
+
+``make ir`` solves both rails on a placed stage (``IR_STAGE``, by default
+7_repair) in the open solver that sign-off uses, with the kit's layer
+resistance, the same feed points and the same memory power. Cells take the
+activity of a sign-off run where ``IR_ACTIVITY`` names its
+``activity/activity.tcl``, and a default rate of 0.05 otherwise. Before the
+clock tree is built, the clock net's power is spread over its sinks.
+``make ir-map IR_RUN=NAME IR_RUN_DIR=DIR`` draws each rail's drop from a
+sign-off run's ``ir`` folder. The placement analysis does not yet predict
+sign-off: on the routed layout of run I1 it reads 4.45% on VDD and 3.94% on
+VSS with the same total power, where sign-off reads 2.73% and 2.81%.
+
+==========  =========  ==============================================
+Rail        Drop (I1)  Worst point
+==========  =========  ==============================================
+VDD         2.73%      clock buffer in the middle band (229.5, 116.4)
+VSS         2.81%      clock leaf buffer north of the band (265.6, 150.7)
+==========  =========  ==============================================
+
+Most of the drop lies on the north-south path across the macro rows, where
+only M5 and M7 (and M3 in the channels) carry current, and the worst points
+are clock buffers near the middle band. About a third of it arises within a
+few microns of the feed edges, where the one-track M7 straps carry all of the
+current to the first M6 strap.
 
 Timing budget
 -------------

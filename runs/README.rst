@@ -18,6 +18,7 @@ R5    5694b33       30        sign-off, timing    +31.4   0      +8.7   0       
 R6    5694b33       30        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_and_mutants.rst``
 R7    5694b33       30        whole sign-off      n/a     n/a    n/a    0         117    6,456    ``signoff_r8.rst``
 R8    dcb8b56       30        whole sign-off      +31.3   0      +12.0  0         0      6,572    ``signoff_r8.rst``
+I1    2558b26       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,572    ``ir.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
