@@ -214,8 +214,8 @@ set report_slack 100.0
 # Static IR at placement
 # The analysis runs in the open solver, which sign-off uses, and takes each
 # macro's added power from the locked limits. Without a sign-off activity
-# file, every net toggles at the default rate, which gave the cell power of
-# the sign-off workload at placement.
+# file every net toggles at the default rate, which overstates the cells
+# (23.6 mW at placement against 7.1 mW at sign-off in run I1).
 set ir_corner TT
 set ir_source_size 0.1
 set supply_volts 0.7
