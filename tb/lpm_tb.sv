@@ -1768,6 +1768,58 @@ module lpm_tb;
       expect_bucket(1, 1, "second bucket after reset");
     endtask
 
+    // Child rows from per-byte counts
+
+    // Bitmaps for a child slice: all ones, one bit per byte, and all ones with the bit below the
+    // slice clear. Slice 0 has no bit below, so that bitmap clears bit 63 instead.
+    function automatic bit [63:0] count_bitmap(int kind, int slice_bit);
+      case (kind)
+        0: return '1;
+        1: return {8{8'(1 << (slice_bit % 8))}};
+        default: return ~bit64(slice_bit == 0 ? 63 : slice_bit - 1);
+      endcase
+    endfunction
+
+    // Give a level-two row and a level-three row their own buckets, each holding a /0 route and
+    // one /24 route, in a VRF of their own.
+    task count_sources(bit [7:0] vrf, int level2_row, int level3_row);
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_row, 1'b1, bit64(3), level3_row));
+      put(write_packet(0, vrf, 1'b1, bit64(2), level2_row));
+      quiet();
+      insert(vrf, 64'd0, 0, 2500);
+      filled.delete();
+      fill_root(vrf, 8, 63, PREFIXES - 1);
+      insert(vrf, fresh_key(2, 9), 24, 2501);
+      expect_split(1, "source row at level two");
+      fill(vrf, 2, -1, PREFIXES - model.occupancy(int'(last_expected[41:34])));
+      insert(vrf, fresh_key(2, 3), 24, 2502);
+      expect_split(2, "source row at level three");
+    endtask
+
+    // Only the row that the slice selects holds a copy of the source row, so a wrong row reads no
+    // bucket and misses. Every slice of the bitmap is looked up.
+    task count_rows(int level, bit [7:0] vrf, int level2_row, int child_base, int source, bit [63:0] bitmap,
+                    int slice_bit);
+      int target = child_base + count_below(bitmap, 6'(slice_bit));
+      bit [63:0] key;
+      if (level == 1) begin
+        node_write(0, vrf, 1'b1, bitmap, child_base);
+      end else begin
+        node_write(0, vrf, 1'b1, bit64(1), level2_row);
+        node_write(1, level2_row, 1'b1, bitmap, child_base);
+      end
+      node_copy(level, source, target);
+      key = level == 1 ? key_at(slice_bit, 0, 52'(rand64())) : key_at(1, slice_bit, 52'(rand64()));
+      intent(model.lookup(vrf, key)[46], $sformatf("slice %0d reaches row %0d", slice_bit, target));
+      for (int other = 0; other < 64; other++)
+        look(vrf, level == 1 ? key_at(other, $urandom_range(63), 52'(rand64())) :
+                               key_at(1, other, 52'(rand64())));
+      look(vrf, key);
+      settle();
+      node_write(level, target, 1'b1, 64'd0, 0);
+    endtask
+
     task expect_slots(int slots, string what);
       intent(last_slots == slots, $sformatf("%s: %0d slots in the model, wanted %0d", what, last_slots, slots));
     endtask
@@ -1782,6 +1834,7 @@ module lpm_tb;
       int bucket;
       int shared;
       int own;
+      int slices [6] = '{0, 7, 8, 15, 56, 63};
       background = 25;
 
       note("DR1: stale pointers after reset");
@@ -2016,6 +2069,17 @@ module lpm_tb;
       insert(1, fresh_key(1, 3), 24, 7);
       expect_bucket(bucket, 1, "insert after the table was emptied");
       for (int vrf = 2; vrf < 6; vrf++) insert(8'(vrf), fresh_key(9, 9), 24, 8);
+
+      note("DR9: child rows from per-byte counts at byte edges and full bitmaps");
+      count_sources(97, 131, 505);
+      for (int row = 64; row < 128; row++) put(write_packet(1, row, 1'b1, 64'd0, 0));
+      for (int row = 440; row < 504; row++) put(write_packet(2, row, 1'b1, 64'd0, 0));
+      quiet();
+      foreach (slices[i])
+        for (int kind = 0; kind < 3; kind++) begin
+          count_rows(1, 98, 0, 64, 131, count_bitmap(kind, slices[i]), slices[i]);
+          count_rows(2, 99, 140, 440, 505, count_bitmap(kind, slices[i]), slices[i]);
+        end
     endtask
 
     // Protocol model findings
@@ -2285,6 +2349,72 @@ module lpm_tb;
       look_around(vrf, beside);
     endtask
 
+    // Level-two siblings A (root bit 4) and B (bit 5). A owns Q and its child A0 at slice 3 owns R,
+    // B owns X. A delete in B under slice 3 shrinks X to a quarter and merges with A, so the merge
+    // read must take Q although the key's slice leads to A0 in A's bitmap.
+    task partner_child(bit [7:0] vrf, int level2_base, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int q_bucket;
+      int r_bucket;
+      int x_bucket;
+
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_base, 1'b1, bit64(3), level3_row));
+      put(write_packet(1, level2_base + 1, 1'b1, 64'd0, 0));
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base));
+      quiet();
+
+      // root bucket in entry order: A0, A alone, beside, B
+      filled.delete();
+      fill(vrf, 4, 3, 12);
+      fill(vrf, 4, -1, 4);
+      fill_root(vrf, 8, 63, 6);
+      fill(vrf, 5, 3, 8);
+      keys = filled;
+      intent(model.occupancy(model.bucket_of(vrf, key_at(4, 3, 0))) == PREFIXES, "root bucket full");
+
+      // split at A, fill Q, split at A0
+      key = fresh_key(4, free_second(vrf, 4));
+      insert(vrf, key, 24, 2400);
+      expect_split(1, "A gets a bucket");
+      q_bucket = int'(last_expected[41:34]);
+      keys.push_back(key);
+      filled.delete();
+      fill(vrf, 4, 3, PREFIXES - model.occupancy(q_bucket));
+      foreach (filled[i]) keys.push_back(filled[i]);
+      key = fresh_key(4, 3);
+      insert(vrf, key, 24, 2401);
+      expect_split(2, "A0 gets a bucket");
+      r_bucket = int'(last_expected[41:34]);
+      keys.push_back(key);
+      intent(model.occupancy(q_bucket) == 5 && model.occupancy(r_bucket) > QUARTER, "Q small, R above a quarter");
+
+      // refill the root and split at B
+      filled.delete();
+      fill_root(vrf, 8, 63, PREFIXES - model.occupancy(model.bucket_of(vrf, key_at(8, 0, 0))));
+      foreach (filled[i]) keys.push_back(filled[i]);
+      key = fresh_key(5, 3);
+      insert(vrf, key, 24, 2402);
+      expect_split(1, "B gets a bucket");
+      x_bucket = int'(last_expected[41:34]);
+      keys.push_back(key);
+      look_around(vrf, keys);
+
+      // deletes in B down to a quarter: the last one merges Q into X
+      shrink(vrf, x_bucket, QUARTER, 1'b1);
+      expect_merge_tried(1'b1, "B's delete merges with A");
+      expect_bucket(x_bucket, QUARTER + 5, "X takes Q's five routes");
+      intent(model.free_list[0] == q_bucket && model.bucket_of(vrf, key_at(4, 3, 0)) == r_bucket,
+             "Q freed, A0 keeps R");
+      look_around(vrf, keys);
+      for (int second = 0; second < 64; second++) begin
+        look(vrf, key_at(4, second, 52'(rand64())));
+        look(vrf, key_at(5, second, 52'(rand64())));
+      end
+      settle();
+    endtask
+
     task run_models();
       bit [127:0] nothing [$];
       background = 25;
@@ -2301,6 +2431,9 @@ module lpm_tb;
 
       note("M1: stale copy after a split of a shared bucket");
       stale_copy(100, 10);
+
+      note("M2: the merge read takes the partner's own bucket, not its child's");
+      partner_child(104, 70, 110);
     endtask
 
     // Longest-match sweep
