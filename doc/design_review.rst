@@ -27,7 +27,8 @@ DR6   The free list never refills once it is empty                              
 DR7   The merge partner search is unbounded                                       serious   The partner is the nearest set bit of the parent's bitmap, read in one bubble       ``merges`` (split_merge_slots)
 DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   IR runs R3, R8; no bench run
       edges                                                                                 IR (R4)
-DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            timing R2, R5, R8; no bench run
+DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            ``review`` (DR9 section), timing
+                                                                                                                                                                                R2, R5, R8
 DR10  The sizing rule lands on PREFIXES = 42, which the floorplan did not         serious   The floorplan script takes 10 to 14 bucket macros; PREFIXES chosen by IR first      trial placement R2; no bench run
       handle
 DR11  Macro input hold at FF is not covered                                       minor     Delay cells on trie and free-list macro inputs, hold cells in the channels          hold at FF in sign-off
@@ -68,8 +69,8 @@ ID    Failing case                                                              
 M1    A split of a shared bucket at the key's own node leaves covering copies     serious   Fixed: in a bucket with one owner below the root, an entry that neither lies under  ``review`` (M1 section), packet
       that no key of the remaining owner matches; a later merge puts a route                nor covers the owner is a stale copy, and a DELETE empties it with the equal        model
       into one bucket twice, and in a larger case shows a deleted route again               entries (interface, DELETE)
-M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    pipeline model; no bench test
-      partner's own                                                                         masks the other levels), as the interface's merge rule already requires             yet
+M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    ``review`` (M2 section), pipeline
+      partner's own                                                                         masks the other levels), as the interface's merge rule already requires             model
 M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Partly fixed: a freeing DELETE that empties the bucket above also frees it and      ``review`` (M3 sections), packet
       allocated                                                                             rewrites the next bucket up. Open: a bucket that deletes empty while it is shared,  model
                                                                                             and a covering copy above shared nodes, since the engine cannot find a bucket's

@@ -76,6 +76,25 @@ which changes power alone, as in R6. The worst path of the synthesis estimate
 runs from the compare array to the response stage, which the change does not
 touch. The 3 ps are the tool's estimate moving with 41 more engine cells.
 
+Case M2
+-------
+
+The ``review`` run now builds case M2 at block scale. Level-two siblings A and
+B own buckets Q and X, A's child A0 owns R, and a DELETE in B under A0's slice
+leaves X at a quarter and merges Q into it. The design passes, as does
+``signoff run signoff/lpm.toml --only design,bench,coverage,mutants`` on
+commit c177bb2 (run M2: 12 of 12 bench runs, 100 % of lines, 99.3 % of
+branches, 29 of 30 mutants, the same figures as after F2). A scratch copy of
+the engine whose merge read follows A's bitmap to level three and takes the
+deepest valid pointer read R, which is above a quarter, and failed at the
+merge:
+
+.. code-block:: text
+
+   BENCH FAIL review edge 119804: status of DELETE vrf 104 key 1433830000000000 length 24 tag 5131
+     (edge 119757): expected status OK split 0 merge 1 bucket 5 occupancy 12 ...,
+     seen status OK split 0 merge 0 bucket 5 occupancy 7 ...
+
 Not checked
 -----------
 
@@ -85,4 +104,7 @@ Not checked
   above nodes that share a bucket, stay allocated (M3, open). The M3 run with
   siblings reports how many are kept and checks that each has more than one
   node, and the run without siblings checks that every bucket returns.
-- Case M2 still has no directed bench run.
+- Removing the level mask alone does not fail the M2 section, because the
+  engine also keeps the level-three read off for a level-two owner. The
+  scratch copy therefore changes both. In the simulator, whose random stream
+  differs, that copy failed first in the M3 section with siblings.
