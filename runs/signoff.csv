@@ -4,15 +4,14 @@ lpm,bench_lookup_rate_pct,100
 lpm,bench_merges,0
 lpm,bench_split_merge_slots,2
 lpm,bench_splits,131
-lpm,cell_area_um2,6571.6
+lpm,cell_area_um2,6568.03
 lpm,core_area_um2,81702.2
 lpm,die_area_um2,84258.9
 lpm,excepted_endpoints,0
 lpm,exceptions,3
-lpm,hold_slack_ns,0.011992
+lpm,hold_slack_ns,0.004305
 lpm,period_ns,0.943
-lpm,power_mw,125.411
-lpm,setup_slack_ns,0.031291
-lpm,synth_cells,36200
-lpm,timed_endpoints,50372
-lpm,wire_length_um,608652
+lpm,setup_slack_ns,0.034366
+lpm,synth_cells,36241
+lpm,timed_endpoints,50377
+lpm,wire_length_um,612709
