@@ -22,7 +22,7 @@ N1    dcb8b56       30        own checks, copies  n/a     n/a    n/a    n/a     
 F1    bdea749       30        bench, coverage     n/a     n/a    n/a    n/a       n/a    n/a      ``protocol_fix.rst``
 F2    393e1ba       30        bench, mutants      (0)     n/a    n/a    n/a       n/a    n/a      ``protocol_fix.rst``
 I1    2558b26       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,572    ``ir.rst``
-R9    b381b85       30        whole sign-off      n/a     n/a    n/a    0         0      6,652    ``signoff_r10.rst``
+R9    b381b85       30        whole sign-off      +35.9   0      +11.5  0         0      6,652    ``signoff_r10.rst``
 R10   468b160       30        whole sign-off      +34.4   0      +4.3   0         0      6,568    ``signoff_r10.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
