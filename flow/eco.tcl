@@ -15,8 +15,8 @@ read_spef $routed_spef
 report_scenes "eco: routed"
 
 # Find what is left to repair
-# Hold below a few ps counts as a miss too, since sign-off, which times each
-# corner in a session of its own, has read hold up to a ps lower than this.
+# Hold below the ECO's margin counts as a miss too, since sign-off has read
+# hold at the fast corner 4.5 ps lower than this session.
 set misses {}
 foreach scene [scene_names] {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < $eco_hold_margin} {

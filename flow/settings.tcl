@@ -370,13 +370,13 @@ proc macro_clock_leads {{scene func_ss}} {
 }
 
 # Timing repair after the tree
-# The hold margin covers the gap to sign-off, which times each corner in a
-# session of its own and so refers the port budgets to another register.
-set hold_margin 8.0
+# The hold margin covers the gap to sign-off, which read hold at the fast
+# corner 4.5 ps below this flow's figure in run R10, and the 5 ps that the
+# block keeps for flat timing at the top.
+set hold_margin 12.0
 
-# The ECO keeps 6 ps of hold in every scene, because flat timing at the top
-# reads hold inside the block 4 to 6 ps worse than the block alone.
-set eco_hold_margin 6.0
+# The ECO repairs any scene whose hold is below 10 ps
+set eco_hold_margin 10.0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
