@@ -68,11 +68,12 @@ PICTURE_LAYERS ?=
 
 # The drop is solved in the open solver that sign-off runs, since the layout
 # tool's own solver read 1.9 times sign-off's drop on the same layout, power
-# and feeds. It reads the stage's DEF.
+# and feeds. Power and drop are found in two sessions on the stage's DEF.
 IR_ACTIVITY ?=
 export IR_ACTIVITY
 
 ir: $(PNR_DIR)/$(IR_STAGE).odb
+	$(call run_layout,flow/ir_power.tcl,ir_power,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS))
 	$(call run_layout,flow/ir.tcl,ir,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS))
 
 # Drop maps of a sign-off run's IR check, one picture for each supply

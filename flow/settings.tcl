@@ -217,7 +217,7 @@ set report_slack 100.0
 # file every net toggles at the default rate, which overstates the cells
 # (23.6 mW at placement against 7.1 mW at sign-off in run I1).
 set ir_corner TT
-set ir_source_size 0.1
+set ir_source_length 0.25
 set supply_volts 0.7
 set ir_limit_pct 3.0
 set ir_aim_pct 2.8
