@@ -335,43 +335,58 @@ limits' ``macro_mw`` for its master. The kit's memory Liberty carries about
 leakage), so the totals are as below.
 
 =================  ========  ===============  ================  ========
-Macro              Count     Liberty (I1)     Limits' figure    Total
+Macro              Count     Liberty (I3)     Limits' figure    Total
 =================  ========  ===============  ================  ========
 fakeram7_256x256   10        3.02 to 3.05 mW  3.0 mW            6.0 mW
-fakeram_256x128    4         2.98 to 3.01 mW  none              3.0 mW
+fakeram_256x128    4         2.98 to 3.00 mW  none              3.0 mW
 fakeram7_256x32    1         2.98 mW          none              3.0 mW
 =================  ========  ===============  ================  ========
 
-The memories draw 75.3 mW and the cells 7.1 mW (run I1). The 256x32 stays
-2 mW above the 1 mW that its requirement gives, because its Liberty power
-alone exceeds that figure. Note that the limits' rows of 0 mW for the other
-two masters stop the sign-off command's power and IR checks, which refuse a
-figure of 0. Run I1 was made with those two rows left out, which adds the same
-power.
+The memories draw 75.3 mW and the cells 7.4 mW (run I3, 82.7 mW in all). The
+256x32 stays 2 mW above the 1 mW that its requirement gives, because its
+Liberty power alone exceeds that figure. Note that the limits' rows of 0 mW
+for the other two masters stop the sign-off command's power and IR checks,
+which refuse a figure of 0. Runs I1 to I3 were made with those two rows left
+out, which adds the same power.
 
-``make ir`` solves both rails on a placed stage (``IR_STAGE``, by default
-7_repair) in the open solver that sign-off uses, with the kit's layer
-resistance, the same feed points and the same memory power. Cells take the
-activity of a sign-off run where ``IR_ACTIVITY`` names its
-``activity/activity.tcl``, and a default rate of 0.05 otherwise. Before the
-clock tree is built, the clock net's power is spread over its sinks.
-``make ir-map IR_RUN=NAME IR_RUN_DIR=DIR`` draws each rail's drop from a
-sign-off run's ``ir`` folder. The placement analysis does not yet predict
-sign-off: on the routed layout of run I1 it reads 4.45% on VDD and 3.94% on
-VSS with the same total power, where sign-off reads 2.73% and 2.81%.
+``make ir`` finds the drop of both rails on a stage (``IR_STAGE``, by
+default 7_repair) in two sessions on its DEF. The first finds each
+instance's power at TT: cells take the activity of a sign-off run where
+``IR_ACTIVITY`` names its ``activity/activity.tcl`` (a default rate of 0.05
+otherwise), each memory gets the limits' figure on top of its Liberty power,
+and before the clock tree is built the clock net's power is spread over its
+sinks and the memories' internal power is scaled to the workload's clock
+rate. The second solves the grid in the open solver that sign-off uses,
+with the kit's layer resistance, and feeds each rail over the last 0.25 um
+of every M7 strap at the north and south edges. ``make ir-map IR_RUN=NAME
+IR_RUN_DIR=DIR`` draws each rail's drop from a sign-off run's ``ir``
+folder.
 
-==========  =========  ==============================================
-Rail        Drop (I1)  Worst point
-==========  =========  ==============================================
-VDD         2.73%      clock buffer in the middle band (229.5, 116.4)
-VSS         2.81%      clock leaf buffer north of the band (265.6, 150.7)
-==========  =========  ==============================================
+==============================  ==========  ==========
+Analysis (R11 layout)           VDD         VSS
+==============================  ==========  ==========
+``make ir``, placed stage       2.49%       2.49%
+``make ir``, routed             2.64%       2.68%
+Sign-off IR check (I3)          2.64%       2.68%
+==============================  ==========  ==========
+
+The placed figure reads about 0.2 points low, because the cells draw less
+before the clock tree is built (4.8 mW against 7.7 mW), so a placed figure
+of 2.6% or more leaves no margin to the aim.
+
+==========  =========  ====================================================
+Rail        Drop (I3)  Worst point
+==========  =========  ====================================================
+VDD         2.64%      clock leaf buffer north of the band (250.5, 152.0)
+VSS         2.68%      clock leaf buffer south of the band (152.3, 85.9)
+==========  =========  ====================================================
 
 Most of the drop lies on the north-south path across the macro rows, where
 only M5 and M7 (and M3 in the channels) carry current, and the worst points
-are clock buffers near the middle band. About a third of it arises within a
-few microns of the feed edges, where the one-track M7 straps carry all of the
-current to the first M6 strap.
+are clock leaf buffers at the edges of the middle band between x = 150 and
+250 um. About a third of it arises within a few microns of the feed edges,
+where the one-track M7 straps carry all of the current to the first M6
+strap.
 
 Timing budget
 -------------

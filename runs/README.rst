@@ -24,6 +24,10 @@ F2    393e1ba       30        bench, mutants      (0)     n/a    n/a    n/a     
 I1    2558b26       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,572    ``ir.rst``
 R9    b381b85       30        whole sign-off      +35.9   0      +11.5  0         0      6,652    ``signoff_r10.rst``
 R10   468b160       30        whole sign-off      +34.4   0      +4.3   0         0      6,568    ``signoff_r10.rst``
+I2    468b160       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,568    ``ir.rst``
+S11   57caa04       30        sign-off, timing    +29.2   0      +14.3  0         n/a    6,639    ``signoff_r11.rst``
+R11   57caa04       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r11.rst``
+I3    57caa04       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,639    ``ir.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -32,3 +36,7 @@ extracted timing, R5, R7 and R8 the sign-off command's. The DRC count of R7
 is the number of markers in rules that stock blocks do not break, on the
 windows that the deck ran on. N1 runs the project's own checks on the R8
 build and on bad copies of their inputs.
+I1, I2 and I3 run only the sign-off command's IR check, from a scratch copy
+of the limits without the two rows of macro power 0 that the command
+refuses, and are not sign-off runs. S11 runs its slack and electrical checks
+alone.

@@ -48,56 +48,76 @@ third of the drop arises where the one-track M7 straps carry all of the
 current to the first M6 strap (3.5 um in for VDD, 6.2 um for VSS). The west
 region's macro clock buffers, R8's worst VSS point, are no longer the worst.
 
+Runs I2 and I3
+--------------
+
+I2 and I3 are the same check, from the same scratch configuration, on the
+R10 layout and on the R11 layout (``signoff_r11.rst``)::
+
+    I2  PASS  drop/VDD: 2.6357 % (at most 3), 18.4 mV at clkbuf_leaf_23__11896_ (250.452, 152.01)
+    I2  PASS  drop/VSS: 2.6889 % (at most 3), 18.8 mV at clkbuf_leaf_13__11896_ (152.28, 85.86)
+    I3  PASS  drop/VDD: 2.637 % (at most 3), 18.5 mV at clkbuf_leaf_23__11896_ (250.452, 152.01)
+    I3  PASS  drop/VSS: 2.6821 % (at most 3), 18.8 mV at clkbuf_leaf_13__11896_ (152.28, 85.86)
+
+Both rails are at or below the aim of 2.8%, with no change to the grid. The
+power of I3 is 82.7 mW, of which the memories draw 75.3 mW. From
+``power/instances.tsv`` each fakeram7_256x256 draws 3.02 to 3.05 mW of
+Liberty power (6.02 to 6.05 mW with the limits' figure), each
+fakeram_256x128 2.98 to 3.00 mW, and the fakeram7_256x32 2.98 mW, as the
+limits state. The maps ``ir_I3_VDD.png`` and ``ir_I3_VSS.png`` show the drop
+rising from the feed edges to the middle band, with the worst pins at clock
+leaf buffers between x = 150 and 250 um. The channels between the bucket
+macros carry the current across the macro rows. The west region reads at
+most 14 mV and is not the worst place on either rail.
+
 Placement against sign-off
 --------------------------
 
-The flow's analysis ran in the layout tool's own solver, which reads far more
-drop than sign-off's. On the R8 layout, with R8's per-instance power from
-``power/instances.tsv`` and the same feed points, it read 49.2 mV on VDD
-where the open solver read 26.5 mV, exactly the R8 figure. ``flow/ir.tcl``
-therefore now runs in the open solver on the stage's DEF, with the kit's
-layer resistance, feeds at the pins (0.1 um sources), each memory at Liberty
-plus the limits' figure, and the cells at a sign-off run's activity.
+The flow's analysis had read 4.45% and 3.94% on the I1 layout. Two causes
+were found by running the open solver by hand on the R10 and R11 layouts
+with sign-off's per-instance power:
 
-=========================  ===========  ===========  ===========
-Analysis                   Power        VDD          VSS
-=========================  ===========  ===========  ===========
-Old flow, placement (R8)   82.9 mW      4.80%        6.24%
-New flow, placement        48.5 mW      2.44%        3.94%
-New flow, I1 layout        82.6 mW      4.45%        3.94%
-Sign-off (I1)              82.4 mW      2.73%        2.81%
-=========================  ===========  ===========  ===========
+- The solver feeds a net over the shapes of its pins. A pin one wire width
+  long at the north edge holds no node of the strap, so the north edge went
+  unfed and VDD read 70.2 mV. With the pin shapes 0.231 um long at both
+  edges it read 18.4 mV, sign-off's figure. ``flow/ir.tcl`` now turns the
+  pins into strap wire and feeds the last 0.25 um of each strap.
+- With the cells' Liberty loaded in the same session, the solver read
+  29.7 mV on VDD for the same power and feeds. The power is therefore found
+  in ``flow/ir_power.tcl`` and handed to ``flow/ir.tcl``, which solves the
+  grid in a session without Liberty. The cause inside the solver was not
+  looked for. This also removed the VSS peak at the west edge that the old
+  analysis read at placement (VSS 3.99% at a port buffer on the west edge).
 
-The new analysis does not yet predict sign-off, and this stays open:
+At placement the memories read 13.8 mW of Liberty power where the routed
+layout reads 45.3 mW. Before the tree is built the timer takes each
+memory's clock pin at 27% of the workload's clock rate, whatever activity
+the pin is given. ``flow/ir_power.tcl`` therefore scales each memory's
+internal power to the workload's rate. The cells still read less at
+placement (4.8 mW against 7.7 mW), because the clock tree is not yet built.
 
-- On the routed layout the flow's power matches sign-off's in total (82.6
-  against 82.4 mW) but its drop does not, although the same solver
-  reproduced R8's figure from sign-off's per-instance power. The difference
-  therefore lies in how the flow spreads the power over the instances, which
-  was not found.
-- At placement, the memories read only 13.8 mW of Liberty power from the
-  sign-off activity, against 45.4 mW on the routed layout, so the placement
-  figure is low on the memories.
+The figures below are on the R11 layout, but for the first row, which is on
+the R10 layout. The flow took the activity of I2's workload run
+(``IR_ACTIVITY``), which annotates 98% of the routed layout's pins.
 
-VSS read worse than VDD at placement (6.24% against 4.80% in R8) at the row
-ends of the west edge. There the first VSS strap is the M5 strap at
-x = 8.6 um, so the VSS rails run 6.4 um from the core edge, where VDD has an
-M5 strap at 4.0 um (1.8 um of rail). At the east edge it is the other way
-round: the last VDD strap ends 6.6 um from the core edge and the last VSS M3
-strap 2.0 um. The clock mux, the port buffers and the first cells of the
-west-edge pins sit on those rail ends. At placement the clock mux drives
-every clock pin over one net, and the analysis put 0.3 to 0.5 mA into the
-rail node under it. That current stayed when the mux and its two neighbours
-were set to no power, so its source was not found either. At sign-off the
-mux drives only the root buffer, and its node reads the same as its
-neighbours (25.2 mV in R8).
+==========================  ========  ==================  ==================
+Analysis                    Power     VDD                 VSS
+==========================  ========  ==================  ==================
+Old flow, routed (R10)      83.0 mW   4.31%, 30.2 mV      not run
+New flow, placement         79.7 mW   2.49%, 17.4 mV      2.49%, 17.5 mV
+New flow, routed            83.0 mW   2.64%, 18.5 mV      2.68%, 18.8 mV
+Sign-off solver (I3)        82.7 mW   2.64%, 18.5 mV      2.68%, 18.8 mV
+==========================  ========  ==================  ==================
+
+On the routed layout the flow now reads sign-off's figure on both rails, at
+the same worst pin for VDD. At placement it reads about 1.3 mV low, from the
+cells' power before the tree, so a placement figure of 2.6% or more leaves
+no margin to the aim of 2.8%.
 
 Not done
 --------
 
-No grid change was made or run, so DRC, LVS, routing and slack were not run
-again for this record. The layout is R8's, which passed them. The next step
-on the map is M6 at its share (0.288 um straps at 3.6 um, about 23.6% of the
-tracks, from 15.7%), with the first straps of both nets close to the north
-and south core edges, together with an M3 strap of each net within 2 um of
-the west and east core edges for the row ends.
+No grid change was made, since both rails meet the aim of 2.8% on the R11
+layout. The M6 straps stay at 15.7% of their tracks. The sign-off run's own
+power and IR checks stay open until the command accepts a macro power of 0,
+and the figures above are the diagnostic runs I2 and I3, not a sign-off.
