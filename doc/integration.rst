@@ -6,11 +6,13 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top. This page tells you how to place, power, route over and time it.
 
-Every figure on this page comes from the R8 build (commit dcb8b56, signed off
-in run R8 except for the static IR drop). The sign-off figures are those of
-run R8. The layout figures come from ``make views`` and ``make figures`` on
-that build, which print them again on any later layout, so that this page can
-be refreshed on the final one.
+Every figure on this page comes from the R11 build (commit 57caa04, whose
+layout is unchanged up to commit d46ba52). Sign-off run R11 passed 27 checks
+on it and left power and IR open, because the sign-off command refuses the
+limits' rows of 0 mW. The static IR drop is therefore that of run I3 on the
+same layout. The layout figures come from ``make views`` and ``make figures``
+on that build, which print them again on any later layout, so that this page
+can be refreshed on the final one.
 
 Views
 -----
@@ -18,8 +20,8 @@ Views
 ``make views`` builds the GDS and the hand-off views from the final database
 into ``build/views/``. The LEF abstract and the three timing models are also
 committed under ``views/``, and sign-off checks that they equal the ones just
-built. The committed copies are those of the R8 build. They will be written
-again from the final layout with ``make views update-views``.
+built. The committed copies are those of the R11 build. Write them again
+with ``make views update-views`` whenever the layout changes.
 
 ==========================  ====================================================================
 File                        Contents
@@ -56,9 +58,9 @@ corners.
 ``make view-check`` times the block's ports at each corner once through the
 model and once flat from the netlist and SPEF, under the same constraints.
 Setup and hold at every input and clock-to-output at every output agree
-within 5 ps. On the R8 build the largest difference is 1.2 ps (SS, the late
-arrival at ``rsp_data[45]``). The record is in the Views run record
-(``runs/views.rst``).
+within 5 ps. On the R11 build the largest difference is 1.12 ps (SS, the
+late arrival at ``rsp_data[31]``), against 0.56 ps at TT and 0.62 ps at FF.
+The record is in the Views run record (``runs/views.rst``).
 
 Outline and placement
 ---------------------
@@ -112,9 +114,9 @@ edges. Your M7 straps must continue on the same tracks and meet the block's
 at the north and south edges. The block has no other supply pin.
 
 The block's own static IR drop, with the supply applied at exactly those
-strap ends, is 3.78% on VDD (26.5 mV) and 3.82% on VSS (26.8 mV) at 125 mW
-(run R8). That is above the block's 3% limit and is an open item of the
-block. The drop of your grid to the strap ends adds to it, so the budget for
+strap ends, is 2.64% on VDD (18.5 mV) and 2.68% on VSS (18.8 mV) at 82.7 mW
+(run I3 on the R11 layout). Both rails are under the block's 3% limit. The
+drop of your grid to the strap ends adds to this figure, so the budget for
 the sum has to be shared between the top and the block.
 
 Clocks
@@ -129,12 +131,12 @@ to. The timing models hold it in their arcs.
 =========  ======  ==========  =================  ===============
 Clock      Corner  Registers   Mean insertion     Earliest, latest
 =========  ======  ==========  =================  ===============
-clk        SS      8,801       449.7 ps           226.6, 510.5 ps
-clk        TT      8,801       326.6 ps           168.3, 377.5 ps
-clk        FF      8,801       261.4 ps           136.1, 307.1 ps
-scan_clk   SS      8,801       448.7 ps           226.1, 509.2 ps
-scan_clk   TT      8,801       325.8 ps           167.8, 376.3 ps
-scan_clk   FF      8,801       260.5 ps           135.7, 305.9 ps
+clk        SS      8,802       413.8 ps           310.6, 460.9 ps
+clk        TT      8,802       310.4 ps           238.6, 347.8 ps
+clk        FF      8,802       253.3 ps           189.9, 285.7 ps
+scan_clk   SS      8,802       412.3 ps           309.5, 458.9 ps
+scan_clk   TT      8,802       309.1 ps           237.7, 346.1 ps
+scan_clk   FF      8,802       252.2 ps           189.1, 284.2 ps
 =========  ======  ==========  =================  ===============
 
 ``clk`` has a period of 943 ps and ``scan_clk`` of 10 ns. Both carry a setup
@@ -172,27 +174,30 @@ them on the final layout, at each corner in a session of its own:
 
 ``make view-check`` times the block flat under the hand-off constraints and
 under its own, and finds no port whose slack is more than 0.5 ps better under
-the hand-off constraints. On the R8 build they agree within 0.01 ps.
+the hand-off constraints. On the R11 build they agree within 0.01 ps in the
+functional mode. In the shift mode the hand-off constraints leave the outputs
+less slack than the block's own, by up to 6.93 ps at SS, 13.16 ps at TT and
+4.58 ps at FF, which errs on the safe side.
 
 ======================================  =======  =======  =======
 Functional delay (ps)                   SS       TT       FF
 ======================================  =======  =======  =======
-Request and other inputs, max           861.39   730.15   658.98
-Request and other inputs, min           417.91   303.15   243.79
-``req_ready``, max                      -65.95   57.36    121.19
-``rsp_valid`` and ``rsp_data``, max     -20.95   102.36   166.19
-``scan_out``, max                       7.09     121.85   181.21
-Outputs but ``scan_out``, min           -453.35  -330.66  -263.95
-``scan_out``, min                       -481.39  -350.15  -278.98
+Request and other inputs, max           822.99   711.44   650.27
+Request and other inputs, min           384.70   289.31   236.33
+``req_ready``, max                      -33.23   75.01    126.54
+``rsp_valid`` and ``rsp_data``, max     11.77    120.01   171.54
+``scan_out``, max                       40.30    135.69   188.67
+Outputs but ``scan_out``, min           -414.46  -315.76  -253.14
+``scan_out``, min                       -442.99  -331.44  -270.27
 ======================================  =======  =======  =======
 
 ======================================  =======  =======  =======
 Shift delay (ps)                        SS       TT       FF
 ======================================  =======  =======  =======
-Inputs, max                             2480.06  2348.96  2277.80
-Inputs, min                             417.38   302.61   243.28
-Outputs, max                            1555.37  1678.55  1742.37
-Outputs, min                            -452.81  -330.12  -263.45
+Inputs, max                             2441.01  2329.83  2268.76
+Inputs, min                             383.59   288.42   235.53
+Outputs, max                            1595.67  1696.63  1752.63
+Outputs, min                            -420.27  -314.87  -256.92
 ======================================  =======  =======  =======
 
 Pins
@@ -227,8 +232,8 @@ shift   1              1 to shift     ``scan_clk``, memories disabled
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The flops are cut
 into eight stripes of equal count from south to north, and chain i takes
-stripe i in a serpentine that starts and ends at the west edge. Chains 3 and
-7 hold 1,099 flops and the others 1,098. The memories are not in the
+stripe i in a serpentine that starts and ends at the west edge. Chains 2, 5
+and 7 hold 1,099 flops and the others 1,098. The memories are not in the
 chains. Each ``scan_out`` is 0 while ``scan_mode`` is 0, and the chains invert
 data in places, so the values that leave a chain are fixed by the netlist.
 
@@ -251,5 +256,5 @@ Known limits of the views
   blocked. Route your nets over the block on those tracks by your own track
   assignment, or from a copy of the abstract without the reserved-track
   obstructions, and never on other M7 tracks.
-- The committed views and the figures on this page are those of the R8
-  build, not yet of the final layout.
+- The committed views and the figures on this page are those of the R11
+  build, which is not yet signed off (run R11 leaves power and IR open).
