@@ -1,10 +1,12 @@
-Hand-off views of the R8 build
-==============================
+Hand-off views of the R11 build
+===============================
 
-These runs build and check the hand-off views on the R8 build (commit
-dcb8b56), whose layout run R8 signed off except for the static IR drop. The
-abstract and the three timing models that they wrote are the ones committed
-under ``views/``. They will be written again on the final layout.
+These runs build and check the hand-off views on the R11 build (commit
+57caa04, with the same layout up to commit d46ba52). Sign-off run R11 passed
+27 checks on that layout and left power and IR open. The abstract and the
+three timing models committed under ``views/`` are the ones built from it.
+The stage was first written and tried on the R8 build (commit dcb8b56), and
+the failing copies below date from that build.
 
 Before these runs, the views stage wrote one constraint file with the block's
 reference-pin budgets, which no other tool can read without the sign-off
@@ -20,39 +22,47 @@ Timing models against flat timing
 ``make view-check`` times the 200 ports of each corner twice, through the
 timing model and flat from the netlist and SPEF, under the corner's
 constraints without port drivers. The table gives the largest difference,
-model less flat, of each figure over all ports::
+model less flat, of each figure over all ports. On the R11 build::
 
-    SS      rsp_data      late        48     48      812.0         +1.17  rsp_data[45]
-    TT      rsp_data      late        48     48      555.3         +0.45  rsp_data[26]
-    FF      rsp_data      late        48     48      416.3         +0.63  rsp_data[37]
+    SS      rsp_data      late        48     48      737.4         +1.12  rsp_data[31]
+    TT      rsp_data      early       48     48      382.0         -0.56  rsp_data[43]
+    FF      rsp_data      late        48     48      397.6         +0.62  rsp_data[34]
     view_check: PASS
 
 =============  ============  ============  ================  ================  ======
 Corner         Input setup   Input hold    Clock-to-output,  Clock-to-output,  Result
                                            late              early
 =============  ============  ============  ================  ================  ======
-SS             +0.01 ps      +0.01 ps      +1.17 ps          -0.09 ps          pass
-TT             -0.02 ps      0.00 ps       +0.45 ps          -0.13 ps          pass
-FF             -0.04 ps      0.00 ps       +0.63 ps          -0.08 ps          pass
+SS             -0.03 ps      0.00 ps       +1.12 ps          -0.39 ps          pass
+TT             -0.02 ps      0.00 ps       +0.43 ps          -0.56 ps          pass
+FF             -0.01 ps      0.00 ps       +0.62 ps          -0.41 ps          pass
 FF, SS model   +70.96 ps     -130.42 ps    +396.73 ps        +320.98 ps        FAIL
 =============  ============  ============  ================  ================  ======
 
 The last row is the check of the FF corner with the SS model in place of the
 FF one (``make view-check VIEW_CHECK_CORNERS=FF
-VIEW_CHECK_MODEL=build/views/lpm_ss.lib``), which failed with 358 misses
-beyond 5 ps.
+VIEW_CHECK_MODEL=build/views/lpm_ss.lib``). It was run on the R8 build and
+failed with 358 misses beyond 5 ps.
 
-A first try counted no derate on the model's cell, on the view that the
-models hold the block's derates. The clock-to-output times were then 34 to 38
-ps off at SS: the models' delay arcs carry no derate, while their setup and
-hold checks already hold the block's own. The check therefore derates the
-model's cell as the constraints derate every cell, and the integration notes
-ask the top to do the same.
+A first try on the R8 build counted no derate on the model's cell, on the
+view that the models hold the block's derates. The clock-to-output times were
+then 34 to 38 ps off at SS: the models' delay arcs carry no derate, while
+their setup and hold checks already hold the block's own. The check therefore
+derates the model's cell as the constraints derate every cell, and the
+integration notes ask the top to do the same.
 
 The same make target times the block flat under the hand-off constraints and
-under its own, in both modes. No port's slack differs by more than 0.01 ps at
-any corner. A copy of the SS constraints with the request budget loosened by
-20 ps failed that comparison on every request input (+20.00 ps).
+under its own, in both modes. On the R11 build no port's slack differs by
+more than 0.01 ps at any corner in the functional mode, and every port
+passes in the shift mode. There the hand-off constraints give the outputs
+less slack than the block's own, which is on the safe side::
+
+    compare_port_timing: SS shiftrsp_data      setup       48     48     7636.5         -6.93  rsp_data[8]
+    compare_port_timing: TT shiftscan_out      setup        8      8     7759.8        -13.16  scan_out[6]
+    compare_port_timing: FF shiftrsp_data      setup       48     48     7822.6         -4.58  rsp_data[37]
+
+On the R8 build, a copy of the SS constraints with the request budget
+loosened by 20 ps failed that comparison on every request input (+20.00 ps).
 
 Left unchecked: ``scan_out``, ``scan_clk``, ``scan_mode`` and ``scan_en`` have
 no path in the functional mode, so neither side times them, and the nine
@@ -63,7 +73,7 @@ model to compare.
 Layer and track check of the abstract
 -------------------------------------
 
-``make check-layers`` now also reads the abstract. On the R8 build::
+``make check-layers`` now also reads the abstract. On the R11 build::
 
     check_layers: lpm.lef: size 365.85 by 230.31 um, as the DEF's die
     check_layers: lpm.lef: no pin or obstruction above M7
@@ -81,13 +91,15 @@ One M8 obstruction added            1 shape above M7                            
 One VDD pin moved by a track        1 strap end without a pin, 1 pin off a strap end         FAIL
 ==================================  =======================================================  ======
 
-The first try of the cut copy passed, because the abstract listed every
-reserved track twice. The views stage now writes each obstruction once, and
-the cut copy fails.
+The three altered copies were made from the R8 build's abstract. The first
+try of the cut copy passed, because the abstract listed every reserved track
+twice. The views stage now writes each obstruction once, and the cut copy
+fails.
 
 Sign-off of the committed views
 -------------------------------
 
-``signoff run signoff/lpm.toml --only rebuilt`` on the R8 build::
+Run R11, the whole sign-off of the R11 build, finds the committed views
+equal to the ones built from its layout::
 
     PASS  rebuilt      4 of 4 items passed, 0 s
