@@ -397,10 +397,10 @@ Known risks
 -----------
 
 The requirements name three risks. Their measured figures below come from the
-R8 build (commit dcb8b56). The layout figures are printed by ``make figures``
+R11 build (commit 57caa04). The layout figures are printed by ``make figures``
 at SS, with the flow's own extraction, and can be refreshed on any later
-layout. In that extraction the block's worst setup slack is +18.6 ps, against
-the +31.3 ps of run R8, which extracts afresh.
+layout. In that extraction the block's worst setup slack is +15.0 ps, against
+the +29.2 ps of run R11, which extracts afresh.
 
 The bucket read is the bus of 2,550 bits from the ten bucket macros into the
 compare array. Each read has its own cycle, from the macro's clock at edge 7
@@ -412,16 +412,16 @@ it spent on nets:
 =================  ===========  ==========  ==========  ===========
 Bucket macro       Data path    On wires    Wire share  Setup slack
 =================  ===========  ==========  ==========  ===========
-``g_ram[0]``       250.1 ps     10.3 ps     4.1%        696.9 ps
-``g_ram[1]``       479.0 ps     2.3 ps      0.5%        578.5 ps
-``g_ram[2]``       246.3 ps     6.5 ps      2.6%        678.6 ps
-``g_ram[3]``       252.3 ps     12.5 ps     4.9%        667.4 ps
-``g_ram[4]``       273.5 ps     33.7 ps     12.3%       667.1 ps
-``g_ram[5]``       249.5 ps     9.7 ps      3.9%        670.6 ps
-``g_ram[6]``       247.1 ps     7.3 ps      2.9%        670.5 ps
-``g_ram[7]``       245.3 ps     5.5 ps      2.2%        686.7 ps
-``g_ram[8]``       252.7 ps     12.9 ps     5.1%        667.2 ps
-``g_ram[9]``       259.8 ps     20.0 ps     7.7%        665.1 ps
+``g_ram[0]``       250.5 ps     10.7 ps     4.3%        684.4 ps
+``g_ram[1]``       249.0 ps     9.2 ps      3.7%        686.7 ps
+``g_ram[2]``       244.4 ps     4.6 ps      1.9%        669.4 ps
+``g_ram[3]``       250.0 ps     10.2 ps     4.1%        661.7 ps
+``g_ram[4]``       256.3 ps     16.5 ps     6.4%        693.3 ps
+``g_ram[5]``       249.9 ps     10.1 ps     4.0%        679.9 ps
+``g_ram[6]``       250.3 ps     10.5 ps     4.2%        678.9 ps
+``g_ram[7]``       243.7 ps     3.9 ps      1.6%        681.0 ps
+``g_ram[8]``       254.2 ps     14.4 ps     5.7%        665.9 ps
+``g_ram[9]``       251.1 ps     11.3 ps     4.5%        666.6 ps
 =================  ===========  ==========  ==========  ===========
 
 The bus therefore does not limit the clock. Its largest wire share is at the
@@ -433,25 +433,25 @@ in the middle band (58.0 um tall) between them. The reserved share is the
 top's third of M7. The supply share is the grid's metal area over the track
 pitch, without the spacing around it, so it reads lower than the grid-share
 check (23.0%, 15.7% and 24.7% of the unreserved tracks over the whole die, run
-R8). The signal share is the routed wire length over the track length.
+R11). The signal share is the routed wire length over the track length.
 
 ===========  =====  ========  ======  ======  =====
 Region       Layer  Reserved  Supply  Signal  Free
 ===========  =====  ========  ======  ======  =====
-North row    M5     0.0%      20.5%   8.4%    71.1%
-North row    M6     0.0%      9.9%    8.0%    82.1%
+North row    M5     0.0%      20.5%   8.6%    70.9%
+North row    M6     0.0%      9.9%    8.2%    81.9%
 North row    M7     33.3%     8.3%    5.7%    52.7%
-Middle band  M5     0.0%      21.1%   9.0%    69.9%
-Middle band  M6     0.0%      10.4%   13.9%   75.7%
-Middle band  M7     33.3%     8.3%    7.4%    51.0%
+Middle band  M5     0.0%      21.1%   8.9%    69.9%
+Middle band  M6     0.0%      10.4%   13.7%   75.9%
+Middle band  M7     33.3%     8.3%    7.7%    50.7%
 South row    M5     0.0%      20.5%   8.7%    70.8%
-South row    M6     0.0%      10.2%   8.1%    81.7%
-South row    M7     33.3%     8.3%    5.9%    52.5%
+South row    M6     0.0%      10.2%   8.3%    81.5%
+South row    M7     33.3%     8.3%    5.8%    52.6%
 ===========  =====  ========  ======  ======  =====
 
 Routing did not crowd the upper layers: at least half of every layer's track
 length is free in each region. The middle band's M6, which runs along the
-band, is the most used at 13.9%.
+band, is the most used at 13.7%.
 
 The pointer flip must not race lookups in flight. The pipeline model (see
 Update protocol models) covers it with two assertions: at edge 7 a lookup
@@ -467,8 +467,12 @@ allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
 The third risk, the grid under ten macros that read every cycle, is the
-static IR drop, which misses its limit: 3.78% on VDD and 3.82% on VSS against
-3% (run R8).
+static IR drop, which now meets its limit: 2.64% on VDD (18.5 mV) and 2.68%
+on VSS (18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the
+sign-off command refuses the limits' two ``macro_mw`` rows of 0 mW, so the
+figures are those of the command's IR check in run I3 on the R11 layout,
+with a copy of the limits that leaves those rows out. The top's own drop adds
+to these figures.
 
 Verification
 ------------
