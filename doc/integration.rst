@@ -139,6 +139,8 @@ scan_clk   TT      8,802       309.1 ps           237.7, 346.1 ps
 scan_clk   FF      8,802       252.2 ps           189.1, 284.2 ps
 =========  ======  ==========  =================  ===============
 
+The register count holds the 8,787 flops and the 15 memories.
+
 ``clk`` has a period of 943 ps and ``scan_clk`` of 10 ns. Both carry a setup
 uncertainty of 28 ps and a hold uncertainty of 8 ps, and the constraints
 derate cells and nets by 5% early and late.
