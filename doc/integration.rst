@@ -4,7 +4,7 @@ Integration notes
 Suevite-LPM is delivered as one hardened block, ``lpm``, for the top of the
 switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
-the top. This page tells you how to place, power, route over and time it.
+the top.
 
 Every figure on this page comes from the R11 build (commit 57caa04, whose
 layout is unchanged up to commit d46ba52). Sign-off run R11 passed 27 checks
@@ -60,7 +60,7 @@ model and once flat from the netlist and SPEF, under the same constraints.
 Setup and hold at every input and clock-to-output at every output agree
 within 5 ps. On the R11 build the largest difference is 1.12 ps (SS, the
 late arrival at ``rsp_data[31]``), against 0.56 ps at TT and 0.62 ps at FF.
-The record is in the Views run record (``runs/views.rst``).
+The record is in the run record Hand-off views of the R11 build.
 
 Outline and placement
 ---------------------
@@ -94,8 +94,9 @@ Routing over the block
 
 The top may route over the block only on the reserved M7 tracks, which are
 the tracks whose index k is a multiple of three (1,906 of 5,716). The block
-draws nothing on them and nothing within 0.048 um of their centre lines. Every other M7 track and all of M1 to M6 belong to the block. The
-abstract shows the block's own M7 metal and one obstruction a wire wide over
+draws nothing on them and nothing within 0.048 um of their centre lines.
+Every other M7 track and all of M1 to M6 belong to the block. The abstract
+shows the block's own M7 metal and one obstruction a wire wide over
 each reserved track, over the block's whole height, and obstructs M1 to M6
 where the block uses them.
 
@@ -249,7 +250,7 @@ Known limits of the views
   ``scan_clk`` have no arcs in them, so time scan shift flat.
 - A model's delay arcs carry no derate, while its setup and hold checks
   already hold the block's own. The models agree with flat timing when your
-  constraints derate the block's cell by the same 5% as its own constraints
+  constraints derate the block's cells by the same 5% as its own constraints
   do, which the view check uses.
 - The hand-off constraints derate the memories by name
   (``get_lib_cells */fakeram*``), which matches nothing where only the models

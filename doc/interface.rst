@@ -3,10 +3,8 @@ Suevite-LPM interface
 
 Suevite-LPM answers one longest-prefix-match lookup per cycle of ``clk`` and
 applies route and node updates that arrive in band on the same request
-channel. This page gives what you see at the ports: the packet and response
-layouts, the lookup result, the effect and cost of each update, the order in
-which results appear, and the reset behaviour. It is written so that a
-testbench can be built from it alone. The sizes below are for ``PREFIXES``
+channel. This page describes the block as it is seen at its ports, and it
+is written so that a testbench can be built from it alone. The sizes below are for ``PREFIXES``
 prefixes per bucket (P in formulas), which is 30 in the delivered block.
 
 Ports
@@ -57,7 +55,7 @@ LOOKUP, INSERT and DELETE
 Bits       Field        Notes
 =========  ===========  ================================================
 [124:117]  vrf          Selects the root
-[116:53]   key          Search key; for INSERT and DELETE also the steering key
+[116:53]   key          Search key, and for INSERT and DELETE also the steering key
 [52:46]    length       INSERT, DELETE: prefix length, 0 to 64
 [45:32]    next_hop     INSERT only
 [31:16]    (reserved)
@@ -76,10 +74,10 @@ Bits       Field             Notes
 [124:123]  level             0 root, 1 level two, 2 level three
 [122:114]  address           Row within the level
 [113]      new_node          1: clear the row's bucket pointer and release its bucket
-[112:49]   bitmap            Child bitmap; written as 0 at level three
+[112:49]   bitmap            Child bitmap, written as 0 at level three
 [48:40]    child_base        First child's row in the next level
-[39:26]    default_next_hop  Root only; written as 0 at other levels
-[25]       default_valid     Root only; written as 0 at other levels
+[39:26]    default_next_hop  Root only, written as 0 at other levels
+[25]       default_valid     Root only, written as 0 at other levels
 [15:0]     tag
 =========  ================  =====================================================
 
@@ -161,7 +159,7 @@ Table           Rows  Row contents
 Roots           256   bitmap, child_base, bucket pointer and valid, default next hop and valid
 Level two       256   bitmap, child_base, bucket pointer and valid
 Level three     512   bucket pointer and valid (bitmap always 0)
-Buckets         256   P entries of (value 64, length 7, next hop 14); length 127 marks an empty entry
+Buckets         256   P entries of (value 64, length 7, next hop 14), length 127 for an empty entry
 Free list       256   per bucket: occupancy, node count (rows that point at it), link
 ==============  ====  =======================================================
 
@@ -224,7 +222,7 @@ INSERT
 
 Let B be the bucket that the key reads and O its owner.
 
-1. With no owner: a free bucket N is taken, written with the route in entry 0
+1. With no owner, a free bucket N is taken, written with the route in entry 0
    and every other entry empty, and pointed at by the root. Status OK, bucket
    N, occupancy 1. With no free bucket, NO_BUCKET.
 2. If B holds entries equal to the route (same length and value), each gets the
@@ -257,15 +255,15 @@ the set of them. A split of a bucket shared by two nodes leaves such copies
 in the bucket that the other node keeps (INSERT step 4 with C equal to O).
 When the node count is above 1, or O is a root, S is empty.
 
-1. With no owner, or E empty: NOT_FOUND, with bucket B and its occupancy (0
-   and 0 with no owner). Stale copies count in that occupancy.
+1. With no owner, or with E empty, the status is NOT_FOUND, with bucket B and
+   its occupancy (0 and 0 with no owner). Stale copies count in that occupancy.
 2. If E and S together are all of B's occupied entries and B's node count is
    1, B is freed and O's pointer is cleared. If a node above O on the path has
    a valid pointer, the deepest such node N's bucket A loses, in the same
    step, every entry that matches the key with a length below 6 times O's
    depth. If A is then empty and its node count is 1, A is freed too and N's
-   pointer is cleared, and the rule repeats with N in place of O: the bucket
-   of the deepest node above N with a valid pointer loses the entries that
+   pointer is cleared. The rule then repeats with N in place of O, so the
+   bucket of the deepest node above N with a valid pointer loses the entries that
    match the key with a length below 6 times N's depth, and is freed when that
    empties it and its node count is 1. Buckets are put on the free list in the
    order they are freed, B first. Status OK, bucket B, occupancy 0.
@@ -280,8 +278,8 @@ When the node count is above 1, or O is a root, S is empty.
      than B, Q's node count is 1, Q holds P/4 entries or fewer, and every entry
      of Q that is occupied and does not match the key is empty in B.
    - B then takes those entries of Q at their entry numbers, the partner points
-     at B, and Q is freed. The entries of Q that match the key are dropped:
-     they are copies of covering routes that B holds.
+     at B, and Q is freed. The entries of Q that match the key are dropped,
+     because they are copies of covering routes that B holds.
 
    Status OK (with the merge flag if it ran), bucket B, B's occupancy.
 
@@ -289,8 +287,8 @@ NODE_WRITE
 ~~~~~~~~~~
 
 The row gets the packet's bitmap, child_base and (at a root) default fields.
-Its bucket pointer and valid bit are kept, unless new_node is 1: then they are
-cleared, and the bucket that the row pointed at has its node count reduced by
+Its bucket pointer and valid bit are kept unless new_node is 1. In that case
+they are cleared, and the bucket that the row pointed at has its node count reduced by
 one, and is freed at 0. Status OK.
 
 NODE_COPY
@@ -306,8 +304,8 @@ Slots and timing
 Lookups
 ~~~~~~~
 
-A lookup transferred at edge 0 is answered at edge 12: ``rsp_valid`` is 1 at
-the twelfth rising edge after the transfer. Lookups are answered in transfer
+A lookup transferred at edge 0 is answered at edge 12, which means that
+``rsp_valid`` is 1 at the twelfth rising edge after the transfer. Lookups are answered in transfer
 order. While no configuration packet is waiting, ``req_ready`` stays 1 and a
 lookup can be transferred at every edge.
 
@@ -315,8 +313,8 @@ Slots
 ~~~~~
 
 The engine reaches the tables only through the lookup pipeline. Each access
-costs one slot: a cycle in which ``req_ready`` is 0, so that no request can be
-transferred. A configuration packet that finds no other packet waiting or in
+costs one slot, which is a cycle in which ``req_ready`` is 0 and no request
+can be transferred. A configuration packet that finds no other packet waiting or in
 progress reads its path in its own transfer cycle, which costs no slot. A
 packet that waits behind another costs one more slot for that read. The slots
 taken in each case are as follows.
@@ -340,16 +338,16 @@ Any of the above after waiting behind another packet    one more
 ======================================================  =====
 
 So a split or a merge takes at most three slots, and a DELETE that frees
-buckets at all three depths takes five, six after waiting. ``req_ready`` may also be 0
-while configuration packets are waiting in the four-entry queue. A testbench
+buckets at all three depths takes five, six after waiting. ``req_ready`` may
+also be 0 while configuration packets are waiting in the four-entry queue. A testbench
 should not depend on the exact cycles of that.
 
 Update status
 ~~~~~~~~~~~~~
 
 The status of a configuration packet goes out in the response slot of the
-last slot that the packet used: 12 cycles after its last slot, or after its
-own transfer when it used none. A status therefore never coincides with a
+last slot that the packet used. That is 12 cycles after its last slot, or
+after its own transfer when it used none. A status therefore never coincides with a
 lookup response.
 
 Lookups against updates
@@ -362,8 +360,8 @@ key. For one VRF and key, once a lookup sees an update applied, every later
 lookup of that VRF and key sees it too. Splits and merges do not change the
 result of any lookup. What can be seen is the route that the packet adds or
 removes, the covering routes that a DELETE removes from the buckets above when
-it frees a bucket, and the structure that a NODE_WRITE or NODE_COPY changes. Two lookups of
-different keys may see one update at different times.
+it frees a bucket, and the structure that a NODE_WRITE or NODE_COPY changes.
+Two lookups of different keys may see one update at different times.
 
 Two updates to the same bucket or node are applied in arrival order, each on
 the result of the one before. Nothing else in the order is free.
@@ -375,7 +373,7 @@ Reset and initialization
 consecutive rising edges.
 
 - ``req_ready`` and ``rsp_valid`` are 0 from the first edge that samples
-  ``rst_n`` at 0. A request transferred at that edge is void: it gets no
+  ``rst_n`` at 0. A request transferred at that edge is void. It gets no
   response and changes nothing.
 - A request that was transferred before and not yet answered is dropped, and
   a configuration packet in progress may be left half done. The tables are
@@ -386,14 +384,14 @@ consecutive rising edges.
   stays 0.
 - After reset every lookup misses, and every bucket is free.
 
-The block has a single functional clock and one reset, so there is nothing to
-say about one clock's reset alone.
+The block has one functional clock and one reset.
 
 Scan
 ----
 
 With ``scan_mode`` at 1 every register runs on ``scan_clk``, every SRAM chip
 enable and write enable is held at 0, and with ``scan_en`` at 1 the eight
-chains shift from ``scan_in[i]`` to ``scan_out[i]``. Chains invert data in
-places: the value that leaves a chain is fixed by the stitched netlist.
+chains shift from ``scan_in[i]`` to ``scan_out[i]``. Because the chains
+invert data in places, the value that leaves a chain is fixed by the stitched
+netlist.
 Functional operation after scan needs a reset.

@@ -79,8 +79,9 @@ models use a merge limit of one entry. The trie is built by NODE_WRITE packets
 from the reset state. It has level-two nodes A, B and C below root slices 0, 1
 and 2, and level-three nodes A0 and A1 below A. Keys 0 and 1 lie under A (A0
 and A1), 2 and 3 under B, 4 and 5 under C, and keys 6 and 7 read the root's
-bucket only. One spare row is kept at each level for NODE_COPY. Routes are written as
-value/length with a three-bit value, so 010/2 is the route of keys 2 and 3.
+bucket only. One spare row is kept at each level for NODE_COPY. Routes are
+written as value/length with a three-bit value, so 010/2 is the route of keys
+2 and 3.
 
 The packet model
 ----------------
@@ -135,8 +136,8 @@ state with no operation open is always reachable)
 
 Covers confirm that the run reaches every outcome, among them first route,
 replace, route into room, split (with a covering route, and of a shared
-bucket by its own node), merge tried, run and dropping a covering copy, a freed bucket with
-and without a bucket above, FULL, NO_BUCKET, NOT_FOUND, BAD, a copy that
+bucket by its own node), merge tried, run and dropping a covering copy, a
+freed bucket with and without a bucket above, FULL, NO_BUCKET, NOT_FOUND, BAD, a copy that
 releases a bucket and a row copied onto itself.
 
 The packet model leaves out lookups in flight, which the pipeline model
@@ -252,8 +253,8 @@ it, and writes the parent last.
 A covering route inserted before a split needs nothing more, because the
 split copies it into the new bucket F. The control plane's later DELETE or
 replace must then address F as well. A covering route inserted after a split
-needs one packet per bucket. When the control plane sends a single packet per route,
-the model fails as follows (52,731 states):
+needs one packet per bucket. When the control plane sends a single packet
+per route, the model fails as follows (52,731 states):
 
 .. code-block:: text
 
@@ -305,8 +306,8 @@ entries that cover O, and when the new route covers O it gains that route too,
 although neither may match any key of the remaining owner. The copy is
 invisible until a merge points a sibling back at B, so merging only buckets
 with a node count of 1 does not keep copies from surviving, as the
-specification's changes to the plan expect. The packet model finds
-this with the current rules (3,408,584 states, one thread):
+specification's changes to the plan expect. The packet model finds this
+with the current rules (3,408,584 states, one thread):
 
 .. code-block:: text
 
@@ -385,7 +386,7 @@ case (639,707 states, one thread):
 Such buckets are used again by the next INSERT on their path, so no route is
 lost, but the free list can run out with few routes installed, and the test
 that exhausts the free list, deletes everything and inserts again depends on
-where the new routes go. The first case is now fixed: the bucket above is
+where the new routes go. The first case is now fixed. The bucket above is
 freed when the rewrite empties it and its node count is 1, and the bucket
 above that one is rewritten in turn. The packet model keeps every check with
 it (4,493,879 states), and its check that no bucket with one node is left

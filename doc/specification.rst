@@ -10,10 +10,9 @@ arrive in band on the request channel. The block is one hardened level,
 closed on ASAP7 with M8 and M9 removed, so signals and the power grid share M1
 to M7, and the top level owns every third M7 track.
 
-What you see at the ports is in the interface specification (Suevite-LPM
-interface), which is written to verify from. This page adds the structure
-behind it: the pipeline, the memories, the update engine, the clocks, the
-floorplan and the budgets.
+The behaviour at the ports is given in the interface specification
+(Suevite-LPM interface), which is written to verify from. This page describes
+the structure behind it.
 
 Names and size
 --------------
@@ -52,11 +51,10 @@ is the plan's, whose memory figures (6, 3 and 1 mW) stood in for the whole
 memory power. The locked limits now add their figure to each memory's own
 Liberty power, which gives 75 mW of memories at 30 (see Static IR drop). With
 the 7.1 mW of cells that the workload draws (run I1), the block takes 82.4 mW,
-and the calculation gives 2.39%. The cost is
-a smaller block than the instance target of about 50,000: the trial placement
-count and the expected routed count are recorded in the run records. Each
-row of bucket macros then holds five macros, two facing pairs and one
-unpaired macro at the east end.
+and the calculation gives 2.39%. The cost is a smaller block than the
+instance target of about 50,000. The trial placement count and the expected
+routed count are recorded in the run records. Each row of bucket macros then
+holds five macros, two facing pairs and one unpaired macro at the east end.
 
 Lookup pipeline
 ---------------
@@ -142,7 +140,7 @@ Update engine
 
 The engine takes one configuration packet at a time, in arrival order, from
 a four-entry queue in the front end. Lookups behind a queued packet go ahead
-of it. The engine never reaches a node or bucket macro directly: it asks the
+of it. The engine never reaches a node or bucket macro directly. It asks the
 front end for a slot, the front end holds ``req_ready`` low for a cycle, and
 the engine's bubble passes every stage as a lookup would. A bubble can walk
 the trie for a key, override the level-two, level-three or bucket address,
@@ -222,7 +220,7 @@ Changes to the plan
 ~~~~~~~~~~~~~~~~~~~
 
 The plan wrote a merge into a new bucket G. Here G is the first sibling's own
-bucket B, which is written in place: the partner's entries that B takes do
+bucket B, which is written in place. The partner's entries that B takes do
 not match any key under the first sibling, so the write is invisible to those
 lookups. A merge then needs no free bucket, so the plan's reserve bucket is
 dropped, and a merge costs two slots rather than three. Merging only buckets
@@ -232,7 +230,7 @@ no key of the remaining owner matches (case M1 of the design review).
 
 After the RTL freeze, a DELETE also empties these stale copies (interface,
 DELETE). The packet model's counterexample to the frozen rule is the reason
-for that RTL change (run record Protocol fix, run F1): a merge after such a
+for that RTL change (run record Protocol fix, run F1). A merge after such a
 split put a route into one bucket twice, and in a larger case showed a
 deleted route again. The engine forms the stale set from the flags that the
 walk already captures (occupied, under and covering at O's depth, exact) and
@@ -246,9 +244,8 @@ freed, because the engine holds no list of the rows that point at a bucket,
 and NODE_COPY can share a bucket with any row of a level. Finding the other
 owners would cost a scan of up to 512 rows, far beyond the 8 slots allowed.
 
-A delete that frees a bucket also removes the routes
-covering its node from the bucket above, since the empty bucket shows that
-none of them is live. A split tries every node of the key's path from the
+A delete that frees a bucket also removes the routes covering its node from
+the bucket above, since the empty bucket shows that none of them is live. A split tries every node of the key's path from the
 shallowest usable depth, so that a bucket whose routes all lie under one node
 is still split one level further down.
 
@@ -289,8 +286,9 @@ The outline is a rectangle of about 1.6 to 1 with the short side west, at a
 starting utilization of 48% (standard cells, taps and macros over the core).
 With 33,899 um2 of macros and the 5,202 um2 of cells of the first synthesis
 (run R1), the floorplan of run R2 has a core 361.5 um wide and 226.0 um tall
-(1.60 to 1), and a die of 365.85 um by 230.31 um (84,259 um2). This outline is frozen with the RTL. The
-west region is 112.3 um wide and the middle band 58.0 um tall.
+(1.60 to 1), and a die of 365.85 um by 230.31 um (84,259 um2). This outline
+is frozen with the RTL. The west region is 112.3 um wide and the middle band
+58.0 um tall.
 
 - The bucket macros stand in two rows, one against the north edge and one
   against the south edge, in facing pairs: a macro with its pins east, a
@@ -464,7 +462,7 @@ South row    M6     0.0%      10.2%   8.3%    81.5%
 South row    M7     33.3%     8.3%    5.8%    52.6%
 ===========  =====  ========  ======  ======  =====
 
-Routing did not crowd the upper layers: at least half of every layer's track
+Routing did not crowd the upper layers. At least half of every layer's track
 length is free in each region. The middle band's M6, which runs along the
 band, is the most used at 13.7%.
 
@@ -482,8 +480,8 @@ allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
 The third risk, the grid under ten macros that read every cycle, is the
-static IR drop, which now meets its limit: 2.64% on VDD (18.5 mV) and 2.68%
-on VSS (18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the
+static IR drop, which now meets its limit at 2.64% on VDD (18.5 mV) and
+2.68% on VSS (18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the
 sign-off command refuses the limits' two ``macro_mw`` rows of 0 mW, so the
 figures are those of the command's IR check in run I3 on the R11 layout,
 with a copy of the limits that leaves those rows out. The top's own drop adds
