@@ -4,8 +4,9 @@ Suevite-LPM interface
 Suevite-LPM answers one longest-prefix-match lookup per cycle of ``clk`` and
 applies route and node updates that arrive in band on the same request
 channel. This page describes the block as it is seen at its ports, and it
-is written so that a testbench can be built from it alone. The sizes below are for ``PREFIXES``
-prefixes per bucket (P in formulas), which is 30 in the delivered block.
+is written so that a testbench can be built from it alone. The sizes below
+are for ``PREFIXES`` prefixes per bucket (P in formulas), which is 30 in the
+delivered block.
 
 Ports
 -----

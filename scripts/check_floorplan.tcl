@@ -11,6 +11,7 @@ puts "check_floorplan: $check_db"
 set failures 0
 set repeater_pattern {^(BUF|INV|CKINV|HB)}
 
+# Print each verdict and count the failures
 proc judge {name ok detail} {
     puts [format "check_floorplan: %-12s %s  %s" $name [expr {$ok ? "pass" : "FAIL"}] $detail]
     if {!$ok} {
@@ -55,6 +56,7 @@ foreach inst $macros {
 set expected [dict create $bucket_master [expr {$prefixes / 3}] $trie_master 4 $free_list_master 1]
 judge macros [expr {[lsort -stride 2 $count] eq [lsort -stride 2 $expected]}] "found $count"
 
+# Check that every macro is fixed against the north or south edge
 set off_edge {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -446,6 +448,7 @@ while {[llength $frontier]} {
 judge scan_enable [expr {$reached == $scan_flops}] \
     "$reached of $scan_flops scan flops on scan_en, largest fanout $largest_fanout"
 
+# Report the verdict
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"
     exit 1

@@ -26,22 +26,22 @@ step() {
     fi
 }
 
-# Bench, design rules, coverage and mutants on the RTL
+# Run the bench, design rules, coverage and mutants on the RTL
 step function signoff run signoff/lpm.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# Flow through global placement and stitching, with its gate
+# Run the flow through global placement and scan stitching, with its gate
 step flow make ci-flow
 
-# Equivalence of the stitched netlist with the RTL
+# Check the stitched netlist against the RTL
 step equiv make equiv
 
-# Constraints and taps of the placed design
+# Check the constraints and taps of the placed design
 step early signoff run signoff/lpm.toml --early build/pnr/5_stitch.def --out build/signoff-early
 
-# Floorplan and scan targets of the placed design
+# Check the floorplan and scan targets of the placed design
 step floorplan make check-floorplan
 
-# Summary
+# Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "ci: missed $name"
 done

@@ -8,6 +8,7 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Measure the taken tracks of each upper layer
 # A track counts as taken wherever a minimum-width wire on it would overlap a
 # supply shape or break the spacing that the shape's width asks for. Shares
 # are lengths of taken track over the unreserved track length of the layer.

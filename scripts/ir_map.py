@@ -64,7 +64,7 @@ def read_macros(def_path, lef_paths):
 
 
 def colour(level):
-    # Run from blue through green and yellow to red.
+    # Run from blue through green and yellow to red
     stops = [(0.0, (40, 60, 170)), (0.35, (40, 170, 120)), (0.65, (235, 210, 50)), (1.0, (200, 30, 30))]
     share = level / (LEVELS - 1)
     for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):

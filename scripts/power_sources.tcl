@@ -30,6 +30,8 @@ foreach net_name {VDD VSS} {
     lappend lines "sources.$net_name = \[" "    [join [lsort -dictionary $points] ",\n    "]," "\]"
     puts "power_sources: $net_name fed at [llength $points] M7 strap ends"
 }
+
+# Write the sources file
 set handle [open $sources_file w]
 puts $handle [join $lines "\n"]
 close $handle

@@ -1,10 +1,7 @@
 #!/usr/bin/env tclsh
 # Reduced metal stack
 
-# Usage: tclsh scripts/reduced_stack.tcl ?KIT_TECH_LEF? ?OUTPUT_LEF?
-# The removed layers are M8, V8, M9, V9 and Pad. Every VIA and VIARULE
-# that names one of them goes too, and all other lines stay as they are.
-
+# Take the kit's LEF and the output from the arguments, or use the defaults
 set kit_lef [lindex $argv 0]
 if {$kit_lef eq ""} {
     set kit_lef $env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -13,6 +10,10 @@ set out_lef [lindex $argv 1]
 if {$out_lef eq ""} {
     set out_lef build/stack/asap7_tech_m7.lef
 }
+
+# Remove M8 and M9 with their vias and the pad layer
+# Every VIA and VIARULE that names one of them goes too, and all other lines
+# stay as they are.
 set removed {M8 V8 M9 V9 Pad}
 
 # Read the kit's file

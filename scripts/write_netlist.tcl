@@ -18,5 +18,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "write_netlist: left out $dropped cells without signal pins"
 
+# Write the netlist
 write_verilog $::env(STAGE_NETLIST)
 puts "write_netlist: wrote $::env(STAGE_NETLIST)"
