@@ -94,23 +94,27 @@ also() {
     fi
 }
 
+# Run the layout tool with the flow's environment
 layout() {
     env "${pnr_env[@]}" "$@"
 }
 
+# Make a bad copy of a layout database
 fault_copy() {
     layout FAULT=$1 FAULT_SOURCE=$2 FAULT_TARGET=$3 $pnr tests/negative/layout_faults.tcl
 }
 
+# Run a make target quietly
 run_make() {
     $make_command --no-print-directory "$@"
 }
 
+# Start from an empty output folder
 rm -rf "$out"
 mkdir -p "$out"
 echo "negative: bad inputs and logs in $out"
 
-# Layer and track check
+# Test the layer and track check
 # The GDS copy holds an M8 wire and an M7 wire on a reserved track. Both
 # runs take the DEF through a link, so that make sees no layout stage to run.
 dir=$out/check_layers
@@ -127,7 +131,7 @@ if make_input check_layers "$dir/input.log" \
     also check_layers "$dir/bad.log" "lpm.gds: FAIL, [0-9]+ shapes within spacing of a reserved track"
 fi
 
-# Grid share, with the M6 straps three times as wide
+# Test the grid share with the M6 straps three times as wide
 dir=$out/grid_share
 good grid_share "$dir/good.log" "^grid_share: pass$" \
     layout GRID_DB=build/pnr/2_pdn.odb $pnr scripts/grid_share.tcl
@@ -136,7 +140,7 @@ if make_input grid_share "$dir/input.log" fault_copy grid_wide build/pnr/2_pdn.o
         layout GRID_DB="$dir/2_pdn.odb" $pnr scripts/grid_share.tcl
 fi
 
-# Floorplan and scan check, with a macro off its edge and with a chain cut
+# Test the floorplan and scan check with a macro off its edge and with a chain cut
 dir=$out/check_floorplan
 good check_floorplan "$dir/good.log" "^check_floorplan: pass$" \
     layout CHECK_DB=build/pnr/5_stitch.odb $pnr scripts/check_floorplan.tcl
@@ -151,7 +155,7 @@ if make_input check_floorplan "$dir/chain/input.log" \
         layout CHECK_DB="$dir/chain/5_stitch.odb" $pnr scripts/check_floorplan.tcl
 fi
 
-# Scan shift simulation
+# Test the scan shift simulation
 # The trace of the chains runs first and must catch a cut chain. An inverted
 # link passes the trace of its own netlist, so that copy is shifted against
 # the chains of the good netlist.
@@ -170,7 +174,7 @@ if make_input scan_shift "$dir/inverted/input.log" "$python" tests/negative/netl
         OWN_CHECKS="$dir/inverted"
 fi
 
-# SLVT share, with cells swapped to SLVT up to 30%
+# Test the SLVT share with cells swapped to SLVT up to 30%
 dir=$out/vt_share
 good vt_share "$dir/good.log" "^vt_share: PASS$" \
     run_make vt-share VT_DATABASE=build/pnr/final.odb OWN_CHECKS="$dir/good"
@@ -179,7 +183,7 @@ if make_input vt_share "$dir/input.log" fault_copy slvt_swap build/pnr/final.odb
         run_make vt-share VT_DATABASE="$dir/final.odb" OWN_CHECKS="$dir/bad"
 fi
 
-# Four-state reset check, with the reset of the engine's emit_pending removed
+# Test the four-state reset check with the reset of the engine's emit_pending removed
 dir=$out/xcheck
 good xcheck "$dir/good.log" "^xcheck: PASS$" \
     run_make xcheck OWN_CHECKS="$dir/good"
@@ -192,7 +196,7 @@ if make_input xcheck "$dir/input.log" "$python" tests/negative/netlist_faults.py
     also xcheck "$dir/bad.log" "^xcheck: rtl: pass"
 fi
 
-# Flavor twins, on a netlist that holds a decap cell
+# Test the flavor twins on a netlist that holds a decap cell
 # Both simulations write the twins first, so the good input is the xcheck run above.
 dir=$out/flavor_twins
 also flavor_twins "$out/xcheck/good.log" "^flavor_twins: [0-9]+ LVT and SLVT cells mapped to RVT"
@@ -202,7 +206,7 @@ if make_input flavor_twins "$dir/input.log" "$python" tests/negative/netlist_fau
         run_make xcheck XCHECK_NETLIST="$dir/final.v" OWN_CHECKS="$dir"
 fi
 
-# Clock report
+# Test the clock report
 # It gives figures and no verdict. The one stop it has is a clock that it
 # cannot trace, which a copy with the clk port cut from its loads shows.
 dir=$out/clock_report
@@ -213,7 +217,7 @@ if make_input clock_report "$dir/input.log" fault_copy clock_open build/pnr/fina
         layout PNR_DIR="$dir" CLOCK_STAGE=final $pnr scripts/clock_report.tcl
 fi
 
-# Summary
+# Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "negative: missed $name"
 done

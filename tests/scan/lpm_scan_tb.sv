@@ -2,8 +2,8 @@
 
 `timescale 1ns/1ps
 
-// The chain table comes from the trace of the stitched netlist: the length
-// of each chain and whether it inverts from scan_in to scan_out.
+// The chain table comes from the trace of the stitched netlist. It gives the
+// length of each chain and whether it inverts from scan_in to scan_out.
 module lpm_scan_tb;
 
   `include "scan_chains.svh"
