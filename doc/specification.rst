@@ -236,7 +236,7 @@ deleted route again. The engine forms the stale set from the flags that the
 walk already captures (occupied, under and covering at O's depth, exact) and
 the node count, so the change costs no slot and no logic in the lookup path.
 
-The same applies to the second change after the freeze (case M3, run F2): a
+The same applies to the second change after the freeze (case M3, run F2). A
 delete that frees a bucket and empties the bucket above frees that one too,
 and rewrites the next one up, which costs up to three more slots (five for
 the packet). Buckets that deletes empty while they are shared are still not
@@ -349,7 +349,7 @@ out, which adds the same power.
 
 ``make ir`` finds the drop of both rails on a stage (``IR_STAGE``, by
 default 7_repair) in two sessions on its DEF. The first finds each
-instance's power at TT: cells take the activity of a sign-off run where
+instance's power at TT. Cells take the activity of a sign-off run where
 ``IR_ACTIVITY`` names its ``activity/activity.tcl`` (a default rate of 0.05
 otherwise), each memory gets the limits' figure on top of its Liberty power,
 and before the clock tree is built the clock net's power is spread over its
@@ -467,7 +467,7 @@ length is free in each region. The middle band's M6, which runs along the
 band, is the most used at 13.7%.
 
 The pointer flip must not race lookups in flight. The pipeline model (see
-Update protocol models) covers it with two assertions: at edge 7 a lookup
+Update protocol models) covers it with two assertions. At edge 7 a lookup
 must read a bucket row written for the same owner as the pointer that it
 read, and at edge 12 its result must lie in one of the table states of the
 updates in flight. The model passes with 5,703,435 states, and the planted
