@@ -264,10 +264,10 @@ When the node count is above 1, or O is a root, S is empty.
    step, every entry that matches the key with a length below 6 times O's
    depth. If A is then empty and its node count is 1, A is freed too and N's
    pointer is cleared. The rule then repeats with N in place of O, so the
-   bucket of the deepest node above N with a valid pointer loses the entries that
-   match the key with a length below 6 times N's depth, and is freed when that
-   empties it and its node count is 1. Buckets are put on the free list in the
-   order they are freed, B first. Status OK, bucket B, occupancy 0.
+   bucket of the deepest node above N with a valid pointer loses the entries
+   that match the key with a length below 6 times N's depth, and is freed when
+   that empties it and its node count is 1. Buckets are put on the free list
+   in the order they are freed, B first. Status OK, bucket B, occupancy 0.
 3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries
    or fewer (rounded down), B's node count is 1 and O is not a root, a merge is
    tried:
@@ -289,8 +289,8 @@ NODE_WRITE
 
 The row gets the packet's bitmap, child_base and (at a root) default fields.
 Its bucket pointer and valid bit are kept unless new_node is 1. In that case
-they are cleared, and the bucket that the row pointed at has its node count reduced by
-one, and is freed at 0. Status OK.
+they are cleared, and the bucket that the row pointed at has its node count
+reduced by one, and is freed at 0. Status OK.
 
 NODE_COPY
 ~~~~~~~~~
@@ -306,19 +306,19 @@ Lookups
 ~~~~~~~
 
 A lookup transferred at edge 0 is answered at edge 12, which means that
-``rsp_valid`` is 1 at the twelfth rising edge after the transfer. Lookups are answered in transfer
-order. While no configuration packet is waiting, ``req_ready`` stays 1 and a
-lookup can be transferred at every edge.
+``rsp_valid`` is 1 at the twelfth rising edge after the transfer. Lookups are
+answered in transfer order. While no configuration packet is waiting,
+``req_ready`` stays 1 and a lookup can be transferred at every edge.
 
 Slots
 ~~~~~
 
 The engine reaches the tables only through the lookup pipeline. Each access
 costs one slot, which is a cycle in which ``req_ready`` is 0 and no request
-can be transferred. A configuration packet that finds no other packet waiting or in
-progress reads its path in its own transfer cycle, which costs no slot. A
-packet that waits behind another costs one more slot for that read. The slots
-taken in each case are as follows.
+can be transferred. A configuration packet that finds no other packet waiting
+or in progress reads its path in its own transfer cycle, which costs no slot.
+A packet that waits behind another costs one more slot for that read. The
+slots taken in each case are as follows.
 
 ======================================================  =====
 Operation and outcome                                   Slots
@@ -340,15 +340,15 @@ Any of the above after waiting behind another packet    one more
 
 So a split or a merge takes at most three slots, and a DELETE that frees
 buckets at all three depths takes five, six after waiting. ``req_ready`` may
-also be 0 while configuration packets are waiting in the four-entry queue. A testbench
-should not depend on the exact cycles of that.
+also be 0 while configuration packets are waiting in the four-entry queue. A
+testbench should not depend on the exact cycles of that.
 
 Update status
 ~~~~~~~~~~~~~
 
-The status of a configuration packet goes out in the response slot of the
-last slot that the packet used. That is 12 cycles after its last slot, or
-after its own transfer when it used none. A status therefore never coincides with a
+The status of a configuration packet goes out in the response slot of the last
+slot that the packet used. That is 12 cycles after its last slot, or after its
+own transfer when it used none. A status therefore never coincides with a
 lookup response.
 
 Lookups against updates

@@ -135,10 +135,10 @@ state with no operation open is always reachable)
 =================================================  =====================================
 
 Covers confirm that the run reaches every outcome, among them first route,
-replace, route into room, split (with a covering route, and of a shared
-bucket by its own node), merge tried, run and dropping a covering copy, a
-freed bucket with and without a bucket above, FULL, NO_BUCKET, NOT_FOUND, BAD, a copy that
-releases a bucket and a row copied onto itself.
+replace, route into room, split (with a covering route, and of a shared bucket
+by its own node), merge tried, run and dropping a covering copy, a freed
+bucket with and without a bucket above, FULL, NO_BUCKET, NOT_FOUND, BAD, a
+copy that releases a bucket and a row copied onto itself.
 
 The packet model leaves out lookups in flight, which the pipeline model
 covers, and it never grows or prunes the trie among routes or changes the

@@ -245,9 +245,10 @@ and NODE_COPY can share a bucket with any row of a level. Finding the other
 owners would cost a scan of up to 512 rows, far beyond the 8 slots allowed.
 
 A delete that frees a bucket also removes the routes covering its node from
-the bucket above, since the empty bucket shows that none of them is live. A split tries every node of the key's path from the
-shallowest usable depth, so that a bucket whose routes all lie under one node
-is still split one level further down.
+the bucket above, since the empty bucket shows that none of them is live. A
+split tries every node of the key's path from the shallowest usable depth, so
+that a bucket whose routes all lie under one node is still split one level
+further down.
 
 Clocks, resets and modes
 ------------------------
@@ -479,13 +480,13 @@ testbench, which checks every lookup's result against the table states
 allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
-The third risk, the grid under ten macros that read every cycle, is the
-static IR drop, which now meets its limit at 2.64% on VDD (18.5 mV) and
-2.68% on VSS (18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the
-sign-off command refuses the limits' two ``macro_mw`` rows of 0 mW, so the
-figures are those of the command's IR check in run I3 on the R11 layout,
-with a copy of the limits that leaves those rows out. The top's own drop adds
-to these figures.
+The third risk, the grid under ten macros that read every cycle, is the static
+IR drop, which now meets its limit at 2.64% on VDD (18.5 mV) and 2.68% on VSS
+(18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the sign-off
+command refuses the limits' two ``macro_mw`` rows of 0 mW, so the figures are
+those of the command's IR check in run I3 on the R11 layout, with a copy of
+the limits that leaves those rows out. The top's own drop adds to these
+figures.
 
 Verification
 ------------
