@@ -300,6 +300,7 @@ def main():
     print(f"check_layers: {len(reserved)} of {len(tracks)} {args.top_layer} tracks reserved, "
           f"kept {reach:.3f} um clear on each side ({args.top_layer} and {below_cut})")
 
+    # Check the merged GDS
     faults = 0
     if args.gds:
         layout = db.Layout()
@@ -307,6 +308,7 @@ def main():
         bands = db.Region([db.DBox(x - reach, die[1], x + reach, die[3]).to_itype(layout.dbu) for x in reserved])
         faults += check(os.path.basename(args.gds), layout, above, track_layers, bands)
 
+    # Check the routed DEF
     if not args.skip_def:
         technology = db.Technology()
         technology.load(os.path.abspath(args.lyt))
@@ -320,6 +322,7 @@ def main():
         bands = db.Region([db.DBox(x - reach, die[1], x + reach, die[3]).to_itype(layout.dbu) for x in reserved])
         faults += check(os.path.basename(args.def_file), layout, above, track_layers, bands)
 
+    # Check the abstract against the DEF
     if args.abstract:
         straps = def_straps(args.def_file, args.top_layer, set(args.supply))
         faults += check_abstract(args.abstract, die, above_names, args.top_layer, width, reserved, straps,

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--table", help="file to which the table of groups is appended")
     args = parser.parse_args()
 
+    # Compare each port's figures and keep the worst of each group
     reference = read_ports(args.reference)
     candidate = read_ports(args.candidate)
     misses = []
@@ -70,6 +71,7 @@ def main():
             if (difference if args.looser_only else abs(difference)) > args.tolerance:
                 misses.append(f"{port} {name}: {value} against {other} ps, {difference:+.2f} ps")
 
+    # Print the table of groups
     lines = [f"{'Corner':<8}{'Ports':<14}{'Figure':<8}{'Count':>6}{'Timed':>7}{'Reference':>11}"
              f"{'Largest diff':>14}  At"]
     for (group, direction, name), entry in sorted(groups.items()):
@@ -82,6 +84,7 @@ def main():
         with open(args.table, "a") as handle:
             handle.write("\n".join(lines[1:]) + "\n")
 
+    # Report the misses
     for miss in misses[:20]:
         print(f"compare_port_timing: {args.label}: miss: {miss}")
     if len(misses) > 20:

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--reserved-period", type=int, default=3)
     args = parser.parse_args()
 
+    # Read the layers, the bucket macro's size and the DEF
     layers = {name: value for name, value in lef_layers(args.tech_lef).items() if name in args.layer}
     width, height = macro_size(args.macro_lef, args.macro)
     print(f"routing_use: reading {args.def_file}")
