@@ -370,8 +370,8 @@ Sign-off IR check (I3)          2.64%       2.68%
 ==============================  ==========  ==========
 
 The placed figure reads about 0.2 points low, because the cells draw less
-before the clock tree is built (4.8 mW against 7.7 mW), so a placed figure
-of 2.6% or more leaves no margin to the aim.
+before the clock tree is built (4.8 mW against 7.7 mW in the routed
+analysis), so a placed figure of 2.6% or more leaves no margin to the aim.
 
 ==========  =========  ====================================================
 Rail        Drop (I3)  Worst point
@@ -473,10 +473,9 @@ must read a bucket row written for the same owner as the pointer that it
 read, and at edge 12 its result must lie in one of the table states of the
 updates in flight. The model passes with 5,703,435 states, and the planted
 fault in which a split flips C in its first bubble and writes F in its second
-fails the first assertion after 354,917 states. The model contains the two
-rule changes that the models propose. With today's rules it fails its status
-check (case M1), and not the flip. On the RTL the flip is covered only by the
-testbench, which checks every lookup's result against the table states
+fails the first assertion after 354,917 states. The model follows the
+interface's rules, which now carry the fixes for cases M1 and M2. On the RTL
+the flip is covered only by the testbench, which checks every lookup's result against the table states
 allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
