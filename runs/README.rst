@@ -28,6 +28,7 @@ I2    468b160       30        sign-off IR         n/a     n/a    n/a    n/a     
 S11   57caa04       30        sign-off, timing    +29.2   0      +14.3  0         n/a    6,639    ``signoff_r11.rst``
 R11   57caa04       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r11.rst``
 I3    57caa04       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,639    ``ir.rst``
+R12   57caa04       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r11.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2

@@ -67,3 +67,19 @@ floorplan and scan check, SLVT 5.2%, scan shift through all eight chains,
 four-state reset check on the RTL and the routed netlist) and ``make equiv``
 on the stitched netlist and on the routed netlist
 (``EQ_NETLIST=build/pnr/final.v``), both equivalent.
+
+Release run R12
+---------------
+
+R12 is ``signoff run signoff/lpm.toml --release`` on the same build, after the
+pending list had been cut to the two tool rows. The release bars allow
+nothing open, so the tool rows count as failures::
+
+    ERROR power        0 of 1 items passed, 544 s
+    ERROR ir           0 of 1 items passed, 544 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL lpm (not signed off): 28 passed; failed: power, ir; not applicable: frozen, antenna, levels, faults
+
+Both errors are the refusal of the limits' macro power of 0. Every other
+check passed, and the record check found every figure of
+``runs/signoff.csv`` within its tolerance. Release 1.0 is therefore not made.
