@@ -16,9 +16,9 @@ puts [format "cts: clock mux %s (%s) at %.1f, %.1f um drives %s" [$mux getName] 
     [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}] [$root_net getName]]
 
 # Take the macros off the clock
-# The tree builder would put them on a tree of their own, balanced against
-# nothing. They are hung on the register tree once it stands, each at the
-# arrival that its paths want.
+# Hang them on the register tree once it is built, each at the arrival that
+# its paths need, because the tree builder would give them a tree of their
+# own that is balanced against nothing.
 set macro_clocks [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -39,10 +39,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file [stage_path 8_cts].cts.rpt
 
-# Hang a macro on the tree net that brings its clock nearest the target
-# A buffer of its own sits at the macro's clock pin. Its input is tried on
-# the tree nets whose arrival predicts the target best, and the best one is
-# kept. The prediction learns the buffer's delay from each try.
+# Hang a macro on the tree net nearest its target arrival
+# A buffer is placed at the macro's clock pin, and its input is tried on the
+# tree nets whose predicted arrival is closest to the target. The best net is
+# kept, and the prediction learns the buffer's delay from each try.
 set tree [tree_nets $root_net]
 set hung 0
 proc hang_macro {inst clock_iterm target} {
@@ -62,12 +62,12 @@ proc hang_macro {inst clock_iterm target} {
     set pin "[$inst getName]/[[$clock_iterm getMTerm] getName]"
 
     # Try the nets within reach of the pin first, then the farther ones
-    # A long wire from the middle band to the pin's end of the macro routes
-    # faster than its estimate, and the macro's clock then runs early, so a
-    # far net is taken only where no near one comes within the tolerance.
-    # Nets from across the die are never tried: hung on the root's first
-    # levels, the east bucket macros broke the clock slew limit at their
-    # buffers and ran 110 to 160 ps earlier than estimated once routed.
+    # Take a far net only where no near one comes within the tolerance,
+    # because a long wire from the middle band to the pin's end of the macro
+    # routes faster than its estimate and the macro's clock then runs early.
+    # Nets from across the die are not tried. Hung on the root's first levels,
+    # the east bucket macros broke the clock slew limit at their buffers and
+    # ran 110 to 160 ps earlier than estimated once routed.
     set near {}
     set far {}
     foreach tree_net $tree {
@@ -81,6 +81,8 @@ proc hang_macro {inst clock_iterm target} {
             lappend far $candidate
         }
     }
+
+    # Start the prediction at 20 ps of buffer delay
     set overhead 20.0
     set per_micron $::macro_clock_wire_delay
     set tried {}
@@ -137,8 +139,9 @@ proc hang_macro {inst clock_iterm target} {
     return [list $tree_net $error]
 }
 
-# Clock the bucket macros ahead of their lanes and capture registers, and
-# the trie and free-list macros with their registers
+# Clock each macro against its registers
+# The bucket macros are clocked ahead of their lanes and capture registers by
+# bucket_clock_lead, and the trie and free-list macros with their registers.
 dict for {inst clock_iterm} $macro_clocks {
     set master [[$inst getMaster] getName]
     set lead [expr {$master eq $bucket_master ? $bucket_clock_lead : 0.0}]
@@ -169,10 +172,10 @@ estimate_parasitics -placement
 report_scenes "cts: tree"
 
 # Repair setup, then hold in every scene
-# The platform bars the HB delay cells with the other small cells. They are
-# freed for hold repair, whose fixes at the macro inputs need delay, not
-# drive. Some cannot drive a macro input within the slew limit, so the
-# design is repaired again and hold after it.
+# Free the HB delay cells for hold repair only, because the hold fixes at the
+# macro inputs need delay rather than drive. The platform bars them with the
+# other small cells. Some cannot drive a macro input within the slew limit,
+# so the design is repaired again before a second hold pass.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -15,7 +15,7 @@ read_spef $routed_spef
 report_scenes "eco: routed"
 
 # Find what is left to repair
-# Hold below the ECO's margin counts as a miss too, since sign-off has read
+# Count hold below the ECO margin as a miss too, because sign-off has read
 # hold at the fast corner 4.5 ps lower than this session.
 set misses {}
 foreach scene [scene_names] {
@@ -35,7 +35,7 @@ if {![llength $misses] && !$limits} {
 }
 puts "eco: [llength $misses] scenes miss, $limits limit violations"
 
-# Record every instance and the pins on every signal net
+# Record the instances and the pins of each signal net
 proc signal_nets {} {
     set nets [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -113,7 +113,7 @@ global_connect
 check_placement
 
 # Save, then time the result
-# Extraction drops the router's patches, so the database is written first.
+# Write the database first, because extraction drops the router's patches.
 save_stage 12_eco
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes "eco: repaired"

@@ -77,7 +77,8 @@ set west_minimum [expr {2 * $trie_width + $channel_width + $back_to_back_gap + $
 set minimum_width [expr {$row_length + $west_minimum}]
 
 # Size the core
-# Taps are counted at their density along the rows, since they are placed later.
+# Count the taps at their density along the rows, because they are placed
+# later.
 set tap [[ord::get_db] findMaster $tap_master]
 set row_height [expr {[$tap getHeight] / double($dbu)}]
 set site_width [expr {[[$tap getSite] getWidth] / double($dbu)}]
@@ -103,16 +104,17 @@ set core_right [expr {$core_margin + $core_width}]
 set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 
-# The kit puts every macro pin on the left edge, read data at the bottom and
-# the address, enables and clock at the top. These orientations turn the pins
-# of the left and right macro of a pair toward their channel, the bucket read
-# data toward the middle band and the trie addresses toward it too.
+# Choose the macro orientations
+# The kit puts all macro pins on the left edge, with the read data at the
+# bottom and the address, enables and clock at the top. These orientations
+# turn the pins of the left and right macro of a pair toward their channel,
+# and the bucket read data and the trie addresses toward the middle band.
 set bucket_orient [dict create north {MY R0} south {R180 MX}]
 set trie_orient [dict create north {R180 MX} south {MY R0}]
 
 # Keep the north row inside the core
-# place_macro moves each macro up onto the M4 track grid of its pins, so the
-# north rows are asked for one track lower.
+# Ask for the north rows one M4 track lower, because place_macro moves each
+# macro up onto the M4 track grid of its pins.
 set macro_snap [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 
 # Place a bucket row from the east edge westward
@@ -145,8 +147,8 @@ set south_start [place_bucket_row $south_buckets south $core_bottom]
 set west_region [expr {min($north_start, $south_start) - $core_left}]
 
 # Pick the two level-three trie macros
-# Both read the same row address, so they are the pair whose address pins
-# share nets. Root and level two go to the south edge.
+# They are the pair whose address pins share nets, because both read the same
+# row address. The root and level-two macros go to the south edge.
 proc address_nets {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -187,8 +189,8 @@ set trie_end [place_trie_pair $south_tries south $core_bottom]
 place_trie_pair $north_tries north [expr {$core_top - $trie_height - $macro_snap}]
 
 # Place the free-list macro east of the south trie pair, pins east
-# It is narrower than the M5 strap pitch, so its x is chosen to put one strap
-# of each supply over its supply stripes, which stop short of its sides.
+# Choose its x so that one strap of each supply lies over its supply stripes,
+# which stop short of its sides. The macro is narrower than the M5 strap pitch.
 set stripe_inset 0.048
 set strap_step [expr {$m5_strap_pitch / 2}]
 set strap_origin [expr {$core_left + $m5_strap_pitch / 4}]

@@ -6,8 +6,8 @@ open_stage 5_stitch $place_corner
 set failures {}
 
 # Read each mode's constraints and keep what they say
-# A constraint that names no object only warns, so the warnings are caught
-# here and stop the flow.
+# Count every warning as a finding, because a constraint that names no object
+# only warns.
 foreach {mode sdc} [list func $sdc_file shift $shift_sdc_file] {
     with_output_to_variable messages {read_sdc -mode $mode $sdc}
     foreach line [split $messages "\n"] {
@@ -30,7 +30,9 @@ foreach line [split $messages "\n"] {
 }
 puts "gate: constraints read, [llength $failures] findings"
 
-# Check every macro: placed, fixed, inside the core, on the grid, apart
+# Check the macro placement
+# Every macro must be fixed, inside the core, on the manufacturing grid and
+# clear of the others.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -66,9 +68,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 puts "gate: [llength $macros] macros checked"
 
-# Check that every supply pin is on its net and the grid is whole
-# Cells are not on their rows until detailed placement, so the grid itself
-# is checked without them.
+# Check the supply pins and the grid
+# Check the grid with -floorplanning, because the cells are not on their rows
+# until detailed placement.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]

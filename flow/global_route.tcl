@@ -8,8 +8,8 @@ set_thread_count $route_threads
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 
 # Route the nets
-# An overflow stops the stage with an error, so detailed routing never
-# starts from one.
+# An overflow stops the stage with an error, so that detailed routing does
+# not start from one.
 set congestion_report [stage_path 9_groute].congestion.rpt
 global_route -congestion_report_file $congestion_report -verbose
 puts "groute: no overflow on $min_routing_layer to $max_routing_layer"
@@ -28,7 +28,7 @@ check_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
-# Report
+# Report the repaired routes
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach scene [scene_names] {

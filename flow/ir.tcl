@@ -17,8 +17,9 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # Give the layers the kit's resistance
-# The kit states ohms per micron of a minimum-width wire and ohms per cut, in
-# kilohms, so a metal's sheet resistance is that figure times its width.
+# Convert the kit's figures to ohms. They are kilohms per micron of a
+# minimum-width wire and kilohms per cut, so a metal's sheet resistance is
+# the figure times its width.
 set handle [open $platform_dir/setRC.tcl r]
 foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name kilohms]} {
@@ -46,11 +47,11 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "ir: power of $given instances from $ir_dir/power.tsv"
 
-# Feed each net at its pins only, the M7 strap ends on the north and south edges
-# The solver feeds a net over every shape of its pins, and finds no node of
-# the strap inside a pin only one wire width long at the north edge, so that
-# edge went unfed. The pins therefore become plain strap wire, and the net
-# gets one pin whose shapes cover the last ir_source_length of each strap.
+# Feed each net at its M7 strap ends on the north and south edges
+# Turn the pins into plain strap wire, and give the net one pin whose shapes
+# cover the last ir_source_length of each strap. The solver feeds a net over
+# every shape of its pins, and it found no strap node inside the pins at the
+# north edge, which are only one wire width long, so that edge went unfed.
 set die_box [$block getDieArea]
 set source_reach [expr {round($ir_source_length * $dbu)}]
 foreach net_name [setting_from_env IR_NETS {VDD VSS}] {

@@ -7,7 +7,7 @@ set ir_dir [setting_from_env IR_DIR $pnr_dir/ir]
 file mkdir $ir_dir
 
 # Read the stage from its DEF
-# The open tools read no database of the layout tool, so the stage comes in
+# The open tools cannot read the layout tool's database, so the stage is read
 # as DEF on the reduced stack.
 set_thread_count $threads
 read_lef $tech_lef
@@ -17,8 +17,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def [stage_path $ir_stage].def
 
 # Read the macros' Liberty with their clocked arcs made combinational
-# The timer carries no activity through a clocked arc, so the memories'
-# read energy, which Liberty ties to their outputs, would count for nothing.
+# The timer carries no activity through a clocked arc, so the memories' read
+# energy, which Liberty ties to their outputs, would otherwise count for
+# nothing.
 foreach file [liberty_files $ir_corner] {
     set master [file rootname [file tail $file]]
     if {$master ni $macro_masters} {
@@ -127,10 +128,10 @@ if {[llength $sinks] > $ir_clock_sinks} {
 }
 
 # Set each macro to its Liberty power plus the added figure
-# Before the tree is built the timer takes a memory's clock pin at a rate of
-# its own, 27% of the workload's in run R11, whatever activity the pin is
-# given. The memory's internal power, which is almost all clock energy, is
-# therefore scaled to the workload's clock rate.
+# Scale each memory's internal power, which is almost all clock energy, to
+# the workload's clock rate. Before the tree is built the timer takes a
+# memory's clock pin at a rate of its own (27% of the workload's in run R11),
+# whatever activity the pin is given.
 set macro_total 0.0
 set liberty_total 0.0
 set timer_total 0.0
@@ -164,10 +165,10 @@ set cell_total [expr {$design_total - $timer_total}]
 puts [format "ir: macros %.1f mW (%.1f mW Liberty), cells %.1f mW, %.1f mW in all" [expr {1000 * $macro_total}] \
     [expr {1000 * $liberty_total}] [expr {1000 * $cell_total}] [expr {1000 * ($macro_total + $cell_total)}]]
 
-# Write every instance's power for the solver
-# The solver runs in a session of its own without Liberty, since with the
-# cells' timing views loaded it read 29.7 mV on the routed VDD grid where the
-# same power and feeds read 18.4 mV without them.
+# Write each instance's power for the solver
+# Run the solver in a session of its own without Liberty. With the cells'
+# timing views loaded it read 29.7 mV on the routed VDD grid, against 18.4 mV
+# without them for the same power and feeds.
 set handle [open $ir_dir/power.tsv w]
 foreach inst [$block getInsts] {
     if {$power($inst) > 0} {

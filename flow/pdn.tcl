@@ -42,12 +42,12 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 
 # Put M3 straps halfway between the M5 straps of each supply
 # An M3 strap under an M5 strap of the other supply would block the via
-# stacks from the rails up to M5, and one under an M5 strap of its own supply
-# joins it over its whole length in one M4 shape far wider than M4 allows.
-# Outside the macros the M3 straps halve the length of rail that a cell's
-# current runs along.
-# The first strap stands half a pitch in, since a strap on the core's west
-# edge would put rail vias beyond the rails' ends.
+# stacks from the rails up to M5. One under an M5 strap of its own supply
+# would join it over its whole length in one M4 shape far wider than M4
+# allows. Outside the macros the M3 straps halve the length of rail that a
+# cell's current runs along. The first strap is placed half a pitch in,
+# because a strap on the west core edge would put rail vias beyond the rails'
+# ends.
 add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -pitch $m5_strap_pitch \
     -offset [expr {$m5_strap_pitch / 2}] -snap_to_grid
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
@@ -69,9 +69,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # Count the supply pins
-# The grid builder makes a pin wherever a strap meets the die edge, so the
-# pins are the M7 strap ends on the north and south edges, where the top's
-# straps join, and the grid's only feed points.
+# The grid builder makes a pin wherever a strap meets the die edge. The pins
+# are therefore the M7 strap ends on the north and south edges, where the
+# top's straps join, and they are the grid's only feed points.
 foreach net_name {VDD VSS} {
     set pins 0
     foreach bpin [[$block findBTerm $net_name] getBPins] {
@@ -85,9 +85,9 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # Block the top level's M7 tracks
-# Each reserved track gets an obstruction of one wire width over the full die
-# height, so the abstract shows the same pattern. They are made after the
-# grid, because the grid builder drops every strap that lies at exactly the
+# Give each reserved track an obstruction one wire wide over the full die
+# height, so that the abstract shows the same pattern. Make them after the
+# grid, because the grid builder drops any strap that lies at exactly the
 # minimum spacing from an obstruction.
 set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set reserved 0
@@ -98,11 +98,11 @@ for {set index 0} {$index < [llength $m7_tracks]} {incr index $reserved_m7_perio
 }
 puts "pdn: blocked $reserved of [llength $m7_tracks] M7 tracks"
 
-
 # Record the M7 strap pattern that the top continues
 set first_offset [expr {[lindex $m7_tracks 0] / double($dbu)}]
 puts [format "pdn: M7 straps one track wide, %.3f um apart for each supply: VDD on tracks %dn+%d, VSS on %dn+%d, track k at %.3f + %.3f k um from the west die edge" \
     $m7_strap_pitch $m7_strap_tracks [expr {$first_track % $m7_strap_tracks}] \
     $m7_strap_tracks [expr {($first_track + $vss_offset_tracks) % $m7_strap_tracks}] $first_offset $m7_pitch]
+
 save_stage 2_pdn
 report_runtime pdn $start

@@ -8,10 +8,10 @@ setup_timing
 estimate_parasitics -placement
 puts "repair: before, WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
 
-# Buffer every port that meets logic directly
-# Sign-off wants a buffer at each port that switches. A port whose net
-# already ends in one buffer keeps it, and the clock ports get theirs from
-# the tree builder.
+# Buffer each port that meets logic directly
+# Sign-off wants a buffer at each switching port. A port whose net already
+# ends in one buffer keeps it, and the clock ports get theirs from the tree
+# builder.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -28,8 +28,8 @@ foreach bterm [$block getBTerms] {
 puts "repair: buffered $port_buffers ports"
 
 # Keep the port buffers through setup repair
-# The repair removes buffers that it finds useless for timing, the port
-# buffers among them, so they are held until it is done.
+# Hold them until the repair is done, because it removes buffers that it
+# finds useless for timing, the port buffers among them.
 set port_buffer_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -44,8 +44,9 @@ foreach bterm [$block getBTerms] {
 set_dont_touch $port_buffer_cells
 
 # Repair slew, load and fanout
-# scan_en is held by case analysis in the functional constraints, and the
-# repair leaves such ports unbuffered unless told, so its tree comes from here.
+# Ask for the case-analysis ports too, so that scan_en gets its buffer tree
+# here. The functional constraints hold scan_en by case analysis, and the
+# repair leaves such ports unbuffered otherwise.
 repair_design -case_ports
 
 # Repair setup with the clock ideal

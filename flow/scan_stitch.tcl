@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the scan flops at their placed centres
+# Collect the scan flops at their placed centers
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match ${scan_master_prefix}* [[$inst getMaster] getName]]} {
@@ -21,8 +21,8 @@ if {$flop_count < $scan_chain_count} {
 }
 
 # Order one stripe of flops as a serpentine
-# The stripe is cut into an even number of bands, run east in the first band
-# and west in the next, so the chain starts and ends at the west edge.
+# Cut the stripe into an even number of bands, and run east in one band and
+# west in the next, so that the chain starts and ends at the west edge.
 proc serpentine {stripe} {
     set stripe [lsort -integer -index 2 $stripe]
     set low [lindex $stripe 0 2]
@@ -79,12 +79,10 @@ proc free_output {port} {
     return $net
 }
 
-# Gate each scan output with scan_mode
-# Outside scan mode the last flop of a chain is a data register that may
-# hold no reset value, so the output is held at 0, as in the RTL.
+# Find the scan mode net
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
-# Cut the die into equal stripes of flops, south to north, one a chain
+# Cut the die into equal stripes of flops, south to north, one per chain
 set flops [lsort -integer -index 2 $flops]
 set gate_master [$db findMaster $scan_out_gate]
 set lengths {}
@@ -106,6 +104,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         set last_place [list $x $y]
     }
+
+    # Gate the last QN onto scan_out with scan_mode
+    # Outside scan mode the last flop of a chain is a data register that may
+    # hold no reset value, so the output is held at 0, as in the RTL.
     set out_net [free_output "scan_out\[$chain\]"]
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$gate findITerm A] connect $previous

@@ -9,10 +9,11 @@ set db [ord::get_db]
 # Find the scan enable
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Swap every flop for the scan flop of the same drive and flavor
+# Swap each flop for the scan flop of the same drive and flavor
 # The kit's scan flop has only QN, like the flops that synthesis uses, so a
 # flop keeps its function and the chains invert from stage to stage. A flop
-# with Q, a reset or the falling edge has no such twin and stops the run.
+# with Q, a reset or the falling edge has no such twin and stops the run, and
+# so does a latch.
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]

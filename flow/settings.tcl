@@ -1,5 +1,6 @@
 # Layout settings
 
+# Take a setting from the environment, or its default
 proc setting_from_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -48,7 +49,7 @@ proc liberty_files {corner} {
         }
         lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    # The macros have a typical view only, which serves every corner
+    # Use the macros' typical view at every corner, since they have no other
     foreach master $::macro_masters {
         lappend files $::platform_dir/lib/NLDM/$master.lib
     }
@@ -62,8 +63,8 @@ proc read_libraries {corner} {
 }
 
 # Apply a platform script to the layers of the reduced stack
-# The kit's track and RC scripts also name M8, M9 and Pad, which the reduced
-# technology does not have, so their lines for those layers are skipped.
+# Skip the lines for M8, M9 and Pad, which the kit's track and RC scripts
+# name but the reduced technology does not have.
 proc source_for_stack {file} {
     set tech [ord::get_db_tech]
     set handle [open $file r]
@@ -152,12 +153,14 @@ proc report_scenes {label} {
     }
 }
 
+# Write a stage's database and DEF
 proc save_stage {stage} {
     write_db [stage_path $stage].odb
     write_def [stage_path $stage].def
     puts "[lindex [split $stage _] end]: saved $stage"
 }
 
+# Print a stage's run time
 proc report_runtime {stage start} {
     set seconds [expr {[clock seconds] - $start}]
     puts [format "%s: done in %d s" $stage $seconds]
@@ -184,7 +187,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
-# Top-level M7 tracks: every one whose index from the die's west edge is a multiple of this
+# Reserve for the top every M7 track whose index from the west die edge is a
+# multiple of this period
 set reserved_m7_period 3
 
 # Power grid
@@ -212,7 +216,7 @@ set max_utilization 0.62
 set report_slack 100.0
 
 # Static IR at placement
-# The analysis runs in the open solver, which sign-off uses, and takes each
+# The analysis runs in the open solver that sign-off uses, and it takes each
 # macro's added power from the locked limits. Without a sign-off activity
 # file every net toggles at the default rate, which overstates the cells
 # (23.6 mW at placement against 7.1 mW at sign-off in run I1).
@@ -226,12 +230,13 @@ set ir_activity_file [setting_from_env IR_ACTIVITY ""]
 set ir_default_activity 0.05
 set ir_clock_sinks 200
 
-# Clock tree
+# Port buffers
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
-# Clock wires are estimated as M5, the layer they mostly take, since the
-# kit's clock estimate is close to three times its resistance. The slew aim
-# at SS leaves room under the sign-off's 60 ps, which is judged at TT.
+# Clock tree
+# Estimate the clock wires as M5, the layer they mostly take, because the
+# kit's clock estimate has close to three times its resistance. The slew aim
+# at SS leaves room under the 60 ps sign-off limit, which is judged at TT.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -249,7 +254,7 @@ set macro_clock_reach 150.0
 set macro_clock_far_reach 300.0
 
 # Clock measures
-# Late rising arrival of clk at a pin
+# Return the late rising arrival of clk at a pin
 proc clock_arrival {pin {scene func_ss}} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -258,6 +263,7 @@ proc clock_arrival {pin {scene func_ss}} {
     return $late
 }
 
+# Average the arrival over a list of clock pins
 proc mean_arrival {clock_pins {scene func_ss}} {
     set sum 0.0
     foreach pin $clock_pins {
@@ -375,13 +381,15 @@ proc macro_clock_leads {{scene func_ss}} {
 # block keeps for flat timing at the top.
 set hold_margin 12.0
 
-# The ECO repairs any scene whose hold is below 10 ps
+# Hold below which the ECO counts a scene as a miss
 set eco_hold_margin 10.0
+
+# Delay cells for hold repair
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
-# The router always runs on eight threads, whatever THREADS says, so that
-# its runs can be compared.
+# Run the router on eight threads whatever THREADS says, so that its runs
+# can be compared.
 set route_threads 8
 set global_route_adjustment 0.25
 set route_start_slack 20.0
@@ -408,10 +416,10 @@ proc count_violations {report} {
 
 # Route in detail and mend what is left
 # A run that does not converge ends at the limits with its violations left.
-# The markers that the router leaves sit where dense cells crowd the M2 pin
-# access. Shifting the cells under them by a few sites, more in each round,
-# and routing their nets again clears them, where ripping up more wire did
-# not. The count of violations left is returned.
+# Its markers sit where dense cells crowd the M2 pin access. Shift the cells
+# under them by a few sites, more in each round, and route their nets again,
+# which clears them where ripping up more wire did not. The count of
+# violations left is returned.
 proc route_and_mend {drc_report label} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
@@ -481,11 +489,11 @@ proc route_and_mend {drc_report label} {
 }
 
 # Fill
-# Each threshold flavor has its own implant, so its gaps take its own fill.
+# Give each threshold flavor its own fill, because each has its own implant.
 set fill_cells {}
 foreach flavor $vt_flavors {
     lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
-# Final files and views
+# Extraction rules
 set rcx_rules $platform_dir/rcx_patterns.rules
