@@ -6,7 +6,7 @@ PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DI
 PNR_COMMON := flow/settings.tcl
 OPENROAD ?= openroad
 
-# Run one layout script, keep its log, and show its own summary lines
+# Run one layout script, keep its log, and show its summary lines
 define run_layout
 	@echo "layout: $(2)"
 	@start=$$(date +%s); $(PNR_ENV) $(if $(3),$(3),$(PNR)) $(1) > $(PNR_DIR)/$(2).log 2>&1; status=$$?; \
@@ -66,9 +66,10 @@ PICTURE_DEF ?= $(PNR_DIR)/7_repair.def
 PICTURE_PNG ?= $(PNR_DIR)/lpm.png
 PICTURE_LAYERS ?=
 
-# The drop is solved in the open solver that sign-off runs, since the layout
-# tool's own solver read 1.9 times sign-off's drop on the same layout, power
-# and feeds. Power and drop are found in two sessions on the stage's DEF.
+# Static IR drop
+# Solve the drop in the open solver that sign-off runs, because the layout
+# tool's solver read 1.9 times the sign-off drop on the same layout, power and
+# feeds. Power and drop are found in two sessions on the stage's DEF.
 IR_ACTIVITY ?=
 export IR_ACTIVITY
 
@@ -89,12 +90,15 @@ ir-map: $(PNR_DIR)/final.def
 	        --run $(IR_RUN) --out $(IR_MAP_DIR)/ir_$(IR_RUN)_$$net.png || exit 1; \
 	done
 
+# Grid share of the upper tracks
 grid-share: $(GRID_DB)
 	$(call run_layout,scripts/grid_share.tcl,grid_share)
 
+# Floorplan check
 check-floorplan: $(CHECK_DB)
 	$(call run_layout,scripts/check_floorplan.tcl,check_floorplan)
 
+# Picture of a stage
 picture: $(PICTURE_DEF)
 	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_LAYERS="$(PICTURE_LAYERS)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
@@ -214,7 +218,7 @@ update-views: $(VIEW_DIR)/lpm.lef
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
 
 # Layout figures for the integration notes and the specification
-# The clock and budget figures come from the views' own logs.
+# The clock and budget figures come from the logs of the views.
 FIGURES_LOG := $(VIEW_DIR)/figures.log
 
 figures: $(VIEW_DIR)/lpm.lef
@@ -282,7 +286,7 @@ signoff/lpm.sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
 
 power-sources: signoff/lpm.sources.toml
 
-# Own sign-off checks
+# In-house sign-off checks
 
 .PHONY: scan-shift xcheck vt-share
 
@@ -332,7 +336,7 @@ scan-shift:
 	        echo "scan_shift: FAIL"; exit 1; fi; \
 	    echo "scan_shift: PASS"
 
-# Reset test in four states
+# Reset test in four-state simulation
 XCHECK_RUN := $(OWN_CHECKS)/xcheck
 XCHECK_BENCH := tb/lpm_ref_pkg.sv tb/lpm_tb.sv tests/xcheck/lpm_xcheck.sv
 
