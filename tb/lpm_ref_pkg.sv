@@ -12,14 +12,14 @@ package lpm_ref_pkg;
   localparam int BUCKETS = 256;
   localparam bit [6:0] EMPTY_LENGTH = 7'd127;
 
-  // opcodes
+  // Opcodes
   localparam bit [2:0] OP_LOOKUP = 3'd0;
   localparam bit [2:0] OP_INSERT = 3'd1;
   localparam bit [2:0] OP_DELETE = 3'd2;
   localparam bit [2:0] OP_NODE_WRITE = 3'd3;
   localparam bit [2:0] OP_NODE_COPY = 3'd4;
 
-  // statuses
+  // Statuses
   localparam bit [2:0] ST_OK = 3'd0;
   localparam bit [2:0] ST_REPLACED = 3'd1;
   localparam bit [2:0] ST_NOT_FOUND = 3'd2;
@@ -233,7 +233,7 @@ package lpm_ref_pkg;
     int          node_count [BUCKETS];
     int          free_list [$];
 
-    // Updates applied since reset; the state after update j is state j + 1.
+    // Count of updates applied since reset. The state after update j is state j + 1.
     int          serial;
     undo_t       undo [$];
     int          node_stamp [3][LEVEL3_ROWS];
@@ -690,7 +690,8 @@ package lpm_ref_pkg;
       return status_word(ST_OK, 1'b0, 1'b0, 8'd0, 0, tag);
     endfunction
 
-    // The source gains a node before the target's old bucket loses one.
+    // The source gains a node before the target's old bucket loses one, so that a bucket they
+    // share is not freed.
     function bit [47:0] node_copy(bit [127:0] packet);
       int level = int'(packet[124:123]);
       int source = int'(packet[122:114]);

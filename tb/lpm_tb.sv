@@ -66,7 +66,7 @@ module lpm_tb;
   end
 
   // Drive the inputs a tenth of a period after the falling edge
-  // The stimulus runs in class methods, and Verilator does not wake the
+  // The stimulus runs in class methods, and the simulator does not wake the
   // design's logic on a write made there, so a module process copies what
   // they set onto the ports.
   always @(negedge clk) begin
@@ -558,8 +558,9 @@ module lpm_tb;
     return lookup_packet(8'($urandom_range(255)), rand64(), next_tag());
   endfunction
 
-  // Stimulus and waiting. These are class methods so that the simulator keeps each one as
-  // a single routine instead of expanding it at every call.
+  // Stimulus and waiting
+  // They are class methods so that the simulator keeps each one as a single routine
+  // instead of expanding it at every call.
 
   class bench_runs;
 
@@ -1134,7 +1135,7 @@ module lpm_tb;
       for (int i = 10; i >= 6; i--) delete_route(vrf, keys4[i], 24);
       expect_merge_tried(1'b0, "partner above a quarter");
 
-      // shrink the second sibling: it takes the first one's routes
+      // shrink the second sibling until it takes the first one's routes
       for (int i = 0; i < 5; i++) delete_route(vrf, keys5[i], 24);
       expect_merge_tried(1'b1, "merge of two quarter-full siblings");
       expect_bucket(bucket5, 13, "merge drops the covering copy");
@@ -1567,7 +1568,7 @@ module lpm_tb;
 
     // Reset
 
-    // Assert reset with the given request at its first edge and another at the edge after; queue the
+    // Assert reset with the given request at its first edge and another at the edge after. Queue the
     // requests that go at the first edge with req_ready high.
     task reset_now(int edges, bit [127:0] at_reset, bit [127:0] after_reset, bit [127:0] first_up [$]);
       longint start;
@@ -1736,7 +1737,7 @@ module lpm_tb;
       random_traffic(1000, 72, 4, 32, 128);
     endtask
 
-    // Review findings
+    // Cases of the review test
 
     // Give a root, a level-two and a level-three node buckets, reset, rebuild the nodes without
     // new_node, and expect misses and bucket 0 for the next route.
@@ -2082,7 +2083,7 @@ module lpm_tb;
         end
     endtask
 
-    // Protocol model findings
+    // Cases of the control-plane model
 
     // Delete a route once in every bucket that its keys read and that holds it.
     task delete_everywhere(bit [7:0] vrf, bit [63:0] value, int length);
@@ -2109,7 +2110,7 @@ module lpm_tb;
       int shared;
       int split_b;
 
-      // trie and the two siblings' buckets
+      // build the trie and the two siblings' buckets
       put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(9), level2_base));
       put(write_packet(1, level2_base, 1'b1, 64'd0, 0));
       put(write_packet(1, level2_base + 1, 1'b1, 64'd0, 0));
@@ -2154,13 +2155,13 @@ module lpm_tb;
       intent(model.holds(shared, covering, 5) && model.holds(split_b, covering, 5), "covering route in both buckets");
       look_around(vrf, keys_b);
 
-      // delete the covering route everywhere: C's bucket keeps its copy
+      // delete the covering route everywhere, which leaves C's copy
       delete_everywhere(vrf, covering, 5);
       intent(model.holds(shared, covering, 5), "copy that no key of C matches");
       for (int i = 0; i < 8; i++) look(vrf, key_at(4 + i % 2, $urandom_range(63), 52'(rand64())));
       settle();
 
-      // shrink both buckets: the first delete in C's drops the copy
+      // shrink both buckets, and expect the first delete in C's to drop the copy
       shrink(vrf, split_b, QUARTER, 1'b1);
       expect_merge_tried(1'b0, "C's bucket above a quarter");
       key = keys_c.pop_back();
@@ -2226,7 +2227,7 @@ module lpm_tb;
 
     // Fill one VRF until splits have run, then delete every route the way the control plane does.
     // With siblings, merges share buckets, and a bucket that deletes empty while it is shared stays
-    // allocated; every other bucket must come back.
+    // allocated. Every other bucket must come back.
     task returned_buckets(bit [7:0] vrf, int level2_base, int level3_base, bit siblings, int count);
       route_t own [$];
       int splits_before = splits;
@@ -2300,7 +2301,7 @@ module lpm_tb;
       quiet();
       insert(vrf, 64'd0, 0, 2300);
 
-      // root bucket: 20 routes under A, 9 beside it, split at A
+      // fill the root bucket with 20 routes under A and 9 beside it, then split at A
       filled.delete();
       fill(vrf, 0, 0, 4);
       under_a0 = filled;
@@ -2315,7 +2316,7 @@ module lpm_tb;
       expect_split(1, "A gets a bucket");
       under_a.push_back(key);
 
-      // A's bucket: fill and split at A0
+      // fill A's bucket and split it at A0
       filled.delete();
       fill(vrf, 0, -1, PREFIXES - model.occupancy(model.bucket_of(vrf, key)));
       foreach (filled[i]) under_a.push_back(filled[i]);
@@ -2365,7 +2366,7 @@ module lpm_tb;
       put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base));
       quiet();
 
-      // root bucket in entry order: A0, A alone, beside, B
+      // fill the root bucket in the entry order A0, A alone, beside, B
       filled.delete();
       fill(vrf, 4, 3, 12);
       fill(vrf, 4, -1, 4);
@@ -2401,7 +2402,7 @@ module lpm_tb;
       keys.push_back(key);
       look_around(vrf, keys);
 
-      // deletes in B down to a quarter: the last one merges Q into X
+      // delete in B down to a quarter, so that the last delete merges Q into X
       shrink(vrf, x_bucket, QUARTER, 1'b1);
       expect_merge_tried(1'b1, "B's delete merges with A");
       expect_bucket(x_bucket, QUARTER + 5, "X takes Q's five routes");
@@ -2546,7 +2547,7 @@ module lpm_tb;
       int        partner_bucket;
       int        free_before = model.free_count();
 
-      // owner, partner, farther neighbour
+      // write the root with the owner, partner and farther neighbor
       if (round % 3 != 0) other_bit = partner_above ? owner_bit - distance - 1 - round % 2 :
                                                       owner_bit + distance + 1 + round % 2;
       if (other_bit > 63) other_bit = -1;
@@ -2556,7 +2557,7 @@ module lpm_tb;
         put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
       quiet();
 
-      // entry numbers per route
+      // choose the entry number of each route
       if (has_cover) begin
         cover_entry = (round * 11 + 3) % PREFIXES;
         taken[cover_entry] = 1'b1;
@@ -2577,7 +2578,7 @@ module lpm_tb;
       cover_length = common_bits(6'(owner_bit), 6'(partner_bit)) - round % 2;
       if (cover_length < 0) cover_length = 0;
 
-      // full root bucket, in entry order
+      // fill the root bucket in entry order
       for (int entry = 0; entry < PREFIXES; entry++) begin
         bit [63:0] key;
         int length = 24;
@@ -2604,7 +2605,7 @@ module lpm_tb;
                int'(model.buckets[root_bucket][entry].length) == lengths[entry],
                $sformatf("round %0d: root entry %0d", round, entry));
 
-      // partner split, refill, owner split
+      // split at the partner, refill, and split at the owner
       partner_new = fresh_key(partner_bit, $urandom_range(63));
       partner_keys.push_back(partner_new);
       insert(vrf, partner_new, 24, 3000 + round * 40 + 30);
@@ -2623,7 +2624,7 @@ module lpm_tb;
       owner_bucket = int'(last_expected[41:34]);
       intent(model.occupancy(owner_bucket) == kept + 1, $sformatf("round %0d: owner's bucket", round));
 
-      // the owner's delete merges
+      // delete in the owner's bucket and expect a merge
       delete_route(vrf, owner_new, 24);
       expect_merge_tried(1'b1, $sformatf("round %0d: owner merges with the partner", round));
       expect_bucket(owner_bucket, kept + gain, $sformatf("round %0d: merge", round));
