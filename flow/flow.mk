@@ -286,7 +286,7 @@ signoff/lpm.sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
 
 power-sources: signoff/lpm.sources.toml
 
-# In-house sign-off checks
+# Own checks of the routed block
 
 .PHONY: scan-shift xcheck vt-share
 

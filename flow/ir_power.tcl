@@ -45,8 +45,6 @@ if {[file exists [stage_path $ir_stage].spef]} {
     set wires "placement estimate"
 }
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 
 # Take the workload's activity
 # Every pin that this netlist shares with the final one gets its sign-off
