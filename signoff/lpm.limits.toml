@@ -17,12 +17,12 @@ top_supply_layer = "M7"
 # Macro power at full rate, for IR
 # The figure is added to each macro's Liberty power. The kit's memory Liberty
 # carries about 3.0 mW at 1.06 GHz for every size (1.345 pJ on each clock
-# edge and 0.13 mW leakage), so these make the totals 6, 3 and 3 mW. The
-# 256x32 stays 2 mW above its 1 mW, because its Liberty figure alone exceeds it.
+# edge and 0.13 mW leakage), so 3.0 more makes each 256x256 6 mW. The 256x128
+# (3 mW) and the 256x32 take their Liberty power alone and are not listed,
+# since an added figure must be above zero. The 256x32 stays 2 mW above its
+# 1 mW, because its Liberty figure alone exceeds it.
 [power]
 macro_mw.fakeram7_256x256 = 3.0
-macro_mw.fakeram_256x128 = 0.0
-macro_mw.fakeram7_256x32 = 0.0
 
 # Clocks
 [[timing.clock]]
