@@ -65,9 +65,9 @@ proc hang_macro {inst clock_iterm target} {
     # Take a far net only where no near one comes within the tolerance,
     # because a long wire from the middle band to the pin's end of the macro
     # routes faster than its estimate and the macro's clock then runs early.
-    # Nets from across the die are not tried. Hung on the root's first levels,
-    # the east bucket macros broke the clock slew limit at their buffers and
-    # ran 110 to 160 ps earlier than estimated once routed.
+    # Nets from across the die are not tried. Hung on the root's first levels
+    # in run R9, the east bucket macros broke the clock slew limit at their
+    # buffers and were clocked 172 and 213 ps ahead of their registers.
     set near {}
     set far {}
     foreach tree_net $tree {

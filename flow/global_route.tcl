@@ -7,12 +7,44 @@ open_scenes 8_cts
 set_thread_count $route_threads
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 
+# Sum a congestion report
+# An edge over the adjusted capacity still routes while its usage fits the
+# tracks that the layer really has, which the adjustment divides back out.
+proc congestion_summary {report adjustment} {
+    if {![file exists $report]} {
+        return "no congestion report was written"
+    }
+    set edges 0
+    set tracks 0
+    set short 0
+    set entries 0
+    set handle [open $report r]
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr entries
+        }
+        if {[regexp {capacity:(\d+) usage:\d+ congestion:(\d+)} $line -> capacity over]} {
+            incr edges
+            incr tracks $over
+            if {$capacity + $over > floor($capacity / (1.0 - $adjustment))} {
+                incr short
+            }
+        }
+    }
+    close $handle
+    if {$entries != $edges} {
+        return "the congestion report has $entries entries, of which $edges were read"
+    }
+    return "the congestion report lists $edges gcell edges over the capacity that the adjustment of $adjustment leaves, by $tracks tracks, $short of them short of tracks"
+}
+
 # Route the nets
-# An overflow stops the stage with an error, so that detailed routing does
-# not start from one.
+# An edge short of tracks stops the stage with an error, so that detailed
+# routing does not start from one.
 set congestion_report [stage_path 9_groute].congestion.rpt
+file delete $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
-puts "groute: no overflow on $min_routing_layer to $max_routing_layer"
+puts "groute: [congestion_summary $congestion_report $global_route_adjustment]"
 estimate_parasitics -global_routing
 report_scenes "groute: routed"
 
@@ -25,6 +57,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max
 set_dont_use $hold_cells
 detailed_placement
 check_placement
+file delete $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
@@ -36,7 +69,7 @@ foreach scene [scene_names] {
     report_checks -path_delay min -scenes $scene -group_path_count 2
 }
 report_scenes "groute: repaired"
-puts "groute: the congestion report lists [count_violations $congestion_report] gcell edges over the capacity that the adjustment of $global_route_adjustment leaves, none short of tracks"
+puts "groute: [congestion_summary $congestion_report $global_route_adjustment]"
 puts "groute: [check_antennas -report_file [stage_path 9_groute].antenna.rpt] antenna violations that bridges cannot cure"
 
 save_stage 9_groute

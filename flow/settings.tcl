@@ -219,7 +219,7 @@ set report_slack 100.0
 # The analysis runs in the open solver that sign-off uses, and it takes each
 # macro's added power from the locked limits. Without a sign-off activity
 # file every net toggles at the default rate, which overstates the cells
-# (23.6 mW at placement against 7.1 mW at sign-off in run I1).
+# (23.6 mW at placement in run I4, against 7.4 mW at sign-off in run I3).
 set ir_corner TT
 set ir_source_length 0.25
 set supply_volts 0.7
@@ -235,7 +235,7 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Clock tree
 # Estimate the clock wires as M5, the layer they mostly take, because the
-# kit's clock estimate has close to three times its resistance. The slew aim
+# kit's clock estimate takes 51.4 ohm/um against M5's 19.3. The slew aim
 # at SS leaves room under the 60 ps sign-off limit, which is judged at TT.
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L

@@ -114,6 +114,19 @@ the same worst pin for VDD. At placement it reads about 1.3 mV low, from the
 cells' power before the tree, so a placement figure of 2.6% or more leaves
 no margin to the aim of 2.8%.
 
+Run I4 is the flow's analysis at placement (``make ir``) on the build of
+commit 5f2a59e, whose layout is R11's, without the workload's activity.
+Every net then toggles at the default rate of 0.05, and no memory's internal
+power is scaled::
+
+    ir: macros 76.8 mW (46.8 mW Liberty), cells 23.6 mW, 100.4 mW in all
+    ir: VDD fed at 942 M7 strap ends, worst drop 27.4 mV, 3.92% of 0.70 V at u_compare.g_ram[2].u_lane.u_lane_gate.u_icg (250.0, 135.3), limit 3%: FAIL
+    ir: VSS fed at 940 M7 strap ends, worst drop 29.1 mV, 4.16% of 0.70 V at rebuffer3558 (265.9, 87.5), limit 3%: FAIL
+
+The cells read 23.6 mW against 4.8 mW with the workload's activity and
+7.4 mW at sign-off (I3), so a placement figure without ``IR_ACTIVITY`` is a
+bound and not a forecast of sign-off.
+
 Not done
 --------
 
