@@ -232,8 +232,8 @@ figures: $(VIEW_DIR)/lpm.lef
 	@grep -h -E "^(figures|routing_use|views): " $(FIGURES_LOG) | grep -v -E "done in|^figures: macro"
 
 # Timing models against flat timing
-# Each corner is timed flat under the hand-off constraints, which must be
-# no looser than the block's own at any port, then flat and through its
+# Each corner is timed flat under the hand-off constraints, which must
+# agree with the block's own at every port, then flat and through its
 # model under the same constraints without port drivers. VIEW_CHECK_MODEL
 # puts another model in place of a single corner's, to see the check fail.
 VIEW_CHECK_DIR := build/view-check
@@ -260,7 +260,7 @@ view-check:
 	    echo "view_check: $$corner: model $$model"; \
 	    for mode in $(VIEW_MODES); do \
 	        $(call view_check_session,$$corner,flat,$(VIEW_DIR)/lpm_$${mode}_$$name.sdc,$${record}_$${mode}_handoff.tsv,$$model); \
-	        $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner $$mode" --looser-only \
+	        $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner $$mode" --slack-only \
 	            --tolerance $(HANDOFF_TOLERANCE_PS) --reference $(VIEW_DIR)/ports_$${mode}_$${name}_block.tsv \
 	            --candidate $${record}_$${mode}_handoff.tsv --table $(VIEW_CHECK_DIR)/handoff.txt \
 	            > $${record}_$${mode}_handoff.txt; result=$$?; \

@@ -118,39 +118,40 @@ if {$view_step eq "budgets"} {
             set ports [uplevel #0 [list subst $target]]
             if {$command eq "set_input_delay"} {
                 set delay [expr {$budget + ($side eq "max" ? $late : $early)}]
-                set from $pin
-            } else {
-                # Take the tightest required time among the outputs, which
-                # includes the reconvergence credit to the reference register.
-                set period [get_property [get_clocks $clock] period]
-                set margin [expr {[dict exists $uncertainty $clock [expr {$side eq "max" ? "setup" : "hold"}]]
-                    ? [dict get $uncertainty $clock [expr {$side eq "max" ? "setup" : "hold"}]] : 0.0}]
+                lappend handoff [format "%s -clock %s -%s %.2f %s" $command $clock $side $delay $target]
+                foreach port $ports {
+                    puts $table [join [list $clock [get_full_name $port] $side $budget [format %.2f $delay] $pin] "\t"]
+                }
+                continue
+            }
+
+            # Give each output the required time of its own path
+            # The block's check credits each output with the clock path that
+            # its launch register shares with the reference register, so one
+            # number for a group of outputs would take the least credit for all.
+            set period [get_property [get_clocks $clock] period]
+            set check [expr {$side eq "max" ? "setup" : "hold"}]
+            set margin [expr {[dict exists $uncertainty $clock $check] ? [dict get $uncertainty $clock $check] : 0.0}]
+            set groups [dict create]
+            foreach port $ports {
                 set capture [expr {$side eq "max" ? $early : $late}]
                 set from "$pin, no path"
-                foreach port $ports {
-                    set path [find_timing_paths -to $port -path_delay $side]
-                    if {$path eq ""} {
-                        continue
-                    }
+                set path [find_timing_paths -to $port -path_delay $side]
+                if {$path ne ""} {
                     set required [get_property $path required]
                     if {$side eq "max"} {
-                        set time [expr {$required + $budget + $margin - $period}]
-                        if {$from eq "$pin, no path" || $time < $capture} {
-                            set capture $time
-                        }
+                        set capture [expr {$required + $budget + $margin - $period}]
                     } else {
-                        set time [expr {$required - $margin + $budget}]
-                        if {$from eq "$pin, no path" || $time > $capture} {
-                            set capture $time
-                        }
+                        set capture [expr {$required - $margin + $budget}]
                     }
-                    set from "$pin, required times"
+                    set from "$pin, required time"
                 }
-                set delay [expr {$budget - $capture}]
+                set delay [format %.2f [expr {$budget - $capture}]]
+                dict lappend groups $delay [get_full_name $port]
+                puts $table [join [list $clock [get_full_name $port] $side $budget $delay $from] "\t"]
             }
-            lappend handoff [format "%s -clock %s -%s %.2f %s" $command $clock $side $delay $target]
-            foreach port $ports {
-                puts $table [join [list $clock [get_full_name $port] $side $budget [format %.2f $delay] $from] "\t"]
+            dict for {delay names} $groups {
+                lappend handoff [format "%s -clock %s -%s %s \[get_ports {%s}\]" $command $clock $side $delay [join $names]]
             }
         } elseif {[regexp {\$(\w+)} $line -> name] && [dict exists $references $name]} {
             error "views: cannot rewrite $mode_sdc line: $line"

@@ -34,8 +34,8 @@ def main():
     parser.add_argument("--reference", required=True, help="record taken as right, such as flat timing")
     parser.add_argument("--candidate", required=True, help="record under test, such as the timing model")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest difference in ps")
-    parser.add_argument("--looser-only", action="store_true",
-                        help="miss only where the candidate's slack is larger, and compare no arrival")
+    parser.add_argument("--slack-only", action="store_true",
+                        help="compare each port's setup and hold slack, and no arrival")
     parser.add_argument("--table", help="file to which the table of groups is appended")
     args = parser.parse_args()
 
@@ -48,8 +48,8 @@ def main():
         if port not in reference or port not in candidate:
             misses.append(f"{port}: in one record only")
             continue
-        wanted = figures(reference[port], args.looser_only)
-        seen = figures(candidate[port], args.looser_only)
+        wanted = figures(reference[port], args.slack_only)
+        seen = figures(candidate[port], args.slack_only)
         for name, value in wanted.items():
             other = seen[name]
             group = groups.setdefault((group_of(port), reference[port]["direction"], name),
@@ -68,7 +68,7 @@ def main():
             if abs(difference) >= abs(group["worst"]):
                 group["worst"] = difference
                 group["at"] = port
-            if (difference if args.looser_only else abs(difference)) > args.tolerance:
+            if abs(difference) > args.tolerance:
                 misses.append(f"{port} {name}: {value} against {other} ps, {difference:+.2f} ps")
 
     # Print the table of groups
