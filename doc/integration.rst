@@ -172,15 +172,14 @@ them on the final layout, at each corner in a session of its own:
   block's constraints give at the port, which is the early arrival at the
   reference register plus the reconvergence credit between the two clock
   paths. Its ``-min`` delay is the budget less the late arrival less that
-  credit. The tightest port of each group sets the number. The scan outputs
-  are constant in the functional mode and take the bare arrivals.
+  credit. Each output takes the credit of its own launch register, and
+  outputs with equal numbers share a line. The scan outputs are constant in
+  the functional mode and take the bare arrivals.
 
 ``make view-check`` times the block flat under the hand-off constraints and
-under its own, and finds no port whose slack is more than 0.5 ps better under
-the hand-off constraints. On the R11 build they agree within 0.01 ps in the
-functional mode. In the shift mode the hand-off constraints leave the outputs
-less slack than the block's own, by up to 6.93 ps at SS, 13.16 ps at TT and
-4.58 ps at FF, which errs on the safe side.
+under its own, and fails on any port whose setup or hold slack differs by more
+than 0.5 ps. On the R11 layout they agree within 0.01 ps at every corner in
+both modes.
 
 ======================================  =======  =======  =======
 Functional delay (ps)                   SS       TT       FF

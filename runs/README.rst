@@ -30,6 +30,7 @@ R11   57caa04       30        whole sign-off      +29.2   0      +14.3  0       
 I3    57caa04       30        sign-off IR         n/a     n/a    n/a    n/a       n/a    6,639    ``ir.rst``
 R12   57caa04       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r11.rst``
 I4    5f2a59e       30        flow IR, placement  n/a     n/a    n/a    n/a       n/a    6,639    ``ir.rst``
+V1    12e3fd3       30        view check          n/a     n/a    n/a    n/a       n/a    6,639    ``views.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2

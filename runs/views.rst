@@ -6,7 +6,7 @@ These runs build and check the hand-off views on the R11 build (commit
 27 checks on that layout and left power and IR open. The abstract and the
 three timing models committed under ``views/`` are the ones built from it.
 The stage was first written and tried on the R8 build (commit dcb8b56), and
-the failing copies below date from that build.
+the failing copies below date from that build, but for the one of run V1.
 
 Before these runs, the views stage wrote one constraint file with the block's
 reference-pin budgets, which no other tool can read without the sign-off
@@ -52,10 +52,10 @@ derates the model's cell as the constraints derate every cell, and the
 integration notes ask the top to do the same.
 
 The same make target times the block flat under the hand-off constraints and
-under its own, in both modes. On the R11 build no port's slack differs by
-more than 0.01 ps at any corner in the functional mode, and every port
-passes in the shift mode. There the hand-off constraints give the outputs
-less slack than the block's own, which is on the safe side::
+under its own, in both modes. On the R11 build no port's slack differed by
+more than 0.01 ps at any corner in the functional mode. In the shift mode
+the hand-off constraints gave the outputs less slack than the block's own,
+until the change described below::
 
     compare_port_timing: SS shiftrsp_data      setup       48     48     7636.5         -6.93  rsp_data[8]
     compare_port_timing: TT shiftscan_out      setup        8      8     7759.8        -13.16  scan_out[6]
@@ -63,6 +63,36 @@ less slack than the block's own, which is on the safe side::
 
 On the R8 build, a copy of the SS constraints with the request budget
 loosened by 20 ps failed that comparison on every request input (+20.00 ps).
+
+Shift-mode outputs
+------------------
+
+The shift-mode outputs lost the same amount at every port of a corner at SS
+and FF, and only ``scan_out[5]`` to ``scan_out[7]`` lost it at TT. Timed under
+the block's shift constraints at TT, the path to ``scan_out[6]`` launches
+from a compare-lane register whose clock shares the tree with the reference
+register ``u_engine.under1_b[9]`` down to ``clkbuf_5_1__f__11896_``, while
+``req_ready`` shares less of it::
+
+    scan_out[6]   28.11 10288.53   clock reconvergence pessimism   slack 7784.35
+    req_ready     14.96 10275.37   clock reconvergence pessimism   slack 7750.91
+
+The views stage gave a group of outputs one number, from the port with the
+least credit, so the other ports lost the difference (13.15 ps at TT). The
+block's own check is the contract, so the hand-off side was wrong. The
+views stage now gives each output the required time of its own path, and
+outputs with equal numbers share one line. The check now compares setup and
+hold slack both ways and fails beyond 0.5 ps, where it had failed only on a
+looser hand-off.
+
+Run V1 (``make view-check`` on the build of commit 5f2a59e, whose layout is
+R11's, with the views stage of commit 12e3fd3) finds the two sides within
+0.01 ps at every corner in both modes, and the timing models unchanged. A
+copy of the TT hand-off constraints that gives ``scan_out[5]`` to
+``scan_out[7]`` the old shared number fails::
+
+    compare_port_timing: TT shift: miss: scan_out[6] setup: 7784.35 against 7771.19 ps, -13.16 ps
+    compare_port_timing: TT shift: 3 misses beyond 0.5 ps, FAIL
 
 Left unchecked: ``scan_out``, ``scan_clk``, ``scan_mode`` and ``scan_en`` have
 no path in the functional mode, so neither side times them, and the nine
