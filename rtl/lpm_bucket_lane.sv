@@ -1,4 +1,5 @@
 // Bucket write lane
+
 module lpm_bucket_lane (
   input  logic            clk,
   input  logic            scan_en,

@@ -1,4 +1,5 @@
 // Bucket memory wrapper
+
 module lpm_bucket_ram (
   input  logic         clk,
   input  logic         scan_mode,

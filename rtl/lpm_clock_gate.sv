@@ -1,4 +1,5 @@
 // Clock gate
+
 module lpm_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -1,4 +1,5 @@
 // Clock select
+
 module lpm_clock_mux (
   input  logic clk,
   input  logic scan_clk,

@@ -1,4 +1,5 @@
 // Bucket entry compare
+
 module lpm_entry_match (
   input  logic [84:0] entry,
   input  logic [63:0] key,

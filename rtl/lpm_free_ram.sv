@@ -1,4 +1,5 @@
 // Free-list memory wrapper
+
 module lpm_free_ram (
   input  logic        clk,
   input  logic        scan_mode,

@@ -1,4 +1,5 @@
 // Node memory wrapper
+
 module lpm_node_ram (
   input  logic         clk,
   input  logic         scan_mode,

@@ -1,4 +1,5 @@
 // Reset pipeline
+
 module lpm_reset #(
   parameter int STAGES = 2
 ) (

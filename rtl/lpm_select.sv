@@ -1,4 +1,5 @@
 // Longest match select
+
 module lpm_select #(
   parameter int ENTRIES = 30
 ) (
