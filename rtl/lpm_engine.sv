@@ -394,6 +394,7 @@ module lpm_engine
   logic usable2;
   logic [5:0] occupancy_b;
 
+  // Hold the walk's match flags for the decision
   assign flags_load = (state == WALK) && match_engine;
 
   lpm_clock_gate u_gate_flags (
@@ -418,9 +419,9 @@ module lpm_engine
   end
 
   // Drop stale copies with the route
-  // In a bucket with one owner below the root, an entry that neither lies
-  // under nor covers the owner was left by a split of the bucket while it was
-  // shared. A delete empties it with the route.
+  // Empty every entry that neither lies under nor covers the owner, when the
+  // bucket has one owner below the root. Such an entry is a copy that a split
+  // left while the bucket was shared.
   logic [PREFIXES-1:0] under_o_b;
   logic [PREFIXES-1:0] cover_o_b;
   logic [PREFIXES-1:0] stale_b;
@@ -448,7 +449,7 @@ module lpm_engine
     .gated_clk   (second_clk)
   );
 
-  // Keep the entries that cover the node being cleared
+  // Hold its flags and the entries that cover the node being cleared
   always_ff @(posedge second_clk) begin
     occupied_s <= match_occupied;
     hit_s <= match_hit;
@@ -493,7 +494,7 @@ module lpm_engine
   assign route_covers_c = (depth_c == 2'd1) ? (length < 7'd6) : (length < 7'd12);
   assign taken = partner_read ? (occupied_s & lane_allow) : '0;
 
-  // Scan order of the node at a depth: descending when bit 0 of its slice is 1
+  // Scan descending when bit 0 of the node's slice is 1, ascending at a root
   always_comb begin
     case (depth_o)
       2'd0: order_o = 1'b0;
@@ -573,7 +574,7 @@ module lpm_engine
     .first      (picked)
   );
 
-  // Merge partner search in the parent's bitmap
+  // Search the parent's bitmap for the merge partner
   logic lower_found;
   logic [5:0] lower_index;
   logic upper_found;
@@ -592,12 +593,14 @@ module lpm_engine
     .upper_index (upper_index)
   );
 
-  // Lower side wins a tie
+  // Take the nearer sibling, the lower one on a tie
   assign take_lower = lower_found_q && (!upper_found_q || ((o_slice - lower_index_q) <= (upper_index_q - o_slice)));
 
+  // Run the merge when Q is not B, has one node and a quarter of the entries
+  // at most, and no entry of Q that B takes meets an entry that B keeps
   assign run_now = partner_read && (bucket_q != bucket_b) && (count_q == 10'd1) && (size_q <= 6'(QUARTER)) && !(|(occupied_s & ~hit_s & occupied_b & ~dropped_b));
 
-  // New entry
+  // Mask the new entry's value to the route length
   logic [63:0] value_mask;
 
   always_comb begin
@@ -684,7 +687,7 @@ module lpm_engine
     end
   end
 
-  // Status out
+  // Status response
   logic emit_pending;
   logic accept;
 
@@ -836,8 +839,10 @@ module lpm_engine
     end
   end
 
+  // Let a merge fill only the entries that B leaves empty
   assign allow_next = ~occupied_b | dropped_b;
 
+  // Register the lane controls, or the allow mask in a merge read
   assign controls_load = (state == FIRST) || (state == REPLACE) || (state == ROOM) || (state == SPLIT_FILL) || (state == SPLIT_REWRITE && !free_busy) || (state == DELETE) || (state == FREE_CLEAR && !free_busy) || (state == MERGE_DECIDE && !free_busy) || (state == MERGE_READ);
 
   lpm_clock_gate u_gate_controls (
@@ -861,7 +866,7 @@ module lpm_engine
   logic [NODE_USED-1:0] buffer_next;
   logic [NODE_USED-1:0] written_row;
 
-  // Node rows written by the packet
+  // Form the row that a NODE_WRITE packet writes
   always_comb begin
     written_row = '0;
     written_row[NODE_BASE_HI:NODE_BASE_LO] = request[BASE_HI:BASE_LO];
@@ -878,7 +883,8 @@ module lpm_engine
     end
   end
 
-  // Each flip changes only the bucket fields of a captured row
+  // Choose the next buffer row, changing only the pointer fields of a
+  // captured row for a flip or a clear
   always_comb begin
     buffer_next = node_data;
     case (state)
