@@ -19,7 +19,8 @@ module lpm
   output logic [7:0]               scan_out
 );
 
-  // Chains are stitched into the netlist later
+  // Tie off the scan ports, because the chains are stitched in after the
+  // first global placement
   logic [7:0] unused_scan_in;
 
   assign scan_out = 8'd0;

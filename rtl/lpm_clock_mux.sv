@@ -11,7 +11,7 @@ module lpm_clock_mux (
 
   assign functional_mode = ~scan_mode;
 
-  // The library has no 2:1 mux cell, so an AO22 with the select and its inverse forms one
+  // Form the mux from an AO22, because the library has no 2:1 mux cell
   AO22x2_ASAP7_75t_R u_mux (
     .A1 (clk),
     .A2 (functional_mode),

@@ -72,7 +72,7 @@ module lpm_compare
   assign load_all = bucket_engine && bucket_read && (lane_load == LOAD_ALL);
   assign load_merge = bucket_engine && bucket_read && (lane_load == LOAD_MERGE);
 
-  // Capture stage
+  // Register the capture stage
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       capture_lookup <= 1'b0;
@@ -100,7 +100,7 @@ module lpm_compare
     capture_default <= bucket_default;
   end
 
-  // Match stage
+  // Register the match stage
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       match_lookup <= 1'b0;
@@ -127,7 +127,7 @@ module lpm_compare
     match_default <= capture_default;
   end
 
-  // One group per bucket macro
+  // Build each bucket group: macro, write lane, capture and compares
   for (genvar ram = 0; ram < RAMS; ram++) begin : g_ram
     logic [BUCKET_ROW_BITS-1:0] read_row;
     logic [BUCKET_ROW_BITS-1:0] write_row;

@@ -29,6 +29,7 @@ module lpm_first_entry #(
 
   assign picked = ordered & ~(seen << 1);
 
+  // Restore the scan order
   always_comb begin
     for (int index = 0; index < WIDTH; index++) begin
       first[index] = descending ? picked[WIDTH-1-index] : picked[index];

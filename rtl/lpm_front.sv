@@ -13,7 +13,7 @@ module lpm_front
   output logic                   req_ready,
   input  logic [127:0]           req_data,
 
-  // Engine
+  // Engine and initialization
   input  logic                   init_active,
   input  logic                   engine_idle,
   input  logic                   bubble_request,

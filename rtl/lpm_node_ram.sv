@@ -13,7 +13,7 @@ module lpm_node_ram (
   logic macro_ce;
   logic macro_we;
 
-  // Block the macro while in test mode
+  // Block the macro while scan_mode is asserted
   assign macro_ce = ce & ~scan_mode;
   assign macro_we = we & ~scan_mode;
 

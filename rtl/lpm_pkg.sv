@@ -45,7 +45,7 @@ package lpm_pkg;
   localparam int DEFAULT_HOP_LO = 26;
   localparam int DEFAULT_VALID_BIT = 25;
 
-  // Held packet: request bits [127:25] and the tag, since bits [24:16] are reserved
+  // Held packet, without the reserved request bits [24:16]
   localparam int PACKET_BITS = 119;
   localparam int HELD_SHIFT = 9;
 

@@ -82,7 +82,7 @@ module lpm_respond
     .gated_clk   (select_clk)
   );
 
-  // A slot that read no bucket has stale match flags
+  // Mask the hit of a slot that read no bucket, because its match flags are stale
   always_ff @(posedge select_clk) begin
     select_tag <= match_tag;
     select_default <= match_default;

@@ -19,7 +19,8 @@ module lpm_select #(
   logic [ENTRIES-1:0][13:0]  hop;
 
   // Mark every length up to the longest match
-  // A set match must come with a length of 64 or less, as the entry compare gives it.
+  // This relies on the entry compare, which sets match only for a length of 64
+  // or less.
   always_comb begin
     present = '0;
     for (int e = 0; e < ENTRIES; e++) begin
@@ -50,7 +51,8 @@ module lpm_select #(
   end
 
   // Reduce pairs of entries in a tree, preferring the lower one
-  // Without any match the tree falls through to the last entry, so its next hop is cleared by hit.
+  // Clear the last entry's next hop when nothing matches, because the tree
+  // then falls through to that entry.
   always_comb begin
     found = winner;
     hop   = next_hop;

@@ -64,6 +64,7 @@ module lpm_trie
   output logic [14:0]         bucket_default
 );
 
+  // Pad the buffer row to the macro width
   logic [NODE_BITS-1:0] write_row;
   assign write_row = {{(NODE_BITS - NODE_USED){1'b0}}, node_data};
 
@@ -105,7 +106,7 @@ module lpm_trie
     root_tag <= in_tag;
   end
 
-  // Read the root of the VRF, or write it for a bubble
+  // Read the root row of the VRF, or write it for initialization or a bubble
   assign root_we = init_active || (in_bubble && root_write);
   assign root_ce = init_active || in_active;
   assign root_addr = init_active ? init_row : in_root;
@@ -122,7 +123,7 @@ module lpm_trie
 
   assign root_data = root_rd[NODE_USED-1:0];
 
-  // Root row registered
+  // Registered root row
   logic root_q_lookup;
   logic root_q_engine;
   logic root_q_last;
@@ -270,7 +271,7 @@ module lpm_trie
 
   assign l2_data = l2_rd[81:0];
 
-  // Level-two row registered
+  // Registered level-two row
   logic l2_q_lookup;
   logic l2_q_engine;
   logic l2_q_last;
@@ -377,6 +378,7 @@ module lpm_trie
     endcase
   end
 
+  // Add the eight byte counts to the child base
   always_comb begin
     l3_count_total = 7'd0;
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
@@ -450,7 +452,7 @@ module lpm_trie
   // Take the bucket fields from the half that was read
   assign l3_fields = l3_address[8] ? l3_high_rd[NODE_POINTER_VALID:NODE_BASE_LO] : l3_low_rd[NODE_POINTER_VALID:NODE_BASE_LO];
 
-  // Level-three row registered
+  // Registered level-three row
   logic l3_q_lookup;
   logic l3_q_engine;
   logic l3_q_last;
