@@ -10,15 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the clock mux on scan_clk. scan_en stays free, so both the shift
-# and the capture paths are timed on scan_clk.
+# Hold the clock mux on scan_clk, and leave scan_en free so that both the
+# shift and the capture paths are timed
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates for cells and nets
+# Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -34,11 +34,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# Budgets count from the mean clock arrival at the registers
+# Count the budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# Every port at 2 ns
+# Budget every port at 2 ns
 set inputs [get_ports {clk rst_n req_valid req_data[*] scan_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 2000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
