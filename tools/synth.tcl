@@ -16,11 +16,12 @@ foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 
-# Bar the cells that the platform bars, scan flops, inferred clock gates,
-# latches and every flop but DFFHQNx1, whose scan twin is SDFHx1
+# Bar the cells that the platform bars (scan flops and clock gates among
+# them), latches and every flop but DFFHQNx1, whose scan twin is SDFHx1
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*}
 
-# Keep every register of the RTL under its own name and polarity
+# Keep every register of the RTL under its own name and polarity, for the
+# checks that pair registers by name
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -30,6 +31,9 @@ read_rtl -top $::env(SYNTH_TOP) -parameter PREFIXES=$::env(PREFIXES) {*}$::env(S
 link_design
 
 # Keep the clock mux and every clock gate as instantiated
+# The filter draws SDC-002, because before mapping a register's ref_name is
+# 'register'. It still finds every instantiated gate, as OUT-012 in the log
+# shows.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical *u_clock_mux*u_mux]
 

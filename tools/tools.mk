@@ -9,7 +9,9 @@ EQUIV := eqcheck
 # Signoff's port budget helper, which the constraints source
 SIGNOFF_SDC_DIR := /opt/signoff
 
-# Liberty at SS for a list of flavors, macros last
+# Liberty at SS for a list of flavors
+# List the macros last, because the first library sets the time unit (ps for
+# the cells, ns for the macros).
 ss_libs = $(foreach vt,$(1),\
     $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
@@ -72,7 +74,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	@touch $@
 
 # Simulation
-# Every run is four-state, so registers and memory rows start unknown.
+# Every run is four-state, and registers and memory rows start unknown.
 # Netlists run on the kit's cell models without their timing.
 SIM_FLAGS = --threads $(THREADS)
 SIM_NETLIST_FLAGS := -nospecify
