@@ -67,9 +67,9 @@ PICTURE_PNG ?= $(PNR_DIR)/lpm.png
 PICTURE_LAYERS ?=
 
 # Static IR drop
-# Solve the drop in the open solver that sign-off runs, because the layout
-# tool's solver read 1.9 times the sign-off drop on the same layout, power and
-# feeds. Power and drop are found in two sessions on the stage's DEF.
+# Solve the drop in the open solver that sign-off runs, so that the flow's
+# figure can be set against sign-off's. Power and drop are found in two
+# sessions on the stage's DEF.
 IR_ACTIVITY ?=
 export IR_ACTIVITY
 
