@@ -1,0 +1,174 @@
+// Capture gate check
+
+`timescale 1ns/1ps
+
+// The probes find their bucket memory by the instance name g_ram[N], which the
+// RTL and a flattened netlist share. No port shows when these gates open, and
+// the sign-off bench may not look inside the design, so this check runs only
+// around the bench, in the project's own runs.
+package lpm_gate_pkg;
+
+  import lpm_ref_pkg::PREFIXES;
+
+  localparam int RAMS = PREFIXES / 3;
+  localparam realtime NEVER = -1.0;
+
+  bit      armed = 1'b0;
+  int      memories [RAMS];
+  int      gates [RAMS][2];
+  int      reads [RAMS];
+  int      openings [RAMS][2];
+  realtime read_times [RAMS][3];
+  string   faults [$];
+
+  // Find the number N of g_ram[N] followed by the part, or -1
+  function automatic int memory_of(string path, string part);
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "g_ram[") begin
+        int close = i + 6;
+        while (close < path.len() && path[close] != "]") close++;
+        if (path.substr(close + 2, close + 1 + part.len()) == part) return path.substr(i + 6, close - 1).atoi();
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit in_range(int ram, string path);
+    if (ram < RAMS) return 1'b1;
+    faults.push_back($sformatf("%s is beyond the %0d bucket memories of %0d prefixes", path, RAMS, PREFIXES));
+    return 1'b0;
+  endfunction
+
+  function automatic int add_memory(string path);
+    int ram = memory_of(path, "u_ram.u_macro");
+    if (ram < 0 || !in_range(ram, path)) return -1;
+    memories[ram]++;
+    read_times[ram] = '{NEVER, NEVER, NEVER};
+    return ram;
+  endfunction
+
+  // Give the edges from a read to the gate's opening, 0 for other gates
+  function automatic int add_gate(string path, output int ram);
+    int lag = 1;
+    ram = memory_of(path, "u_gate_held.u_icg");
+    if (ram < 0) begin
+      lag = 2;
+      ram = memory_of(path, "u_gate_result.u_icg");
+    end
+    if (ram < 0 || !in_range(ram, path)) begin
+      ram = -1;
+      return 0;
+    end
+    gates[ram][lag - 1]++;
+    return lag;
+  endfunction
+
+  function automatic void note_read(int ram, realtime now);
+    read_times[ram][2] = read_times[ram][1];
+    read_times[ram][1] = read_times[ram][0];
+    read_times[ram][0] = now;
+    reads[ram]++;
+  endfunction
+
+  // Check that the memory was read at the falling edge lag edges back
+  function automatic void note_opening(int ram, int lag, realtime read_fall);
+    string gate = lag == 1 ? "held-row gate" : "result gate";
+    string edges = lag == 1 ? "edge" : "edges";
+    bit    read = 1'b0;
+    openings[ram][lag - 1]++;
+    for (int i = 0; i < 3; i++) if (read_fall != NEVER && read_times[ram][i] == read_fall) read = 1'b1;
+    if (!read)
+      faults.push_back($sformatf("the %s of bucket memory %0d opened with no read of that memory %0d %s before", gate,
+                                 ram, lag, edges));
+  endfunction
+
+endpackage
+
+// Bucket memory read probe
+module lpm_bucket_read_probe (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  int ram;
+
+  initial ram = lpm_gate_pkg::add_memory($sformatf("%m"));
+
+  // Note a read at the falling edge before the edge that takes it
+  always @(negedge clk)
+    if (ram >= 0 && ce_in === 1'b1 && we_in === 1'b0) lpm_gate_pkg::note_read(ram, $realtime);
+
+endmodule
+
+// Capture gate probe
+module lpm_capture_gate_probe (
+  input logic CLK,
+  input logic ENA,
+  input logic SE
+);
+
+  int      ram;
+  int      lag;
+  realtime falls [2] = '{lpm_gate_pkg::NEVER, lpm_gate_pkg::NEVER};
+
+  initial lag = lpm_gate_pkg::add_gate($sformatf("%m"), ram);
+
+  // The latch passes the enable while the clock is low, so the value at the falling edge opens the
+  // gate at the next rising edge. An unknown enable counts as open.
+  always @(negedge CLK) begin
+    if (ram >= 0 && lpm_gate_pkg::armed && SE === 1'b0 && ENA !== 1'b0)
+      lpm_gate_pkg::note_opening(ram, lag, falls[lag - 1]);
+    falls[1] = falls[0];
+    falls[0] = $realtime;
+  end
+
+endmodule
+
+bind fakeram7_256x256 lpm_bucket_read_probe u_read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind ICGx1_ASAP7_75t_R lpm_capture_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA), .SE(SE));
+
+// Bench with the capture gate check
+module lpm_gate_tb;
+
+  lpm_tb bench ();
+
+  // Size the design as the reference model
+  defparam bench.dut.PREFIXES = lpm_ref_pkg::PREFIXES;
+
+  // Arm once reset has acted, with one probe on every bucket memory and gate
+  function automatic void arm();
+    for (int ram = 0; ram < lpm_gate_pkg::RAMS; ram++)
+      if (lpm_gate_pkg::memories[ram] != 1 || lpm_gate_pkg::gates[ram][0] != 1 || lpm_gate_pkg::gates[ram][1] != 1)
+        bench.fail($sformatf("bucket memory %0d has %0d memory, %0d held-row gate and %0d result gate probes",
+                             ram, lpm_gate_pkg::memories[ram], lpm_gate_pkg::gates[ram][0],
+                             lpm_gate_pkg::gates[ram][1]));
+    bench.note($sformatf("capture gates of %0d bucket memories checked from here", lpm_gate_pkg::RAMS));
+    lpm_gate_pkg::armed = 1'b1;
+  endfunction
+
+  // Pass each fault to the bench
+  always @(negedge bench.clk) begin
+    if (!lpm_gate_pkg::armed && bench.phase == bench.RUNNING) arm();
+    while (lpm_gate_pkg::faults.size() > 0) bench.fail(lpm_gate_pkg::faults.pop_front());
+  end
+
+  // Report the counts
+  final begin
+    int reads;
+    int held;
+    int result;
+    reads = 0;
+    held = 0;
+    result = 0;
+    for (int ram = 0; ram < lpm_gate_pkg::RAMS; ram++) begin
+      reads += lpm_gate_pkg::reads[ram];
+      held += lpm_gate_pkg::openings[ram][0];
+      result += lpm_gate_pkg::openings[ram][1];
+    end
+    $display("lpm_gate_tb: %0d bucket memory reads, held-row gates opened %0d times and result gates %0d times",
+             reads, held, result);
+    if (lpm_gate_pkg::faults.size() > 0) $error("lpm_gate_tb: %s", lpm_gate_pkg::faults[0]);
+  end
+
+endmodule
