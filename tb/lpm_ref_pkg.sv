@@ -4,7 +4,12 @@
 
 package lpm_ref_pkg;
 
+  // Prefixes per bucket, as the design's parameter
+`ifdef LPM_PREFIXES
+  localparam int PREFIXES = `LPM_PREFIXES;
+`else
   localparam int PREFIXES = 30;
+`endif
   localparam int QUARTER = PREFIXES / 4;
   localparam int ROOT_ROWS = 256;
   localparam int LEVEL2_ROWS = 256;
