@@ -80,3 +80,36 @@ SIM_NETLIST_FLAGS := -nospecify
 # Run one bench into a log
 # Arguments: top, log, cell model files, include folders, sources, plusargs
 simulate = $(SIM) sim $(SIM_FLAGS) $(addprefix -v ,$(3)) $(addprefix +incdir+,$(4)) $(5) --top $(1) $(6) > $(2) 2>&1
+
+# Whole bench at one size
+# Every run of the design's bench list goes through the simulator on the RTL,
+# one after another, with the reference model and the design sized by
+# PREFIXES and the capture gate check around the bench. A run passes on exit
+# 0 when its last bench line is BENCH PASS.
+BENCH_SIZE_DIR = build/bench-size/$(PREFIXES)
+BENCH_SIZE_SOURCES = +define+LPM_PREFIXES=$(PREFIXES) $(RTL) $(MACRO_MODELS) \
+    tb/lpm_ref_pkg.sv tb/lpm_tb.sv tb/lpm_gate_check.sv
+
+.PHONY: bench-size
+bench-size:
+	@rm -rf $(BENCH_SIZE_DIR)
+	@mkdir -p $(BENCH_SIZE_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    > $(BENCH_SIZE_DIR)/runs.txt
+	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	    echo "bench-size: PREFIXES=$(PREFIXES), $$(wc -l < $(BENCH_SIZE_DIR)/runs.txt) runs, logs in $(BENCH_SIZE_DIR)"; \
+	    begin=$$(date +%s); passed=0; count=0; \
+	    while read -r plusargs; do \
+	        name=$$(echo "$$plusargs" | sed -e 's/+//g' -e 's/ /,/g'); \
+	        log=$(BENCH_SIZE_DIR)/$$name.log; \
+	        start=$$(date +%s); \
+	        $(call simulate,lpm_gate_tb,$$log,$(CELL_MODELS),,$(BENCH_SIZE_SOURCES),$$plusargs +period_ns=$$period) \
+	            < /dev/null; \
+	        status=$$?; count=$$((count + 1)); \
+	        if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	            verdict=pass; passed=$$((passed + 1)); else verdict=FAIL; fi; \
+	        echo "bench-size: $$name: $$verdict in $$(( $$(date +%s) - start )) s"; \
+	        grep -h -m 2 -E "^BENCH FAIL|ERROR" $$log | cut -c1-240 | sed 's/^/bench-size:   /'; \
+	    done < $(BENCH_SIZE_DIR)/runs.txt; \
+	    echo "bench-size: PREFIXES=$(PREFIXES): $$passed of $$count runs passed in $$(( $$(date +%s) - begin )) s"; \
+	    test $$passed -eq $$count
