@@ -29,6 +29,9 @@ step() {
 # Run the bench, design rules, coverage and mutants on the RTL
 step function signoff run signoff/lpm.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# Run the bench again with the bucket memories' capture gate check
+step gates make bench-size
+
 # Run the flow through global placement and scan stitching, with its gate
 step flow make ci-flow
 
