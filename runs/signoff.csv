@@ -11,6 +11,7 @@ lpm,excepted_endpoints,0
 lpm,exceptions,3
 lpm,hold_slack_ns,0.014326
 lpm,period_ns,0.943
+lpm,power_mw,82.7359
 lpm,setup_slack_ns,0.029186
 lpm,synth_cells,36241
 lpm,timed_endpoints,50377
