@@ -343,10 +343,11 @@ fakeram7_256x32    1         2.98 mW          none              3.0 mW
 
 The memories draw 75.3 mW and the cells 7.4 mW (run I3, 82.7 mW in all). The
 256x32 stays 2 mW above the 1 mW that its requirement gives, because its
-Liberty power alone exceeds that figure. Note that the limits' rows of 0 mW
-for the other two masters stop the sign-off command's power and IR checks,
-which refuse a figure of 0. Runs I1 to I3 were made with those two rows left
-out, which adds the same power.
+Liberty power alone exceeds that figure. The limits list no added power
+for the 256x128 and the 256x32, because the sign-off command takes an added
+figure only above zero. An earlier copy listed them at 0 mW, which stopped
+power and IR in runs R9 to R12, and runs I1 to I3 were made with those rows
+left out.
 
 ``make ir`` finds the drop of both rails on a stage (``IR_STAGE``, by
 default 7_repair) in two sessions on its DEF. The first finds each
@@ -480,12 +481,9 @@ allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
 The third risk, the grid under ten macros that read every cycle, is the static
-IR drop, which now meets its limit at 2.64% on VDD (18.5 mV) and 2.68% on VSS
-(18.8 mV) against 3%, at 82.7 mW. Run R11 leaves IR open, because the sign-off
-command refuses the limits' two ``macro_mw`` rows of 0 mW, so the figures are
-those of the command's IR check in run I3 on the R11 layout, with a copy of
-the limits that leaves those rows out. The top's own drop adds to these
-figures.
+IR drop, which meets its limit at 2.64% on VDD (18.5 mV) and 2.68% on VSS
+(18.8 mV) against 3%, at 82.7 mW, in sign-off run R13 on the R11 layout. The
+top's own drop adds to these figures.
 
 Verification
 ------------

@@ -40,6 +40,7 @@ is the number of markers in rules that stock blocks do not break, on the
 windows that the deck ran on. N1 runs the project's own checks on the R8
 build and on bad copies of their inputs.
 I1, I2 and I3 run only the sign-off command's IR check, from a scratch copy
-of the limits without the two rows of macro power 0 that the command
-refuses, and are not sign-off runs. S11 runs its slack and electrical checks
+of the limits without the two rows of macro power 0, which the command
+rightly refuses, and are not sign-off runs. The corrected limits leave those
+rows out, and R13 is the first whole run with power and IR. S11 runs its slack and electrical checks
 alone.

@@ -18,6 +18,10 @@ A row of 0 adds nothing, so the copy gives the same power. The run on
 ``signoff/lpm.toml`` itself (``build/signoff-ir``) ends with that error, and
 so will the power check of a whole run, until the limits drop the two rows.
 
+Found later: the limits were at fault, not the command, whose rule is that an
+added macro power must be above zero. The corrected limits list only the
+256x256 memories, and power and IR ran in R13 (``signoff_r13.rst``).
+
 Power and drop
 --------------
 
@@ -131,6 +135,6 @@ Not done
 --------
 
 No grid change was made, since both rails meet the aim of 2.8% on the R11
-layout. The M6 straps stay at 15.7% of their tracks. The sign-off run's own
-power and IR checks stay open until the command accepts a macro power of 0,
-and the figures above are the diagnostic runs I2 and I3, not a sign-off.
+layout. The M6 straps stay at 15.7% of their tracks. The figures above are
+the diagnostic runs I2 and I3, not a sign-off. Sign-off run R13, on the
+corrected limits, read the same drop as I3 on both rails.

@@ -11,6 +11,9 @@ placement repair. It used the new locked limits and failed three checks:
   The limits set 0 for fakeram_256x128 and fakeram7_256x32, which means the
   Liberty power alone. The command refuses the figure, so power and ir are
   listed as tool rows in ``signoff/pending``.
+  Found later: the limits were at fault, not the command, whose rule is that
+  an added macro power must be above zero. The corrected limits list only
+  the 256x256 memories, and power and IR ran in R13 (``signoff_r13.rst``).
 - electrical, at two macro clock buffers::
 
     fail slew/func/SS: 2 pins over; worst macro_clock_buffer_10/A 0.5137 ns (at most 0.32), macro_clock_buffer_5/A 0.339 ns (at most 0.32)

@@ -83,3 +83,7 @@ nothing open, so the tool rows count as failures::
 Both errors are the refusal of the limits' macro power of 0. Every other
 check passed, and the record check found every figure of
 ``runs/signoff.csv`` within its tolerance. Release 1.0 is therefore not made.
+
+Found later: the limits were at fault, not the command, whose rule is that an
+added macro power must be above zero. The corrected limits list only the
+256x256 memories, and power and IR ran in R13 (``signoff_r13.rst``).
