@@ -25,13 +25,13 @@ DR5   An insert costs two slots for one write                                   
 DR6   The free list never refills once it is empty                                serious   A delete that empties a bucket with one owner frees it; merges need no free bucket  ``review``, ``inserts``
                                                                                             once they write in place, so no bucket is kept back
 DR7   The merge partner search is unbounded                                       serious   The partner is the nearest set bit of the parent's bitmap, read in one bubble       ``merges`` (split_merge_slots)
-DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   IR runs R3, R8, I3; no bench run
+DR8   Static IR drop cannot reach 3% with feeds only on the north and south       serious   Macros against the feed edges, M3 straps where routing allows, PREFIXES chosen by   IR runs R3, R8, R13; no bench run
       edges                                                                                 IR (R4)
 DR9   The popcount-to-address path does not fit one cycle                         serious   Per-byte counts registered in the read cycle; north trie macros mirrored            ``review`` (DR9 section), timing
                                                                                                                                                                                 R2, R5, R8
 DR10  The sizing rule lands on PREFIXES = 42, which the floorplan did not         serious   The floorplan script takes 10 to 14 bucket macros; PREFIXES chosen by IR first      trial placement R2; no bench run
       handle
-DR11  Macro input hold at FF is not covered                                       minor     Delay cells on trie and free-list macro inputs, hold cells in the channels          hold at FF in sign-off (R11)
+DR11  Macro input hold at FF is not covered                                       minor     Delay cells on trie and free-list macro inputs, hold cells in the channels          hold at FF in sign-off (R13)
 DR12  The select stage's delay and cell count were underestimated                 minor     Parallel select: length vector, priority encoder, AND-OR gather                     timing R2, R5, R8; no bench run
 DR13  One node buffer cannot carry a merge's two flips                            minor     Two node buffers (an in-place merge flips only the partner)                         ``merges``
 DR14  req_ready stays high into the first reset cycles                            minor     req_ready, the in valid and rsp_valid reset from rst_n directly                     ``reset``
@@ -50,7 +50,7 @@ R2    The split refuses a bucket whose routes all lie under one node, and       
       accepts a split that leaves no room for the new route                                 must leave room for the new route in every bucket that receives it
 R3    Merging a bucket that is already shared leaves stale copies, and a later    serious   A merge runs only when both buckets have a node count of 1                          ``review``, ``merges``
       merge revives a deleted route
-R4    The plan misses the 3% IR limit by its own figures, and the sizing rule     serious   PREFIXES is chosen by the calculated drop first: 30                                  IR runs R3, R8, I3; no bench run
+R4    The plan misses the 3% IR limit by its own figures, and the sizing rule     serious   PREFIXES is chosen by the calculated drop first: 30                                  IR runs R3, R8, R13; no bench run
       makes it worse
 R5    req_ready falls one cycle late in reset, so a request is accepted and       serious   As DR14: req_ready and the in valid reset from rst_n directly                       ``reset``, ``review``
       lost

@@ -341,9 +341,9 @@ fakeram_256x128    4         2.98 to 3.00 mW  none              3.0 mW
 fakeram7_256x32    1         2.98 mW          none              3.0 mW
 =================  ========  ===============  ================  ========
 
-The memories draw 75.3 mW and the cells 7.4 mW (run I3, 82.7 mW in all). The
-256x32 stays 2 mW above the 1 mW that its requirement gives, because its
-Liberty power alone exceeds that figure. The limits list no added power
+The memories draw 75.3 mW and the cells 7.4 mW (runs I3 and R13, 82.7 mW in
+all). The 256x32 stays 2 mW above the 1 mW that its requirement gives,
+because its Liberty power alone exceeds that figure. The limits list no added power
 for the 256x128 and the 256x32, because the sign-off command takes an added
 figure only above zero. An earlier copy listed them at 0 mW, which stopped
 power and IR in runs R9 to R12, and runs I1 to I3 were made with those rows
@@ -367,19 +367,19 @@ Analysis (R11 layout)           VDD         VSS
 ==============================  ==========  ==========
 ``make ir``, placed stage       2.49%       2.49%
 ``make ir``, routed             2.64%       2.68%
-Sign-off IR check (I3)          2.64%       2.68%
+Sign-off IR check (R13)         2.64%       2.68%
 ==============================  ==========  ==========
 
 The placed figure reads about 0.2 points low, because the cells draw less
 before the clock tree is built (4.8 mW against 7.7 mW in the routed
 analysis), so a placed figure of 2.6% or more leaves no margin to the aim.
 
-==========  =========  ====================================================
-Rail        Drop (I3)  Worst point
-==========  =========  ====================================================
-VDD         2.64%      clock leaf buffer north of the band (250.5, 152.0)
-VSS         2.68%      clock leaf buffer south of the band (152.3, 85.9)
-==========  =========  ====================================================
+==========  ==========  ====================================================
+Rail        Drop (R13)  Worst point
+==========  ==========  ====================================================
+VDD         2.64%       clock leaf buffer north of the band (250.5, 152.0)
+VSS         2.68%       clock leaf buffer south of the band (152.3, 85.9)
+==========  ==========  ====================================================
 
 Most of the drop lies on the north-south path across the macro rows, where
 only M5 and M7 (and M3 in the channels) carry current, and the worst points

@@ -31,6 +31,10 @@ I3    57caa04       30        sign-off IR         n/a     n/a    n/a    n/a     
 R12   57caa04       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r11.rst``
 I4    5f2a59e       30        flow IR, placement  n/a     n/a    n/a    n/a       n/a    6,639    ``ir.rst``
 V1    12e3fd3       30        view check          n/a     n/a    n/a    n/a       n/a    6,639    ``views.rst``
+B1    4ee30b5       30        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
+B2    4ee30b5       36        bench, simulator    n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
+B3    4ee30b5       42        bench, simulator    n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
+R13   2d2f938       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
