@@ -6,13 +6,11 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
-Every figure on this page comes from the R11 build (commit 57caa04, whose
-layout is unchanged up to commit d46ba52). Sign-off run R11 passed 27 checks
-on it and left power and IR open, because the sign-off command refuses the
-limits' rows of 0 mW. The static IR drop is therefore that of run I3 on the
-same layout. The layout figures come from ``make views`` and ``make figures``
-on that build, which print them again on any later layout, so that this page
-can be refreshed on the final one.
+Every figure on this page comes from the R11 build (commit 57caa04), whose
+layout every later build has repeated (same DEF). Sign-off run R13 passed
+every check on it, and release run R14 made release 1.0 from it. The layout
+figures come from ``make views`` and ``make figures`` on that build, which
+print them again on any later layout.
 
 Views
 -----
@@ -116,7 +114,7 @@ at the north and south edges. The block has no other supply pin.
 
 The block's own static IR drop, with the supply applied at exactly those
 strap ends, is 2.64% on VDD (18.5 mV) and 2.68% on VSS (18.8 mV) at 82.7 mW
-(run I3 on the R11 layout). Both rails are under the block's 3% limit. The
+(sign-off run R13 on the R11 layout). Both rails are under the block's 3% limit. The
 drop of your grid to the strap ends adds to this figure, so the budget for
 the sum has to be shared between the top and the block.
 
@@ -259,4 +257,4 @@ Known limits of the views
   assignment, or from a copy of the abstract without the reserved-track
   obstructions, and never on other M7 tracks.
 - The committed views and the figures on this page are those of the R11
-  build, which is not yet signed off (run R11 leaves power and IR open).
+  layout, signed off in run R13 and released in run R14.

@@ -35,6 +35,7 @@ B1    4ee30b5       30        bench, mutants      n/a     n/a    n/a    n/a     
 B2    4ee30b5       36        bench, simulator    n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
 B3    4ee30b5       42        bench, simulator    n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
 R13   2d2f938       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
+R14   81d191c       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2

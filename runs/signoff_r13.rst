@@ -73,3 +73,21 @@ fails on that change, but the sign-off bench may not reach inside the
 design, so the command's mutant check cannot run it. CI runs it through
 ``make bench-size``. The figure stays 29 of 30 (96.7%), above the locked bar
 of 85%, and control logic 20 of 20 against 70%.
+
+Release run R14
+---------------
+
+R14 is ``signoff run signoff/lpm.toml --release`` on the same build, after
+runs/signoff.csv had been committed with R13's figures (commit 81d191c), in
+38 min 40 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  power        3 of 3 items passed, 923 s
+    PASS  ir           2 of 2 items passed, 2308 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check found all 17 figures equal to R13's, among them
+``setup_slack_ns`` 0.029186, ``hold_slack_ns`` 0.014326 and ``power_mw``
+82.736. Slack, power and drop are those of the R13 tables above. Release
+1.0 is made from this run.
