@@ -36,6 +36,7 @@ B2    4ee30b5       36        bench, simulator    n/a     n/a    n/a    n/a     
 B3    4ee30b5       42        bench, simulator    n/a     n/a    n/a    n/a       n/a    n/a      ``bench_sizes.rst``
 R13   2d2f938       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 R14   81d191c       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
+R15   76cee3b       30        make signoff        +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -47,5 +48,7 @@ build and on bad copies of their inputs.
 I1, I2 and I3 run only the sign-off command's IR check, from a scratch copy
 of the limits without the two rows of macro power 0, which the command
 rightly refuses, and are not sign-off runs. The corrected limits leave those
-rows out, and R13 is the first whole run with power and IR. S11 runs its slack and electrical checks
-alone.
+rows out, and R13 is the first whole run with power and IR. S11 runs its
+slack and electrical checks alone. I4 is the flow's own IR analysis at
+placement, V1 the view check, and B1 to B3 the bench at three sizes. R15 is
+``make signoff`` in a fresh clone, from synthesis to the whole sign-off run.

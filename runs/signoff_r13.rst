@@ -91,3 +91,26 @@ The record check found all 17 figures equal to R13's, among them
 ``setup_slack_ns`` 0.029186, ``hold_slack_ns`` 0.014326 and ``power_mw``
 82.736. Slack, power and drop are those of the R13 tables above. Release
 1.0 is made from this run.
+
+Rebuild from a fresh clone, R15
+-------------------------------
+
+R15 is ``make signoff`` in a fresh clone of commit 76cee3b, with an empty
+build folder, on four threads. It took 37 min 18 s in all: synthesis, the
+layout to GDS and the views, the project's own checks, then the whole
+sign-off run. The layout came out the same (``final.def`` SHA-256
+45a94a75...), and the own checks passed (layer and track, grid share M5
+23.0%, M6 15.7%, M7 24.7%, floorplan and scan, SLVT 5.2%, scan shift
+through all eight chains with 0 mismatches, four-state reset check on the
+RTL and the routed netlist)::
+
+    PASS  power        3 of 3 items passed, 517 s
+    PASS  ir           2 of 2 items passed, 1854 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record check found all 17 figures equal to runs/signoff.csv, so every
+figure of the README that comes from the command is repeated. The lock
+check had nothing to compare, because a clone outside the project's own
+folder has no locked copy beside it. ``signoff lock`` in the project's
+working copy passed before R13.
