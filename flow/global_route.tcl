@@ -17,12 +17,8 @@ proc congestion_summary {report adjustment} {
     set edges 0
     set tracks 0
     set short 0
-    set entries 0
     set handle [open $report r]
     foreach line [split [read $handle] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr entries
-        }
         if {[regexp {capacity:(\d+) usage:\d+ congestion:(\d+)} $line -> capacity over]} {
             incr edges
             incr tracks $over
@@ -32,6 +28,7 @@ proc congestion_summary {report adjustment} {
         }
     }
     close $handle
+    set entries [count_violations $report]
     if {$entries != $edges} {
         return "the congestion report has $entries entries, of which $edges were read"
     }
