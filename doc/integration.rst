@@ -7,8 +7,9 @@ and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
 Every figure on this page comes from the R11 build (commit 57caa04), whose
-layout every later build has repeated (same DEF). Sign-off run R13 passed
-every check on it, and release run R14 made release 1.0 from it. The layout
+layout every build checked since has repeated (same DEF). Sign-off run R13
+passed 29 checks on it with none failing, and release run R14 made release
+1.0 from it. The layout
 figures come from ``make views`` and ``make figures`` on that build, which
 print them again on any later layout.
 
@@ -114,9 +115,9 @@ at the north and south edges. The block has no other supply pin.
 
 The block's own static IR drop, with the supply applied at exactly those
 strap ends, is 2.64% on VDD (18.5 mV) and 2.68% on VSS (18.8 mV) at 82.7 mW
-(sign-off run R13 on the R11 layout). Both rails are under the block's 3% limit. The
-drop of your grid to the strap ends adds to this figure, so the budget for
-the sum has to be shared between the top and the block.
+(sign-off run R13 on the R11 layout). Both rails are under the block's 3%
+limit. The drop of your grid to the strap ends adds to this figure, so the
+budget for the sum has to be shared between the top and the block.
 
 Clocks
 ------

@@ -343,9 +343,9 @@ fakeram7_256x32    1         2.98 mW          none              3.0 mW
 
 The memories draw 75.3 mW and the cells 7.4 mW (runs I3 and R13, 82.7 mW in
 all). The 256x32 stays 2 mW above the 1 mW that its requirement gives,
-because its Liberty power alone exceeds that figure. The limits list no added power
-for the 256x128 and the 256x32, because the sign-off command takes an added
-figure only above zero. An earlier copy listed them at 0 mW, which stopped
+because its Liberty power alone exceeds that figure. The limits list no
+added power for the 256x128 and the 256x32, because the sign-off command
+takes an added figure only above zero. An earlier copy listed them at 0 mW, which stopped
 power and IR in runs R9 to R12, and runs I1 to I3 were made with those rows
 left out.
 

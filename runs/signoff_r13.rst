@@ -8,18 +8,22 @@ list ``macro_mw.fakeram7_256x256 = 3.0`` alone, so the other two memories
 take their Liberty power, which is the power that run I3 analysed. The
 two tool rows of ``signoff/pending`` were deleted and the list is empty.
 
-The layout is R11's. Every build since commit 57caa04 gave the same
-``final.def`` (SHA-256 45a94a75...), among them the build of commit 2d2f938
-that these runs read and a build from a clean clone of commit ca13336 in
-4 min 57 s. The commits in between changed comments, documents, the bench,
-the views stage's hand-off constraints and the global-route stage's
-congestion print, none of which moves the layout. The RTL comment changes
-left the synthesized netlist byte for byte the same.
+The layout is R11's. Each build checked since commit 57caa04 gave the same
+``final.def`` (SHA-256 45a94a75...): those of commits d46ba52, 5f2a59e and
+4586c8f in the working copy, a build from a clean clone of commit ca13336
+in 4 min 57 s, and R15's from a fresh clone of commit 76cee3b. R13 and R14
+ran in the tree of commit 2d2f938 on the layout built at 4586c8f. The two
+commits in between add the bench's capture gate check and its make target,
+and the synthesized netlist, rebuilt afterwards, is the same byte for byte.
+The commits since 57caa04 changed comments, documents, the bench, the views
+stage's hand-off constraints and the global-route stage's congestion print,
+none of which moves the layout. The RTL comment changes also left the
+netlist the same.
 
 Whole run R13
 -------------
 
-R13 is ``signoff run signoff/lpm.toml --record`` on the build of commit
+R13 is ``signoff run signoff/lpm.toml --record`` in the tree of commit
 2d2f938, in 35 min 36 s::
 
     PASS  mutants      2 of 2 items passed, 239 s
