@@ -142,6 +142,7 @@ Code  Status      Meaning
 3     FULL        INSERT found the bucket full and no node at which to split it
 4     NO_BUCKET   INSERT needed a new bucket and the free list is empty
 5     BAD         Malformed packet, nothing changed
+6     SHARED      DELETE emptied its bucket, which other rows still point at
 ====  ==========  ================================================================
 
 The bucket and occupancy fields are 0 for NODE_WRITE, NODE_COPY and BAD, and
@@ -254,20 +255,26 @@ equal to the route. When B's node count is 1 and O is not a root, an occupied
 entry of B that neither lies under O nor covers O is a stale copy, and S is
 the set of them. A split of a bucket shared by two nodes leaves such copies
 in the bucket that the other node keeps (INSERT step 4 with C equal to O).
-When the node count is above 1, or O is a root, S is empty.
+When the node count is above 1, or O is a root, S is empty. The rest of B is
+its occupied entries outside E and S.
 
-1. With no owner, or with E empty, the status is NOT_FOUND, with bucket B and
-   its occupancy (0 and 0 with no owner). Stale copies count in that occupancy.
-2. If E and S together are all of B's occupied entries and B's node count is
-   1, B is freed and O's pointer is cleared. If a node above O on the path has
-   a valid pointer, the deepest such node N's bucket A loses, in the same
-   step, every entry that matches the key with a length below 6 times O's
-   depth. If A is then empty and its node count is 1, A is freed too and N's
-   pointer is cleared. The rule then repeats with N in place of O, so the
-   bucket of the deepest node above N with a valid pointer loses the entries
-   that match the key with a length below 6 times N's depth, and is freed when
-   that empties it and its node count is 1. Buckets are put on the free list
-   in the order they are freed, B first. Status OK, bucket B, occupancy 0.
+1. With no owner, the status is NOT_FOUND with bucket 0 and occupancy 0. With
+   E empty and the rest of B not empty, it is NOT_FOUND with bucket B and its
+   occupancy, in which stale copies count.
+2. If the rest of B is empty, O releases B. The entries of E are emptied, O's
+   pointer is cleared, and B's node count falls by one, so B is freed when no
+   other row points at it. The route need not be in B: a DELETE whose key
+   reads a bucket that holds nothing but stale copies releases it too. If a
+   node above O on the path has a valid pointer, the deepest such node N's
+   bucket A loses, in the same step, every entry that matches the key with a
+   length below 6 times O's depth. If that empties A, N releases A in the same
+   way: N's pointer is cleared and A's node count falls by one. The rule then
+   repeats with N in place of O, so the bucket of the deepest node above N
+   with a valid pointer loses the entries that match the key with a length
+   below 6 times N's depth, and is released when that empties it. Buckets are
+   put on the free list in the order they are freed, B first. The status is
+   OK when B is freed and SHARED when other rows still point at it, with
+   bucket B and occupancy 0.
 3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries
    or fewer (rounded down), B's node count is 1 and O is not a root, a merge is
    tried:
@@ -284,6 +291,10 @@ When the node count is above 1, or O is a root, S is empty.
 
    Status OK (with the merge flag if it ran), bucket B, B's occupancy.
 
+A bucket that DELETEs empty therefore stays allocated only while other rows
+point at it, and the SHARED status says so. Shared buckets below tells how
+the control plane releases it.
+
 NODE_WRITE
 ~~~~~~~~~~
 
@@ -298,6 +309,37 @@ NODE_COPY
 The target row becomes equal to the source row, bucket fields included. The
 source's bucket, if valid, gains one node. The bucket that the target pointed
 at before, if valid, loses one and is freed at 0. Status OK.
+
+Shared buckets
+~~~~~~~~~~~~~~
+
+Rows share a bucket when a NODE_COPY copies a row with a valid pointer, and
+when a merge points the partner at B. The control plane issues every
+NODE_COPY, and it can work out each merge partner from the bitmaps that it
+wrote, so it can keep the node count of every bucket as the engine does.
+
+When you share a bucket by NODE_COPY, copy a row without children (a level
+three row, or a row whose bitmap is 0), and copy only onto a row whose keys
+read no route that lies under it. Copied children would be reached by two
+paths, and one path's DELETEs take the other path's entries for stale
+copies. A route that lies under the target and sits in a bucket above would
+be hidden by the copy, and would come back when the target releases the
+bucket.
+
+A DELETE that answers SHARED has emptied its bucket and released its own row
+from it. Release the bucket from each other row that points at it with a
+DELETE steered by a key that reads the bucket through that row. The route of
+such a DELETE need not be installed, so the route just deleted serves. Each
+answers SHARED until the last row lets go, which answers OK and frees the
+bucket, and each removes the dead covering copies from the buckets above its
+row. A bucket above that such a release empties is released by its own row
+in the same step. If other rows still point at that bucket, the status does
+not name it, so find it in your copy of the tables and release it in the
+same way. A row that no key reaches, such as a spare row, is released with
+NODE_WRITE and new_node set to 1, since no lookup reads it.
+
+Once every route is deleted and every emptied bucket is released, every
+bucket is free, as after a reset.
 
 Slots and timing
 ----------------
@@ -330,16 +372,18 @@ INSERT OK with no bucket on the path                    1
 INSERT OK with a split                                  2
 DELETE OK, no merge tried, bucket not freed             1
 DELETE OK, merge tried (whether it runs or not)         2
-DELETE OK that frees the bucket, no bucket above        1
-DELETE OK that frees the bucket, bucket above           2
-Each bucket above that such a DELETE frees as well      one more
+DELETE that releases the bucket, no bucket above        1
+DELETE that releases the bucket, bucket above           2
+The same, SHARED with the route found in the bucket     one more
+Each bucket above that such a DELETE releases as well   one more
 Each further bucket above that it then rewrites         one more
 NODE_WRITE, NODE_COPY                                   1
 Any of the above after waiting behind another packet    one more
 ======================================================  =====
 
-So a split or a merge takes at most three slots, and a DELETE that frees
-buckets at all three depths takes five, six after waiting. ``req_ready`` may
+So a split or a merge takes at most three slots, and a DELETE that releases
+buckets at all three depths takes five, or six when the deepest bucket was
+shared and held the route, and one more after waiting. ``req_ready`` may
 also be 0 while configuration packets are waiting in the four-entry queue. A
 testbench should not depend on the exact cycles of that.
 

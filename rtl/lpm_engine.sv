@@ -329,7 +329,7 @@ module lpm_engine
   end
 
   // Read the node count of the bucket that a slot reads
-  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT || state == FREE_WAIT);
+  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT);
   assign free_read_row = bucket_pointer;
 
   always_ff @(posedge clk) begin
@@ -344,7 +344,7 @@ module lpm_engine
     if (count_pending && state == WALK) begin
       count_b <= free_read_count;
     end
-    if (count_pending && (state == MERGE_WAIT || state == FREE_WAIT)) begin
+    if (count_pending && state == MERGE_WAIT) begin
       count_q <= free_read_count;
     end
   end
@@ -426,11 +426,13 @@ module lpm_engine
   logic [PREFIXES-1:0] cover_o_b;
   logic [PREFIXES-1:0] stale_b;
   logic [PREFIXES-1:0] dropped_b;
+  logic rest_b;
 
   assign under_o_b = (depth_o == 2'd1) ? under1_b : under2_b;
   assign cover_o_b = (depth_o == 2'd1) ? cover1_b : cover2_b;
   assign stale_b = (depth_o != 2'd0 && count_b == 10'd1) ? (occupied_b & ~under_o_b & ~cover_o_b) : '0;
   assign dropped_b = exact_b | stale_b;
+  assign rest_b = |(occupied_b & ~dropped_b);
 
   // Flags of a second bucket (merge partner or the bucket above)
   logic [1:0] free_depth;
@@ -475,6 +477,7 @@ module lpm_engine
   logic [7:0] above_bucket;
   logic [1:0] above_depth;
   logic has_above;
+  logic release_b;
   logic chain_now;
   logic [7:0] bucket_a;
   logic partner_found;
@@ -519,8 +522,8 @@ module lpm_engine
     end
   end
 
-  // Free the bucket above as well when the rewrite empties it and it has one node
-  assign chain_now = has_above && (size_a == 6'd0) && (count_q == 10'd1);
+  // Release the bucket above as well when the rewrite empties it
+  assign chain_now = has_above && (size_a == 6'd0);
 
   // Shared population count
   logic [PREFIXES-1:0] count_bits;
@@ -673,7 +676,7 @@ module lpm_engine
       if (!owner) begin
         final_now = 1'b1;
         decided_status = STATUS_NOT_FOUND;
-      end else if (!any_exact) begin
+      end else if (!any_exact && rest_b) begin
         final_now = 1'b1;
         decided_status = STATUS_NOT_FOUND;
         decided_bucket = bucket_b;
@@ -1062,8 +1065,8 @@ module lpm_engine
         end
 
         DELETE_CHOOSE: begin
-          if (remain == 6'd0 && count_b == 10'd1) begin
-            state <= FREE;
+          if (remain == 6'd0) begin
+            state <= (count_b != 10'd1 && any_exact) ? DELETE : FREE;
           end else if (remain <= 6'(QUARTER) && count_b == 10'd1 && depth_o != 2'd0) begin
             state <= MERGE_SEARCH;
           end else begin
@@ -1077,7 +1080,13 @@ module lpm_engine
           bucket_mode <= MODE_OVERRIDE;
           bucket_write <= 1'b1;
           lane_load <= LOAD_NONE;
-          state <= ISSUE;
+          if (release_b) begin
+            bubble_request <= 1'b1;
+            bubble_last <= 1'b0;
+            state <= FREE_HOLD;
+          end else begin
+            state <= ISSUE;
+          end
         end
 
         FREE, FREE_UP: begin
@@ -1128,7 +1137,7 @@ module lpm_engine
         // Let the write pass the bucket stage before the next read
         FREE_HOLD: begin
           if (capture_engine) begin
-            state <= FREE_UP;
+            state <= release_b ? FREE : FREE_UP;
           end
         end
 
@@ -1306,11 +1315,16 @@ module lpm_engine
       DELETE_CHOOSE: begin
         status_occupancy <= remain;
         free_depth <= depth_o;
+        release_b <= (remain == 6'd0);
+        if (remain == 6'd0 && count_b != 10'd1) begin
+          status <= STATUS_SHARED;
+        end
       end
       DELETE: begin
         bucket_row <= bucket_b;
       end
       FREE, FREE_UP: begin
+        release_b <= 1'b0;
         has_above <= above_found;
         bucket_a <= above_bucket;
         bucket_row <= above_bucket;

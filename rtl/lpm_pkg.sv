@@ -16,6 +16,7 @@ package lpm_pkg;
   localparam logic [2:0] STATUS_FULL = 3'd3;
   localparam logic [2:0] STATUS_NO_BUCKET = 3'd4;
   localparam logic [2:0] STATUS_BAD = 3'd5;
+  localparam logic [2:0] STATUS_SHARED = 3'd6;
 
   // Request fields
   localparam int OPCODE_HI = 127;
