@@ -46,6 +46,7 @@ $(STACK_LEF): build/stack/inputs.sha
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/release.mk
 include tests/negative/negative.mk
 
 # Stages

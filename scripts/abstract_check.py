@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+# LEF abstract comparison
+
+import argparse
+import collections
+import re
+import sys
+from decimal import Decimal, InvalidOperation
+
+MACRO_ITEMS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
+
+
+class LefError(Exception):
+    pass
+
+
+def tokens(path):
+    """Words and semicolons of a LEF file with their line numbers, without comments."""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            for word in re.findall(r'"[^"]*"|;|[^\s;]+', line.split("#", 1)[0]):
+                yield number, word
+
+
+class Reader:
+    def __init__(self, path):
+        self.path = path
+        self.words = list(tokens(path))
+        self.position = 0
+
+    def fail(self, message):
+        line = self.words[max(min(self.position, len(self.words)) - 1, 0)][0] if self.words else 0
+        raise LefError(f"{self.path}, line {line}: {message}")
+
+    def peek(self):
+        return self.words[self.position][1] if self.position < len(self.words) else None
+
+    def next(self):
+        if self.position >= len(self.words):
+            self.fail("unexpected end of file")
+        self.position += 1
+        return self.words[self.position - 1][1]
+
+    def statement(self):
+        """Words up to the next semicolon."""
+        words = []
+        while True:
+            word = self.next()
+            if word == ";":
+                return words
+            words.append(word)
+
+    def expect_end(self, name):
+        word = self.next()
+        if word != name:
+            self.fail(f"END {name} expected, found END {word}")
+
+
+def number(reader, word):
+    try:
+        return Decimal(word)
+    except InvalidOperation:
+        reader.fail(f"{word} is not a number")
+
+
+def plain(reader, word):
+    """A number as written without trailing zeros, such as 0 for 0.000."""
+    return f"{number(reader, word).normalize():f}"
+
+
+def rect(reader, words, layer):
+    """A rectangle as (layer, x1, y1, x2, y2) with its corners ordered."""
+    if words[:1] == ["MASK"]:
+        layer = f"{layer} MASK {words[1]}"
+        words = words[2:]
+    if len(words) != 4:
+        reader.fail(f"RECT with {len(words)} coordinates")
+    x1, y1, x2, y2 = (number(reader, word) for word in words)
+    return (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def shapes(reader):
+    """Shapes of a PORT or OBS group, up to its END."""
+    layer = None
+    found = []
+    while True:
+        word = reader.next()
+        if word == "END":
+            return found
+        words = reader.statement()
+        if word == "LAYER":
+            layer = " ".join(words)
+        elif word == "RECT" and layer is not None:
+            found.append(rect(reader, words, layer))
+        elif word == "POLYGON" and layer is not None:
+            found.append((layer, word, *(item if item == "MASK" else plain(reader, item) for item in words)))
+        elif word == "VIA":
+            found.append(("VIA", word, *(item if item[0].isalpha() else plain(reader, item) for item in words)))
+        elif word in ("RECT", "POLYGON"):
+            reader.fail(f"{word} before any LAYER")
+        else:
+            reader.fail(f"unexpected {word} in a port or obstruction")
+
+
+def pin(reader, name):
+    """Direction, use, shape class and ports of a PIN group."""
+    result = {"DIRECTION": None, "USE": None, "SHAPE": None, "ports": []}
+    while True:
+        word = reader.next()
+        if word == "END":
+            reader.expect_end(name)
+            return result
+        if word == "PORT":
+            result["ports"].append(shapes(reader))
+        elif word in ("DIRECTION", "USE", "SHAPE"):
+            result[word] = " ".join(reader.statement())
+        else:
+            reader.fail(f"unexpected {word} in PIN {name}")
+
+
+def read_abstract(path, macro_name):
+    """The named macro of a LEF abstract and the file's database units."""
+    reader = Reader(path)
+    units = None
+    macro = None
+    while reader.peek() is not None:
+        word = reader.next()
+        if word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+            reader.statement()
+        elif word == "UNITS":
+            while (word := reader.next()) != "END":
+                words = reader.statement()
+                if word == "DATABASE":
+                    units = " ".join(words)
+            reader.expect_end("UNITS")
+        elif word == "MACRO":
+            name = reader.next()
+            body = read_macro(reader, name)
+            if name == macro_name:
+                macro = body
+        elif word == "END":
+            reader.expect_end("LIBRARY")
+        else:
+            reader.fail(f"unexpected {word} outside a macro")
+    if macro is None:
+        raise LefError(f"{path}: no MACRO {macro_name}")
+    if units is None:
+        raise LefError(f"{path}: no UNITS DATABASE")
+    for item in ("CLASS", "SIZE"):
+        if macro[item] is None:
+            raise LefError(f"{path}: MACRO {macro_name} has no {item}")
+    if not macro["pins"]:
+        raise LefError(f"{path}: MACRO {macro_name} has no PIN")
+    if macro["obstructions"] is None:
+        raise LefError(f"{path}: MACRO {macro_name} has no OBS")
+    return units, macro
+
+
+def read_macro(reader, name):
+    macro = {item: None for item in MACRO_ITEMS}
+    macro["pins"] = {}
+    macro["obstructions"] = None
+    while True:
+        word = reader.next()
+        if word == "END":
+            reader.expect_end(name)
+            return macro
+        if word == "PIN":
+            pin_name = reader.next()
+            if pin_name in macro["pins"]:
+                reader.fail(f"PIN {pin_name} given twice")
+            macro["pins"][pin_name] = pin(reader, pin_name)
+        elif word == "OBS":
+            macro["obstructions"] = (macro["obstructions"] or []) + shapes(reader)
+        elif word in MACRO_ITEMS:
+            words = reader.statement()
+            if word == "SIZE" and (len(words) != 3 or words[1] != "BY"):
+                reader.fail("SIZE is not of the form width BY height")
+            if word in ("SIZE", "ORIGIN"):
+                words = [item if item == "BY" else plain(reader, item) for item in words]
+            statement = " ".join(words)
+            macro[word] = statement if macro[word] is None else f"{macro[word]}; {statement}"
+        else:
+            reader.fail(f"unexpected {word} in MACRO {name}")
+
+
+def show(shape):
+    if shape[1] in ("POLYGON", "VIA"):
+        return " ".join(shape)
+    layer, *corners = shape
+    x1, y1, x2, y2 = (f"{value.normalize():f}" for value in corners)
+    return f"{layer} ({x1}, {y1}) ({x2}, {y2})"
+
+
+def compare_shapes(label, reference, candidate):
+    """Shapes of one side only, as lines; shapes are counted, not ordered."""
+    before = collections.Counter(reference)
+    after = collections.Counter(candidate)
+    lines = [f"{label}: removed {show(shape)}" for shape in sorted((before - after).elements(), key=str)]
+    lines += [f"{label}: added {show(shape)}" for shape in sorted((after - before).elements(), key=str)]
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare two LEF abstracts of a block and fail on any change")
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("--supply", action="append", default=[], help="supply pin that both abstracts must have")
+    parser.add_argument("reference", help="abstract as handed off")
+    parser.add_argument("candidate", help="abstract under test")
+    options = parser.parse_args()
+
+    # Read both abstracts
+    try:
+        reference_units, reference = read_abstract(options.reference, options.macro)
+        candidate_units, candidate = read_abstract(options.candidate, options.macro)
+    except (LefError, OSError) as error:
+        print(f"abstract_check: {error}")
+        print("abstract_check: FAIL")
+        return 1
+    print(f"abstract_check: {options.candidate} against {options.reference}")
+    differences = []
+
+    # Compare units and macro items
+    if reference_units != candidate_units:
+        differences.append(f"UNITS DATABASE {reference_units} changed to {candidate_units}")
+    for item in MACRO_ITEMS:
+        if reference[item] != candidate[item]:
+            differences.append(f"{item} {reference[item] or 'absent'} changed to {candidate[item] or 'absent'}")
+
+    # Check the supply pins on both sides
+    for name in options.supply:
+        for side, macro in (("reference", reference), ("candidate", candidate)):
+            if name not in macro["pins"]:
+                differences.append(f"supply pin {name} missing from the {side}")
+            elif macro["pins"][name]["USE"] not in ("POWER", "GROUND"):
+                differences.append(f"supply pin {name} of the {side} has USE {macro['pins'][name]['USE']}")
+
+    # Compare pins
+    pin_shapes = 0
+    supply_pins = 0
+    for name in sorted(reference["pins"].keys() | candidate["pins"].keys()):
+        if name not in candidate["pins"]:
+            differences.append(f"pin {name} removed")
+            continue
+        if name not in reference["pins"]:
+            differences.append(f"pin {name} added")
+            continue
+        before = reference["pins"][name]
+        after = candidate["pins"][name]
+        supply_pins += before["USE"] in ("POWER", "GROUND")
+        for item in ("DIRECTION", "USE", "SHAPE"):
+            if before[item] != after[item]:
+                differences.append(f"pin {name}: {item} {before[item]} changed to {after[item]}")
+        if len(before["ports"]) != len(after["ports"]):
+            differences.append(f"pin {name}: {len(before['ports'])} ports changed to {len(after['ports'])}")
+        before_shapes = [shape for port in before["ports"] for shape in port]
+        pin_shapes += len(before_shapes)
+        differences += compare_shapes(f"pin {name}", before_shapes, [shape for port in after["ports"] for shape in port])
+
+    # Compare obstructions
+    differences += compare_shapes("obstruction", reference["obstructions"], candidate["obstructions"])
+
+    # Report
+    print(f"abstract_check: compared {len(reference['pins'])} pins ({supply_pins} supply), {pin_shapes} pin shapes "
+          f"and {len(reference['obstructions'])} obstructions against {len(candidate['pins'])} pins and "
+          f"{len(candidate['obstructions'])} obstructions")
+    for line in differences:
+        print(f"abstract_check: {line}")
+    if differences:
+        print(f"abstract_check: FAIL, {len(differences)} differences")
+        return 1
+    print("abstract_check: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
