@@ -29,3 +29,19 @@ abstract-check:
 	$(call release_views,abstract_check,views/lpm.lef)
 	@$(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS \
 	    $(RELEASE_DIR)/lpm.lef $(ABSTRACT_LEF)
+
+# Timing arcs against the released models
+# The table lists what moved, and only a model that cannot be read fails.
+ARC_MODEL_DIR ?= views
+ARC_THRESHOLD_PS ?= 1
+ARC_CAPACITANCE_FF ?= 0.01
+ARC_TABLE ?= build/arc_compare/arc_compare.rst
+
+arc-compare:
+	$(call release_views,arc_compare,$(foreach corner,ss tt ff,views/lpm_$(corner).lib))
+	@mkdir -p $(dir $(ARC_TABLE)); rm -f $(ARC_TABLE)
+	@corners=; for corner in $(VIEW_CORNERS); do name=$$(echo $$corner | tr A-Z a-z); \
+	    corners="$$corners --corner $$corner $(RELEASE_DIR)/lpm_$$name.lib $(ARC_MODEL_DIR)/lpm_$$name.lib"; done; \
+	$(PYTHON_EXE) scripts/arc_compare.py --cell $(TOP) --threshold $(ARC_THRESHOLD_PS) \
+	    --capacitance-threshold $(ARC_CAPACITANCE_FF) --reference-label "release commit $(RELEASE_COMMIT)" \
+	    --candidate-label "the models in $(ARC_MODEL_DIR)" --table $(ARC_TABLE) $$corners
