@@ -236,8 +236,8 @@ def main():
                 differences.append(f"supply pin {name} of the {side} has USE {macro['pins'][name]['USE']}")
 
     # Compare pins
-    pin_shapes = 0
-    supply_pins = 0
+    supply_pins = sum(pin["USE"] in ("POWER", "GROUND") for pin in reference["pins"].values())
+    pin_shapes = sum(len(port) for pin in reference["pins"].values() for port in pin["ports"])
     for name in sorted(reference["pins"].keys() | candidate["pins"].keys()):
         if name not in candidate["pins"]:
             differences.append(f"pin {name} removed")
@@ -247,15 +247,13 @@ def main():
             continue
         before = reference["pins"][name]
         after = candidate["pins"][name]
-        supply_pins += before["USE"] in ("POWER", "GROUND")
         for item in ("DIRECTION", "USE", "SHAPE"):
             if before[item] != after[item]:
                 differences.append(f"pin {name}: {item} {before[item]} changed to {after[item]}")
         if len(before["ports"]) != len(after["ports"]):
             differences.append(f"pin {name}: {len(before['ports'])} ports changed to {len(after['ports'])}")
-        before_shapes = [shape for port in before["ports"] for shape in port]
-        pin_shapes += len(before_shapes)
-        differences += compare_shapes(f"pin {name}", before_shapes, [shape for port in after["ports"] for shape in port])
+        differences += compare_shapes(f"pin {name}", [shape for port in before["ports"] for shape in port],
+                                      [shape for port in after["ports"] for shape in port])
 
     # Compare obstructions
     differences += compare_shapes("obstruction", reference["obstructions"], candidate["obstructions"])
@@ -267,7 +265,7 @@ def main():
     for line in differences:
         print(f"abstract_check: {line}")
     if differences:
-        print(f"abstract_check: FAIL, {len(differences)} differences")
+        print(f"abstract_check: FAIL, {len(differences)} difference{'s' if len(differences) > 1 else ''}")
         return 1
     print("abstract_check: pass")
     return 0
