@@ -1,5 +1,5 @@
-Own checks on bad inputs (N1)
-=============================
+Own checks on bad inputs (N1, N2)
+=================================
 
 Every check that the project writes for the routed block must be seen to
 fail once on a bad input. Run N1 takes the build of run R8 (commit dcb8b56)
@@ -132,3 +132,84 @@ are errors when it cannot trace the clock, such as the one shown above. On
 the R8 build it reports bucket macro ``g_ram[1]`` clocked 224.2 ps ahead of
 its registers at func SS, against an aim of 60 ps, and nothing flags it.
 Port skew and clock slew are judged by the sign-off command's clock check.
+
+View checks against the release (N2)
+------------------------------------
+
+Release 1.1 must keep the block's interface to the chip's top as release 1.0
+handed it off, so two checks compare the committed views with those of the
+release commit (e91b11a), which the targets take out of git. ``make
+abstract-check`` fails on any change of a pin, a port shape, a supply pin, an
+obstruction or the macro's SIZE, ORIGIN, CLASS, SYMMETRY, SITE and FOREIGN.
+``make arc-compare`` is a report. It lists every arc whose delay, transition
+or constraint values moved by more than 1 ps at SS, TT or FF, every pin, arc
+or table found in one model only and every pin capacitance that moved by more
+than 0.01 fF, and writes the summary to ``build/arc_compare/arc_compare.rst``.
+It fails only on a model that it cannot read. Both fail when the release
+commit is not in the clone, as in a shallow clone.
+
+Run N2 needs no layout. It takes the release's views out of git, makes the bad
+copies with ``tests/negative/view_faults.py`` and runs both targets on them.
+You repeat it with::
+
+    make views-negative
+
+N2 ran the scripts of commit 5c993ff in 8 s and ended with ``17 passed, 0
+failed``. The committed abstract passed, with 202 pins (2 supply), 2,082 pin
+shapes and 26,031 obstructions compared, and the release's models compared
+with themselves listed nothing at any corner.
+
+===================  =====================================================  ============================
+Check                Copy of the release's view                             Result
+===================  =====================================================  ============================
+Abstract             ``clk`` pin shape moved 0.192 um in y                  FAIL, shape removed and added
+Abstract             M7 obstruction of the reserved track at x = 0.192 um   FAIL, obstruction removed
+                     removed
+Abstract             SIZE widened by 0.054 um                               FAIL, SIZE changed
+Abstract             ``VSS`` pin removed                                    FAIL, supply pin missing
+Abstract             File cut after 20,000 of 29,551 lines                  FAIL, end of file at line 20000
+Abstract             Release commit 0000000, which is not in the clone      FAIL, commit missing
+Arcs                 SS ``req_ready`` ``cell_rise`` value moved by 2 ps     1 arc listed, +2.00 ps
+Arcs                 Same value moved by 0.9 ps                             nothing listed
+Arcs                 SS model cut after 3,000 of 11,769 lines               FAIL, model not read
+Arcs                 Release commit 0000000                                 FAIL, commit missing
+===================  =====================================================  ============================
+
+These are the lines that the checks printed on the copies::
+
+    abstract_check: pin clk: removed M4 (0, 121.056) (0.084, 121.08)
+    abstract_check: pin clk: added M4 (0, 121.248) (0.084, 121.272)
+    abstract_check: FAIL, 2 differences
+    abstract_check: obstruction: removed M7 (0.192, 0) (0.224, 230.31)
+    abstract_check: SIZE 365.85 BY 230.31 changed to 365.904 BY 230.31
+    abstract_check: supply pin VSS missing from the candidate
+    abstract_check: pin VSS removed
+    abstract_check: build/negative/views/abstract_check/truncated/lpm.lef, line 20000: unexpected end of file
+    abstract_check: release commit 0000000 is not in this clone (a shallow clone lacks it), set RELEASE_COMMIT or fetch the history
+    arc_compare: SS: clk to req_ready rising_edge when 1'b1: cell_rise (delay) +2.00 ps at (0 ps, 0.315 fF), 579.84 to 581.84 ps
+    arc_compare: SS: 362 arcs of 202 pins compared, 1 changed by more than 1 ps, 0 pins, arcs or tables in one file only, 0 capacitance changes
+    arc_compare: SS: build/negative/views/arc_compare/truncated/lpm_ss.lib, line 3000: unexpected end of file
+    arc_compare: FAIL, a model could not be read
+
+The 2 ps copy also shows in the table that the target wrote::
+
+    ======  =========  ===========  ===========  =====  =========  =========  ===========
+    Corner  Pin        Related pin  Type         Sense  Condition  Table      Change (ps)
+    ======  =========  ===========  ===========  =====  =========  =========  ===========
+    SS      req_ready  clk          rising_edge  -      1'b1       cell_rise  +2.00
+    ======  =========  ===========  ===========  =====  =========  =========  ===========
+
+Each check was also run once in a weakened form, to see that the run
+notices. With the obstructions compared against themselves, N2 ended ``16 passed, 1
+failed`` on the removed obstruction, and with the arc threshold raised
+tenfold it ended ``14 passed, 3 failed`` on the 2 ps copy. A clone of
+depth 1 stopped both targets with the missing-commit line above, and a full
+clone passed the abstract check.
+
+The abstract shows each supply only as 32 nm squares on M7 at the top and
+bottom edges, so a change of the power grid inside the block is seen only
+where it moves those squares or the obstructions. Arcs are matched by pin,
+related pin, timing type, sense and ``sdf_cond``, so a renamed condition
+shows as one arc removed and one added. Where a table's index changed, the
+new table is interpolated at the released index points. No N2 copy changes
+an index, so N2 does not exercise the interpolation.
