@@ -38,7 +38,7 @@ ARC_CAPACITANCE_FF ?= 0.01
 ARC_TABLE ?= build/arc_compare/arc_compare.rst
 
 arc-compare:
-	$(call release_views,arc_compare,$(foreach corner,ss tt ff,views/lpm_$(corner).lib))
+	$(call release_views,arc_compare,$(filter %.lib,$(COMMITTED_VIEWS)))
 	@mkdir -p $(dir $(ARC_TABLE)); rm -f $(ARC_TABLE)
 	@corners=; for corner in $(VIEW_CORNERS); do name=$$(echo $$corner | tr A-Z a-z); \
 	    corners="$$corners --corner $$corner $(RELEASE_DIR)/lpm_$$name.lib $(ARC_MODEL_DIR)/lpm_$$name.lib"; done; \
