@@ -255,16 +255,17 @@ equal to the route. When B's node count is 1 and O is not a root, an occupied
 entry of B that neither lies under O nor covers O is a stale copy, and S is
 the set of them. A split of a bucket shared by two nodes leaves such copies
 in the bucket that the other node keeps (INSERT step 4 with C equal to O).
-When the node count is above 1, or O is a root, S is empty. The rest of B is
-its occupied entries outside E and S.
+When the node count is above 1, or O is a root, S is empty, since such an
+entry may be another row's route. The rest of B is its occupied entries
+outside E that lie under O or cover O.
 
 1. With no owner, the status is NOT_FOUND with bucket 0 and occupancy 0. With
    E empty and the rest of B not empty, it is NOT_FOUND with bucket B and its
    occupancy, in which stale copies count.
-2. If the rest of B is empty, O releases B. The entries of E are emptied, O's
-   pointer is cleared, and B's node count falls by one, so B is freed when no
-   other row points at it. The route need not be in B: a DELETE whose key
-   reads a bucket that holds nothing but stale copies releases it too. If a
+2. If the rest of B is empty, O releases B. The entries of E and S are
+   emptied, O's pointer is cleared, and B's node count falls by one, so B is
+   freed when no other row points at it. The route need not be in B: a DELETE
+   whose key reads a bucket that holds nothing for O's keys releases it too. If a
    node above O on the path has a valid pointer, the deepest such node N's
    bucket A loses, in the same step, every entry that matches the key with a
    length below 6 times O's depth. If that empties A, N releases A in the same
@@ -273,8 +274,8 @@ its occupied entries outside E and S.
    with a valid pointer loses the entries that match the key with a length
    below 6 times N's depth, and is released when that empties it. Buckets are
    put on the free list in the order they are freed, B first. The status is
-   OK when B is freed and SHARED when other rows still point at it, with
-   bucket B and occupancy 0.
+   OK when B is freed, with bucket B and occupancy 0, and SHARED when other
+   rows still point at B, with bucket B and the entries that B keeps for them.
 3. Otherwise the entries of E and S are emptied. If then B holds P/4 entries
    or fewer (rounded down), B's node count is 1 and O is not a root, a merge is
    tried:
@@ -318,25 +319,35 @@ when a merge points the partner at B. The control plane issues every
 NODE_COPY, and it can work out each merge partner from the bitmaps that it
 wrote, so it can keep the node count of every bucket as the engine does.
 
-When you share a bucket by NODE_COPY, copy a row without children (a level
-three row, or a row whose bitmap is 0), and copy only onto a row whose keys
-read no route that lies under it. Copied children would be reached by two
-paths, and one path's DELETEs take the other path's entries for stale
-copies. A route that lies under the target and sits in a bucket above would
-be hidden by the copy, and would come back when the target releases the
-bucket.
+When you share a bucket by NODE_COPY, keep to these rules, so that every key
+still reads each installed route that matches it exactly once:
 
-A DELETE that answers SHARED has emptied its bucket and released its own row
-from it. Release the bucket from each other row that points at it with a
-DELETE steered by a key that reads the bucket through that row. The route of
-such a DELETE need not be installed, so the route just deleted serves. Each
-answers SHARED until the last row lets go, which answers OK and frees the
-bucket, and each removes the dead covering copies from the buckets above its
-row. A bucket above that such a release empties is released by its own row
-in the same step. If other rows still point at that bucket, the status does
-not name it, so find it in your copy of the tables and release it in the
-same way. A row that no key reaches, such as a spare row, is released with
-NODE_WRITE and new_node set to 1, since no lookup reads it.
+- Copy a row without children (a level three row, or a row whose bitmap is
+  0). Copied children would be reached by two paths, and one path's DELETEs
+  would take the other path's entries for stale copies.
+- Copy only onto a row that points at no bucket. Release the target's own
+  bucket first with a DELETE through it, because a copy, like NODE_WRITE with
+  new_node set, clears the pointer without removing the dead covering copies
+  from the buckets above, and those would come back.
+- Copy only onto a row whose keys read no route that lies under it. Such a
+  route, in a bucket above, would be hidden by the copy and come back when
+  the target releases the bucket.
+- The source's bucket must hold every installed route that covers the
+  target, and no other entry that matches the target's keys.
+
+A DELETE that answers SHARED has released its own row, and the bucket holds
+nothing more for that row's keys. Once the routes of the other rows are
+deleted too, release the bucket from each of them with a DELETE steered by a
+key that reads the bucket through that row. Name a route that is not
+installed, such as a /64 route of the steering key, since the DELETE would
+remove an equal route. Each answers SHARED until the last row lets go, which
+answers OK and frees the bucket, and each removes the dead covering copies
+from the buckets above its row. A bucket above that such a release empties is
+released by its own row in the same step. If other rows still point at that
+bucket, the status does not name it, so find it in your copy of the tables
+and release it in the same way. A row that no key reaches, such as a spare
+row, is released with NODE_WRITE and new_node set to 1, since no lookup reads
+it.
 
 Once every route is deleted and every emptied bucket is released, every
 bucket is free, as after a reset.

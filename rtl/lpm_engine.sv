@@ -329,7 +329,7 @@ module lpm_engine
   end
 
   // Read the node count of the bucket that a slot reads
-  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT);
+  assign free_read = bucket_engine && bucket_read && ((state == WALK && !bad && !is_node) || state == MERGE_WAIT || state == FREE_WAIT);
   assign free_read_row = bucket_pointer;
 
   always_ff @(posedge clk) begin
@@ -344,7 +344,7 @@ module lpm_engine
     if (count_pending && state == WALK) begin
       count_b <= free_read_count;
     end
-    if (count_pending && state == MERGE_WAIT) begin
+    if (count_pending && (state == MERGE_WAIT || state == FREE_WAIT)) begin
       count_q <= free_read_count;
     end
   end
@@ -419,20 +419,25 @@ module lpm_engine
   end
 
   // Drop stale copies with the route
-  // Empty every entry that neither lies under nor covers the owner, when the
-  // bucket has one owner below the root. Such an entry is a copy that a split
-  // left while the bucket was shared.
+  // An entry that neither lies under nor covers the owner below the root is
+  // no route of the owner's keys. With one owner it is a copy that a split
+  // left while the bucket was shared, and it is emptied. With several owners
+  // it may be another owner's, and it stays.
   logic [PREFIXES-1:0] under_o_b;
   logic [PREFIXES-1:0] cover_o_b;
+  logic [PREFIXES-1:0] foreign_b;
   logic [PREFIXES-1:0] stale_b;
   logic [PREFIXES-1:0] dropped_b;
   logic rest_b;
 
   assign under_o_b = (depth_o == 2'd1) ? under1_b : under2_b;
   assign cover_o_b = (depth_o == 2'd1) ? cover1_b : cover2_b;
-  assign stale_b = (depth_o != 2'd0 && count_b == 10'd1) ? (occupied_b & ~under_o_b & ~cover_o_b) : '0;
+  assign foreign_b = (depth_o != 2'd0) ? (occupied_b & ~under_o_b & ~cover_o_b) : '0;
+  assign stale_b = (count_b == 10'd1) ? foreign_b : '0;
   assign dropped_b = exact_b | stale_b;
-  assign rest_b = |(occupied_b & ~dropped_b);
+
+  // Let the owner go when nothing but the route is left for its keys
+  assign rest_b = |(occupied_b & ~exact_b & ~foreign_b);
 
   // Flags of a second bucket (merge partner or the bucket above)
   logic [1:0] free_depth;
@@ -741,7 +746,6 @@ module lpm_engine
       FREE: begin
         free_start = 1'b1;
         free_step = STEP_DOWN;
-        free_occupancy = 6'd0;
       end
       FREE_CLEAR: begin
         free_start = has_above && !free_busy;
@@ -1065,7 +1069,7 @@ module lpm_engine
         end
 
         DELETE_CHOOSE: begin
-          if (remain == 6'd0) begin
+          if (!rest_b) begin
             state <= (count_b != 10'd1 && any_exact) ? DELETE : FREE;
           end else if (remain <= 6'(QUARTER) && count_b == 10'd1 && depth_o != 2'd0) begin
             state <= MERGE_SEARCH;
@@ -1315,8 +1319,8 @@ module lpm_engine
       DELETE_CHOOSE: begin
         status_occupancy <= remain;
         free_depth <= depth_o;
-        release_b <= (remain == 6'd0);
-        if (remain == 6'd0 && count_b != 10'd1) begin
+        release_b <= !rest_b;
+        if (!rest_b && count_b != 10'd1) begin
           status <= STATUS_SHARED;
         end
       end
