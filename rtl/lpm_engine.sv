@@ -1138,9 +1138,11 @@ module lpm_engine
           end
         end
 
-        // Let the write pass the bucket stage before the next read
+        // Let the write leave the select stage before the next read
+        // The read's own select pulse must be the next one that FREE_WAIT
+        // sees, so the write's pulse is taken here.
         FREE_HOLD: begin
-          if (capture_engine) begin
+          if (select_engine) begin
             state <= release_b ? FREE : FREE_UP;
           end
         end
