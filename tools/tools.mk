@@ -73,6 +73,30 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	    ; test $$status -eq 0
 	@touch $@
 
+# Equivalence of every unit with a release
+# Each unit is synthesized from the release's sources and proven equal to the
+# current sources, with the parameters that the top gives it. The top is
+# checked with the engine as a black box. Where the checker gives no answer,
+# the cell counts of both releases are compared instead.
+UNIT_RELEASE ?= e91b11a
+UNIT_SOURCE_DIR ?= rtl
+UNIT_DIR ?= build/unit-equiv
+UNIT_NAMES ?=
+UNIT_WALL_S ?= 900
+UNIT_EXCLUDED := lpm lpm_engine
+UNIT_BOXED_TOPS := lpm:lpm_engine
+UNIT_PARAMETER_SETS := lpm_reset:STAGES=2 lpm_engine:PREFIXES=$(PREFIXES) lpm_compare:PREFIXES=$(PREFIXES) \
+    lpm_respond:PREFIXES=$(PREFIXES) lpm_select:ENTRIES=$(PREFIXES) lpm_popcount:WIDTH=$(PREFIXES) \
+    lpm_first_entry:WIDTH=$(PREFIXES) $(foreach byte,0 1 2 3 4 5 6 7,lpm_byte_count:BYTE=$(byte))
+
+.PHONY: unit-equiv
+unit-equiv:
+	@SYNTH=$(SYNTH) EQUIV=$(EQUIV) SYNTH_LIBS="$(SYNTH_LIBS)" EQ_LIBS="$(EQ_LIBS)" \
+	    UNIT_RELEASE=$(UNIT_RELEASE) UNIT_SOURCE_DIR=$(UNIT_SOURCE_DIR) UNIT_DIR=$(UNIT_DIR) \
+	    UNIT_NAMES="$(UNIT_NAMES)" UNIT_WALL_S=$(UNIT_WALL_S) UNIT_EXCLUDED="$(UNIT_EXCLUDED)" \
+	    UNIT_BOXED_TOPS="$(UNIT_BOXED_TOPS)" UNIT_PARAMETER_SETS="$(UNIT_PARAMETER_SETS)" \
+	    bash tools/unit_equiv.sh
+
 # Simulation
 # Every run is four-state, and registers and memory rows start unknown.
 # Netlists run on the kit's cell models without their timing.
