@@ -31,6 +31,7 @@ package lpm_ref_pkg;
   localparam bit [2:0] ST_FULL = 3'd3;
   localparam bit [2:0] ST_NO_BUCKET = 3'd4;
   localparam bit [2:0] ST_BAD = 3'd5;
+  localparam bit [2:0] ST_SHARED = 3'd6;
 
   typedef struct packed {
     bit [63:0] bitmap;
@@ -215,6 +216,7 @@ package lpm_ref_pkg;
       ST_FULL: return "FULL";
       ST_NO_BUCKET: return "NO_BUCKET";
       ST_BAD: return "BAD";
+      ST_SHARED: return "SHARED";
       default: return "?";
     endcase
   endfunction
@@ -249,10 +251,11 @@ package lpm_ref_pkg;
     bit          last_split;
     bit          last_merge;
     bit          last_merge_tried;
+    bit          last_released;
     bit          last_freed;
     bit          last_above;
     int          last_stale;
-    int          last_freed_above;
+    int          last_released_above;
     int          last_split_depth;
 
     function new();
@@ -428,10 +431,11 @@ package lpm_ref_pkg;
       last_split = 1'b0;
       last_merge = 1'b0;
       last_merge_tried = 1'b0;
+      last_released = 1'b0;
       last_freed = 1'b0;
       last_above = 1'b0;
       last_stale = 0;
-      last_freed_above = 0;
+      last_released_above = 0;
       last_split_depth = -1;
       case (packet[127:125])
         OP_INSERT: response = insert(packet);
@@ -565,6 +569,7 @@ package lpm_ref_pkg;
       int bucket;
       int equal = 0;
       int stale = 0;
+      int rest;
       int cleared;
       int used;
       node_t node;
@@ -588,21 +593,29 @@ package lpm_ref_pkg;
         if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) equal++;
         else if (entry_stale(buckets[bucket][i], key, owner_depth, node_count[bucket])) stale++;
       end
-      if (equal == 0) return status_word(ST_NOT_FOUND, 1'b0, 1'b0, 8'(bucket), used, tag);
+      rest = used - equal - stale;
+      if (equal == 0 && rest > 0) return status_word(ST_NOT_FOUND, 1'b0, 1'b0, 8'(bucket), used, tag);
 
-      // last routes of a bucket with one node, besides stale copies
-      if (equal + stale == used && node_count[bucket] == 1) begin
+      // release the bucket when nothing else is left
+      // A shared bucket that held the route costs one more slot, because the engine writes it empty
+      // before it releases it.
+      if (rest == 0) begin
+        bit shared_route = node_count[bucket] > 1 && equal > 0;
+        for (int i = 0; i < PREFIXES; i++)
+          if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value)
+            write_entry(bucket, i, empty_entry());
         node = path.node[owner_depth];
         node.bucket = 8'd0;
         node.bucket_valid = 1'b0;
         write_node(owner_depth, int'(path.row[owner_depth]), node);
         release_bucket(bucket);
-        last_freed = 1'b1;
+        last_released = 1'b1;
+        last_freed = node_count[bucket] == 0;
         last_stale = stale;
-        last_slots = 1;
+        last_slots = shared_route ? 2 : 1;
 
-        // The bucket above loses the routes covering the freed node. When that empties a
-        // bucket with one node, it is freed in turn, one slot for clearing its pointer.
+        // The bucket above loses the routes covering the released node. When that empties it, its row
+        // releases it in turn, one slot for clearing that row's pointer.
         cleared = owner_depth;
         for (int depth = owner_depth - 1; depth >= 0; depth--)
           if (path.node[depth].bucket_valid) begin
@@ -612,17 +625,17 @@ package lpm_ref_pkg;
                 write_entry(above, i, empty_entry());
             last_above = 1'b1;
             last_slots++;
-            if (occupancy(above) > 0 || node_count[above] != 1) break;
+            if (occupancy(above) > 0) break;
             node = path.node[depth];
             node.bucket = 8'd0;
             node.bucket_valid = 1'b0;
             write_node(depth, int'(path.row[depth]), node);
             release_bucket(above);
-            last_freed_above++;
+            last_released_above++;
             last_slots++;
             cleared = depth;
           end
-        return status_word(ST_OK, 1'b0, 1'b0, 8'(bucket), 0, tag);
+        return status_word(last_freed ? ST_OK : ST_SHARED, 1'b0, 1'b0, 8'(bucket), 0, tag);
       end
 
       // remove the equal entries and the stale copies

@@ -135,7 +135,7 @@ module lpm_tb;
   int         isolated_checked = 0;
   int         resets_done = 0;
   int         void_transfers = 0;
-  int         freed_above = 0;
+  int         released_above = 0;
   bit [7:0]   statuses_seen = '0;
 
   bit         noise = 1'b0;
@@ -372,7 +372,7 @@ module lpm_tb;
       item.packet = packet;
       item.expected = model.apply(packet);
       item.slots = model.last_slots;
-      freed_above += model.last_freed_above;
+      released_above += model.last_released_above;
       item.isolated = configs.size() == 0;
       item.low_count = 0;
       item.last_low = 0;
@@ -2235,7 +2235,7 @@ module lpm_tb;
     task returned_buckets(bit [7:0] vrf, int level2_base, int level3_base, bit siblings, int count);
       route_t own [$];
       int splits_before = splits;
-      int freed_before = freed_above;
+      int freed_before = released_above;
       int free_before = model.free_count();
       int shared = 0;
       int holding = 0;
@@ -2282,7 +2282,7 @@ module lpm_tb;
                                                    b, model.occupancy(b)));
         end
       note($sformatf("every route deleted: %0d buckets free, %0d freed above a freed bucket, %0d shared ones kept, %0d of them hold entries",
-                     model.free_count(), freed_above - freed_before, shared, holding));
+                     model.free_count(), released_above - freed_before, shared, holding));
       if (!siblings) intent(model.free_count() == free_before, "every bucket back on the free list");
       for (int i = 0; i < 64; i++) look(vrf, trie_key(vrf, $urandom_range(2)));
       foreach (own[i]) look(vrf, own[i].key);
@@ -2340,7 +2340,7 @@ module lpm_tb;
 
       // delete it through A0
       delete_route(vrf, key_at(0, 0, 52'(rand64())), 0);
-      intent(model.last_freed && model.last_freed_above == 2 && model.free_count() == free_before,
+      intent(model.last_freed && model.last_released_above == 2 && model.free_count() == free_before,
              "delete frees the level-three, level-two and root buckets");
       expect_slots(5, "delete that frees three buckets");
       delete_route(vrf, key_at(0, 9, 52'(rand64())), 0);
