@@ -2229,16 +2229,17 @@ module lpm_tb;
       background = 25;
     endtask
 
-    // Fill one VRF until splits have run, then delete every route the way the control plane does.
-    // With siblings, merges share buckets, and a bucket that deletes empty while it is shared stays
-    // allocated. Every other bucket must come back.
+    // Fill one VRF until splits have run, then delete every route the way the control plane does and
+    // release the buckets that other rows still point at. Every bucket must come back.
     task returned_buckets(bit [7:0] vrf, int level2_base, int level3_base, bit siblings, int count);
       route_t own [$];
+      int nothing [$];
       int splits_before = splits;
-      int freed_before = released_above;
+      int released_before = released_above;
       int free_before = model.free_count();
-      int shared = 0;
+      int allocated = 0;
       int holding = 0;
+      int sent;
       bit [63:0] bitmap = siblings ? bit64(0) | bit64(2) | bit64(5) : bit64(0);
       bit [63:0] middle = siblings ? bit64(0) | bit64(3) | bit64(4) : bit64(0);
       int rows = $countones(bitmap);
@@ -2276,18 +2277,83 @@ module lpm_tb;
       end
       for (int b = 0; b < BUCKETS; b++)
         if (model.node_count[b] > 0) begin
-          if (model.node_count[b] > 1) shared++;
+          allocated++;
           if (model.occupancy(b) > 0) holding++;
-          intent(model.node_count[b] > 1, $sformatf("bucket %0d with one node and %0d entries stays allocated",
-                                                   b, model.occupancy(b)));
         end
-      note($sformatf("every route deleted: %0d buckets free, %0d freed above a freed bucket, %0d shared ones kept, %0d of them hold entries",
-                     model.free_count(), released_above - freed_before, shared, holding));
-      if (!siblings) intent(model.free_count() == free_before, "every bucket back on the free list");
+      note($sformatf("every route deleted: %0d buckets released above a released bucket, %0d still allocated, %0d of them hold dead copies",
+                     released_above - released_before, allocated, holding));
+
+      // release what other rows still point at
+      release_buckets(vrf, 1, nothing, sent);
+      note($sformatf("%0d releases, %0d buckets free", sent, model.free_count()));
+      intent(model.free_count() == free_before, "every bucket back on the free list");
       for (int i = 0; i < 64; i++) look(vrf, trie_key(vrf, $urandom_range(2)));
       foreach (own[i]) look(vrf, own[i].key);
       settle();
       count_free(model.free_count());
+    endtask
+
+    // For each row of the given VRFs that owns a bucket on some key's path, one such key
+    function automatic void owner_keys(int first_vrf, int vrf_count, ref bit [71:0] found [int]);
+      found.delete();
+      for (int vrf = first_vrf; vrf < first_vrf + vrf_count; vrf++) begin
+        node_t root = model.node_now(0, vrf);
+        for (int first = 0; first < 64; first++) begin
+          int seconds = 1;
+          if (root.bitmap[first]) begin
+            node_t middle = model.node_now(1, (int'(root.child_base) + count_below(root.bitmap, 6'(first))) % LEVEL2_ROWS);
+            if (middle.bitmap != 64'd0) seconds = 64;
+          end
+          for (int second = 0; second < seconds; second++) begin
+            bit [63:0] key = key_at(first, second, 52'(rand64()));
+            path_t path = model.walk(8'(vrf), key, model.serial);
+            if (path.owned) begin
+              int name = int'(path.owner) * 1024 + int'(path.row[path.owner]);
+              if (!found.exists(name)) found[name] = {8'(vrf), key};
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Release every bucket that a row of the given VRFs, or one of the spare rows, still points at.
+    // Each row that some key reaches is released by a DELETE through that key, the deepest rows first,
+    // so that their releases take the dead covering copies out of the buckets above before those are
+    // released. The spare rows (level times 1024 plus row) are released with NODE_WRITE and new_node.
+    task release_buckets(int first_vrf, int vrf_count, int spare [$], output int sent);
+      sent = 0;
+      for (int round = 0; round < 8; round++) begin
+        bit [71:0] found [int];
+        int names [$];
+        int released = 0;
+        quiet();
+        owner_keys(first_vrf, vrf_count, found);
+        for (int level = 2; level >= 0; level--)
+          foreach (found[name]) if (name / 1024 == level) names.push_back(name);
+        foreach (names[i]) begin
+          bit [71:0] target = found[names[i]];
+          int level = names[i] / 1024;
+          path_t path;
+          quiet();
+          path = model.walk(target[71:64], target[63:0], model.serial);
+          if (!path.owned || int'(path.owner) != level || int'(path.row[level]) != names[i] % 1024) continue;
+          alone(delete_packet(target[71:64], target[63:0], 64));
+          sent++;
+          intent(model.last_released, $sformatf("release of level %0d row %0d: model gave %s", level,
+                                                names[i] % 1024, response_text(last_expected)));
+          if (model.last_released) released++;
+        end
+        if (released == 0) break;
+      end
+
+      // release the spare rows
+      foreach (spare[i]) begin
+        node_t node = model.node_now(spare[i] / 1024, spare[i] % 1024);
+        if (!node.bucket_valid) continue;
+        node_write(spare[i] / 1024, spare[i] % 1024, 1'b1, node.bitmap, int'(node.child_base), int'(node.default_hop),
+                   node.default_valid);
+        sent++;
+      end
     endtask
 
     // A /0 route is copied by two splits into a level-two and a level-three bucket. Once every other
