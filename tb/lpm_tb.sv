@@ -2293,6 +2293,14 @@ module lpm_tb;
       count_free(model.free_count());
     endtask
 
+    function automatic string bucket_text(int bucket);
+      string text = "";
+      for (int i = 0; i < PREFIXES; i++)
+        if (occupied(model.buckets[bucket][i]))
+          text = {text, $sformatf(" [%0d] %016h/%0d", i, model.buckets[bucket][i].value, model.buckets[bucket][i].length)};
+      return text;
+    endfunction
+
     // For each row of the given VRFs that owns a bucket on some key's path, one such key
     function automatic void owner_keys(int first_vrf, int vrf_count, ref bit [71:0] found [int]);
       found.delete();
@@ -2339,8 +2347,9 @@ module lpm_tb;
           if (!path.owned || int'(path.owner) != level || int'(path.row[level]) != names[i] % 1024) continue;
           alone(delete_packet(target[71:64], target[63:0], 64));
           sent++;
-          intent(model.last_released, $sformatf("release of level %0d row %0d: model gave %s", level,
-                                                names[i] % 1024, response_text(last_expected)));
+          intent(model.last_released, $sformatf("release of level %0d row %0d: model gave %s, bucket holds%s", level,
+                                                names[i] % 1024, response_text(last_expected),
+                                                bucket_text(int'(last_expected[41:34]))));
           if (model.last_released) released++;
         end
         if (released == 0) break;
@@ -2486,6 +2495,196 @@ module lpm_tb;
       settle();
     endtask
 
+    // M3, case two: X (root bit 3) owns a bucket B from a split, and NODE_COPY shares B with Y (bit 4)
+    // and a spare level-two row. The last DELETE of B's routes leaves B with X and the spare row while
+    // the root bucket above keeps its routes. The spare row is released by NODE_WRITE, X by DELETE,
+    // and the next first route takes B.
+    task copied_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base, int spare_row);
+      bit [63:0] keys_x [$];
+      bit [63:0] keys_y [$];
+      bit [63:0] beside [$];
+      bit [63:0] key;
+      int bucket;
+      int root_bucket;
+
+      // split the full root bucket at X
+      put(write_packet(0, vrf, 1'b1, bit64(3) | bit64(4) | bit64(12), level2_base, 4105, 1'b1));
+      for (int row = 0; row < 3; row++) put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+      filled.delete();
+      fill(vrf, 3, -1, 12);
+      keys_x = filled;
+      filled.delete();
+      fill_root(vrf, 20, 63, PREFIXES - 12);
+      beside = filled;
+      root_bucket = model.bucket_of(vrf, beside[0]);
+      key = fresh_key(3, 0);
+      insert(vrf, key, 24, 2600);
+      expect_split(1, "X gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      keys_x.push_back(key);
+
+      // share B with Y and the spare row
+      node_copy(1, level2_base, level2_base + 1);
+      node_copy(1, level2_base, spare_row);
+      intent(model.node_count[bucket] == 3, "three rows share B");
+      filled.delete();
+      fill(vrf, 4, -1, 3);
+      keys_y = filled;
+      intent(model.bucket_of(vrf, keys_y[0]) == bucket, "routes through Y go to B");
+      look_around(vrf, keys_x);
+      look_around(vrf, keys_y);
+
+      // empty B, last through Y
+      foreach (keys_x[i]) delete_route(vrf, keys_x[i], 24);
+      foreach (keys_y[i]) delete_route(vrf, keys_y[i], 24);
+      expect_status(ST_SHARED, 0, 0, "last route of a bucket that three rows share");
+      expect_bucket(bucket, 0, "SHARED names B");
+      expect_slots(3, "SHARED with the route in B and a bucket above");
+      intent(model.node_count[bucket] == 2 && model.node_count[root_bucket] == 1 &&
+             model.occupancy(root_bucket) == PREFIXES - 12, "X and the spare row keep B, the root bucket keeps its routes");
+      look_around(vrf, beside);
+      look_around(vrf, keys_x);
+      look_around(vrf, keys_y);
+
+      // release the spare row, then X
+      node_write(1, spare_row, 1'b1, 64'd0, 0);
+      intent(model.node_count[bucket] == 1, "the spare row lets go of B");
+      delete_route(vrf, keys_y[0], 24);
+      expect_status(ST_NOT_FOUND, 0, 0, "Y reads the root bucket");
+      delete_route(vrf, fresh_key(3, 1), 24);
+      expect_status(ST_OK, 0, 0, "release through X");
+      expect_bucket(bucket, 0, "release through X names B");
+      expect_slots(2, "release without the route, bucket above");
+      intent(model.last_freed && model.free_list[0] == bucket, "B freed");
+      look_around(vrf, keys_x);
+      look_around(vrf, beside);
+
+      // B is the next bucket taken
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2601);
+      expect_bucket(bucket, 1, "first route after the release takes B");
+    endtask
+
+    // M3, case two again, with a bucket that a merge shares. The last DELETE answers SHARED, and the
+    // release through the other row frees the bucket.
+    task merged_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
+      int bucket;
+      int other;
+
+      merge_pair(vrf, level2_base);
+      bucket = model.bucket_of(vrf, key_at(5, 0, 0));
+      intent(model.node_count[bucket] == 2, "siblings at bits 4 and 5 share a bucket");
+
+      // empty the merged bucket
+      shrink(vrf, bucket, 0, 1'b1);
+      expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
+      expect_slots(3, "SHARED with the route in the bucket and a bucket above");
+      other = model.bucket_of(vrf, key_at(4, 0, 0)) == bucket ? 4 : 5;
+      for (int bit_index = 4; bit_index < 6; bit_index++)
+        for (int i = 0; i < 4; i++) look(vrf, key_at(bit_index, $urandom_range(63), 52'(rand64())));
+      settle();
+
+      // release through the other sibling
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      expect_status(ST_OK, 0, 0, "release through the other sibling");
+      intent(model.last_freed && model.free_list[0] == bucket, "merged bucket freed");
+      for (int bit_index = 4; bit_index < 6; bit_index++)
+        for (int i = 0; i < 4; i++) look(vrf, key_at(bit_index, $urandom_range(63), 52'(rand64())));
+      settle();
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2602);
+      expect_bucket(bucket, 1, "first route after the release takes the merged bucket");
+    endtask
+
+    // M3, case three: X (root bit 4) and Y (bit 5) get buckets by splits of the root bucket A, and A
+    // keeps its copy of a /5 route R that covers both. Once X's and Y's buckets merge, no key reads
+    // A's copy. After R and the routes beside are deleted, A holds that copy alone. The DELETE that
+    // empties the merged bucket takes it out and frees A, and the release through the other row frees
+    // the merged bucket. The next two first routes take the two buckets.
+    task covered_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
+      bit [63:0] covering = key_at(4, 0, 0) & prefix_mask(5);
+      bit [63:0] keys4 [$];
+      bit [63:0] keys5 [$];
+      bit [63:0] beside [$];
+      bit [63:0] spare;
+      int root_bucket;
+      int shared;
+      int other;
+
+      // R and the full root bucket
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base, 4109, 1'b1));
+      put(write_packet(1, level2_base, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_base + 1, 1'b1, 64'd0, 0));
+      quiet();
+      insert(vrf, key_at(4, 7, 52'(rand64())), 5, 2700);
+      root_bucket = int'(last_expected[41:34]);
+      filled.delete();
+      fill(vrf, 4, -1, SIBLING_ROUTES);
+      keys4 = filled;
+      filled.delete();
+      fill(vrf, 5, -1, SIBLING_ROUTES);
+      keys5 = filled;
+      filled.delete();
+      fill_root(vrf, 16, 63, PREFIXES - 1 - 2 * SIBLING_ROUTES);
+      foreach (filled[i]) beside.push_back(filled[i]);
+
+      // split at X, refill, split at Y
+      spare = fresh_key(4, 9);
+      insert(vrf, spare, 24, 2701);
+      expect_split(1, "X gets a bucket");
+      keys4.push_back(spare);
+      filled.delete();
+      fill_root(vrf, 16, 63, SIBLING_ROUTES);
+      foreach (filled[i]) beside.push_back(filled[i]);
+      spare = fresh_key(5, 9);
+      insert(vrf, spare, 24, 2702);
+      expect_split(1, "Y gets a bucket");
+      shared = int'(last_expected[41:34]);
+      keys5.push_back(spare);
+      intent(model.holds(root_bucket, covering, 5), "A keeps its copy of R");
+
+      // merge X's bucket into Y's
+      for (int i = SIBLING_ROUTES; i > SIBLING_ROUTES - 5; i--) delete_route(vrf, keys4[i], 24);
+      expect_merge_tried(1'b0, "partner above a quarter");
+      for (int i = 0; i < 5; i++) delete_route(vrf, keys5[i], 24);
+      expect_merge_tried(1'b1, "merge of X's and Y's buckets");
+      intent(model.node_count[shared] == 2, "X and Y share a bucket");
+
+      // delete R and the routes beside, which leaves the dead copy alone in A
+      delete_route(vrf, key_at(5, 40, 52'(rand64())), 5);
+      expect_status(ST_OK, 0, 0, "delete of R through the merged bucket");
+      foreach (beside[i]) delete_route(vrf, beside[i], 24);
+      intent(model.occupancy(root_bucket) == 1 && model.holds(root_bucket, covering, 5), "A holds R's dead copy alone");
+      for (int bit_index = 0; bit_index < 64; bit_index += 3) look(vrf, key_at(bit_index, 7, 52'(rand64())));
+      look(vrf, key_at(4, 7, 52'(rand64())));
+      look(vrf, key_at(5, 7, 52'(rand64())));
+      settle();
+
+      // empty the merged bucket, which frees A
+      shrink(vrf, shared, 0, 1'b1);
+      expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
+      expect_bucket(shared, 0, "SHARED names the merged bucket");
+      expect_slots(4, "SHARED with the route in the bucket, and A freed");
+      intent(model.last_released_above == 1 && model.free_list[0] == root_bucket, "A freed by the clean");
+      for (int bit_index = 0; bit_index < 64; bit_index += 3) look(vrf, key_at(bit_index, 7, 52'(rand64())));
+      settle();
+
+      // release through the other row
+      other = model.bucket_of(vrf, key_at(4, 0, 0)) == shared ? 4 : 5;
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      expect_status(ST_OK, 0, 0, "release through the other row");
+      expect_slots(1, "release without the route, no bucket above");
+      intent(model.free_list[0] == shared && model.free_list[1] == root_bucket, "both buckets free");
+      look(vrf, key_at(4, 7, 52'(rand64())));
+      look(vrf, key_at(5, 7, 52'(rand64())));
+      settle();
+
+      // the next first routes take them
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2703);
+      expect_bucket(shared, 1, "first route takes the merged bucket");
+      insert(fresh_vrf + 1, fresh_key(9, 9), 24, 2704);
+      expect_bucket(root_bucket, 1, "next first route takes A");
+    endtask
+
     task run_models();
       bit [127:0] nothing [$];
       background = 25;
@@ -2505,6 +2704,13 @@ module lpm_tb;
 
       note("M2: the merge read takes the partner's own bucket, not its child's");
       partner_child(104, 70, 110);
+
+      note("M3, case two: a bucket that NODE_COPY shares, emptied and released");
+      copied_release(105, 106, 80, 90);
+      note("M3, case two: a merged bucket, emptied and released");
+      merged_release(107, 108, 100);
+      note("M3, case three: a covering copy above two rows that share a bucket");
+      covered_release(109, 110, 112);
     endtask
 
     // Longest-match sweep
