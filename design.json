@@ -63,7 +63,8 @@
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=churn"
     ]
   },
   "spec": "doc/interface.rst",

@@ -119,9 +119,10 @@ module lpm_tb;
   int         background = 0;
   bit [71:0]  probes [$];
 
-  // Last configuration packet transferred
+  // Last configuration packet transferred, and the last status seen at the ports
   bit [47:0]  last_expected;
   int         last_slots;
+  bit [47:0]  last_seen;
 
   // Figures and counts
   int         latency_max = 0;
@@ -142,9 +143,15 @@ module lpm_tb;
   bit [15:0]  tag_counter = 16'h0100;
   int         unique_counter = 0;
 
+  // A run that goes on after failures prints only the first ones.
+  localparam int SHOWN_FAILURES = 20;
+
   function automatic void fail(string message);
-    $display("BENCH FAIL %s edge %0d: %s", test_name, edge_num, message);
     failures++;
+    if (failures <= SHOWN_FAILURES)
+      $display("BENCH FAIL %s edge %0d: %s", test_name, edge_num, message);
+    else if (failures == SHOWN_FAILURES + 1)
+      $display("lpm_tb: %s: further failures are counted but not shown", test_name);
     if (failures >= fail_limit) begin
       $error("lpm_tb: %s failed", test_name);
       $finish;
@@ -234,6 +241,7 @@ module lpm_tb;
     if (data[42]) merges++;
     statuses_seen[data[46:44]] = 1'b1;
     statuses_checked++;
+    last_seen = data;
     retired++;
     model.retire(retired);
     if (seen_state.num() > 512) begin
@@ -2955,6 +2963,244 @@ module lpm_tb;
       random_traffic(6000, 0, 2, 12, 36);
     endtask
 
+    // Churn
+
+    // Build a trie in each churn VRF: four level-two rows per root, of which the last has no children
+    // and the others three level-three rows each.
+    task build_churn(int vrf_count, ref int middle_rows [$], ref int leaf_rows [$]);
+      int leaf_next = 0;
+      middle_rows.delete();
+      leaf_rows.delete();
+      for (int vrf = 0; vrf < vrf_count; vrf++) begin
+        put(write_packet(0, vrf, 1'b1, random_bits(4), 4 * vrf, 4000 + vrf, vrf % 2 == 0));
+        for (int i = 0; i < 4; i++) begin
+          if (i < 3) begin
+            put(write_packet(1, 4 * vrf + i, 1'b1, random_bits(3), leaf_next));
+            for (int j = 0; j < 3; j++) begin
+              put(write_packet(2, leaf_next, 1'b1, 64'd0, 0));
+              leaf_rows.push_back(leaf_next);
+              leaf_next++;
+            end
+          end else begin
+            put(write_packet(1, 4 * vrf + i, 1'b1, 64'd0, 0));
+            middle_rows.push_back(4 * vrf + i);
+          end
+        end
+        drain();
+      end
+      quiet();
+    endtask
+
+    // A key that reaches a row of the churn tries, or 0 with found clear
+    function automatic bit [71:0] churn_key(int vrf_count, int level, int row, output bit found);
+      found = 1'b0;
+      for (int vrf = 0; vrf < vrf_count; vrf++) begin
+        node_t root = model.node_now(0, vrf);
+        for (int first = 0; first < 64; first++)
+          if (root.bitmap[first]) begin
+            int middle_row = (int'(root.child_base) + count_below(root.bitmap, 6'(first))) % LEVEL2_ROWS;
+            node_t middle = model.node_now(1, middle_row);
+            if (level == 1 && middle_row == row) begin
+              found = 1'b1;
+              return {8'(vrf), key_at(first, free_second(8'(vrf), first), 52'(rand64()))};
+            end
+            if (level == 2)
+              for (int second = 0; second < 64; second++)
+                if (middle.bitmap[second] &&
+                    (int'(middle.child_base) + count_below(middle.bitmap, 6'(second))) % LEVEL3_ROWS == row) begin
+                  found = 1'b1;
+                  return {8'(vrf), key_at(first, second, 52'(rand64()))};
+                end
+          end
+      end
+      return '0;
+    endfunction
+
+    // Share a bucket by NODE_COPY as the interface allows: the source has no children and a bucket,
+    // and the target has no bucket. A target in the tries must read no route that lies under it or
+    // covers it, so a spare row is taken when the chosen one does. Returns the spare row taken as
+    // level times 1024 plus row, or -1.
+    task churn_copy(int vrf_count, int middle_rows [$], int leaf_rows [$], int spare_middle, int spare_leaf,
+                    output int spare);
+      int level = $urandom_range(3) == 0 ? 1 : 2;
+      int source = -1;
+      int target;
+      node_t node;
+      spare = -1;
+      drain();
+
+      // pick a source with a bucket
+      for (int tries = 0; tries < 16 && source < 0; tries++) begin
+        int row = level == 1 ? middle_rows[$urandom_range(middle_rows.size() - 1)] :
+                               leaf_rows[$urandom_range(leaf_rows.size() - 1)];
+        node = model.node_now(level, row);
+        if (node.bucket_valid) source = row;
+      end
+      if (source < 0) return;
+
+      // pick a target without one
+      target = level == 1 ? middle_rows[$urandom_range(middle_rows.size() - 1)] :
+                            leaf_rows[$urandom_range(leaf_rows.size() - 1)];
+      node = model.node_now(level, target);
+      if (target == source || node.bucket_valid || $urandom_range(3) == 0) begin
+        target = -1;
+      end else begin
+        bit found;
+        bit [71:0] name = churn_key(vrf_count, level, target, found);
+        int bucket = found ? model.bucket_of(name[71:64], name[63:0]) : -1;
+        if (!found) target = -1;
+        else if (bucket >= 0)
+          for (int i = 0; i < PREFIXES; i++)
+            if (entry_under(model.buckets[bucket][i], name[63:0], level) ||
+                entry_covers(model.buckets[bucket][i], name[63:0], level)) target = -1;
+      end
+      if (target < 0) begin
+        target = level == 1 ? spare_middle + $urandom_range(15) : spare_leaf + $urandom_range(31);
+        node = model.node_now(level, target);
+        if (node.bucket_valid) return;
+        spare = level * 1024 + target;
+      end
+      put(copy_packet(level, source, target));
+    endtask
+
+    // Install or remove one route of the churn. Short routes go to every bucket that their keys read.
+    task churn_route(bit [2:0] opcode, route_t route, output bit done);
+      if (route.length < 12) begin
+        route_everywhere(opcode, route.vrf, route.key, route.length, $urandom_range(16383), done);
+        if (opcode == OP_INSERT && !done) route_everywhere(OP_DELETE, route.vrf, route.key, route.length, 0, done);
+        return;
+      end
+      if (opcode == OP_INSERT) put(insert_packet(route.vrf, route.key, route.length, $urandom_range(16383)));
+      else put(delete_packet(route.vrf, route.key, route.length));
+      drain();
+      done = last_expected[46:44] == ST_OK || last_expected[46:44] == ST_REPLACED;
+    endtask
+
+    // Count the free buckets through the ports. First routes in VRFs that the churn never touched each
+    // take a bucket, then splits in a probe trie on level-two rows that it never used each take one,
+    // up to the first NO_BUCKET. The probe root's bucket is filled with routes beside its 56 nodes, so
+    // that a route under each node splits it at that node.
+    task probe_free(int first_vrf, int level2_base, output int count);
+      bit [63:0] bitmap = ~64'hff;
+      bit ended = 1'b0;
+      count = 0;
+      background = 10;
+      put(write_packet(0, first_vrf, 1'b1, bitmap, level2_base));
+      for (int row = 0; row < 56; row++) put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // first routes
+      for (int vrf = first_vrf; vrf < 256 && !ended; vrf++) begin
+        alone(insert_packet(8'(vrf), key_at(vrf == first_vrf ? 0 : 9, 9, 52'(vrf)), 24, vrf));
+        if (last_seen[46:44] == ST_OK && !last_seen[43]) count++;
+        else ended = 1'b1;
+        if (vrf == first_vrf && !ended) begin
+          filled.delete();
+          fill_root(8'(vrf), 0, 7, PREFIXES - 1);
+        end
+      end
+
+      // splits in the probe root's bucket
+      for (int node_bit = 8; node_bit < 64 && !ended; node_bit++) begin
+        alone(insert_packet(8'(first_vrf), fresh_key(node_bit, 0), 24, node_bit));
+        if (last_seen[46:44] == ST_OK && last_seen[43]) count++;
+        else ended = 1'b1;
+      end
+      if (!ended) fail($sformatf("the probe took %0d buckets and found no NO_BUCKET", count));
+      else if (last_seen[46:44] != ST_NO_BUCKET)
+        fail($sformatf("the probe stopped at %s", response_text(last_seen)));
+    endtask
+
+    task run_churn();
+      int vrf_count = 32;
+      int spare_middle = 160;
+      int spare_leaf = 448;
+      int waves [4] = '{16 * PREFIXES, 4 * PREFIXES, 16 * PREFIXES, 0};
+      int middle_rows [$];
+      int leaf_rows [$];
+      int spare [$];
+      route_t own [$];
+      bit installed [bit [78:0]];
+      int splits_before;
+      int merges_before;
+      int shared_seen = 0;
+      int sent;
+      int free_ports;
+
+      // Continue after failures, so that the count of free buckets is always printed.
+      if (fail_limit < 1000000) fail_limit = 1000000;
+      background = 20;
+
+      note($sformatf("tries in VRFs 0 to %0d", vrf_count - 1));
+      build_churn(vrf_count, middle_rows, leaf_rows);
+
+      // waves of inserts and deletes towards each route count
+      splits_before = splits;
+      merges_before = merges;
+      foreach (waves[wave]) begin
+        int steps = 0;
+        while ((wave % 2 == 0 ? own.size() < waves[wave] : own.size() > waves[wave]) && steps < 200 * PREFIXES) begin
+          int choice = $urandom_range(99);
+          bit grow = wave % 2 == 0;
+          route_t route;
+          bit done;
+          steps++;
+          if (wave < 3 && choice < 3) begin
+            int taken;
+            churn_copy(vrf_count, middle_rows, leaf_rows, spare_middle, spare_leaf, taken);
+            if (taken >= 0) spare.push_back(taken);
+          end else if (wave < 3 && choice < 5) begin
+            bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+            put(delete_packet(vrf, trie_key(vrf, $urandom_range(2)), $urandom_range(64)));
+          end else if (own.size() > 0 && (wave == 3 || choice < (grow ? 30 : 75))) begin
+            int index = $urandom_range(own.size() - 1);
+            route = own[index];
+            own.delete(index);
+            installed.delete({route.vrf, route.key & prefix_mask(route.length), 7'(route.length)});
+            churn_route(OP_DELETE, route, done);
+          end else if (wave < 3) begin
+            int kind = $urandom_range(99) < 55 ? 0 : $urandom_range(2, 1);
+            int pick = $urandom_range(99);
+            route.vrf = 8'($urandom_range(3) == 0 ? $urandom_range(vrf_count - 1) : $urandom_range(7));
+            route.key = trie_key(route.vrf, kind);
+            if (pick < 6) route.length = $urandom_range(kind == 0 ? 11 : 5, kind == 2 ? 0 : 1);
+            else if (pick < 12) route.length = $urandom_range(64, 33);
+            else route.length = $urandom_range(32, kind == 2 ? 6 : 12);
+            remember(route.vrf, route.key);
+            churn_route(OP_INSERT, route, done);
+            if (done && !installed.exists({route.vrf, route.key & prefix_mask(route.length), 7'(route.length)})) begin
+              installed[{route.vrf, route.key & prefix_mask(route.length), 7'(route.length)}] = 1'b1;
+              own.push_back(route);
+            end
+          end
+          if (last_expected[46:44] == ST_SHARED) shared_seen++;
+          if ($urandom_range(3) == 0) put(route_lookup());
+          if (offers.size() > 6) drain();
+        end
+        quiet();
+        note($sformatf("wave %0d: %0d routes, %0d buckets free, %0d splits and %0d merges so far, %0d SHARED",
+                       wave, own.size(), model.free_count(), splits - splits_before, merges - merges_before,
+                       shared_seen));
+      end
+      intent(splits - splits_before > 0 && merges - merges_before > 0, "splits and merges ran");
+
+      // release what other rows still point at
+      release_buckets(0, vrf_count, spare, sent);
+      note($sformatf("%0d releases after every route was deleted, %0d buckets free in the model", sent,
+                     model.free_count()));
+      intent(model.free_count() == BUCKETS, "every bucket released");
+      for (int i = 0; i < 64; i++) begin
+        bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+        look(vrf, trie_key(vrf, $urandom_range(2)));
+      end
+      settle();
+
+      // count the free buckets at the ports
+      probe_free(vrf_count, 192, free_ports);
+      $display("lpm_tb: churn: %0d of %0d buckets free after every route was deleted", free_ports, BUCKETS);
+      if (free_ports != BUCKETS) fail($sformatf("%0d buckets leaked", BUCKETS - free_ports));
+    endtask
+
   endclass
 
   bench_runs runs = new();
@@ -3031,6 +3277,7 @@ module lpm_tb;
       end
       "random": runs.run_random();
       "sweep": runs.run_sweep();
+      "churn": runs.run_churn();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
