@@ -61,8 +61,7 @@
       "+test=bad",
       "+test=reset",
       "+test=review",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +seeds=2",
       "+test=sweep",
       "+test=churn"
     ]

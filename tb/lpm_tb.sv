@@ -47,6 +47,7 @@ module lpm_tb;
   // Run settings
   string  test_name = "workload";
   int     seed = 1;
+  int     seeds = 1;
   longint edge_limit = 250000;
   int     fail_limit = 1;
   longint trace_from = -1;
@@ -2948,6 +2949,28 @@ module lpm_tb;
 
     // Random traffic
 
+    // Start the next seed of a run as a run of its own would start, so that its stimulus is the same.
+    task restart(int value);
+      background = 0;
+      settle();
+      seed = value;
+      void'($urandom(seed));
+      probes.delete();
+      routes.delete();
+      filled.delete();
+      tag_counter = 16'h0100;
+      unique_counter = 0;
+      noise = 1'b0;
+      note($sformatf("seed %0d", seed));
+
+      // Drive the reset here rather than through apply_reset, whose write of rst_next Verilator did not
+      // carry into cycle() when it was called from this task.
+      rst_next = 1'b0;
+      repeat (8) cycle();
+      rst_next = 1'b1;
+      while (phase != RUNNING) cycle();
+    endtask
+
     task run_random();
       bit [127:0] nothing [$];
       noise = seed % 2 == 1;
@@ -3249,6 +3272,7 @@ module lpm_tb;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("seeds=%d", seeds)) ;
     if ($value$plusargs("fail_limit=%d", fail_limit)) ;
     if ($value$plusargs("edge_limit=%d", edge_limit)) ;
     if ($value$plusargs("trace_from=%d", trace_from)) ;
@@ -3275,7 +3299,11 @@ module lpm_tb;
         runs.run_review();
         runs.run_models();
       end
-      "random": runs.run_random();
+      "random":
+        for (int round = 0; round < seeds; round++) begin
+          if (round > 0) runs.restart(seed + 1);
+          runs.run_random();
+        end
       "sweep": runs.run_sweep();
       "churn": runs.run_churn();
       default: fail($sformatf("unknown test %s", test_name));
