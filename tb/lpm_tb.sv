@@ -3205,7 +3205,8 @@ module lpm_tb;
                        wave, own.size(), model.free_count(), splits - splits_before, merges - merges_before,
                        shared_seen));
       end
-      intent(splits - splits_before > 0 && merges - merges_before > 0, "splits and merges ran");
+      intent(splits - splits_before > 0 && merges - merges_before > 0 && shared_seen > 0,
+             "splits, merges and SHARED deletes ran");
 
       // release what other rows still point at
       release_buckets(0, vrf_count, spare, sent);
