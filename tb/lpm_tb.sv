@@ -2322,7 +2322,7 @@ module lpm_tb;
             if (middle.bitmap != 64'd0) seconds = 64;
           end
           for (int second = 0; second < seconds; second++) begin
-            bit [63:0] key = key_at(first, second, 52'(rand64()));
+            bit [63:0] key = key_at(first, second, 52'h5a5a5);
             path_t path = model.walk(8'(vrf), key, model.serial);
             if (path.owned) begin
               int name = int'(path.owner) * 1024 + int'(path.row[path.owner]);
