@@ -3197,7 +3197,15 @@ module lpm_tb;
             end
           end
           if (last_expected[46:44] == ST_SHARED) shared_seen++;
-          if ($urandom_range(3) == 0) put(route_lookup());
+
+          // look up a route of the churn, or a key of its tries
+          if (own.size() > 0 && $urandom_range(2) == 0) begin
+            route = own[$urandom_range(own.size() - 1)];
+            look(route.vrf, (route.key & prefix_mask(route.length)) | (rand64() & ~prefix_mask(route.length)));
+          end else if ($urandom_range(5) == 0) begin
+            bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+            look(vrf, trie_key(vrf, $urandom_range(2)));
+          end
           if (offers.size() > 6) drain();
         end
         quiet();
