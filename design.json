@@ -61,9 +61,9 @@
       "+test=bad",
       "+test=reset",
       "+test=review",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=sweep"
+      "+test=random +seed=1 +seeds=2",
+      "+test=sweep",
+      "+test=churn"
     ]
   },
   "spec": "doc/interface.rst",

@@ -47,6 +47,7 @@ module lpm_tb;
   // Run settings
   string  test_name = "workload";
   int     seed = 1;
+  int     seeds = 1;
   longint edge_limit = 250000;
   int     fail_limit = 1;
   longint trace_from = -1;
@@ -119,9 +120,10 @@ module lpm_tb;
   int         background = 0;
   bit [71:0]  probes [$];
 
-  // Last configuration packet transferred
+  // Last configuration packet transferred, and the last status seen at the ports
   bit [47:0]  last_expected;
   int         last_slots;
+  bit [47:0]  last_seen;
 
   // Figures and counts
   int         latency_max = 0;
@@ -135,16 +137,22 @@ module lpm_tb;
   int         isolated_checked = 0;
   int         resets_done = 0;
   int         void_transfers = 0;
-  int         freed_above = 0;
+  int         released_above = 0;
   bit [7:0]   statuses_seen = '0;
 
   bit         noise = 1'b0;
   bit [15:0]  tag_counter = 16'h0100;
   int         unique_counter = 0;
 
+  // A run that goes on after failures prints only the first ones.
+  localparam int SHOWN_FAILURES = 20;
+
   function automatic void fail(string message);
-    $display("BENCH FAIL %s edge %0d: %s", test_name, edge_num, message);
     failures++;
+    if (failures <= SHOWN_FAILURES)
+      $display("BENCH FAIL %s edge %0d: %s", test_name, edge_num, message);
+    else if (failures == SHOWN_FAILURES + 1)
+      $display("lpm_tb: %s: further failures are counted but not shown", test_name);
     if (failures >= fail_limit) begin
       $error("lpm_tb: %s failed", test_name);
       $finish;
@@ -234,6 +242,7 @@ module lpm_tb;
     if (data[42]) merges++;
     statuses_seen[data[46:44]] = 1'b1;
     statuses_checked++;
+    last_seen = data;
     retired++;
     model.retire(retired);
     if (seen_state.num() > 512) begin
@@ -372,7 +381,7 @@ module lpm_tb;
       item.packet = packet;
       item.expected = model.apply(packet);
       item.slots = model.last_slots;
-      freed_above += model.last_freed_above;
+      released_above += model.last_released_above;
       item.isolated = configs.size() == 0;
       item.low_count = 0;
       item.last_low = 0;
@@ -2229,16 +2238,17 @@ module lpm_tb;
       background = 25;
     endtask
 
-    // Fill one VRF until splits have run, then delete every route the way the control plane does.
-    // With siblings, merges share buckets, and a bucket that deletes empty while it is shared stays
-    // allocated. Every other bucket must come back.
+    // Fill one VRF until splits have run, then delete every route the way the control plane does and
+    // release the buckets that other rows still point at. Every bucket must come back.
     task returned_buckets(bit [7:0] vrf, int level2_base, int level3_base, bit siblings, int count);
       route_t own [$];
+      int nothing [$];
       int splits_before = splits;
-      int freed_before = freed_above;
+      int released_before = released_above;
       int free_before = model.free_count();
-      int shared = 0;
+      int allocated = 0;
       int holding = 0;
+      int sent;
       bit [63:0] bitmap = siblings ? bit64(0) | bit64(2) | bit64(5) : bit64(0);
       bit [63:0] middle = siblings ? bit64(0) | bit64(3) | bit64(4) : bit64(0);
       int rows = $countones(bitmap);
@@ -2276,18 +2286,92 @@ module lpm_tb;
       end
       for (int b = 0; b < BUCKETS; b++)
         if (model.node_count[b] > 0) begin
-          if (model.node_count[b] > 1) shared++;
+          allocated++;
           if (model.occupancy(b) > 0) holding++;
-          intent(model.node_count[b] > 1, $sformatf("bucket %0d with one node and %0d entries stays allocated",
-                                                   b, model.occupancy(b)));
         end
-      note($sformatf("every route deleted: %0d buckets free, %0d freed above a freed bucket, %0d shared ones kept, %0d of them hold entries",
-                     model.free_count(), freed_above - freed_before, shared, holding));
-      if (!siblings) intent(model.free_count() == free_before, "every bucket back on the free list");
+      note($sformatf("every route deleted: %0d buckets released above a released bucket, %0d still allocated, %0d of them hold dead copies",
+                     released_above - released_before, allocated, holding));
+
+      // release what other rows still point at
+      release_buckets(vrf, 1, nothing, sent);
+      note($sformatf("%0d releases, %0d buckets free", sent, model.free_count()));
+      intent(model.free_count() == free_before, "every bucket back on the free list");
       for (int i = 0; i < 64; i++) look(vrf, trie_key(vrf, $urandom_range(2)));
       foreach (own[i]) look(vrf, own[i].key);
       settle();
       count_free(model.free_count());
+    endtask
+
+    function automatic string bucket_text(int bucket);
+      string text = "";
+      for (int i = 0; i < PREFIXES; i++)
+        if (occupied(model.buckets[bucket][i]))
+          text = {text, $sformatf(" [%0d] %016h/%0d", i, model.buckets[bucket][i].value, model.buckets[bucket][i].length)};
+      return text;
+    endfunction
+
+    // For each row of the given VRFs that owns a bucket on some key's path, one such key
+    function automatic void owner_keys(int first_vrf, int vrf_count, ref bit [71:0] found [int]);
+      found.delete();
+      for (int vrf = first_vrf; vrf < first_vrf + vrf_count; vrf++) begin
+        node_t root = model.node_now(0, vrf);
+        for (int first = 0; first < 64; first++) begin
+          int seconds = 1;
+          if (root.bitmap[first]) begin
+            node_t middle = model.node_now(1, (int'(root.child_base) + count_below(root.bitmap, 6'(first))) % LEVEL2_ROWS);
+            if (middle.bitmap != 64'd0) seconds = 64;
+          end
+          for (int second = 0; second < seconds; second++) begin
+            bit [63:0] key = key_at(first, second, 52'h5a5a5);
+            path_t path = model.walk(8'(vrf), key, model.serial);
+            if (path.owned) begin
+              int name = int'(path.owner) * 1024 + int'(path.row[path.owner]);
+              if (!found.exists(name)) found[name] = {8'(vrf), key};
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Release every bucket that a row of the given VRFs, or one of the spare rows, still points at.
+    // Each row that some key reaches is released by a DELETE through that key, the deepest rows first,
+    // so that their releases take the dead covering copies out of the buckets above before those are
+    // released. The spare rows (level times 1024 plus row) are released with NODE_WRITE and new_node.
+    task release_buckets(int first_vrf, int vrf_count, int spare [$], output int sent);
+      sent = 0;
+      for (int round = 0; round < 8; round++) begin
+        bit [71:0] found [int];
+        int names [$];
+        int released = 0;
+        quiet();
+        owner_keys(first_vrf, vrf_count, found);
+        for (int level = 2; level >= 0; level--)
+          foreach (found[name]) if (name / 1024 == level) names.push_back(name);
+        foreach (names[i]) begin
+          bit [71:0] target = found[names[i]];
+          int level = names[i] / 1024;
+          path_t path;
+          quiet();
+          path = model.walk(target[71:64], target[63:0], model.serial);
+          if (!path.owned || int'(path.owner) != level || int'(path.row[level]) != names[i] % 1024) continue;
+          alone(delete_packet(target[71:64], target[63:0], 64));
+          sent++;
+          intent(model.last_released, $sformatf("release of level %0d row %0d: model gave %s, bucket holds%s", level,
+                                                names[i] % 1024, response_text(last_expected),
+                                                bucket_text(int'(last_expected[41:34]))));
+          if (model.last_released) released++;
+        end
+        if (released == 0) break;
+      end
+
+      // release the spare rows
+      foreach (spare[i]) begin
+        node_t node = model.node_now(spare[i] / 1024, spare[i] % 1024);
+        if (!node.bucket_valid) continue;
+        node_write(spare[i] / 1024, spare[i] % 1024, 1'b1, node.bitmap, int'(node.child_base), int'(node.default_hop),
+                   node.default_valid);
+        sent++;
+      end
     endtask
 
     // A /0 route is copied by two splits into a level-two and a level-three bucket. Once every other
@@ -2340,7 +2424,7 @@ module lpm_tb;
 
       // delete it through A0
       delete_route(vrf, key_at(0, 0, 52'(rand64())), 0);
-      intent(model.last_freed && model.last_freed_above == 2 && model.free_count() == free_before,
+      intent(model.last_freed && model.last_released_above == 2 && model.free_count() == free_before,
              "delete frees the level-three, level-two and root buckets");
       expect_slots(5, "delete that frees three buckets");
       delete_route(vrf, key_at(0, 9, 52'(rand64())), 0);
@@ -2420,6 +2504,196 @@ module lpm_tb;
       settle();
     endtask
 
+    // M3, case two: X (root bit 3) owns a bucket B from a split, and NODE_COPY shares B with Y (bit 4)
+    // and a spare level-two row. The last DELETE of B's routes leaves B with X and the spare row while
+    // the root bucket above keeps its routes. The spare row is released by NODE_WRITE, X by DELETE,
+    // and the next first route takes B.
+    task copied_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base, int spare_row);
+      bit [63:0] keys_x [$];
+      bit [63:0] keys_y [$];
+      bit [63:0] beside [$];
+      bit [63:0] key;
+      int bucket;
+      int root_bucket;
+
+      // split the full root bucket at X
+      put(write_packet(0, vrf, 1'b1, bit64(3) | bit64(4) | bit64(12), level2_base, 4105, 1'b1));
+      for (int row = 0; row < 3; row++) put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+      filled.delete();
+      fill(vrf, 3, -1, 12);
+      keys_x = filled;
+      filled.delete();
+      fill_root(vrf, 20, 63, PREFIXES - 12);
+      beside = filled;
+      root_bucket = model.bucket_of(vrf, beside[0]);
+      key = fresh_key(3, 0);
+      insert(vrf, key, 24, 2600);
+      expect_split(1, "X gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      keys_x.push_back(key);
+
+      // share B with Y and the spare row
+      node_copy(1, level2_base, level2_base + 1);
+      node_copy(1, level2_base, spare_row);
+      intent(model.node_count[bucket] == 3, "three rows share B");
+      filled.delete();
+      fill(vrf, 4, -1, 3);
+      keys_y = filled;
+      intent(model.bucket_of(vrf, keys_y[0]) == bucket, "routes through Y go to B");
+      look_around(vrf, keys_x);
+      look_around(vrf, keys_y);
+
+      // empty B, last through Y
+      foreach (keys_x[i]) delete_route(vrf, keys_x[i], 24);
+      foreach (keys_y[i]) delete_route(vrf, keys_y[i], 24);
+      expect_status(ST_SHARED, 0, 0, "last route of a bucket that three rows share");
+      expect_bucket(bucket, 0, "SHARED names B");
+      expect_slots(3, "SHARED with the route in B and a bucket above");
+      intent(model.node_count[bucket] == 2 && model.node_count[root_bucket] == 1 &&
+             model.occupancy(root_bucket) == PREFIXES - 12, "X and the spare row keep B, the root bucket keeps its routes");
+      look_around(vrf, beside);
+      look_around(vrf, keys_x);
+      look_around(vrf, keys_y);
+
+      // release the spare row, then X
+      node_write(1, spare_row, 1'b1, 64'd0, 0);
+      intent(model.node_count[bucket] == 1, "the spare row lets go of B");
+      delete_route(vrf, keys_y[0], 24);
+      expect_status(ST_NOT_FOUND, 0, 0, "Y reads the root bucket");
+      delete_route(vrf, fresh_key(3, 1), 24);
+      expect_status(ST_OK, 0, 0, "release through X");
+      expect_bucket(bucket, 0, "release through X names B");
+      expect_slots(2, "release without the route, bucket above");
+      intent(model.last_freed && model.free_list[0] == bucket, "B freed");
+      look_around(vrf, keys_x);
+      look_around(vrf, beside);
+
+      // B is the next bucket taken
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2601);
+      expect_bucket(bucket, 1, "first route after the release takes B");
+    endtask
+
+    // M3, case two again, with a bucket that a merge shares. The last DELETE answers SHARED, and the
+    // release through the other row frees the bucket.
+    task merged_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
+      int bucket;
+      int other;
+
+      merge_pair(vrf, level2_base);
+      bucket = model.bucket_of(vrf, key_at(5, 0, 0));
+      intent(model.node_count[bucket] == 2, "siblings at bits 4 and 5 share a bucket");
+
+      // empty the merged bucket
+      shrink(vrf, bucket, 0, 1'b1);
+      expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
+      expect_slots(3, "SHARED with the route in the bucket and a bucket above");
+      other = model.bucket_of(vrf, key_at(4, 0, 0)) == bucket ? 4 : 5;
+      for (int bit_index = 4; bit_index < 6; bit_index++)
+        for (int i = 0; i < 4; i++) look(vrf, key_at(bit_index, $urandom_range(63), 52'(rand64())));
+      settle();
+
+      // release through the other sibling
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      expect_status(ST_OK, 0, 0, "release through the other sibling");
+      intent(model.last_freed && model.free_list[0] == bucket, "merged bucket freed");
+      for (int bit_index = 4; bit_index < 6; bit_index++)
+        for (int i = 0; i < 4; i++) look(vrf, key_at(bit_index, $urandom_range(63), 52'(rand64())));
+      settle();
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2602);
+      expect_bucket(bucket, 1, "first route after the release takes the merged bucket");
+    endtask
+
+    // M3, case three: X (root bit 4) and Y (bit 5) get buckets by splits of the root bucket A, and A
+    // keeps its copy of a /5 route R that covers both. Once X's and Y's buckets merge, no key reads
+    // A's copy. After R and the routes beside are deleted, A holds that copy alone. The DELETE that
+    // empties the merged bucket takes it out and frees A, and the release through the other row frees
+    // the merged bucket. The next two first routes take the two buckets.
+    task covered_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
+      bit [63:0] covering = key_at(4, 0, 0) & prefix_mask(5);
+      bit [63:0] keys4 [$];
+      bit [63:0] keys5 [$];
+      bit [63:0] beside [$];
+      bit [63:0] spare;
+      int root_bucket;
+      int shared;
+      int other;
+
+      // R and the full root bucket
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base, 4109, 1'b1));
+      put(write_packet(1, level2_base, 1'b1, 64'd0, 0));
+      put(write_packet(1, level2_base + 1, 1'b1, 64'd0, 0));
+      quiet();
+      insert(vrf, key_at(4, 7, 52'(rand64())), 5, 2700);
+      root_bucket = int'(last_expected[41:34]);
+      filled.delete();
+      fill(vrf, 4, -1, SIBLING_ROUTES);
+      keys4 = filled;
+      filled.delete();
+      fill(vrf, 5, -1, SIBLING_ROUTES);
+      keys5 = filled;
+      filled.delete();
+      fill_root(vrf, 16, 63, PREFIXES - 1 - 2 * SIBLING_ROUTES);
+      foreach (filled[i]) beside.push_back(filled[i]);
+
+      // split at X, refill, split at Y
+      spare = fresh_key(4, 9);
+      insert(vrf, spare, 24, 2701);
+      expect_split(1, "X gets a bucket");
+      keys4.push_back(spare);
+      filled.delete();
+      fill_root(vrf, 16, 63, SIBLING_ROUTES);
+      foreach (filled[i]) beside.push_back(filled[i]);
+      spare = fresh_key(5, 9);
+      insert(vrf, spare, 24, 2702);
+      expect_split(1, "Y gets a bucket");
+      shared = int'(last_expected[41:34]);
+      keys5.push_back(spare);
+      intent(model.holds(root_bucket, covering, 5), "A keeps its copy of R");
+
+      // merge X's bucket into Y's
+      for (int i = SIBLING_ROUTES; i > SIBLING_ROUTES - 5; i--) delete_route(vrf, keys4[i], 24);
+      expect_merge_tried(1'b0, "partner above a quarter");
+      for (int i = 0; i < 5; i++) delete_route(vrf, keys5[i], 24);
+      expect_merge_tried(1'b1, "merge of X's and Y's buckets");
+      intent(model.node_count[shared] == 2, "X and Y share a bucket");
+
+      // delete R and the routes beside, which leaves the dead copy alone in A
+      delete_route(vrf, key_at(5, 40, 52'(rand64())), 5);
+      expect_status(ST_OK, 0, 0, "delete of R through the merged bucket");
+      foreach (beside[i]) delete_route(vrf, beside[i], 24);
+      intent(model.occupancy(root_bucket) == 1 && model.holds(root_bucket, covering, 5), "A holds R's dead copy alone");
+      for (int bit_index = 0; bit_index < 64; bit_index += 3) look(vrf, key_at(bit_index, 7, 52'(rand64())));
+      look(vrf, key_at(4, 7, 52'(rand64())));
+      look(vrf, key_at(5, 7, 52'(rand64())));
+      settle();
+
+      // empty the merged bucket, which frees A
+      shrink(vrf, shared, 0, 1'b1);
+      expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
+      expect_bucket(shared, 0, "SHARED names the merged bucket");
+      expect_slots(4, "SHARED with the route in the bucket, and A freed");
+      intent(model.last_released_above == 1 && model.free_list[0] == root_bucket, "A freed by the clean");
+      for (int bit_index = 0; bit_index < 64; bit_index += 3) look(vrf, key_at(bit_index, 7, 52'(rand64())));
+      settle();
+
+      // release through the other row
+      other = model.bucket_of(vrf, key_at(4, 0, 0)) == shared ? 4 : 5;
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      expect_status(ST_OK, 0, 0, "release through the other row");
+      expect_slots(1, "release without the route, no bucket above");
+      intent(model.free_list[0] == shared && model.free_list[1] == root_bucket, "both buckets free");
+      look(vrf, key_at(4, 7, 52'(rand64())));
+      look(vrf, key_at(5, 7, 52'(rand64())));
+      settle();
+
+      // the next first routes take them
+      insert(fresh_vrf, fresh_key(9, 9), 24, 2703);
+      expect_bucket(shared, 1, "first route takes the merged bucket");
+      insert(fresh_vrf + 1, fresh_key(9, 9), 24, 2704);
+      expect_bucket(root_bucket, 1, "next first route takes A");
+    endtask
+
     task run_models();
       bit [127:0] nothing [$];
       background = 25;
@@ -2439,6 +2713,13 @@ module lpm_tb;
 
       note("M2: the merge read takes the partner's own bucket, not its child's");
       partner_child(104, 70, 110);
+
+      note("M3, case two: a bucket that NODE_COPY shares, emptied and released");
+      copied_release(105, 106, 80, 90);
+      note("M3, case two: a merged bucket, emptied and released");
+      merged_release(107, 108, 100);
+      note("M3, case three: a covering copy above two rows that share a bucket");
+      covered_release(109, 110, 112);
     endtask
 
     // Longest-match sweep
@@ -2668,6 +2949,28 @@ module lpm_tb;
 
     // Random traffic
 
+    // Start the next seed of a run as a run of its own would start, so that its stimulus is the same.
+    task restart(int value);
+      background = 0;
+      settle();
+      seed = value;
+      void'($urandom(seed));
+      probes.delete();
+      routes.delete();
+      filled.delete();
+      tag_counter = 16'h0100;
+      unique_counter = 0;
+      noise = 1'b0;
+      note($sformatf("seed %0d", seed));
+
+      // Drive the reset here rather than through apply_reset, whose write of rst_next Verilator did not
+      // carry into cycle() when it was called from this task.
+      rst_next = 1'b0;
+      repeat (8) cycle();
+      rst_next = 1'b1;
+      while (phase != RUNNING) cycle();
+    endtask
+
     task run_random();
       bit [127:0] nothing [$];
       noise = seed % 2 == 1;
@@ -2681,6 +2984,253 @@ module lpm_tb;
       build_tries(0, 2, 6, 3, 0, 0, 1'b1);
       note("random traffic after reset");
       random_traffic(6000, 0, 2, 12, 36);
+    endtask
+
+    // Churn
+
+    // Build a trie in each churn VRF: four level-two rows per root, of which the last has no children
+    // and the others three level-three rows each.
+    task build_churn(int vrf_count, ref int middle_rows [$], ref int leaf_rows [$]);
+      int leaf_next = 0;
+      middle_rows.delete();
+      leaf_rows.delete();
+      for (int vrf = 0; vrf < vrf_count; vrf++) begin
+        put(write_packet(0, vrf, 1'b1, random_bits(4), 4 * vrf, 4000 + vrf, vrf % 2 == 0));
+        for (int i = 0; i < 4; i++) begin
+          if (i < 3) begin
+            put(write_packet(1, 4 * vrf + i, 1'b1, random_bits(3), leaf_next));
+            for (int j = 0; j < 3; j++) begin
+              put(write_packet(2, leaf_next, 1'b1, 64'd0, 0));
+              leaf_rows.push_back(leaf_next);
+              leaf_next++;
+            end
+          end else begin
+            put(write_packet(1, 4 * vrf + i, 1'b1, 64'd0, 0));
+            middle_rows.push_back(4 * vrf + i);
+          end
+        end
+        drain();
+      end
+      quiet();
+    endtask
+
+    // A key that reaches a row of the churn tries, or 0 with found clear
+    function automatic bit [71:0] churn_key(int vrf_count, int level, int row, output bit found);
+      found = 1'b0;
+      for (int vrf = 0; vrf < vrf_count; vrf++) begin
+        node_t root = model.node_now(0, vrf);
+        for (int first = 0; first < 64; first++)
+          if (root.bitmap[first]) begin
+            int middle_row = (int'(root.child_base) + count_below(root.bitmap, 6'(first))) % LEVEL2_ROWS;
+            node_t middle = model.node_now(1, middle_row);
+            if (level == 1 && middle_row == row) begin
+              found = 1'b1;
+              return {8'(vrf), key_at(first, free_second(8'(vrf), first), 52'(rand64()))};
+            end
+            if (level == 2)
+              for (int second = 0; second < 64; second++)
+                if (middle.bitmap[second] &&
+                    (int'(middle.child_base) + count_below(middle.bitmap, 6'(second))) % LEVEL3_ROWS == row) begin
+                  found = 1'b1;
+                  return {8'(vrf), key_at(first, second, 52'(rand64()))};
+                end
+          end
+      end
+      return '0;
+    endfunction
+
+    // Share a bucket by NODE_COPY as the interface allows: the source has no children and a bucket,
+    // and the target has no bucket. A target in the tries must read no route that lies under it or
+    // covers it, so a spare row is taken when the chosen one does. Returns the spare row taken as
+    // level times 1024 plus row, or -1.
+    task churn_copy(int vrf_count, int middle_rows [$], int leaf_rows [$], int spare_middle, int spare_leaf,
+                    output int spare);
+      int level = $urandom_range(3) == 0 ? 1 : 2;
+      int source = -1;
+      int target;
+      node_t node;
+      spare = -1;
+      drain();
+
+      // pick a source with a bucket
+      for (int tries = 0; tries < 16 && source < 0; tries++) begin
+        int row = level == 1 ? middle_rows[$urandom_range(middle_rows.size() - 1)] :
+                               leaf_rows[$urandom_range(leaf_rows.size() - 1)];
+        node = model.node_now(level, row);
+        if (node.bucket_valid) source = row;
+      end
+      if (source < 0) return;
+
+      // pick a target without one
+      target = level == 1 ? middle_rows[$urandom_range(middle_rows.size() - 1)] :
+                            leaf_rows[$urandom_range(leaf_rows.size() - 1)];
+      node = model.node_now(level, target);
+      if (target == source || node.bucket_valid || $urandom_range(3) == 0) begin
+        target = -1;
+      end else begin
+        bit found;
+        bit [71:0] name = churn_key(vrf_count, level, target, found);
+        int bucket = found ? model.bucket_of(name[71:64], name[63:0]) : -1;
+        if (!found) target = -1;
+        else if (bucket >= 0)
+          for (int i = 0; i < PREFIXES; i++)
+            if (entry_under(model.buckets[bucket][i], name[63:0], level) ||
+                entry_covers(model.buckets[bucket][i], name[63:0], level)) target = -1;
+      end
+      if (target < 0) begin
+        target = level == 1 ? spare_middle + $urandom_range(15) : spare_leaf + $urandom_range(31);
+        node = model.node_now(level, target);
+        if (node.bucket_valid) return;
+        spare = level * 1024 + target;
+      end
+      put(copy_packet(level, source, target));
+    endtask
+
+    // Install or remove one route of the churn. Short routes go to every bucket that their keys read.
+    task churn_route(bit [2:0] opcode, route_t route, output bit done);
+      if (route.length < 12) begin
+        route_everywhere(opcode, route.vrf, route.key, route.length, $urandom_range(16383), done);
+        if (opcode == OP_INSERT && !done) route_everywhere(OP_DELETE, route.vrf, route.key, route.length, 0, done);
+        return;
+      end
+      if (opcode == OP_INSERT) put(insert_packet(route.vrf, route.key, route.length, $urandom_range(16383)));
+      else put(delete_packet(route.vrf, route.key, route.length));
+      drain();
+      done = last_expected[46:44] == ST_OK || last_expected[46:44] == ST_REPLACED;
+    endtask
+
+    // Count the free buckets through the ports. First routes in VRFs that the churn never touched each
+    // take a bucket, then splits in a probe trie on level-two rows that it never used each take one,
+    // up to the first NO_BUCKET. The probe root's bucket is filled with routes beside its 56 nodes, so
+    // that a route under each node splits it at that node.
+    task probe_free(int first_vrf, int level2_base, output int count);
+      bit [63:0] bitmap = ~64'hff;
+      bit ended = 1'b0;
+      count = 0;
+      background = 10;
+      put(write_packet(0, first_vrf, 1'b1, bitmap, level2_base));
+      for (int row = 0; row < 56; row++) put(write_packet(1, level2_base + row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // first routes
+      for (int vrf = first_vrf; vrf < 256 && !ended; vrf++) begin
+        alone(insert_packet(8'(vrf), key_at(vrf == first_vrf ? 0 : 9, 9, 52'(vrf)), 24, vrf));
+        if (last_seen[46:44] == ST_OK && !last_seen[43]) count++;
+        else ended = 1'b1;
+        if (vrf == first_vrf && !ended) begin
+          filled.delete();
+          fill_root(8'(vrf), 0, 7, PREFIXES - 1);
+        end
+      end
+
+      // splits in the probe root's bucket
+      for (int node_bit = 8; node_bit < 64 && !ended; node_bit++) begin
+        alone(insert_packet(8'(first_vrf), fresh_key(node_bit, 0), 24, node_bit));
+        if (last_seen[46:44] == ST_OK && last_seen[43]) count++;
+        else ended = 1'b1;
+      end
+      if (!ended) fail($sformatf("the probe took %0d buckets and found no NO_BUCKET", count));
+      else if (last_seen[46:44] != ST_NO_BUCKET)
+        fail($sformatf("the probe stopped at %s", response_text(last_seen)));
+    endtask
+
+    task run_churn();
+      int vrf_count = 32;
+      int spare_middle = 160;
+      int spare_leaf = 448;
+      int waves [4] = '{16 * PREFIXES, 4 * PREFIXES, 16 * PREFIXES, 0};
+      int middle_rows [$];
+      int leaf_rows [$];
+      int spare [$];
+      route_t own [$];
+      bit installed [bit [78:0]];
+      int splits_before;
+      int merges_before;
+      int shared_seen = 0;
+      int sent;
+      int free_ports;
+
+      // Continue after failures, so that the count of free buckets is always printed.
+      if (fail_limit < 1000000) fail_limit = 1000000;
+      background = 20;
+
+      note($sformatf("tries in VRFs 0 to %0d", vrf_count - 1));
+      build_churn(vrf_count, middle_rows, leaf_rows);
+
+      // waves of inserts and deletes towards each route count
+      splits_before = splits;
+      merges_before = merges;
+      foreach (waves[wave]) begin
+        int steps = 0;
+        while ((wave % 2 == 0 ? own.size() < waves[wave] : own.size() > waves[wave]) && steps < 200 * PREFIXES) begin
+          int choice = $urandom_range(99);
+          bit grow = wave % 2 == 0;
+          route_t route;
+          bit done;
+          steps++;
+          if (wave < 3 && choice < 3) begin
+            int taken;
+            churn_copy(vrf_count, middle_rows, leaf_rows, spare_middle, spare_leaf, taken);
+            if (taken >= 0) spare.push_back(taken);
+          end else if (wave < 3 && choice < 5) begin
+            bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+            put(delete_packet(vrf, trie_key(vrf, $urandom_range(2)), $urandom_range(64)));
+          end else if (own.size() > 0 && (wave == 3 || choice < (grow ? 30 : 75))) begin
+            int index = $urandom_range(own.size() - 1);
+            route = own[index];
+            own.delete(index);
+            installed.delete({route.vrf, route.key & prefix_mask(route.length), 7'(route.length)});
+            churn_route(OP_DELETE, route, done);
+          end else if (wave < 3) begin
+            int kind = $urandom_range(99) < 55 ? 0 : $urandom_range(2, 1);
+            int pick = $urandom_range(99);
+            route.vrf = 8'($urandom_range(3) == 0 ? $urandom_range(vrf_count - 1) : $urandom_range(7));
+            route.key = trie_key(route.vrf, kind);
+            if (pick < 6) route.length = $urandom_range(kind == 0 ? 11 : 5, kind == 2 ? 0 : 1);
+            else if (pick < 12) route.length = $urandom_range(64, 33);
+            else route.length = $urandom_range(32, kind == 2 ? 6 : 12);
+            remember(route.vrf, route.key);
+            churn_route(OP_INSERT, route, done);
+            if (done && !installed.exists({route.vrf, route.key & prefix_mask(route.length), 7'(route.length)})) begin
+              installed[{route.vrf, route.key & prefix_mask(route.length), 7'(route.length)}] = 1'b1;
+              own.push_back(route);
+            end
+          end
+          if (last_expected[46:44] == ST_SHARED) shared_seen++;
+
+          // look up a route of the churn, or a key of its tries
+          if (own.size() > 0 && $urandom_range(2) == 0) begin
+            route = own[$urandom_range(own.size() - 1)];
+            look(route.vrf, (route.key & prefix_mask(route.length)) | (rand64() & ~prefix_mask(route.length)));
+          end else if ($urandom_range(5) == 0) begin
+            bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+            look(vrf, trie_key(vrf, $urandom_range(2)));
+          end
+          if (offers.size() > 6) drain();
+        end
+        quiet();
+        note($sformatf("wave %0d: %0d routes, %0d buckets free, %0d splits and %0d merges so far, %0d SHARED",
+                       wave, own.size(), model.free_count(), splits - splits_before, merges - merges_before,
+                       shared_seen));
+      end
+      intent(splits - splits_before > 0 && merges - merges_before > 0 && shared_seen > 0,
+             "splits, merges and SHARED deletes ran");
+
+      // release what other rows still point at
+      release_buckets(0, vrf_count, spare, sent);
+      note($sformatf("%0d releases after every route was deleted, %0d buckets free in the model", sent,
+                     model.free_count()));
+      intent(model.free_count() == BUCKETS, "every bucket released");
+      for (int i = 0; i < 64; i++) begin
+        bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
+        look(vrf, trie_key(vrf, $urandom_range(2)));
+      end
+      settle();
+
+      // count the free buckets at the ports
+      probe_free(vrf_count, 192, free_ports);
+      $display("lpm_tb: churn: %0d of %0d buckets free after every route was deleted", free_ports, BUCKETS);
+      if (free_ports != BUCKETS) fail($sformatf("%0d buckets leaked", BUCKETS - free_ports));
     endtask
 
   endclass
@@ -2731,6 +3281,7 @@ module lpm_tb;
     string text;
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("seeds=%d", seeds)) ;
     if ($value$plusargs("fail_limit=%d", fail_limit)) ;
     if ($value$plusargs("edge_limit=%d", edge_limit)) ;
     if ($value$plusargs("trace_from=%d", trace_from)) ;
@@ -2757,8 +3308,13 @@ module lpm_tb;
         runs.run_review();
         runs.run_models();
       end
-      "random": runs.run_random();
+      "random":
+        for (int round = 0; round < seeds; round++) begin
+          if (round > 0) runs.restart(seed + 1);
+          runs.run_random();
+        end
       "sweep": runs.run_sweep();
+      "churn": runs.run_churn();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
