@@ -158,11 +158,15 @@ package lpm_ref_pkg;
     return entry_matches(entry, key) && entry.length < 6 * depth;
   endfunction
 
-  // In a bucket with one owner below the root, an entry that neither lies under nor covers the
-  // owner is a stale copy, left by a split of the bucket while it was shared.
+  // An entry that neither lies under nor covers an owner below the root is no route of the owner's
+  // keys. With one owner it is a stale copy, left by a split of the bucket while it was shared.
+  // With several owners it may be another owner's route.
+  function automatic bit entry_foreign(entry_t entry, bit [63:0] key, int depth);
+    return occupied(entry) && depth > 0 && !entry_under(entry, key, depth) && !entry_covers(entry, key, depth);
+  endfunction
+
   function automatic bit entry_stale(entry_t entry, bit [63:0] key, int depth, int owners);
-    return occupied(entry) && owners == 1 && depth > 0 && !entry_under(entry, key, depth) &&
-           !entry_covers(entry, key, depth);
+    return owners == 1 && entry_foreign(entry, key, depth);
   endfunction
 
   function automatic bit [5:0] slice(bit [63:0] key, int depth);
@@ -569,6 +573,7 @@ package lpm_ref_pkg;
       int bucket;
       int equal = 0;
       int stale = 0;
+      int foreign = 0;
       int rest;
       int cleared;
       int used;
@@ -590,19 +595,25 @@ package lpm_ref_pkg;
       bucket = int'(path.bucket);
       used = occupancy(bucket);
       for (int i = 0; i < PREFIXES; i++) begin
-        if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) equal++;
-        else if (entry_stale(buckets[bucket][i], key, owner_depth, node_count[bucket])) stale++;
+        if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) begin
+          equal++;
+        end else if (entry_foreign(buckets[bucket][i], key, owner_depth)) begin
+          foreign++;
+          if (node_count[bucket] == 1) stale++;
+        end
       end
-      rest = used - equal - stale;
+      rest = used - equal - foreign;
       if (equal == 0 && rest > 0) return status_word(ST_NOT_FOUND, 1'b0, 1'b0, 8'(bucket), used, tag);
 
-      // release the bucket when nothing else is left
+      // release the bucket when nothing is left for the owner's keys
       // A shared bucket that held the route costs one more slot, because the engine writes it empty
       // before it releases it.
       if (rest == 0) begin
         bit shared_route = node_count[bucket] > 1 && equal > 0;
+        int kept = used - equal - stale;
         for (int i = 0; i < PREFIXES; i++)
-          if (buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value)
+          if ((buckets[bucket][i].length == 7'(length) && buckets[bucket][i].value == value) ||
+              entry_stale(buckets[bucket][i], key, owner_depth, node_count[bucket]))
             write_entry(bucket, i, empty_entry());
         node = path.node[owner_depth];
         node.bucket = 8'd0;
@@ -635,7 +646,7 @@ package lpm_ref_pkg;
             last_slots++;
             cleared = depth;
           end
-        return status_word(last_freed ? ST_OK : ST_SHARED, 1'b0, 1'b0, 8'(bucket), 0, tag);
+        return status_word(last_freed ? ST_OK : ST_SHARED, 1'b0, 1'b0, 8'(bucket), last_freed ? 0 : kept, tag);
       end
 
       // remove the equal entries and the stale copies
