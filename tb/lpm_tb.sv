@@ -1898,8 +1898,12 @@ module lpm_tb;
       shrink(82, shared, QUARTER, 1'b0);
       expect_merge_tried(1'b1, "level-three siblings merge");
       intent(model.node_count[shared] == 2, "merged bucket has two nodes");
-      shrink(82, shared, 5, 1'b1);
-      intent(!model.last_merge_tried, "no merge is tried in a shared bucket");
+
+      // Take routes from both ends of the merged bucket in turn, so that each row keeps some and
+      // neither lets the bucket go.
+      for (bit high = 1'b1; model.occupancy(shared) > 5; high = !high)
+        shrink(82, shared, model.occupancy(shared) - 1, high);
+      intent(model.node_count[shared] == 2 && !model.last_merge_tried, "no merge is tried in a shared bucket");
       fill(82, 6, 3, 5);
       fill(82, 6, 2, PREFIXES - model.occupancy(shared));
       insert(82, fresh_key(6, 2), 24, 2013);
@@ -2022,24 +2026,33 @@ module lpm_tb;
       route = fresh_key(9, 0);
       insert(93, route, 24, 2112);
       expect_bucket(shared, 17, "route through the second sibling");
+      other = fresh_key(9, 1);
+      insert(93, other, 24, 2115);
       look(93, route);
       shrink(93, own, QUARTER, 1'b1);
       expect_merge_tried(1'b0, "partner shares its bucket");
       delete_route(93, route, 24);
+      expect_status(ST_OK, 0, 0, "second sibling keeps the bucket for its other route");
       look(93, route);
       insert(93, fresh_key(5, 1), 24, 2113);
       insert(93, fresh_key(10, 1), 24, 2114);
       look(93, route);
       shrink(93, own, 5, 1'b1);
       look(93, route);
-      shrink(93, shared, 5, 1'b1);
-      intent(!model.last_merge_tried, "no merge in a shared bucket");
+
+      // Take the first sibling's routes from the low entries, below the second sibling's.
+      shrink(93, shared, 5, 1'b0);
+      intent(model.node_count[shared] == 2 && !model.last_merge_tried, "no merge in a shared bucket");
       look(93, route);
-      node_write(1, 211, 1'b1, 64'd0, 0);
+      look(93, other);
+      delete_route(93, other, 24);
+      expect_status(ST_SHARED, 0, 0, "last route of the second sibling lets the bucket go");
+      expect_bucket(shared, model.occupancy(shared), "bucket kept for the first sibling");
       shrink(93, shared, 3, 1'b1);
       shrink(93, own, 3, 1'b1);
       look(93, route);
       look(93, route ^ 64'h1);
+      look(93, other);
       look_around(93, filled);
 
       note("case d: reset with requests at its first two edges");
@@ -2505,10 +2518,12 @@ module lpm_tb;
     endtask
 
     // M3, case two: X (root bit 3) owns a bucket B from a split, and NODE_COPY shares B with Y (bit 4)
-    // and a spare level-two row. The last DELETE of B's routes leaves B with X and the spare row while
-    // the root bucket above keeps its routes. The spare row is released by NODE_WRITE, X by DELETE,
-    // and the next first route takes B.
+    // and a spare level-two row. A /3 route R covers X and Y and sits in B and in the root bucket A.
+    // Once the routes of X and Y are gone, the DELETE of R through Y takes R out of B and A and
+    // answers SHARED, with X and the spare row still on B. The spare row is released by NODE_WRITE,
+    // X by a DELETE of a route that is not installed, and the next first route takes B.
     task copied_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base, int spare_row);
+      bit [63:0] covering = key_at(3, 0, 0) & prefix_mask(3);
       bit [63:0] keys_x [$];
       bit [63:0] keys_y [$];
       bit [63:0] beside [$];
@@ -2533,7 +2548,13 @@ module lpm_tb;
       bucket = int'(last_expected[41:34]);
       keys_x.push_back(key);
 
+      // install R in both buckets
+      insert_everywhere(vrf, covering, 3, 2603);
+      intent(model.holds(bucket, covering, 3) && model.holds(root_bucket, covering, 3), "R in B and in A");
+
       // share B with Y and the spare row
+      intent(!model.node_now(1, level2_base + 1).bucket_valid && !model.node_now(1, spare_row).bucket_valid,
+             "Y and the spare row point at no bucket");
       node_copy(1, level2_base, level2_base + 1);
       node_copy(1, level2_base, spare_row);
       intent(model.node_count[bucket] == 3, "three rows share B");
@@ -2544,24 +2565,28 @@ module lpm_tb;
       look_around(vrf, keys_x);
       look_around(vrf, keys_y);
 
-      // empty B, last through Y
+      // delete the routes of X and Y, then R through Y
       foreach (keys_x[i]) delete_route(vrf, keys_x[i], 24);
       foreach (keys_y[i]) delete_route(vrf, keys_y[i], 24);
+      expect_status(ST_OK, 0, 0, "R keeps Y on B");
+      delete_route(vrf, key_at(4, 7, 52'(rand64())), 3);
       expect_status(ST_SHARED, 0, 0, "last route of a bucket that three rows share");
       expect_bucket(bucket, 0, "SHARED names B");
       expect_slots(3, "SHARED with the route in B and a bucket above");
       intent(model.node_count[bucket] == 2 && model.node_count[root_bucket] == 1 &&
-             model.occupancy(root_bucket) == PREFIXES - 12, "X and the spare row keep B, the root bucket keeps its routes");
+             model.occupancy(root_bucket) == PREFIXES - 12 && !model.holds(root_bucket, covering, 3),
+             "X and the spare row keep B, the root bucket loses R and keeps its routes");
       look_around(vrf, beside);
       look_around(vrf, keys_x);
       look_around(vrf, keys_y);
+      for (int first = 0; first < 8; first++) look(vrf, key_at(first, 7, 52'(rand64())));
 
       // release the spare row, then X
       node_write(1, spare_row, 1'b1, 64'd0, 0);
       intent(model.node_count[bucket] == 1, "the spare row lets go of B");
       delete_route(vrf, keys_y[0], 24);
       expect_status(ST_NOT_FOUND, 0, 0, "Y reads the root bucket");
-      delete_route(vrf, fresh_key(3, 1), 24);
+      delete_route(vrf, fresh_key(3, 1), 64);
       expect_status(ST_OK, 0, 0, "release through X");
       expect_bucket(bucket, 0, "release through X names B");
       expect_slots(2, "release without the route, bucket above");
@@ -2574,8 +2599,9 @@ module lpm_tb;
       expect_bucket(bucket, 1, "first route after the release takes B");
     endtask
 
-    // M3, case two again, with a bucket that a merge shares. The last DELETE answers SHARED, and the
-    // release through the other row frees the bucket.
+    // M3, case two again, with a bucket that a merge shares. A /5 route covers both siblings and
+    // keeps them on the bucket while their own routes go. Its DELETE answers SHARED, and the release
+    // through the other row frees the bucket.
     task merged_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
       int bucket;
       int other;
@@ -2583,10 +2609,16 @@ module lpm_tb;
       merge_pair(vrf, level2_base);
       bucket = model.bucket_of(vrf, key_at(5, 0, 0));
       intent(model.node_count[bucket] == 2, "siblings at bits 4 and 5 share a bucket");
+      insert(vrf, key_at(4, 3, 52'(rand64())), 5, 2604);
+      expect_bucket(bucket, model.occupancy(bucket), "route over both siblings in the merged bucket");
 
-      // empty the merged bucket
-      shrink(vrf, bucket, 0, 1'b1);
+      // empty the merged bucket, the /5 last
+      shrink(vrf, bucket, 1, 1'b1);
+      expect_status(ST_OK, 0, 0, "the /5 keeps both siblings on the bucket");
+      intent(model.node_count[bucket] == 2, "both siblings keep the bucket");
+      delete_route(vrf, key_at(5, 3, 52'(rand64())), 5);
       expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
+      expect_bucket(bucket, 0, "SHARED names the merged bucket");
       expect_slots(3, "SHARED with the route in the bucket and a bucket above");
       other = model.bucket_of(vrf, key_at(4, 0, 0)) == bucket ? 4 : 5;
       for (int bit_index = 4; bit_index < 6; bit_index++)
@@ -2594,7 +2626,7 @@ module lpm_tb;
       settle();
 
       // release through the other sibling
-      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 64);
       expect_status(ST_OK, 0, 0, "release through the other sibling");
       intent(model.last_freed && model.free_list[0] == bucket, "merged bucket freed");
       for (int bit_index = 4; bit_index < 6; bit_index++)
@@ -2606,9 +2638,9 @@ module lpm_tb;
 
     // M3, case three: X (root bit 4) and Y (bit 5) get buckets by splits of the root bucket A, and A
     // keeps its copy of a /5 route R that covers both. Once X's and Y's buckets merge, no key reads
-    // A's copy. After R and the routes beside are deleted, A holds that copy alone. The DELETE that
-    // empties the merged bucket takes it out and frees A, and the release through the other row frees
-    // the merged bucket. The next two first routes take the two buckets.
+    // A's copy. After the routes beside are deleted, A holds that copy alone. The DELETE of R, the
+    // last route of the merged bucket, takes the copy out and frees A, and the release through the
+    // other row frees the merged bucket. The next two first routes take the two buckets.
     task covered_release(bit [7:0] vrf, bit [7:0] fresh_vrf, int level2_base);
       bit [63:0] covering = key_at(4, 0, 0) & prefix_mask(5);
       bit [63:0] keys4 [$];
@@ -2658,9 +2690,7 @@ module lpm_tb;
       expect_merge_tried(1'b1, "merge of X's and Y's buckets");
       intent(model.node_count[shared] == 2, "X and Y share a bucket");
 
-      // delete R and the routes beside, which leaves the dead copy alone in A
-      delete_route(vrf, key_at(5, 40, 52'(rand64())), 5);
-      expect_status(ST_OK, 0, 0, "delete of R through the merged bucket");
+      // delete the routes beside, which leaves the dead copy alone in A
       foreach (beside[i]) delete_route(vrf, beside[i], 24);
       intent(model.occupancy(root_bucket) == 1 && model.holds(root_bucket, covering, 5), "A holds R's dead copy alone");
       for (int bit_index = 0; bit_index < 64; bit_index += 3) look(vrf, key_at(bit_index, 7, 52'(rand64())));
@@ -2668,8 +2698,10 @@ module lpm_tb;
       look(vrf, key_at(5, 7, 52'(rand64())));
       settle();
 
-      // empty the merged bucket, which frees A
-      shrink(vrf, shared, 0, 1'b1);
+      // empty the merged bucket, R last, which frees A
+      shrink(vrf, shared, 1, 1'b1);
+      intent(model.node_count[shared] == 2 && model.holds(shared, covering, 5), "R keeps X and Y on the bucket");
+      delete_route(vrf, key_at(5, 40, 52'(rand64())), 5);
       expect_status(ST_SHARED, 0, 0, "last route of the merged bucket");
       expect_bucket(shared, 0, "SHARED names the merged bucket");
       expect_slots(4, "SHARED with the route in the bucket, and A freed");
@@ -2679,7 +2711,7 @@ module lpm_tb;
 
       // release through the other row
       other = model.bucket_of(vrf, key_at(4, 0, 0)) == shared ? 4 : 5;
-      delete_route(vrf, key_at(other, 1, 52'(rand64())), 24);
+      delete_route(vrf, key_at(other, 1, 52'(rand64())), 64);
       expect_status(ST_OK, 0, 0, "release through the other row");
       expect_slots(1, "release without the route, no bucket above");
       intent(model.free_list[0] == shared && model.free_list[1] == root_bucket, "both buckets free");
@@ -3041,8 +3073,10 @@ module lpm_tb;
 
     // Share a bucket by NODE_COPY as the interface allows: the source has no children and a bucket,
     // and the target has no bucket. A target in the tries must read no route that lies under it or
-    // covers it, so a spare row is taken when the chosen one does. Returns the spare row taken as
-    // level times 1024 plus row, or -1.
+    // covers it, and the source's bucket must hold no entry that matches the target's keys, so a
+    // spare row is taken when either holds one. Every installed route that covers the target would
+    // sit in the bucket that it reads, so none does, and the source's bucket holds all of them.
+    // Returns the spare row taken as level times 1024 plus row, or -1.
     task churn_copy(int vrf_count, int middle_rows [$], int leaf_rows [$], int spare_middle, int spare_leaf,
                     output int spare);
       int level = $urandom_range(3) == 0 ? 1 : 2;
@@ -3071,11 +3105,14 @@ module lpm_tb;
         bit found;
         bit [71:0] name = churn_key(vrf_count, level, target, found);
         int bucket = found ? model.bucket_of(name[71:64], name[63:0]) : -1;
+        int from = int'(model.node_now(level, source).bucket);
         if (!found) target = -1;
-        else if (bucket >= 0)
-          for (int i = 0; i < PREFIXES; i++)
-            if (entry_under(model.buckets[bucket][i], name[63:0], level) ||
-                entry_covers(model.buckets[bucket][i], name[63:0], level)) target = -1;
+        for (int i = 0; i < PREFIXES && target >= 0; i++) begin
+          if (bucket >= 0 && (entry_under(model.buckets[bucket][i], name[63:0], level) ||
+                              entry_covers(model.buckets[bucket][i], name[63:0], level))) target = -1;
+          if (entry_under(model.buckets[from][i], name[63:0], level) ||
+              entry_covers(model.buckets[from][i], name[63:0], level)) target = -1;
+        end
       end
       if (target < 0) begin
         target = level == 1 ? spare_middle + $urandom_range(15) : spare_leaf + $urandom_range(31);
@@ -3174,7 +3211,12 @@ module lpm_tb;
             if (taken >= 0) spare.push_back(taken);
           end else if (wave < 3 && choice < 5) begin
             bit [7:0] vrf = 8'($urandom_range(vrf_count - 1));
-            put(delete_packet(vrf, trie_key(vrf, $urandom_range(2)), $urandom_range(64)));
+            bit [63:0] key = trie_key(vrf, $urandom_range(2));
+            int length = $urandom_range(64);
+
+            // Delete only routes that are not installed, since an installed route goes from every
+            // bucket at once.
+            if (!installed.exists({vrf, key & prefix_mask(length), 7'(length)})) put(delete_packet(vrf, key, length));
           end else if (own.size() > 0 && (wave == 3 || choice < (grow ? 30 : 75))) begin
             int index = $urandom_range(own.size() - 1);
             route = own[index];
