@@ -12,6 +12,8 @@ const
   INSTALLED: 4;
   QUEUE_DEPTH: 2;
   SCRIPT: 8;
+  -- DELETE rule of release 1.0 (10) or 1.1 (11)
+  DELETE_RULE: 11;
 
 type
   Key: 0..7;
@@ -81,7 +83,7 @@ type
     tag: Tag;
   end;
 
-  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD };
+  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD, SHARED };
 
   Status: record
     code: StatusCode;
@@ -99,11 +101,15 @@ type
                COPY_RELEASES, SELF_COPY, STALE_COPY_DROPPED };
 
   Plan: record
-    steps: 0..5;
-    step: array [0..4] of Step;
+    steps: 0..6;
+    step: array [0..5] of Step;
     note: Note;
+    released: boolean;
+    written: boolean;
+    emptyReleased: boolean;
+    sharedAbove: boolean;
     rewritten: 0..2;
-    freedAbove: 0..2;
+    releasedAbove: 0..2;
   end;
 
   ResultKind: enum { MISS, DEFAULT_HOP, ROUTE };
@@ -116,7 +122,8 @@ type
 
   EngineState: enum { IDLE, WALKING, WRITING, RESPONDING };
 
-  Operation: enum { NO_OPERATION, ADD_ROUTE, REMOVE_ROUTE, UNDO_ROUTE, CHANGE_TRIE, SEND_BAD };
+  Operation: enum { NO_OPERATION, ADD_ROUTE, REMOVE_ROUTE, UNDO_ROUTE, RELEASE_BUCKETS,
+                    CHANGE_TRIE, SHARE_ROW, SEND_BAD };
 
 var
   tables: Tables;
@@ -128,9 +135,9 @@ var
     state: EngineState;
     packet: Packet;
     queued: boolean;
-    slots: 0..6;
+    slots: 0..7;
     plan: Plan;
-    next: 0..5;
+    next: 0..6;
     status: Status;
   end;
 
@@ -148,6 +155,7 @@ var
     sent: ScriptLength;
     answered: ScriptLength;
     failed: boolean;
+    progress: boolean;
   end;
 
   routePresent: array [RouteId] of boolean;
@@ -558,6 +566,7 @@ var path: Path;
     n: Depth;
     cleared: Depth;
     finished: boolean;
+    shared: boolean;
     parent: Node;
     sibling: Slice;
     partner: Row;
@@ -581,23 +590,32 @@ begin
       every := false;
     end;
   end;
-  if !found then
+  if !found & (DELETE_RULE = 10 | !every) then
     AnswerBucket(s, NOT_FOUND, b, Occupied(t.bucket[b]));
     return;
   end;
 
-  -- last routes of a bucket with one owner
-  if every & t.count[b] = 1 then
-    if exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
+  -- O releases B when nothing else is left in it
+  if every & (DELETE_RULE = 11 | t.count[b] = 1) then
+    plan.released := true;
+    plan.emptyReleased := !found;
+    shared := t.count[b] > 1;
+    if shared & found then
+      for j: EntryId do
+        if Exact(t.bucket[b][j], v, p.length) then MakeEmpty(t.bucket[b][j]); end;
+      end;
+      AddStep(plan, BUCKET_WRITE);
+      plan.written := true;
+    end;
+    if !shared & exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
       plan.note := STALE_COPY_DROPPED;
     end;
     t.node[o][path.row[o]].valid := false;
     undefine t.node[o][path.row[o]].bucket;
-    t.count[b] := 0;
-    Release(t, b);
+    Drop(t, b);
 
     -- The bucket above loses the routes covering the cleared node. A bucket that this
-    -- empties, with one node, is freed in turn, and the next one up is rewritten.
+    -- empties is released in turn, and the next one up is rewritten.
     cleared := o;
     finished := false;
     for level: Depth do
@@ -624,12 +642,12 @@ begin
           AddStep(plan, ABOVE_READ);
           AddStep(plan, ABOVE_WRITE);
           plan.rewritten := plan.rewritten + 1;
-          if Occupied(t.bucket[a]) = 0 & t.count[a] = 1 then
+          if Occupied(t.bucket[a]) = 0 & (DELETE_RULE = 11 | t.count[a] = 1) then
+            if t.count[a] > 1 then plan.sharedAbove := true; end;
             t.node[n][path.row[n]].valid := false;
             undefine t.node[n][path.row[n]].bucket;
-            t.count[a] := 0;
-            Release(t, a);
-            plan.freedAbove := plan.freedAbove + 1;
+            Drop(t, a);
+            plan.releasedAbove := plan.releasedAbove + 1;
             cleared := n;
           else
             finished := true;
@@ -640,7 +658,7 @@ begin
         end;
       end;
     end;
-    AnswerBucket(s, OK, b, 0);
+    AnswerBucket(s, shared ? SHARED : OK, b, 0);
     return;
   end;
 
@@ -733,8 +751,12 @@ begin
   undefine plan;
   plan.steps := 0;
   plan.note := NOTHING;
+  plan.released := false;
+  plan.written := false;
+  plan.emptyReleased := false;
+  plan.sharedAbove := false;
   plan.rewritten := 0;
-  plan.freedAbove := 0;
+  plan.releasedAbove := 0;
   switch p.op
     case INSERT: Insert(t, p, s, plan);
     case DELETE: Delete(t, p, s, plan);
@@ -816,15 +838,15 @@ end;
 
 -- Slot table of the interface, by outcome
 
-function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..5;
+function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..6;
 begin
   switch s.code
-    case OK, REPLACED:
+    case OK, REPLACED, SHARED:
       if p.op = INSERT & s.split then return 2; end;
-      if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
-      if p.op = DELETE & (plan.step[0] = ABOVE_READ | plan.step[0] = ABOVE_WRITE) then
-        return 1 + plan.rewritten + plan.freedAbove;
+      if p.op = DELETE & plan.released then
+        return 1 + plan.rewritten + plan.releasedAbove + (plan.written ? 1 : 0);
       end;
+      if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
       return 1;
     else
       return 0;
@@ -868,6 +890,7 @@ begin
   control.sent := 0;
   control.answered := 0;
   control.failed := false;
+  control.progress := false;
 end;
 
 procedure NewPacket(var p: Packet; op: Opcode);
@@ -909,6 +932,48 @@ begin
   end;
 end;
 
+-- Emptied buckets are named by SHARED statuses, or found in the tables when a release
+-- empties a shared bucket above.
+function Emptied(): boolean;
+var b: BucketId;
+begin
+  for k: Key do
+    if Reads(k, b) then
+      if Occupied(tables.bucket[b]) = 0 then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- Release every emptied bucket from each row through which a key reads it, with one
+-- DELETE of the route just removed per row.
+procedure ReleaseScript();
+var p: Packet;
+    path: Path;
+    done: array [Depth] of array [Row] of boolean;
+begin
+  StartScript(RELEASE_BUCKETS);
+  for d: Depth do
+    for r: Row do done[d][r] := false; end;
+  end;
+  for k: Key do
+    Walk(tables, k, path);
+    if path.owned then
+      alias o: path.owner do
+      alias r: path.row[path.owner] do
+        if !done[o][r] & Occupied(tables.bucket[tables.node[o][r].bucket]) = 0 then
+          done[o][r] := true;
+          NewPacket(p, DELETE);
+          p.key := k;
+          p.length := RouteLength(control.route);
+          Send(p);
+        end;
+      end;
+      end;
+    end;
+  end;
+end;
+
 procedure RowWrite(d: Depth; r: Row; fresh: boolean; n: Node);
 var p: Packet;
 begin
@@ -936,9 +1001,15 @@ begin
       end;
       routePresent[control.route] := true;
       routeHop[control.route] := control.hop;
-    case REMOVE_ROUTE:
-      routePresent[control.route] := false;
-      undefine routeHop[control.route];
+    case REMOVE_ROUTE, UNDO_ROUTE, RELEASE_BUCKETS:
+      if control.operation = REMOVE_ROUTE then
+        routePresent[control.route] := false;
+        undefine routeHop[control.route];
+      end;
+      if (control.operation != RELEASE_BUCKETS | control.progress) & Emptied() then
+        ReleaseScript();
+        return;
+      end;
     else
   end;
   StartScript(NO_OPERATION);
@@ -960,7 +1031,13 @@ begin
         error "unexpected INSERT status";
       end;
     case DELETE:
-      if s.code != OK & s.code != NOT_FOUND then error "unexpected DELETE status"; end;
+      if s.code = SHARED then
+        if tables.count[s.bucket] = 0 then error "SHARED names a free bucket"; end;
+        if Occupied(tables.bucket[s.bucket]) != 0 then error "SHARED names a bucket that is not empty"; end;
+      elsif s.code != OK & s.code != NOT_FOUND then
+        error "unexpected DELETE status";
+      end;
+      if control.operation = RELEASE_BUCKETS & s.code != NOT_FOUND then control.progress := true; end;
     case NODE_WRITE, NODE_COPY:
       if s.code != OK then error "unexpected node status"; end;
     else
@@ -1114,6 +1191,54 @@ ruleset d: 1..2; r: Row do
     p.level := d;
     p.row := r;
     p.target := r;
+    Send(p);
+  end;
+end;
+
+-- Share a bucket by copying a row without children onto a sibling whose keys read no
+-- route under it. The route check compares with the installed routes, so the copy must
+-- also leave every key's result as it was: each route covering the target covers the
+-- source too.
+function OnPath(k: Key; d: Depth; r: Row): boolean;
+var path: Path;
+begin
+  Walk(tables, k, path);
+  return path.found[d] & path.row[d] = r;
+end;
+
+function Childless(d: Depth; r: Row): boolean;
+begin
+  return forall s: Slice do !tables.node[d][r].child[s] end;
+end;
+
+function CopyKeepsResults(d: Depth; source: Row; target: Row): boolean;
+begin
+  for k: Key do
+    if OnPath(k, d, target) then
+      for x: RouteId do
+        if routePresent[x] & RouteMatches(x, k) then
+          if RouteLength(x) >= Boundary(d) then return false; end;
+          if !exists j: Key do OnPath(j, d, source) & RouteMatches(x, j) end then return false; end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+ruleset d: 1..2; source: Row; target: Row do
+  rule "share a bucket by a copy"
+    control.operation = NO_OPERATION & source <= LastRow(d) & target <= LastRow(d)
+    & source != target & Reachable(d, source) & Reachable(d, target)
+    & Childless(d, source) & Childless(d, target) & CopyKeepsResults(d, source, target)
+  ==>
+  var p: Packet;
+  begin
+    StartScript(SHARE_ROW);
+    NewPacket(p, NODE_COPY);
+    p.level := d;
+    p.row := source;
+    p.target := target;
     Send(p);
   end;
 end;
@@ -1275,10 +1400,12 @@ invariant "every key's bucket holds each route that matches the key, once"
   control.operation = NO_OPERATION ->
   forall k: Key do Replicated(k) end;
 
--- Buckets that deletes empty while they are shared stay allocated (see the findings).
 invariant "no bucket with one node is left empty"
   control.operation = NO_OPERATION ->
   forall b: BucketId do tables.count[b] = 1 -> Occupied(tables.bucket[b]) > 0 end;
+
+invariant "every bucket is free once every route is removed"
+  control.operation = NO_OPERATION & Installed() = 0 -> tables.freeCount = BUCKETS;
 
 liveness "every packet gets its status"
   control.operation = NO_OPERATION;
@@ -1297,7 +1424,12 @@ cover "merge dropped a covering copy" engine.state = WRITING & engine.plan.note 
 cover "bucket freed, none above" engine.state = WRITING & engine.plan.step[0] = ABOVE_WRITE;
 cover "bucket freed, bucket above rewritten" engine.state = WRITING & engine.plan.step[0] = ABOVE_READ;
 cover "bucket above lost a covering route" engine.state = WRITING & engine.plan.note = ABOVE_LOSES_ROUTE;
-cover "bucket above freed as well" engine.state = WRITING & engine.plan.freedAbove >= 1;
+cover "bucket above released as well" engine.state = WRITING & engine.plan.releasedAbove >= 1;
+cover "bucket above released while shared" engine.state = WRITING & engine.plan.sharedAbove;
+cover "shared bucket written without the route" engine.state = WRITING & engine.plan.written;
+cover "empty bucket released" engine.state = WRITING & engine.plan.emptyReleased;
+cover "bucket shared by a copy" engine.state = WRITING & control.operation = SHARE_ROW & engine.plan.step[0] = ROW_COPY;
+cover "release of emptied buckets" control.operation = RELEASE_BUCKETS;
 cover "stale copy dropped by a delete" engine.state = WRITING & engine.plan.note = STALE_COPY_DROPPED;
 cover "copy released a bucket" engine.state = WRITING & engine.plan.note = COPY_RELEASES;
 cover "row copied onto itself" engine.state = WRITING & engine.plan.note = SELF_COPY;
@@ -1306,3 +1438,4 @@ cover "NO_BUCKET" engine.state = RESPONDING & engine.status.code = NO_BUCKET;
 cover "REPLACED" engine.state = RESPONDING & engine.status.code = REPLACED;
 cover "NOT_FOUND" engine.state = RESPONDING & engine.status.code = NOT_FOUND;
 cover "BAD" engine.state = RESPONDING & engine.status.code = BAD;
+cover "SHARED" engine.state = RESPONDING & engine.status.code = SHARED;
