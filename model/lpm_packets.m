@@ -108,6 +108,7 @@ type
     written: boolean;
     emptyReleased: boolean;
     sharedAbove: boolean;
+    keptForOthers: boolean;
     rewritten: 0..2;
     releasedAbove: 0..2;
   end;
@@ -256,10 +257,10 @@ begin
   return Matches(e, k) & e.length < Boundary(d);
 end;
 
--- In a bucket with one owner, an entry that neither lies under nor covers the owner is a
--- stale copy. A split of a shared bucket leaves such copies behind for the remaining
--- owner, and a later merge would show them to the sibling's keys, so a DELETE empties
--- them with the route.
+-- An entry that neither lies under nor covers the owner is no route of the owner's keys.
+-- With one owner it is a stale copy that a split of a shared bucket left behind, and a
+-- later merge would show it to the sibling's keys, so a DELETE empties it with the route.
+-- With several owners it may be another row's route and stays.
 function Live(e: Entry; k: Key; d: Depth): boolean;
 begin
   return Under(e, k, d) | Covers(e, k, d);
@@ -567,6 +568,7 @@ var path: Path;
     cleared: Depth;
     finished: boolean;
     shared: boolean;
+    kept: Occupancy;
     parent: Node;
     sibling: Slice;
     partner: Row;
@@ -586,7 +588,7 @@ begin
   for j: EntryId do
     if Exact(t.bucket[b][j], v, p.length) then
       found := true;
-    elsif t.bucket[b][j].used & (t.count[b] > 1 | Live(t.bucket[b][j], p.key, o)) then
+    elsif Live(t.bucket[b][j], p.key, o) then
       every := false;
     end;
   end;
@@ -600,6 +602,7 @@ begin
     plan.released := true;
     plan.emptyReleased := !found;
     shared := t.count[b] > 1;
+    kept := 0;
     if shared & found then
       for j: EntryId do
         if Exact(t.bucket[b][j], v, p.length) then MakeEmpty(t.bucket[b][j]); end;
@@ -609,6 +612,10 @@ begin
     end;
     if !shared & exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
       plan.note := STALE_COPY_DROPPED;
+    end;
+    if shared then
+      kept := Occupied(t.bucket[b]);
+      if kept > 0 then plan.keptForOthers := true; end;
     end;
     t.node[o][path.row[o]].valid := false;
     undefine t.node[o][path.row[o]].bucket;
@@ -658,7 +665,7 @@ begin
         end;
       end;
     end;
-    AnswerBucket(s, shared ? SHARED : OK, b, 0);
+    AnswerBucket(s, shared ? SHARED : OK, b, kept);
     return;
   end;
 
@@ -755,6 +762,7 @@ begin
   plan.written := false;
   plan.emptyReleased := false;
   plan.sharedAbove := false;
+  plan.keptForOthers := false;
   plan.rewritten := 0;
   plan.releasedAbove := 0;
   switch p.op
@@ -844,7 +852,7 @@ begin
     case OK, REPLACED, SHARED:
       if p.op = INSERT & s.split then return 2; end;
       if p.op = DELETE & plan.released then
-        return 1 + plan.rewritten + plan.releasedAbove + (plan.written ? 1 : 0);
+        return 1 + plan.rewritten + plan.releasedAbove + (s.code = SHARED & !plan.emptyReleased ? 1 : 0);
       end;
       if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
       return 1;
@@ -932,24 +940,56 @@ begin
   end;
 end;
 
--- Emptied buckets are named by SHARED statuses, or found in the tables when a release
--- empties a shared bucket above.
-function Emptied(): boolean;
-var b: BucketId;
+-- A row lets go of its bucket once the bucket holds nothing for the row's keys. A SHARED
+-- status names such a bucket, and a release that empties a shared bucket above leaves
+-- one that only the tables show.
+function NothingFor(k: Key; d: Depth; r: Row): boolean;
 begin
-  for k: Key do
-    if Reads(k, b) then
-      if Occupied(tables.bucket[b]) = 0 then return true; end;
-    end;
+  alias b: tables.bucket[tables.node[d][r].bucket] do
+    return forall j: EntryId do !Live(b[j], k, d) end;
   end;
-  return false;
 end;
 
--- Release every emptied bucket from each row through which a key reads it, with one
--- DELETE of the route just removed per row.
-procedure ReleaseScript();
+function Unused(k: Key): boolean;
+var path: Path;
+begin
+  Walk(tables, k, path);
+  if !path.owned then return false; end;
+  return NothingFor(k, path.owner, path.row[path.owner]);
+end;
+
+function ReadsEmpty(k: Key): boolean;
+var b: BucketId;
+begin
+  if !Reads(k, b) then return false; end;
+  return Occupied(tables.bucket[b]) = 0;
+end;
+
+function Releasable(): boolean;
+begin
+  return exists k: Key do Unused(k) end;
+end;
+
+function RouteInstalled(v: Key; l: Length): boolean;
+begin
+  return exists x: RouteId do routePresent[x] & RouteValue(x) = v & RouteLength(x) = l end;
+end;
+
+-- Name the key's own /3 route, which is not installed: the bucket would hold it for the
+-- row's keys otherwise.
+procedure SendRelease(k: Key);
 var p: Packet;
-    path: Path;
+begin
+  assert !RouteInstalled(k, KEY_BITS) "release names an installed route";
+  NewPacket(p, DELETE);
+  p.key := k;
+  p.length := KEY_BITS;
+  Send(p);
+end;
+
+-- Release the bucket from each row that holds nothing for its keys, one DELETE per row.
+procedure ReleaseScript();
+var path: Path;
     done: array [Depth] of array [Row] of boolean;
 begin
   StartScript(RELEASE_BUCKETS);
@@ -957,16 +997,13 @@ begin
     for r: Row do done[d][r] := false; end;
   end;
   for k: Key do
-    Walk(tables, k, path);
-    if path.owned then
+    if Unused(k) then
+      Walk(tables, k, path);
       alias o: path.owner do
       alias r: path.row[path.owner] do
-        if !done[o][r] & Occupied(tables.bucket[tables.node[o][r].bucket]) = 0 then
+        if !done[o][r] then
           done[o][r] := true;
-          NewPacket(p, DELETE);
-          p.key := k;
-          p.length := RouteLength(control.route);
-          Send(p);
+          SendRelease(k);
         end;
       end;
       end;
@@ -1006,7 +1043,7 @@ begin
         routePresent[control.route] := false;
         undefine routeHop[control.route];
       end;
-      if (control.operation != RELEASE_BUCKETS | control.progress) & Emptied() then
+      if (control.operation != RELEASE_BUCKETS | control.progress) & Releasable() then
         ReleaseScript();
         return;
       end;
@@ -1033,11 +1070,15 @@ begin
     case DELETE:
       if s.code = SHARED then
         if tables.count[s.bucket] = 0 then error "SHARED names a free bucket"; end;
-        if Occupied(tables.bucket[s.bucket]) != 0 then error "SHARED names a bucket that is not empty"; end;
+        if Occupied(tables.bucket[s.bucket]) != s.occupancy then error "SHARED occupancy differs from the bucket"; end;
       elsif s.code != OK & s.code != NOT_FOUND then
         error "unexpected DELETE status";
       end;
+      if engine.plan.released & ReadsEmpty(p.key) then
+        error "a release leaves its key reading an emptied bucket";
+      end;
       if control.operation = RELEASE_BUCKETS & s.code != NOT_FOUND then control.progress := true; end;
+      if control.operation = SHARE_ROW & s.code = NOT_FOUND then error "copy target not released"; end;
     case NODE_WRITE, NODE_COPY:
       if s.code != OK then error "unexpected node status"; end;
     else
@@ -1195,10 +1236,9 @@ ruleset d: 1..2; r: Row do
   end;
 end;
 
--- Share a bucket by copying a row without children onto a sibling whose keys read no
--- route under it. The route check compares with the installed routes, so the copy must
--- also leave every key's result as it was: each route covering the target covers the
--- source too.
+-- Share a bucket by the interface's copy rules. A target that still points at a bucket
+-- holding nothing for its keys is released first by a DELETE through it. The release 1.0
+-- rule keeps such a bucket, so with it a copy goes only to a row without a bucket.
 function OnPath(k: Key; d: Depth; r: Row): boolean;
 var path: Path;
 begin
@@ -1211,14 +1251,34 @@ begin
   return forall s: Slice do !tables.node[d][r].child[s] end;
 end;
 
-function CopyKeepsResults(d: Depth; source: Row; target: Row): boolean;
+function HoldsRoute(var b: Bucket; x: RouteId): boolean;
 begin
-  for k: Key do
-    if OnPath(k, d, target) then
-      for x: RouteId do
-        if routePresent[x] & RouteMatches(x, k) then
-          if RouteLength(x) >= Boundary(d) then return false; end;
-          if !exists j: Key do OnPath(j, d, source) & RouteMatches(x, j) end then return false; end;
+  return exists j: EntryId do Exact(b[j], RouteValue(x), RouteLength(x)) & b[j].hop = routeHop[x] end;
+end;
+
+function InstalledEntry(e: Entry): boolean;
+begin
+  return exists x: RouteId do
+    routePresent[x] & Exact(e, RouteValue(x), RouteLength(x)) & e.hop = routeHop[x]
+  end;
+end;
+
+function CopyAllowed(d: Depth; source: Row; target: Row): boolean;
+begin
+  alias b: tables.bucket[tables.node[d][source].bucket] do
+    for k: Key do
+      if OnPath(k, d, target) then
+        if tables.node[d][target].valid then
+          if DELETE_RULE = 10 | !NothingFor(k, d, target) then return false; end;
+        end;
+        for x: RouteId do
+          if routePresent[x] & RouteMatches(x, k) then
+            if RouteLength(x) >= Boundary(d) then return false; end;
+            if !HoldsRoute(b, x) then return false; end;
+          end;
+        end;
+        for j: EntryId do
+          if Matches(b[j], k) & !InstalledEntry(b[j]) then return false; end;
         end;
       end;
     end;
@@ -1230,11 +1290,25 @@ ruleset d: 1..2; source: Row; target: Row do
   rule "share a bucket by a copy"
     control.operation = NO_OPERATION & source <= LastRow(d) & target <= LastRow(d)
     & source != target & Reachable(d, source) & Reachable(d, target)
-    & Childless(d, source) & Childless(d, target) & CopyKeepsResults(d, source, target)
+    & tables.node[d][source].valid & Childless(d, source) & Childless(d, target)
+    & CopyAllowed(d, source, target)
   ==>
   var p: Packet;
+      released: boolean;
   begin
     StartScript(SHARE_ROW);
+
+    -- release the target's own bucket
+    if tables.node[d][target].valid then
+      released := false;
+      for k: Key do
+        if !released & OnPath(k, d, target) then
+          SendRelease(k);
+          released := true;
+        end;
+      end;
+    end;
+
     NewPacket(p, NODE_COPY);
     p.level := d;
     p.row := source;
@@ -1400,9 +1474,18 @@ invariant "every key's bucket holds each route that matches the key, once"
   control.operation = NO_OPERATION ->
   forall k: Key do Replicated(k) end;
 
-invariant "no bucket with one node is left empty"
+function ReadsLoneEmpty(k: Key): boolean;
+var b: BucketId;
+begin
+  if !Reads(k, b) then return false; end;
+  return tables.count[b] = 1 & Occupied(tables.bucket[b]) = 0;
+end;
+
+-- A bucket above rows whose keys all read deeper buckets can be left empty until one of
+-- those rows lets go, so the check covers the buckets that keys read.
+invariant "no bucket with one node that a key reads is left empty"
   control.operation = NO_OPERATION ->
-  forall b: BucketId do tables.count[b] = 1 -> Occupied(tables.bucket[b]) > 0 end;
+  forall k: Key do !ReadsLoneEmpty(k) end;
 
 invariant "every bucket is free once every route is removed"
   control.operation = NO_OPERATION & Installed() = 0 -> tables.freeCount = BUCKETS;
@@ -1427,6 +1510,8 @@ cover "bucket above lost a covering route" engine.state = WRITING & engine.plan.
 cover "bucket above released as well" engine.state = WRITING & engine.plan.releasedAbove >= 1;
 cover "bucket above released while shared" engine.state = WRITING & engine.plan.sharedAbove;
 cover "shared bucket written without the route" engine.state = WRITING & engine.plan.written;
+cover "shared bucket kept entries for other rows" engine.state = WRITING & engine.plan.keptForOthers;
+cover "copy target released first" engine.state = WRITING & control.operation = SHARE_ROW & engine.plan.released;
 cover "empty bucket released" engine.state = WRITING & engine.plan.emptyReleased;
 cover "bucket shared by a copy" engine.state = WRITING & control.operation = SHARE_ROW & engine.plan.step[0] = ROW_COPY;
 cover "release of emptied buckets" control.operation = RELEASE_BUCKETS;
