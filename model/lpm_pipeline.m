@@ -11,8 +11,10 @@ const
   QUEUE_DEPTH: 2;
   PACKETS: 3;
   LOOKUPS: 2;
-  SCENARIOS: 7;
+  SCENARIOS: 8;
   RESPOND: 11;
+  -- DELETE rule of release 1.0 (10) or 1.1 (11)
+  DELETE_RULE: 11;
 
 type
   Key: 0..7;
@@ -84,7 +86,7 @@ type
     tag: Tag;
   end;
 
-  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD };
+  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD, SHARED };
 
   Status: record
     code: StatusCode;
@@ -102,8 +104,8 @@ type
                COPY_RELEASES, SELF_COPY, NO_PARTNER, STALE_COPY_DROPPED };
 
   Plan: record
-    steps: 0..2;
-    step: array [0..1] of Step;
+    steps: 0..3;
+    step: array [0..2] of Step;
     note: Note;
   end;
 
@@ -198,8 +200,8 @@ var
   engine: record
     busy: boolean;
     packet: Packet;
-    pending: array [0..1] of Step;
-    pendingCount: 0..2;
+    pending: array [0..2] of Step;
+    pendingCount: 0..3;
     ctl: Control;
     walk: Capture;
     probe: Capture;
@@ -437,6 +439,12 @@ begin
   plan.step[1] := b;
 end;
 
+procedure AddStep(var plan: Plan; a: Step);
+begin
+  plan.step[plan.steps] := a;
+  plan.steps := plan.steps + 1;
+end;
+
 procedure Answer(var s: Status; c: StatusCode; o: Occupancy);
 begin
   s.code := c;
@@ -593,6 +601,8 @@ var path: Path;
     every: boolean;
     above: boolean;
     a: BucketId;
+    shared: boolean;
+    kept: Occupancy;
     parent: Node;
     sibling: Slice;
     partner: Row;
@@ -612,17 +622,27 @@ begin
   for j: EntryId do
     if Exact(t.bucket[b][j], v, p.length) then
       found := true;
-    elsif t.bucket[b][j].used & (t.count[b] > 1 | Live(t.bucket[b][j], p.key, o)) then
+    elsif Live(t.bucket[b][j], p.key, o) then
       every := false;
     end;
   end;
-  if !found then
+  if !found & (DELETE_RULE = 10 | !every) then
     AnswerBucket(s, NOT_FOUND, b, Occupied(t.bucket[b]));
     return;
   end;
 
-  -- last routes of a bucket with one owner
-  if every & t.count[b] = 1 then
+  -- O releases B when nothing else is left in it for O's keys
+  if every & (DELETE_RULE = 11 | t.count[b] = 1) then
+    plan.steps := 0;
+    shared := t.count[b] > 1;
+    kept := 0;
+    if shared then
+      for j: EntryId do
+        if Exact(t.bucket[b][j], v, p.length) then MakeEmpty(t.bucket[b][j]); end;
+      end;
+      if found then AddStep(plan, BUCKET_WRITE); end;
+      kept := Occupied(t.bucket[b]);
+    end;
     above := false;
     for d: Depth do
       if d < o & path.found[d] then
@@ -632,13 +652,12 @@ begin
         end;
       end;
     end;
-    if exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
+    if !shared & exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
       plan.note := STALE_COPY_DROPPED;
     end;
     t.node[o][path.row[o]].valid := false;
     undefine t.node[o][path.row[o]].bucket;
-    t.count[b] := 0;
-    Release(t, b);
+    Drop(t, b);
     if above then
       for j: EntryId do
         if Matches(t.bucket[a][j], p.key) then
@@ -648,12 +667,13 @@ begin
           end;
         end;
       end;
-
-      SetPlan2(plan, ABOVE_READ, ABOVE_WRITE);
-    else
-      SetPlan(plan, ABOVE_WRITE);
+      if Occupied(t.bucket[a]) = 0 & (DELETE_RULE = 11 | t.count[a] = 1) then
+        error "scenario reaches the release of the bucket above, which is not modelled";
+      end;
+      AddStep(plan, ABOVE_READ);
     end;
-    AnswerBucket(s, OK, b, 0);
+    AddStep(plan, ABOVE_WRITE);
+    AnswerBucket(s, shared ? SHARED : OK, b, kept);
     return;
   end;
 
@@ -875,6 +895,7 @@ begin
 end;
 
 procedure Setup(s: Scenario);
+var p: Packet;
 begin
   BuildTrie();
   switch s
@@ -906,6 +927,12 @@ begin
       Add(0, 0);
       Add(4, 3);
       Add(0, 3);
+    case 7:
+      Add(0, 0);
+      Add(6, 3);
+      Add(2, 3);
+      CopyPacket(p, 1, 1, 2);
+      Prepare(p);
     else
   end;
 end;
@@ -968,7 +995,7 @@ begin
           ClearNode(n);
           RowPacket(p, 1, 3, true, n);
       end;
-    else
+    case 6:
       -- copy of C over A frees A's bucket, a split reuses it, a root default
       switch i
         case 0: CopyPacket(p, 1, 2, 0);
@@ -978,6 +1005,14 @@ begin
           RowPacket(p, 0, 0, false, n);
           p.defaultValid := true;
           p.defaultHop := 2;
+      end;
+    else
+      -- C lets go of the bucket that it shares with B, a route into that bucket
+      -- through B, and a delete through B that tries a merge
+      switch i
+        case 0: RoutePacket(p, DELETE, 4, 0, 1);
+        case 1: RoutePacket(p, INSERT, 3, 3, 1);
+        else RoutePacket(p, DELETE, 2, 3, 1);
       end;
   end;
   p.tag := i;
@@ -990,6 +1025,7 @@ begin
     case 0: return c;
     case 2: return c + 1;
     case 4: return c;
+    case 7: return c + 2;
     else return c * 2;
   end;
 end;
@@ -1018,18 +1054,23 @@ end;
 
 -- Engine decisions, from what its own slots captured
 
+procedure Queue(a: Step);
+begin
+  engine.pending[engine.pendingCount] := a;
+  engine.pendingCount := engine.pendingCount + 1;
+end;
+
 procedure Schedule(a: Step);
 begin
-  engine.pending[0] := a;
-  undefine engine.pending[1];
-  engine.pendingCount := 1;
+  undefine engine.pending;
+  engine.pendingCount := 0;
+  Queue(a);
 end;
 
 procedure Schedule2(a: Step; b: Step);
 begin
-  engine.pending[0] := a;
-  engine.pending[1] := b;
-  engine.pendingCount := 2;
+  Schedule(a);
+  Queue(b);
 end;
 
 procedure DecideInsert();
@@ -1122,6 +1163,8 @@ procedure DecideDelete();
 var v: Key;
     o: Depth;
     b: BucketId;
+    found: boolean;
+    rest: boolean;
     left: Occupancy;
     parent: Node;
     sibling: Slice;
@@ -1137,7 +1180,9 @@ begin
     b := w.bucket;
     engine.owner := o;
     engine.target := b;
-    if !exists j: EntryId do Exact(w.entries[j], v, p.length) end then
+    found := exists j: EntryId do Exact(w.entries[j], v, p.length) end;
+    rest := exists j: EntryId do !Exact(w.entries[j], v, p.length) & Live(w.entries[j], p.key, o) end;
+    if !found & (DELETE_RULE = 10 | rest) then
       AnswerBucket(engine.status, NOT_FOUND, b, Occupied(w.entries));
       return;
     end;
@@ -1150,8 +1195,8 @@ begin
       if w.entries[j].used & !engine.dead[j] then left := left + 1; end;
     end;
 
-    -- last route of a bucket with one owner
-    if left = 0 & table.count[b] = 1 then
+    -- O lets go of B, which keeps the entries of the other rows if it is shared
+    if !rest & (DELETE_RULE = 11 | table.count[b] = 1) then
       engine.above := false;
       for d: Depth do
         if d < o & w.found[d] then
@@ -1161,14 +1206,20 @@ begin
           end;
         end;
       end;
-      table.count[b] := 0;
-      Push(b);
-      AnswerBucket(engine.status, OK, b, 0);
-      if engine.above then
-        Schedule2(ABOVE_READ, ABOVE_WRITE);
+      undefine engine.pending;
+      engine.pendingCount := 0;
+      if table.count[b] > 1 then
+        AnswerBucket(engine.status, SHARED, b, left);
+
+        -- W goes before X1, because it writes B from the walk's lanes and X1 reloads
+        -- them with the bucket above.
+        if found then Queue(BUCKET_WRITE); end;
       else
-        Schedule(ABOVE_WRITE);
+        AnswerBucket(engine.status, OK, b, 0);
       end;
+      Lower(b);
+      if engine.above then Queue(ABOVE_READ); end;
+      Queue(ABOVE_WRITE);
       return;
     end;
 
@@ -1475,12 +1526,10 @@ var s: Step;
 begin
   assert request = NO_REQUEST "bubble requested twice";
   s := engine.pending[0];
-  if engine.pendingCount = 2 then
-    engine.pending[0] := engine.pending[1];
-  else
-    undefine engine.pending[0];
+  for i := 1 to 2 do
+    if i < engine.pendingCount then engine.pending[i-1] := engine.pending[i]; end;
   end;
-  undefine engine.pending[1];
+  undefine engine.pending[engine.pendingCount - 1];
   engine.pendingCount := engine.pendingCount - 1;
   Build(s);
   request := REQUESTED;
@@ -1947,6 +1996,8 @@ end;
 
 cover "lookup saw an update before its status" SawUpdateEarly();
 cover "lookup saw the tables before an update in flight" SawTablesBefore();
+cover "lookup saw a shared bucket's release before its status" scenario = 7 & answered = 0 & SawUpdateEarly();
+cover "lookup saw the tables before a shared bucket's release" scenario = 7 & answered = 0 & SawTablesBefore();
 function Noted(n: Note): boolean;
 begin
   return exists i: Tag do i < sent & expectedNote[i] = n end;
@@ -1963,10 +2014,12 @@ cover "split" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = SPLIT_NEW;
 cover "merge ran" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = MERGE_WRITE & engine.runs;
 cover "merge refused" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = MERGE_WRITE & !engine.runs;
 cover "bucket above rewritten" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = ABOVE_WRITE & engine.above;
+cover "shared bucket written without the route" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = BUCKET_WRITE & engine.status.code = SHARED & lookups > 0;
 cover "bucket freed with none above" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = ABOVE_WRITE & !engine.above;
 cover "first route" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = FIRST_ROUTE;
 cover "copy" pipe[0].kind = ENGINE_SLOT & engine.ctl.step = ROW_COPY;
 cover "status NO_BUCKET" pipe[RESPOND].kind = ENGINE_SLOT & pipe[RESPOND].last & pipe[RESPOND].status.code = NO_BUCKET;
 cover "status NOT_FOUND" pipe[RESPOND].kind = ENGINE_SLOT & pipe[RESPOND].last & pipe[RESPOND].status.code = NOT_FOUND;
 cover "status BAD" pipe[RESPOND].kind = ENGINE_SLOT & pipe[RESPOND].last & pipe[RESPOND].status.code = BAD;
+cover "status SHARED" pipe[RESPOND].kind = ENGINE_SLOT & pipe[RESPOND].last & pipe[RESPOND].status.code = SHARED;
 cover "status REPLACED" pipe[RESPOND].kind = ENGINE_SLOT & pipe[RESPOND].last & pipe[RESPOND].status.code = REPLACED;
