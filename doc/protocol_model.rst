@@ -28,27 +28,43 @@ threads (set ``THREADS`` to change that) and prints one line per model. The
 full output of each verifier, with its counterexample trace if it fails, is
 kept in ``build/model/NAME.log``. The script exits with 1 if a model fails and
 with 2 if rumur or gcc is missing (``apt-get install -y rumur``).
-``make model`` runs the same script, which is not part of CI.
+``make model`` runs the same script, which is not part of CI. To check one
+model, name it (``model/run.sh lpm_packets``). With ``DELETE_RULE=10`` the
+script checks a copy of each model with the DELETE rule of release 1.0,
+named ``NAME-rule10``.
 
-The current run (``make model`` on the commit that adds run F2) gives:
+The current run (``make model`` on the commit that adds scenario 7) gives:
 
 ================  ===========  ========  =======
 Model             States       Check     Verdict
 ================  ===========  ========  =======
-``lpm_packets``   4,493,879    61 s      pass
-``lpm_pipeline``  5,703,435    111 s     pass
+``lpm_packets``   11,753,477   217 s     pass
+``lpm_pipeline``  6,980,221    174 s     pass
 ================  ===========  ========  =======
 
-Generating and compiling the two verifiers takes about another minute.
+Generating and compiling the two verifiers takes about another two minutes.
 Each model must stay under five minutes of checking. If a change pushes one
 past that, cut its size and record here what it no longer covers.
 
-Both models carry the interface's DELETE rule for stale copies (M1) and the
-pipeline model the merge read of the partner's own pointer (M2). The packet
-model also carries the freeing of an emptied bucket above (M3), with a check
-that no bucket with one node is left empty. The pipeline model does not yet
-carry that freeing, so the cycles of bubbles X3 to X5 are checked only by the
-testbench.
+With the release 1.0 DELETE rule the packet model fails, as it should, and the
+pipeline model fails only its covers of the SHARED status:
+
+=========================  ===========  ========  ===============================================
+Model                      States       Check     First failure
+=========================  ===========  ========  ===============================================
+``lpm_packets-rule10``     300,767      3 s       Every bucket is free once every route is removed
+``lpm_pipeline-rule10``    6,563,760    34 s      Covers of SHARED and of its write not hit
+=========================  ===========  ========  ===============================================
+
+Both models carry the interface's DELETE rule for stale copies (M1), and the
+pipeline model the merge read of the partner's own pointer (M2). Both carry
+the release 1.1 DELETE rule. A row lets go of its bucket once the bucket holds
+nothing but the route for the row's keys, whatever its node count, and a
+shared bucket is written without the route (bubble W) before the bucket above
+is read. The packet model also carries the release of an emptied bucket above
+(M3) and the control plane's sharing rules. The pipeline model does not carry
+that release, so the cycles of bubbles X3 to X5 are checked only by the
+testbench. A pipeline scenario that reaches it stops the check.
 
 Scaled geometry
 ---------------
@@ -105,11 +121,29 @@ Add a route                 One INSERT per bucket that the route covers, steered
                             the first key that reads the bucket
 Remove a route              One DELETE per covered bucket, likewise
 Undo a failed add           After FULL or NO_BUCKET, one DELETE per covered bucket
+Release buckets             After a removal or undo, one DELETE per row whose bucket
+                            holds nothing for its keys, repeated while one of them
+                            lets go
+Share a bucket              A DELETE that releases the target's own bucket, if it has
+                            one, then NODE_COPY of the source onto the target
 Refresh a node              NODE_COPY to the spare row, NODE_COPY back, NODE_WRITE
                             with new_node on the spare row
 Copy a node onto itself     One NODE_COPY with source equal to target
 Bad packet                  Opcode 5
 ==========================  ==========================================================
+
+A release DELETE is steered by the first key that reads the bucket through
+the row, and names that key's own /3 route, which is never installed, since
+the bucket would otherwise hold it for the row's keys. A bucket is shared by
+the rules of the interface (Shared buckets). The source and the target are
+rows without children, the source points at a bucket, and the target's keys
+read no installed route that lies under the target. The source's bucket holds
+every installed route that covers the target, with its next hop, and no other
+entry that matches the target's keys. A target that still points at a bucket
+must hold nothing for its keys, so that the DELETE through it releases the
+bucket. With the release 1.0 rule such a DELETE never releases, so the model
+then copies only onto a row without a bucket. A refresh and a copy onto itself
+leave the row pointing where it did, and no sharing rule applies to them.
 
 The routes are 000/0, 000/1, 000/2, 000/3, 001/3, 010/2, 010/3 and 100/2, at
 most four installed at once. Only 000/0 may take either next hop, which is
@@ -128,17 +162,40 @@ the default, or a miss
 Every key's bucket holds each installed route      Between control-plane operations
 that matches the key exactly once, and no other
 matching entry
+No bucket with one node that a key reads is empty  Between control-plane operations
+Every bucket is free once every route is removed   Between control-plane operations
 Statuses come back in packet order                 At each status
 Each packet's slots match the interface's table    At each status
+A SHARED status gives the occupancy of its bucket  At each status
+A releasing DELETE's key reads no empty bucket     At each status
+The release before a copy is never NOT_FOUND       At each status
+A release names no installed route                 At each release
 Every packet gets its status (no deadlock, and a   Whole state graph
 state with no operation open is always reachable)
 =================================================  =====================================
 
+The check on empty buckets covers only the buckets that a key reads. A bucket
+above rows whose keys all read deeper buckets can be emptied through another
+row that shares it. It then stays with one node until one of the rows below
+lets go of its own bucket, which releases the bucket above in the same step.
+In the form that covered every bucket with one node, the check fails on the
+current rules (7,229,009 states, one thread). In its counterexample A and B
+share bucket Y after a merge, and A0 and A1 share another bucket by a copy.
+The DELETE of 000/1 through B empties Y and answers SHARED, and Y stays with
+A, whose keys all read the bucket of A0 and A1.
+
+The slot check takes the extra slot of a shared release from the status and
+the route's presence, not from the bubbles that the engine planned, so a
+missing W is seen.
+
 Covers confirm that the run reaches every outcome, among them first route,
 replace, route into room, split (with a covering route, and of a shared bucket
 by its own node), merge tried, run and dropping a covering copy, a freed
-bucket with and without a bucket above, FULL, NO_BUCKET, NOT_FOUND, BAD, a
-copy that releases a bucket and a row copied onto itself.
+bucket with and without a bucket above, the release of a bucket above and of
+a shared bucket above, a shared bucket written without the route and keeping
+entries for other rows, the release of a bucket that holds nothing for the
+row's keys, a copy target released first, FULL, NO_BUCKET, NOT_FOUND, BAD,
+SHARED, a copy that releases a bucket and a row copied onto itself.
 
 The packet model leaves out lookups in flight, which the pipeline model
 covers, and it never grows or prunes the trie among routes or changes the
@@ -171,9 +228,12 @@ bypass exists besides those ``req_ready``-low cycles.
 The bubbles are those of the specification's sequences, namely the walk
 (with LOAD_ALL for INSERT and DELETE), first route, bucket write, the two split
 bubbles, merge read and write, the read and rewrite of the bucket above, the
-row write of NODE_WRITE and the row write of NODE_COPY.
+row write of NODE_WRITE and the row write of NODE_COPY. When a row lets go of
+a shared bucket that holds the route, the bucket write W comes first, because
+it writes the bucket from the lanes that the walk loaded, and the read of the
+bucket above (X1) loads them again.
 
-Each run starts from one of seven scenarios. The setup packets are applied
+Each run starts from one of eight scenarios. The setup packets are applied
 before the first cycle, and the scenario packets then arrive at any cycle that
 the front end accepts them, between lookups of three keys:
 
@@ -194,6 +254,10 @@ Scenario  Packets                                                 Keys
           spare row
 6         Copy of C over A (freeing A's bucket), a split that     0, 2, 4
           reuses it, a root default next hop
+7         B and C share F = [000/0, 010/3] by a copy, and the     2, 3, 4
+          root bucket holds [000/0, 110/3]. C lets go of F by
+          DELETE 000/0 (SHARED, W, X1, X2), then a route into F
+          through B, and a delete through B that tries a merge
 ========  ======================================================  ===========
 
 Beside the pipeline the model keeps the interface's tables as a reference and
@@ -228,10 +292,15 @@ waited in the queue, and that every kind of bubble, each of the interface's
 special cases and the NO_BUCKET, NOT_FOUND, BAD and REPLACED statuses were
 reached with lookups in flight.
 
+In scenario 7, two more covers confirm that lookups in flight during C's
+release saw the tables before it, and saw it applied before its SHARED status.
+
 The pipeline model leaves out reset, initialization and scan, a third lookup
-in flight, keys outside each scenario's three, and the FULL outcome (whose
-timing is that of NO_BUCKET and NOT_FOUND). The free-list macro is updated
-when the engine decides, without modelling its port. Its read of B's node
+in flight, keys outside each scenario's three, the release of an emptied
+bucket above (X3 to X5), and the FULL outcome (whose timing is that of
+NO_BUCKET and NOT_FOUND). It carries the release of a bucket by a DELETE
+whose route is not in it, but no scenario reaches that case. The free-list
+macro is updated when the engine decides, without modelling its port. Its read of B's node
 count after the walk (address at edge 7 with the bucket address, data
 registered at edge 8) leaves cycles 9 and 10 for the FULL, NO_BUCKET and
 NOT_FOUND decision, so a status with no write goes out at edge 11 of the walk
@@ -268,6 +337,15 @@ The rule that a split also writes a covering new route into B (the second
 bubble of a split) exists for exactly this control plane. Without it, a route
 inserted once into a full bucket lands in F only (4,304 states, see Checks
 seen failing).
+
+The control plane must also keep to the sharing rules and release buckets as
+the interface's Shared buckets section asks. The model's control plane
+releases every row whose bucket holds nothing for its keys, which it finds in
+its copy of the tables. That includes every bucket that a SHARED status names
+and every shared bucket above that a release empties, and may include more.
+An engine that keeps a bucket which the interface would release is therefore
+not seen by the checks between operations, and the check at the status of a
+release catches it instead.
 
 Decisions taken to write the models
 -----------------------------------
@@ -364,34 +442,74 @@ there by edge 7. The pipeline model contains the first form.
 Buckets that are not returned
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A check that every bucket is free once the control plane has removed every
-route fails, and it is not part of the models, since the interface frees a
-bucket only when its node count falls to 0. Three cases keep a bucket with no
-route allocated. A freeing DELETE can empty the bucket above, DELETEs can empty
-a shared bucket, and a bucket above can keep a covering copy that no DELETE
-reaches because the nodes below it share a bucket. The shortest
-case (639,707 states, one thread):
+With the release 1.0 DELETE rule, a bucket is freed only when its node count
+falls to 0, and three cases keep a bucket with no route allocated. A freeing
+DELETE can empty the bucket above, DELETEs can empty a shared bucket, and a
+bucket above can keep a covering copy that no DELETE reaches because the
+nodes below it share a bucket. Such buckets are used again by the next INSERT
+on their path, so no route is lost, but the free list can run out with few
+routes installed. The first case was fixed earlier (M3). The bucket above is
+freed when the rewrite empties it and its node count is 1, and the bucket
+above that one is rewritten in turn. The model's 1.0 rule includes that fix.
+
+The shared cases are fixed by the release 1.1 rule. A row lets go of its
+bucket when the bucket holds nothing but the route for the row's keys,
+whatever the node count. A shared bucket keeps the other rows' entries, and
+the SHARED status gives their number. The control plane then releases the
+bucket from each other row with a DELETE that names a route which is not
+installed. The model's control plane is the same for both rules, and with the
+1.0 rule its releases answer NOT_FOUND. The packet model's check that every
+bucket is free once every route is removed then fails (1,419,439 states, 59 s,
+one thread, and 300,767 states in 3 s on four threads):
 
 .. code-block:: text
 
-   INSERT 000/0 key 0   OK        root bucket X = [000/0, --]
-   INSERT 001/3 key 1   OK        X = [000/0, 001/3]
-   INSERT 000/3 key 0   OK split  A0 gets F = [000/0, 000/3]
-   DELETE 000/3 key 0   OK        F = [000/0, --]
-   DELETE 001/3 key 1   OK        X = [000/0, --]
-   DELETE 000/0 key 0   OK        F freed, X loses 000/0 and is empty
-   DELETE 000/0 key 1   NOT_FOUND
-   -> no route, X still allocated with node count 1
+   INSERT 000/1 key 0   OK         root bucket X = [000/1, --]
+   INSERT 000/2 key 0   OK         X = [000/1, 000/2]
+   INSERT 100/2 key 4   OK split   C gets F = [100/2, --]
+   DELETE 000/1 key 0   OK         X = [--, 000/2]
+   DELETE 000/2 key 0   OK         X freed
+   NODE_COPY C onto B   OK         B and C share F
+   DELETE 100/2 key 4   OK         F = [--, --], node count 2
+   DELETE 010/3 key 2   NOT_FOUND  release through B
+   DELETE 100/3 key 4   NOT_FOUND  release through C
+   -> no route, F still allocated: "every bucket is free once every route
+      is removed"
 
-Such buckets are used again by the next INSERT on their path, so no route is
-lost, but the free list can run out with few routes installed, and the test
-that exhausts the free list, deletes everything and inserts again depends on
-where the new routes go. The first case is now fixed. The bucket above is
-freed when the rewrite empties it and its node count is 1, and the bucket
-above that one is rewritten in turn. The packet model keeps every check with
-it (4,493,879 states), and its check that no bucket with one node is left
-empty fails without it (196,211 states). The shared cases need the other
-owners' rows and are left open.
+With the 1.1 rule, DELETE 100/2 through C answers SHARED with occupancy 0,
+and the release through B answers OK and frees F. The model passes every
+check with it (11,753,477 states).
+
+A copy onto a row with a bucket
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first sharing rules of the interface allowed a NODE_COPY onto any row
+without children whose keys read no route under it. A copy clears the
+target's pointer without removing the dead covering copies from the buckets
+above, as NODE_WRITE with new_node does, and the target's keys then read
+them. The packet model found this with the 1.1 rule as it then stood
+(1,476,878 states, one thread):
+
+.. code-block:: text
+
+   INSERT 000/1 key 0   OK         root bucket X = [000/1, --]
+   INSERT 100/2 key 4   OK         X = [000/1, 100/2]
+   INSERT 000/2 key 0   OK split   A gets Y = [000/1, 000/2]
+   INSERT 010/2 key 2   OK split   B gets Z = [000/1, 010/2]
+   DELETE 010/2 key 2   OK         Z = [000/1, --]
+   DELETE 000/1 key 0   OK merge   Y = [--, 000/2] for A and B, Z freed,
+                                   X keeps 000/1, which no key reads
+   DELETE 000/1 key 2   NOT_FOUND
+   NODE_COPY C onto B   OK         C has no bucket, B's pointer is cleared
+   -> keys 2 and 3 read X and find the deleted 000/1: "every key finds its
+      longest route"
+
+The interface now asks the control plane to copy only onto a row that points
+at no bucket, and to release the target's bucket first with a DELETE through
+it, which removes those copies from the buckets above. The source's bucket
+must hold every installed route that covers the target and no other entry
+that matches the target's keys, so a copy does not change any key's result.
+The packet model keeps to these rules and passes.
 
 Checks seen failing
 -------------------
@@ -399,9 +517,9 @@ Checks seen failing
 The checks were seen to fail on deliberately broken rules, one rule at a time,
 and each rule was then restored. The broken copies live only in
 ``build/model/``, and the states are those explored before the failure, on
-four threads. In the packet model a stalled engine is reported as a deadlock
-before the liveness property is examined, so that property was seen failing
-in the pipeline model only.
+four threads, by the model as it stood when the row was added. In the packet
+model a stalled engine is reported as a deadlock before the liveness property
+is examined, so that property was seen failing in the pipeline model only.
 
 ========  =====================================================  ==============================================  =========
 Model     Broken rule                                            Check that failed                               States
@@ -417,6 +535,19 @@ packets   A bubble is left in flight after the status            Second bubble i
 packets   A write bubble is returned as a second walk            Bubble returned in a state that expects none    876
 packets   The engine never takes a queued packet                 Deadlock                                        16
 packets   A freeing DELETE leaves the emptied bucket above       No bucket with one node is left empty           196,211
+packets   The same, with the release 1.1 rule                    A releasing DELETE's key reads no empty bucket  163,048
+packets   The release 1.0 DELETE rule                            Every bucket is free once every route is        300,767
+                                                                 removed
+packets   The control plane never releases a bucket              No bucket with one node that a key reads is     160,168
+                                                                 empty
+packets   A shared release leaves out W and its write            Slot count of the interface's table             80,532
+packets   A shared release writes the bucket without its         Slot count of the interface's table             32,483
+          bubble
+packets   W writes the shared bucket with the route kept         Each route once in every key's bucket           61,524
+packets   SHARED answers occupancy 0                             SHARED occupancy equals the bucket's            53,523
+packets   A copy goes onto a target whose bucket still holds     The release before a copy is never NOT_FOUND    58,300
+          routes for its keys
+packets   The control plane releases every row that a key reads  A release names no installed route              3,054
 pipeline  A split flips C in its first bubble, writes F in its   Bucket row written for another owner than the   354,917
           second                                                 pointer that the lookup read
 pipeline  A freeing DELETE leaves the bucket above as it was     Lookup result in an allowed table state         375,307
@@ -429,6 +560,10 @@ pipeline  A copy frees the old target's bucket, count unchanged  No row points a
 pipeline  A merge leaves the merged bucket's count at 1          Node counts equal the rows pointing at them     4,574,525
 pipeline  The engine never asks for a queued walk bubble         Every packet gets its status                    5,228,856
 pipeline  The match stage asks for two bubbles at once           One bubble requested at a time                  40,245
+pipeline  A shared release leaves out W                          Lookup result in an allowed table state         828,764
+pipeline  A shared release issues W after X2                     Lookup result in an allowed table state         1,697,294
+pipeline  Scenario 7's root bucket holds only 000/0, so X2       Scenario reaches the release of the bucket      76
+          empties it                                             above
 ========  =====================================================  ==============================================  =========
 
 Each counterexample above, and each finding, should become a directed test of
