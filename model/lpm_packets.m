@@ -12,6 +12,8 @@ const
   INSTALLED: 4;
   QUEUE_DEPTH: 2;
   SCRIPT: 8;
+  -- DELETE rule of release 1.0 (10) or 1.1 (11)
+  DELETE_RULE: 11;
 
 type
   Key: 0..7;
@@ -81,7 +83,7 @@ type
     tag: Tag;
   end;
 
-  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD };
+  StatusCode: enum { OK, REPLACED, NOT_FOUND, FULL, NO_BUCKET, BAD, SHARED };
 
   Status: record
     code: StatusCode;
@@ -99,11 +101,16 @@ type
                COPY_RELEASES, SELF_COPY, STALE_COPY_DROPPED };
 
   Plan: record
-    steps: 0..5;
-    step: array [0..4] of Step;
+    steps: 0..6;
+    step: array [0..5] of Step;
     note: Note;
+    released: boolean;
+    written: boolean;
+    emptyReleased: boolean;
+    sharedAbove: boolean;
+    keptForOthers: boolean;
     rewritten: 0..2;
-    freedAbove: 0..2;
+    releasedAbove: 0..2;
   end;
 
   ResultKind: enum { MISS, DEFAULT_HOP, ROUTE };
@@ -116,7 +123,8 @@ type
 
   EngineState: enum { IDLE, WALKING, WRITING, RESPONDING };
 
-  Operation: enum { NO_OPERATION, ADD_ROUTE, REMOVE_ROUTE, UNDO_ROUTE, CHANGE_TRIE, SEND_BAD };
+  Operation: enum { NO_OPERATION, ADD_ROUTE, REMOVE_ROUTE, UNDO_ROUTE, RELEASE_BUCKETS,
+                    CHANGE_TRIE, SHARE_ROW, SEND_BAD };
 
 var
   tables: Tables;
@@ -128,9 +136,9 @@ var
     state: EngineState;
     packet: Packet;
     queued: boolean;
-    slots: 0..6;
+    slots: 0..7;
     plan: Plan;
-    next: 0..5;
+    next: 0..6;
     status: Status;
   end;
 
@@ -148,6 +156,7 @@ var
     sent: ScriptLength;
     answered: ScriptLength;
     failed: boolean;
+    progress: boolean;
   end;
 
   routePresent: array [RouteId] of boolean;
@@ -248,10 +257,10 @@ begin
   return Matches(e, k) & e.length < Boundary(d);
 end;
 
--- In a bucket with one owner, an entry that neither lies under nor covers the owner is a
--- stale copy. A split of a shared bucket leaves such copies behind for the remaining
--- owner, and a later merge would show them to the sibling's keys, so a DELETE empties
--- them with the route.
+-- An entry that neither lies under nor covers the owner is no route of the owner's keys.
+-- With one owner it is a stale copy that a split of a shared bucket left behind, and a
+-- later merge would show it to the sibling's keys, so a DELETE empties it with the route.
+-- With several owners it may be another row's route and stays.
 function Live(e: Entry; k: Key; d: Depth): boolean;
 begin
   return Under(e, k, d) | Covers(e, k, d);
@@ -558,6 +567,8 @@ var path: Path;
     n: Depth;
     cleared: Depth;
     finished: boolean;
+    shared: boolean;
+    kept: Occupancy;
     parent: Node;
     sibling: Slice;
     partner: Row;
@@ -577,27 +588,41 @@ begin
   for j: EntryId do
     if Exact(t.bucket[b][j], v, p.length) then
       found := true;
-    elsif t.bucket[b][j].used & (t.count[b] > 1 | Live(t.bucket[b][j], p.key, o)) then
+    elsif Live(t.bucket[b][j], p.key, o) then
       every := false;
     end;
   end;
-  if !found then
+  if !found & (DELETE_RULE = 10 | !every) then
     AnswerBucket(s, NOT_FOUND, b, Occupied(t.bucket[b]));
     return;
   end;
 
-  -- last routes of a bucket with one owner
-  if every & t.count[b] = 1 then
-    if exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
+  -- O releases B when nothing else is left in it
+  if every & (DELETE_RULE = 11 | t.count[b] = 1) then
+    plan.released := true;
+    plan.emptyReleased := !found;
+    shared := t.count[b] > 1;
+    kept := 0;
+    if shared & found then
+      for j: EntryId do
+        if Exact(t.bucket[b][j], v, p.length) then MakeEmpty(t.bucket[b][j]); end;
+      end;
+      AddStep(plan, BUCKET_WRITE);
+      plan.written := true;
+    end;
+    if !shared & exists j: EntryId do t.bucket[b][j].used & !Live(t.bucket[b][j], p.key, o) end then
       plan.note := STALE_COPY_DROPPED;
+    end;
+    if shared then
+      kept := Occupied(t.bucket[b]);
+      if kept > 0 then plan.keptForOthers := true; end;
     end;
     t.node[o][path.row[o]].valid := false;
     undefine t.node[o][path.row[o]].bucket;
-    t.count[b] := 0;
-    Release(t, b);
+    Drop(t, b);
 
     -- The bucket above loses the routes covering the cleared node. A bucket that this
-    -- empties, with one node, is freed in turn, and the next one up is rewritten.
+    -- empties is released in turn, and the next one up is rewritten.
     cleared := o;
     finished := false;
     for level: Depth do
@@ -624,12 +649,12 @@ begin
           AddStep(plan, ABOVE_READ);
           AddStep(plan, ABOVE_WRITE);
           plan.rewritten := plan.rewritten + 1;
-          if Occupied(t.bucket[a]) = 0 & t.count[a] = 1 then
+          if Occupied(t.bucket[a]) = 0 & (DELETE_RULE = 11 | t.count[a] = 1) then
+            if t.count[a] > 1 then plan.sharedAbove := true; end;
             t.node[n][path.row[n]].valid := false;
             undefine t.node[n][path.row[n]].bucket;
-            t.count[a] := 0;
-            Release(t, a);
-            plan.freedAbove := plan.freedAbove + 1;
+            Drop(t, a);
+            plan.releasedAbove := plan.releasedAbove + 1;
             cleared := n;
           else
             finished := true;
@@ -640,7 +665,7 @@ begin
         end;
       end;
     end;
-    AnswerBucket(s, OK, b, 0);
+    AnswerBucket(s, shared ? SHARED : OK, b, kept);
     return;
   end;
 
@@ -733,8 +758,13 @@ begin
   undefine plan;
   plan.steps := 0;
   plan.note := NOTHING;
+  plan.released := false;
+  plan.written := false;
+  plan.emptyReleased := false;
+  plan.sharedAbove := false;
+  plan.keptForOthers := false;
   plan.rewritten := 0;
-  plan.freedAbove := 0;
+  plan.releasedAbove := 0;
   switch p.op
     case INSERT: Insert(t, p, s, plan);
     case DELETE: Delete(t, p, s, plan);
@@ -816,15 +846,15 @@ end;
 
 -- Slot table of the interface, by outcome
 
-function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..5;
+function InterfaceSlots(p: Packet; s: Status; plan: Plan): 0..6;
 begin
   switch s.code
-    case OK, REPLACED:
+    case OK, REPLACED, SHARED:
       if p.op = INSERT & s.split then return 2; end;
-      if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
-      if p.op = DELETE & (plan.step[0] = ABOVE_READ | plan.step[0] = ABOVE_WRITE) then
-        return 1 + plan.rewritten + plan.freedAbove;
+      if p.op = DELETE & plan.released then
+        return 1 + plan.rewritten + plan.releasedAbove + (s.code = SHARED & !plan.emptyReleased ? 1 : 0);
       end;
+      if p.op = DELETE & plan.step[0] = MERGE_READ then return 2; end;
       return 1;
     else
       return 0;
@@ -868,6 +898,7 @@ begin
   control.sent := 0;
   control.answered := 0;
   control.failed := false;
+  control.progress := false;
 end;
 
 procedure NewPacket(var p: Packet; op: Opcode);
@@ -909,6 +940,77 @@ begin
   end;
 end;
 
+-- A row lets go of its bucket once the bucket holds nothing for the row's keys. A SHARED
+-- status names such a bucket, and a release that empties a shared bucket above leaves
+-- one that only the tables show.
+function NothingFor(k: Key; d: Depth; r: Row): boolean;
+begin
+  alias b: tables.bucket[tables.node[d][r].bucket] do
+    return forall j: EntryId do !Live(b[j], k, d) end;
+  end;
+end;
+
+function Unused(k: Key): boolean;
+var path: Path;
+begin
+  Walk(tables, k, path);
+  if !path.owned then return false; end;
+  return NothingFor(k, path.owner, path.row[path.owner]);
+end;
+
+function ReadsEmpty(k: Key): boolean;
+var b: BucketId;
+begin
+  if !Reads(k, b) then return false; end;
+  return Occupied(tables.bucket[b]) = 0;
+end;
+
+function Releasable(): boolean;
+begin
+  return exists k: Key do Unused(k) end;
+end;
+
+function RouteInstalled(v: Key; l: Length): boolean;
+begin
+  return exists x: RouteId do routePresent[x] & RouteValue(x) = v & RouteLength(x) = l end;
+end;
+
+-- Name the key's own /3 route, which is not installed: the bucket would hold it for the
+-- row's keys otherwise.
+procedure SendRelease(k: Key);
+var p: Packet;
+begin
+  assert !RouteInstalled(k, KEY_BITS) "release names an installed route";
+  NewPacket(p, DELETE);
+  p.key := k;
+  p.length := KEY_BITS;
+  Send(p);
+end;
+
+-- Release the bucket from each row that holds nothing for its keys, one DELETE per row.
+procedure ReleaseScript();
+var path: Path;
+    done: array [Depth] of array [Row] of boolean;
+begin
+  StartScript(RELEASE_BUCKETS);
+  for d: Depth do
+    for r: Row do done[d][r] := false; end;
+  end;
+  for k: Key do
+    if Unused(k) then
+      Walk(tables, k, path);
+      alias o: path.owner do
+      alias r: path.row[path.owner] do
+        if !done[o][r] then
+          done[o][r] := true;
+          SendRelease(k);
+        end;
+      end;
+      end;
+    end;
+  end;
+end;
+
 procedure RowWrite(d: Depth; r: Row; fresh: boolean; n: Node);
 var p: Packet;
 begin
@@ -936,9 +1038,15 @@ begin
       end;
       routePresent[control.route] := true;
       routeHop[control.route] := control.hop;
-    case REMOVE_ROUTE:
-      routePresent[control.route] := false;
-      undefine routeHop[control.route];
+    case REMOVE_ROUTE, UNDO_ROUTE, RELEASE_BUCKETS:
+      if control.operation = REMOVE_ROUTE then
+        routePresent[control.route] := false;
+        undefine routeHop[control.route];
+      end;
+      if (control.operation != RELEASE_BUCKETS | control.progress) & Releasable() then
+        ReleaseScript();
+        return;
+      end;
     else
   end;
   StartScript(NO_OPERATION);
@@ -960,7 +1068,17 @@ begin
         error "unexpected INSERT status";
       end;
     case DELETE:
-      if s.code != OK & s.code != NOT_FOUND then error "unexpected DELETE status"; end;
+      if s.code = SHARED then
+        if tables.count[s.bucket] = 0 then error "SHARED names a free bucket"; end;
+        if Occupied(tables.bucket[s.bucket]) != s.occupancy then error "SHARED occupancy differs from the bucket"; end;
+      elsif s.code != OK & s.code != NOT_FOUND then
+        error "unexpected DELETE status";
+      end;
+      if engine.plan.released & ReadsEmpty(p.key) then
+        error "a release leaves its key reading an emptied bucket";
+      end;
+      if control.operation = RELEASE_BUCKETS & s.code != NOT_FOUND then control.progress := true; end;
+      if control.operation = SHARE_ROW & s.code = NOT_FOUND then error "copy target not released"; end;
     case NODE_WRITE, NODE_COPY:
       if s.code != OK then error "unexpected node status"; end;
     else
@@ -1114,6 +1232,87 @@ ruleset d: 1..2; r: Row do
     p.level := d;
     p.row := r;
     p.target := r;
+    Send(p);
+  end;
+end;
+
+-- Share a bucket by the interface's copy rules. A target that still points at a bucket
+-- holding nothing for its keys is released first by a DELETE through it. The release 1.0
+-- rule keeps such a bucket, so with it a copy goes only to a row without a bucket.
+function OnPath(k: Key; d: Depth; r: Row): boolean;
+var path: Path;
+begin
+  Walk(tables, k, path);
+  return path.found[d] & path.row[d] = r;
+end;
+
+function Childless(d: Depth; r: Row): boolean;
+begin
+  return forall s: Slice do !tables.node[d][r].child[s] end;
+end;
+
+function HoldsRoute(var b: Bucket; x: RouteId): boolean;
+begin
+  return exists j: EntryId do Exact(b[j], RouteValue(x), RouteLength(x)) & b[j].hop = routeHop[x] end;
+end;
+
+function InstalledEntry(e: Entry): boolean;
+begin
+  return exists x: RouteId do
+    routePresent[x] & Exact(e, RouteValue(x), RouteLength(x)) & e.hop = routeHop[x]
+  end;
+end;
+
+function CopyAllowed(d: Depth; source: Row; target: Row): boolean;
+begin
+  alias b: tables.bucket[tables.node[d][source].bucket] do
+    for k: Key do
+      if OnPath(k, d, target) then
+        if tables.node[d][target].valid then
+          if DELETE_RULE = 10 | !NothingFor(k, d, target) then return false; end;
+        end;
+        for x: RouteId do
+          if routePresent[x] & RouteMatches(x, k) then
+            if RouteLength(x) >= Boundary(d) then return false; end;
+            if !HoldsRoute(b, x) then return false; end;
+          end;
+        end;
+        for j: EntryId do
+          if Matches(b[j], k) & !InstalledEntry(b[j]) then return false; end;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+ruleset d: 1..2; source: Row; target: Row do
+  rule "share a bucket by a copy"
+    control.operation = NO_OPERATION & source <= LastRow(d) & target <= LastRow(d)
+    & source != target & Reachable(d, source) & Reachable(d, target)
+    & tables.node[d][source].valid & Childless(d, source) & Childless(d, target)
+    & CopyAllowed(d, source, target)
+  ==>
+  var p: Packet;
+      released: boolean;
+  begin
+    StartScript(SHARE_ROW);
+
+    -- release the target's own bucket
+    if tables.node[d][target].valid then
+      released := false;
+      for k: Key do
+        if !released & OnPath(k, d, target) then
+          SendRelease(k);
+          released := true;
+        end;
+      end;
+    end;
+
+    NewPacket(p, NODE_COPY);
+    p.level := d;
+    p.row := source;
+    p.target := target;
     Send(p);
   end;
 end;
@@ -1275,10 +1474,21 @@ invariant "every key's bucket holds each route that matches the key, once"
   control.operation = NO_OPERATION ->
   forall k: Key do Replicated(k) end;
 
--- Buckets that deletes empty while they are shared stay allocated (see the findings).
-invariant "no bucket with one node is left empty"
+function ReadsLoneEmpty(k: Key): boolean;
+var b: BucketId;
+begin
+  if !Reads(k, b) then return false; end;
+  return tables.count[b] = 1 & Occupied(tables.bucket[b]) = 0;
+end;
+
+-- A bucket above rows whose keys all read deeper buckets can be left empty until one of
+-- those rows lets go, so the check covers the buckets that keys read.
+invariant "no bucket with one node that a key reads is left empty"
   control.operation = NO_OPERATION ->
-  forall b: BucketId do tables.count[b] = 1 -> Occupied(tables.bucket[b]) > 0 end;
+  forall k: Key do !ReadsLoneEmpty(k) end;
+
+invariant "every bucket is free once every route is removed"
+  control.operation = NO_OPERATION & Installed() = 0 -> tables.freeCount = BUCKETS;
 
 liveness "every packet gets its status"
   control.operation = NO_OPERATION;
@@ -1297,7 +1507,14 @@ cover "merge dropped a covering copy" engine.state = WRITING & engine.plan.note 
 cover "bucket freed, none above" engine.state = WRITING & engine.plan.step[0] = ABOVE_WRITE;
 cover "bucket freed, bucket above rewritten" engine.state = WRITING & engine.plan.step[0] = ABOVE_READ;
 cover "bucket above lost a covering route" engine.state = WRITING & engine.plan.note = ABOVE_LOSES_ROUTE;
-cover "bucket above freed as well" engine.state = WRITING & engine.plan.freedAbove >= 1;
+cover "bucket above released as well" engine.state = WRITING & engine.plan.releasedAbove >= 1;
+cover "bucket above released while shared" engine.state = WRITING & engine.plan.sharedAbove;
+cover "shared bucket written without the route" engine.state = WRITING & engine.plan.written;
+cover "shared bucket kept entries for other rows" engine.state = WRITING & engine.plan.keptForOthers;
+cover "copy target released first" engine.state = WRITING & control.operation = SHARE_ROW & engine.plan.released;
+cover "empty bucket released" engine.state = WRITING & engine.plan.emptyReleased;
+cover "bucket shared by a copy" engine.state = WRITING & control.operation = SHARE_ROW & engine.plan.step[0] = ROW_COPY;
+cover "release of emptied buckets" control.operation = RELEASE_BUCKETS;
 cover "stale copy dropped by a delete" engine.state = WRITING & engine.plan.note = STALE_COPY_DROPPED;
 cover "copy released a bucket" engine.state = WRITING & engine.plan.note = COPY_RELEASES;
 cover "row copied onto itself" engine.state = WRITING & engine.plan.note = SELF_COPY;
@@ -1306,3 +1523,4 @@ cover "NO_BUCKET" engine.state = RESPONDING & engine.status.code = NO_BUCKET;
 cover "REPLACED" engine.state = RESPONDING & engine.status.code = REPLACED;
 cover "NOT_FOUND" engine.state = RESPONDING & engine.status.code = NOT_FOUND;
 cover "BAD" engine.state = RESPONDING & engine.status.code = BAD;
+cover "SHARED" engine.state = RESPONDING & engine.status.code = SHARED;
