@@ -35,27 +35,6 @@ if {![llength $misses] && !$limits} {
 }
 puts "eco: [llength $misses] scenes miss, $limits limit violations"
 
-# Record the instances and the pins of each signal net
-proc signal_nets {} {
-    set nets [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            set pins {}
-            foreach iterm [$net getITerms] {
-                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-            dict set nets [$net getName] [lsort $pins]
-        }
-    }
-    return $nets
-}
-proc placed_cells {} {
-    set cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    return $cells
-}
 remove_fillers
 set nets_before [signal_nets]
 set cells_before [placed_cells]
@@ -75,34 +54,8 @@ detailed_placement
 check_placement
 
 # Remove the wires of every net whose pins changed or moved
-set cells_after [placed_cells]
-set changed {}
-dict for {name place} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
-        lappend changed $name
-    }
-}
-set touched [dict create]
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-dict for {name pins} [signal_nets] {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets to route again"
+lassign [route_again $nets_before $cells_before] changed touched
+puts "eco: $changed cells added, resized or moved, $touched nets to route again"
 
 # Route the touched nets and fill again
 global_route -end_incremental

@@ -9,6 +9,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 check_placement
 
+# Drop the routing blockages of the abstract's footprint
+# Only the reserved-track obstructions, one M7 wire wide, stay in the layout.
+set dropped 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $max_routing_layer || [$box getDX] > $dbu / 10} {
+        odb::dbObstruction_destroy $obstruction
+        incr dropped
+    }
+}
+puts "final: dropped $dropped routing blockages, kept [llength [$block getObstructions]] obstructions"
+
 # Write the database and DEF ahead of extraction, which drops the router's patches
 write_db [stage_path final].odb
 write_def [stage_path final].def

@@ -2,7 +2,8 @@
 
 .PHONY: floorplan pdn scan gplace stitch dplace repair ir ir-map grid-share check-floorplan picture
 
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR)
+PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FOOTPRINT=$(FOOTPRINT) \
+    PATCH=$(PATCH_FILE)
 PNR_COMMON := flow/settings.tcl
 OPENROAD ?= openroad
 
@@ -114,10 +115,19 @@ export IR_STAGE CHECK_DB GRID_DB
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
 
+# Routing blockages outside the handed-off abstract's obstructions
+# With ROUTE_IN_ABSTRACT = 1, global routing blocks every part of M2 to M6
+# outside the released abstract's obstructions, and all of M7 but the grid.
+# Run G1 showed that a new placement does not route so (see the run record
+# Release 1.1), so the release flow leaves it off.
+ROUTE_IN_ABSTRACT ?= 0
+FOOTPRINT := $(if $(filter 1,$(ROUTE_IN_ABSTRACT)),$(PNR_DIR)/footprint.txt)
+
 # Stage inputs
 $(PNR_DIR)/8_cts.sha: $(PNR_DIR)/7_repair.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
-$(PNR_DIR)/9_groute.sha: $(PNR_DIR)/8_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/global_route.tcl $(PNR_COMMON) FORCE
+$(PNR_DIR)/9_groute.sha: $(PNR_DIR)/8_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/global_route.tcl $(PNR_COMMON) \
+    $(FOOTPRINT) FORCE
 	$(stamp_inputs)
 $(PNR_DIR)/10_droute.sha: $(PNR_DIR)/9_groute.odb $(FUNC_SDC) $(SHIFT_SDC) flow/detail_route.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)

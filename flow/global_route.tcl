@@ -35,6 +35,11 @@ proc congestion_summary {report adjustment} {
     return "the congestion report lists $edges gcell edges over the capacity that the adjustment of $adjustment leaves, by $tracks tracks, $short of them short of tracks"
 }
 
+# Keep the routing inside the handed-off abstract, if asked
+if {$::env(FOOTPRINT) ne ""} {
+    add_footprint_blockages $::env(FOOTPRINT) groute
+}
+
 # Route the nets
 # An edge short of tracks stops the stage with an error, so that detailed
 # routing does not start from one.

@@ -488,6 +488,82 @@ proc route_and_mend {drc_report label} {
     return $violations
 }
 
+# Block the routing outside the handed-off abstract's obstructions
+# The top was built against release 1.0's abstract, whose obstructions show
+# where the block has metal. Blocking the rest of each layer keeps every new
+# wire under those obstructions, so the abstract stays valid unchanged.
+proc add_footprint_blockages {file label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $file r]
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 0} {
+            continue
+        }
+        lassign $line layer_name x0 y0 x1 y1
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        incr count
+    }
+    close $handle
+    puts "$label: $count routing blockages outside the abstract's obstructions, from $file"
+}
+
+# Record the instances and the pins of each signal net
+proc signal_nets {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            set pins {}
+            foreach iterm [$net getITerms] {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            dict set nets [$net getName] [lsort $pins]
+        }
+    }
+    return $nets
+}
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+# Remove the wires of every net whose pins changed, or whose cells changed or moved
+proc route_again {nets_before cells_before} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name place} [placed_cells] {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+            lappend changed $name
+        }
+    }
+    set touched [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} [signal_nets] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [list [llength $changed] [dict size $touched]]
+}
+
 # Fill
 # Give each threshold flavor its own fill, because each has its own implant.
 set fill_cells {}
