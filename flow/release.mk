@@ -45,3 +45,95 @@ arc-compare:
 	$(PYTHON_EXE) scripts/arc_compare.py --cell $(TOP) --threshold $(ARC_THRESHOLD_PS) \
 	    --capacitance-threshold $(ARC_CAPACITANCE_FF) --reference-label "release commit $(RELEASE_COMMIT)" \
 	    --candidate-label "the models in $(ARC_MODEL_DIR)" --table $(ARC_TABLE) $$corners
+
+# Routing blockages outside the released abstract's obstructions
+$(PNR_DIR)/footprint.txt: scripts/abstract_footprint.py
+	$(call release_views,footprint,views/lpm.lef)
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/abstract_footprint.py --macro $(TOP) $(foreach layer,M2 M3 M4 M5 M6,--layer $(layer)) \
+	    --closed M7 $(RELEASE_DIR)/lpm.lef $@
+
+# Released layout, rebuilt from its commit
+# Release 1.1 patches the routed database of release 1.0, which that commit's
+# flow rebuilds the same from a clean tree. The settings that this flow
+# exports are taken off, so that the release tree runs its own defaults.
+RELEASE_TREE = build/release-tree/$(RELEASE_COMMIT)
+RELEASED_LAYOUT = $(RELEASE_TREE)/build/pnr/final.odb
+
+$(RELEASED_LAYOUT):
+	@git rev-parse -q --verify "$(RELEASE_COMMIT)^{commit}" > /dev/null || { \
+	    echo "release-tree: release commit $(RELEASE_COMMIT) is not in this clone"; exit 1; }
+	@rm -rf $(RELEASE_TREE)
+	@mkdir -p $(RELEASE_TREE)
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
+	@echo "release-tree: building the layout of $(RELEASE_COMMIT) in $(RELEASE_TREE)"
+	@env -u FINAL_STAGE -u IR_STAGE -u CHECK_DB -u GRID_DB -u IR_ACTIVITY -u MAKEFLAGS -u MAKELEVEL \
+	    $(MAKE) --no-print-directory -C $(RELEASE_TREE) final THREADS=$(THREADS) > $(RELEASE_TREE).log 2>&1 \
+	    || { tail -20 $(RELEASE_TREE).log; exit 1; }
+	@grep -h -E "^final: " $(RELEASE_TREE).log
+
+$(PNR_DIR)/12_released.odb: $(RELEASED_LAYOUT)
+	@mkdir -p $(@D)
+	@for kind in odb def spef v; do cp $(RELEASE_TREE)/build/pnr/final.$$kind $(PNR_DIR)/12_released.$$kind; done
+	@echo "released: copied the routed layout of $(RELEASE_COMMIT) to $(PNR_DIR)/12_released"
+
+# Functional patch
+# The cone ends whose logic the synthesis of this RTL changed are found by
+# proving each against the release's synthesis, and the patch copies the
+# changed cones onto the released layout. Whatever the proof leaves open is
+# patched too, so a weak proof costs cells but no function.
+PATCH_DIR := build/patch
+PATCH_FILE := $(PATCH_DIR)/patch.tcl
+PATCH_PARTS ?= 6
+PATCH_LIBS = $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+PATCH_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+
+$(PATCH_DIR)/inputs.sha: $(SYNTH_NETLIST) $(RELEASED_LAYOUT) scripts/eco_patch.py FORCE
+	$(stamp_inputs)
+
+$(PATCH_FILE): $(PATCH_DIR)/inputs.sha
+	@rm -rf $(PATCH_DIR)/compare $(PATCH_DIR)/lib $@
+	@mkdir -p $(PATCH_DIR)/compare $(PATCH_DIR)/lib
+	@for lib in $(PATCH_LIBS); do zcat $$lib > $(PATCH_DIR)/lib/$$(basename $$lib .gz); done
+	@$(PYTHON_EXE) scripts/eco_patch.py --released $(RELEASE_TREE)/build/synth/lpm.v --changed $(SYNTH_NETLIST) \
+	    $(addprefix --lef ,$(PATCH_LEFS)) --cut $(PATCH_DIR)/compare --parts $(PATCH_PARTS)
+	@for part in $$(seq 0 $$(($(PATCH_PARTS) - 1))); do \
+	    { for lib in $(PATCH_DIR)/lib/*.lib; do echo "read_liberty -ignore_miss_func $$lib"; done; \
+	      echo "read_verilog $(PATCH_DIR)/compare/released_$$part.v"; \
+	      echo "read_verilog $(PATCH_DIR)/compare/changed_$$part.v"; \
+	      echo "hierarchy -check; flatten; opt_clean"; \
+	      echo "equiv_make released changed equiv; hierarchy -top equiv"; \
+	      echo "equiv_simple; tee -o $(PATCH_DIR)/compare/unproven_$$part.txt equiv_status"; \
+	    } > $(PATCH_DIR)/compare/compare_$$part.ys; \
+	    yosys -q -l $(PATCH_DIR)/compare/compare_$$part.log $(PATCH_DIR)/compare/compare_$$part.ys > /dev/null 2>&1 & \
+	done; wait; \
+	for part in $$(seq 0 $$(($(PATCH_PARTS) - 1))); do \
+	    grep -q -E "^Found [0-9]+ unproven|successfully proven" $(PATCH_DIR)/compare/unproven_$$part.txt 2>/dev/null \
+	        || { echo "patch: cone comparison $$part ended without a status, see $(PATCH_DIR)/compare"; exit 1; }; \
+	done
+	@cat $(PATCH_DIR)/compare/unproven_*.txt > $(PATCH_DIR)/unproven.txt
+	@$(PYTHON_EXE) scripts/eco_patch.py --released $(RELEASE_TREE)/build/synth/lpm.v --changed $(SYNTH_NETLIST) \
+	    --layout $(RELEASE_TREE)/build/pnr/final.v $(addprefix --lef ,$(PATCH_LEFS)) \
+	    --unproven $(PATCH_DIR)/unproven.txt $@
+
+# Blockages that keep the patch's wires under the released obstructions
+# The pins' own shapes are not obstructions, so the strip that holds them
+# stays open.
+PATCH_FOOTPRINT := $(PATCH_DIR)/footprint.txt
+
+$(PATCH_FOOTPRINT): scripts/abstract_footprint.py
+	$(call release_views,footprint,views/lpm.lef)
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/abstract_footprint.py --macro $(TOP) $(foreach layer,M2 M3 M4 M5 M6,--layer $(layer)) \
+	    --open-west 2.0 $(RELEASE_DIR)/lpm.lef $@
+
+$(PNR_DIR)/13_patch.sha: $(PNR_DIR)/12_released.odb $(PATCH_FILE) $(PATCH_FOOTPRINT) $(FUNC_SDC) $(SHIFT_SDC) \
+    flow/patch.tcl $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PNR_DIR)/13_patch.odb: $(PNR_DIR)/13_patch.sha
+	$(call run_layout,flow/patch.tcl,13_patch,FOOTPRINT=$(PATCH_FOOTPRINT) $(PNR))
+
+patch: $(PNR_DIR)/13_patch.odb
+.PHONY: patch
