@@ -181,13 +181,22 @@ Split                    S1: write F and point C at F. S2: write B without U, wi
 Delete                   Write B with the equal entries emptied
 Delete, merge tried      M1: read the partner's row and bucket, load the lanes. W: write B, merged or not, and point the partner at B if merged
 Delete that frees B      X1: read the bucket above, A. X2: write A without the covering routes and clear O's pointer (X2 alone when there is no A)
-Delete that empties A    After X2, when A is empty with one node: X3 read the next bucket up, R. X4: write R without the routes covering A's node and clear that node's pointer (X4 alone with no R). X5 clears the root's pointer when X4 empties R
+Delete that empties A    After X2, when A is empty: X3 read the next bucket up, R. X4: write R without the routes covering A's node and clear that node's pointer (X4 alone with no R). X5 clears the root's pointer when X4 empties R
+Delete, B shared         W: write B with the equal entries emptied, then X1 and X2 as above. With no equal entry in B, X1 and X2 alone
 NODE_WRITE, NODE_COPY    Write the row
 =======================  ========================================================
 
-The engine reads the node count of A from the free list in X1, as it does
-for the merge partner, and frees A when it decides X2. Before X3 it waits
-until X2 has passed the bucket stage, so that one bubble is in flight.
+A delete that leaves B with nothing but its equal entries and stale copies
+releases B, whatever B's node count. The engine lowers the count of B as it
+asks for X1 (or X2 when there is no A), and the free list frees B when the
+count reaches 0. A bucket above that X2 empties is released in the same way,
+its count lowered as the engine asks for X2. When B is shared and holds the route, the other rows
+still read B, so W empties the route there before X1. Before X1 and X3 the
+engine waits until the write before has passed the select stage, so that one
+bubble is in flight and the read's flags are the ones that the engine takes.
+Release 1.0 waited only until the capture stage, so the chain's read in X3
+could take the select pulse of X2 and judge the bucket above from the wrong
+row (found by the release 1.1 testbench).
 
 In S1, C's node stage comes before the bucket stage, so a lookup behind the
 bubble that reads C's new pointer also reads the new F.
@@ -206,6 +215,10 @@ update has at most one visible write:
   covers C.
 - A merge's W adds to B only entries that no key under O matches, and points
   the partner at a row that gives its keys the same results as Q did.
+- A delete that releases a shared B changes, in W, only the keys that match
+  the deleted route. From W to X2 the keys under O read an empty B and get
+  the default, and after X2 they read A without the routes covering O, which
+  gives them the same result.
 - A delete that frees B changes keys under O and the keys that read A in the
   one bubble X2. When X2 empties A, the keys that read A see no route from X2
   on, and X4 and X5 change what they read to the next bucket up, without the
@@ -239,10 +252,27 @@ the node count, so the change costs no slot and no logic in the lookup path.
 The same applies to the second change after the freeze (case M3, run F2). A
 delete that frees a bucket and empties the bucket above frees that one too,
 and rewrites the next one up, which costs up to three more slots (five for
-the packet). Buckets that deletes empty while they are shared are still not
-freed, because the engine holds no list of the rows that point at a bucket,
-and NODE_COPY can share a bucket with any row of a level. Finding the other
-owners would cost a scan of up to 512 rows, far beyond the 8 slots allowed.
+the packet).
+
+Release 1.1 changes the engine a third time, for the shared cases of M3. A
+bucket that deletes emptied while other rows pointed at it stayed allocated,
+and so did a bucket above those rows that held a covering copy, since no
+DELETE reached it. The engine holds no list of the rows that point at a
+bucket, and NODE_COPY can share a bucket with any row of a level, so finding
+the other owners would cost a scan of up to 512 rows, far beyond the 8 slots
+allowed. The control plane, which issues every NODE_COPY, knows them. A
+DELETE therefore releases only its own row's share. When a bucket holds
+nothing but the route and stale copies, the row is released whatever the
+node count, the bucket is freed when the count reaches 0, and the answer
+SHARED tells the control plane to release the other rows with a DELETE
+through each. The route need not be in the bucket, so that DELETE works on
+an empty bucket. Each release cleans the buckets above the released row in
+the same bubbles as a freeing delete, which removes the stale covering
+copies of case three. The cost is one slot (W) when the bucket was shared
+and held the route, seven slots in all at most, and no logic in the lookup
+path. A reclaim that scanned rows in idle cycles was not chosen, because it
+would need the path above each row to clean the buckets above, and it would
+leave buckets allocated while traffic keeps the pipeline busy.
 
 A delete that frees a bucket also removes the routes covering its node from
 the bucket above, since the empty bucket shows that none of them is live. A
