@@ -17,6 +17,18 @@ puts [format "figures: die %.3f by %.3f um, core %.3f by %.3f um at (%.3f, %.3f)
     [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
     [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 
+# Report the routed utilization
+# Fill cells are left out, so that the figure compares with the floorplan's.
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $fill_cells} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+puts [format "figures: utilization %.1f%% after routing (cells, taps and macros over the core, fill left out)" \
+    [expr {100 * $used / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+
 # Find the M7 strap pattern by track index
 set top_layer [[ord::get_db_tech] findLayer $max_routing_layer]
 set grid [$block findTrackGrid $top_layer]
