@@ -61,7 +61,8 @@ Protocol models
 
 The Murphi models of the update protocol (see Update protocol models) found
 three further cases. M1 and the first case of M3 are fixed after the RTL
-freeze (run record Protocol fix, runs F1 and F2).
+freeze (run record Protocol fix, runs F1 and F2), and the shared cases of
+M3 in release 1.1 (run record Release 1.1).
 
 ====  ==========================================================================  ========  ==================================================================================  =================================
 ID    Failing case                                                                Severity  Fix                                                                                 Covered by
@@ -71,8 +72,9 @@ M1    A split of a shared bucket at the key's own node leaves covering copies   
       into one bucket twice, and in a larger case shows a deleted route again               entries (interface, DELETE)
 M2    The merge read takes a level-three child's bucket instead of the            serious   The bucket stage of the merge read takes only the partner's own pointer (the RTL    ``review`` (M2 section), pipeline
       partner's own                                                                         masks the other levels), as the interface's merge rule already requires             model
-M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Partly fixed: a freeing DELETE that empties the bucket above also frees it and      ``review`` (M3 sections), packet
-      allocated                                                                             rewrites the next bucket up. Open: a bucket that deletes empty while it is shared,  model
-                                                                                            and a covering copy above shared nodes, since the engine cannot find a bucket's
-                                                                                            other owners within 8 slots
+M3    Buckets emptied by deletes without reaching a node count of 0 stay          minor     Fixed. Release 1.0: a freeing DELETE that empties the bucket above also frees it    ``review`` (M3 sections),
+      allocated                                                                             and rewrites the next bucket up. Release 1.1: a DELETE releases its row whenever    ``churn``, packet model
+                                                                                            the bucket holds nothing more for the row's keys, whatever the node count, and
+                                                                                            the status SHARED asks the control plane to release the other rows (interface,
+                                                                                            DELETE and Shared buckets; runs C1 to C4)
 ====  ==========================================================================  ========  ==================================================================================  =================================
