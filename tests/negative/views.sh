@@ -51,10 +51,12 @@ for file in lpm.lef lpm_ss.lib lpm_tt.lib lpm_ff.lib; do
     fi
 done
 
-# Test the abstract check on the committed abstract and on bad copies of the released one
+# Test the abstract check on the released abstract itself and on bad copies of it
+# The committed abstract is not the good input, since it may differ from the
+# release's, which is what the check is for.
 dir=$out/abstract_check
 good abstract_check "$dir/good.log" "^abstract_check: pass$" \
-    run_make abstract-check RELEASE_COMMIT="$release"
+    run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef"
 if make_input abstract_check "$dir/moved/input.log" "$python" tests/negative/view_faults.py pin-move \
         --pin clk --step 0.192 --out "$dir/moved/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/moved/bad.log" "^abstract_check: pin clk: removed M4 " \
