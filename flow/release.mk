@@ -137,3 +137,14 @@ $(PNR_DIR)/13_patch.odb: $(PNR_DIR)/13_patch.sha
 
 patch: $(PNR_DIR)/13_patch.odb
 .PHONY: patch
+
+# Die share that sampled DRC runs covered together
+# The sign-off command checks a draw of the die's 888 windows (37 by 24) in
+# each run. DRC_RUNS names the runs' drc folders.
+DRC_RUNS ?=
+
+.PHONY: drc-windows
+drc-windows:
+	@test -n "$(DRC_RUNS)" || { echo "drc_windows: FAIL, name the runs' drc folders in DRC_RUNS"; exit 1; }
+	@$(PYTHON_EXE) scripts/drc_windows.py --die 365.85 230.31 --windows 888 --grid 37 24 \
+	    --x-layer 70 0 --y-layer 60 0 $(DRC_RUNS)
