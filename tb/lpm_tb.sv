@@ -1292,6 +1292,10 @@ module lpm_tb;
       foreach (filled[i]) delete_route(25, filled[i], 24);
       note($sformatf("%0d merges so far", merges));
 
+      note("DR7: no sibling above the owner in VRFs 26 to 29");
+      no_upper_sibling(1, 26, 27, 91, 0, -1);
+      no_upper_sibling(2, 28, 29, 94, 201, 10);
+
       note("merge rounds over occupancies, entry numbers and partner bits in VRFs 100 to 175");
       merge_rounds(76, 100, 130);
       note($sformatf("%0d merges so far", merges));
@@ -1838,6 +1842,72 @@ module lpm_tb;
       intent(last_slots == slots, $sformatf("%s: %0d slots in the model, wanted %0d", what, last_slots, slots));
     endtask
 
+    // Split candidates whose entries under them and covering them fill the bucket. From the root
+    // the level-two and the level-three candidate both hold every entry, and from a level-two owner
+    // the level-three candidate does, so both inserts are FULL. With one entry beside the
+    // level-three node the split runs and fills the new bucket exactly.
+    task full_candidates(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int root_bucket;
+      int bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4), level2_row));
+      put(write_packet(1, level2_row, 1'b1, bit64(1) | bit64(6), level3_row));
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(2, level3_row + 1, 1'b1, 64'd0, 0));
+      put(write_packet(0, vrf + 1, 1'b1, bit64(4), level2_row + 1));
+      put(write_packet(1, level2_row + 1, 1'b1, bit64(1), level3_row + 2));
+      put(write_packet(2, level3_row + 2, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket under the level-three node, with a /3 and a /9 covering it
+      insert(vrf, key_at(4, 1, 52'(rand64())), 3, 2200);
+      insert(vrf, key_at(4, 1, 52'(rand64())), 9, 2201);
+      filled.delete();
+      fill(vrf, 4, 1, PREFIXES - 2);
+      root_bucket = model.bucket_of(vrf, filled[0]);
+      intent(model.occupancy(root_bucket) == PREFIXES, "root bucket full");
+      key = fresh_key(4, 1);
+      insert(vrf, key, 24, 2202);
+      expect_status(ST_FULL, 0, 0, "both candidates hold every entry");
+      expect_bucket(root_bucket, PREFIXES, "FULL from the root");
+      keys = filled;
+      keys.push_back(key);
+      keys.push_back(key_at(4, 6, 52'(rand64())));
+      keys.push_back(key_at(4, 9, 52'(rand64())));
+      look_around(vrf, keys);
+
+      // put one entry beside the level-three node, which leaves exactly one entry free
+      delete_route(vrf, filled[0], 24);
+      fill(vrf, 4, 6, 1);
+      key = fresh_key(4, 1);
+      insert(vrf, key, 24, 2203);
+      expect_split(2, "one entry beside the level-three candidate");
+      expect_bucket(int'(last_expected[41:34]), PREFIXES, "new bucket filled exactly");
+      keys.push_back(filled[filled.size() - 1]);
+      keys.push_back(key);
+      look_around(vrf, keys);
+
+      // fill a level-two bucket under its level-three node, with a /8 covering that node
+      filled.delete();
+      fill(vrf + 1, 4, 1, 10);
+      fill_root(vrf + 1, 20, 63, PREFIXES - 10);
+      insert(vrf + 1, fresh_key(4, 1), 24, 2204);
+      expect_split(1, "level-two node gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      insert(vrf + 1, key_at(4, 1, 52'(rand64())), 8, 2205);
+      fill(vrf + 1, 4, 1, PREFIXES - model.occupancy(bucket));
+      key = fresh_key(4, 1);
+      insert(vrf + 1, key, 24, 2206);
+      expect_status(ST_FULL, 0, 0, "level-three candidate holds every entry");
+      expect_bucket(bucket, PREFIXES, "FULL from a level-two owner");
+      keys = filled;
+      keys.push_back(key);
+      keys.push_back(key_at(4, 2, 52'(rand64())));
+      look_around(vrf + 1, keys);
+    endtask
+
     task run_review();
       bit [63:0] keys [$];
       bit [63:0] key;
@@ -2107,6 +2177,9 @@ module lpm_tb;
           count_rows(1, 98, 0, 64, 131, count_bitmap(kind, slices[i]), slices[i]);
           count_rows(2, 99, 140, 440, 505, count_bitmap(kind, slices[i]), slices[i]);
         end
+
+      note("R2: split candidates that leave no entry free");
+      full_candidates(86, 230, 340);
     endtask
 
     // Cases of the control-plane model
@@ -2964,6 +3037,85 @@ module lpm_tb;
       intent(model.free_count() == free_before, $sformatf("round %0d: every bucket back", round));
       foreach (partner_keys[i]) look(vrf, partner_keys[i]);
       settle();
+    endtask
+
+    // Owner with no sibling above it in the parent's bitmap, at level two (lower_bit < 0: no sibling
+    // at all) or at level three with a lower sibling that has no bucket. The next row of the owner's
+    // level belongs to another parent and holds a small bucket with one node and no entry in common
+    // with the owner's, so only the partner search keeps the merge from taking it.
+    task no_upper_sibling(int level, bit [7:0] vrf, bit [7:0] neighbour_vrf, int level2_row, int level3_row,
+                          int lower_bit);
+      bit [63:0] keys [$];
+      bit [63:0] neighbour_keys [$];
+      bit [63:0] lower = lower_bit >= 0 ? bit64(lower_bit) : 64'd0;
+      bit [63:0] key;
+      int row = level == 1 ? level2_row : level3_row;
+      int first = level == 1 ? 50 : 2;
+      int second = level == 1 ? -1 : 50;
+      int neighbour_first = level == 1 ? 9 : 3;
+      int neighbour_second = level == 1 ? -1 : 1;
+      int neighbour_bucket;
+      int bucket;
+      bit clash = 1'b0;
+
+      // build the owner's parent and the neighbour's, whose child sits at the next row
+      if (level == 1) begin
+        put(write_packet(0, vrf, 1'b1, bit64(50) | lower, row - (lower_bit >= 0)));
+        put(write_packet(0, neighbour_vrf, 1'b1, bit64(neighbour_first), row + 1));
+        for (int i = row - 1; i <= row + 1; i++) put(write_packet(1, i, 1'b1, 64'd0, 0));
+      end else begin
+        put(write_packet(0, vrf, 1'b1, bit64(first), level2_row));
+        put(write_packet(1, level2_row, 1'b1, bit64(50) | lower, row - (lower_bit >= 0)));
+        put(write_packet(0, neighbour_vrf, 1'b1, bit64(neighbour_first), level2_row + 1));
+        put(write_packet(1, level2_row + 1, 1'b1, bit64(neighbour_second), row + 1));
+        for (int i = row - 1; i <= row + 1; i++) put(write_packet(2, i, 1'b1, 64'd0, 0));
+      end
+      quiet();
+
+      // give the neighbour four entries at the top of a bucket of its own
+      filled.delete();
+      if (level == 1) fill_root(neighbour_vrf, 20, 63, PREFIXES - 3);
+      else fill(neighbour_vrf, neighbour_first, -1, PREFIXES - 3);
+      fill(neighbour_vrf, neighbour_first, neighbour_second, 3);
+      key = fresh_key(neighbour_first, neighbour_second >= 0 ? neighbour_second : $urandom_range(63));
+      insert(neighbour_vrf, key, 24, 2300);
+      expect_split(level, "neighbour gets a bucket");
+      neighbour_bucket = int'(last_expected[41:34]);
+      neighbour_keys = filled;
+      neighbour_keys.push_back(key);
+
+      // give the owner a quarter and one at the bottom of its bucket
+      filled.delete();
+      fill(vrf, first, level == 1 ? -1 : second, QUARTER);
+      if (level == 1) fill_root(vrf, 20, 63, PREFIXES - QUARTER);
+      else fill(vrf, first, -1, PREFIXES - QUARTER);
+      key = fresh_key(first, level == 1 ? $urandom_range(63) : second);
+      insert(vrf, key, 24, 2301);
+      expect_split(level, "owner gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      keys = filled;
+      intent(model.bucket_of(neighbour_vrf, neighbour_keys[PREFIXES - 3]) == neighbour_bucket &&
+             model.node_now(level, row + 1).bucket == 8'(neighbour_bucket) &&
+             model.node_count[neighbour_bucket] == 1 && model.occupancy(neighbour_bucket) <= QUARTER,
+             "small bucket with one node at the next row");
+      for (int i = 0; i < PREFIXES; i++)
+        if (occupied(model.buckets[bucket][i]) && occupied(model.buckets[neighbour_bucket][i])) clash = 1'b1;
+      intent(!clash, "owner's and neighbour's entries apart");
+
+      // delete down to a quarter and expect the merge tried without a partner
+      delete_route(vrf, key, 24);
+      expect_merge_tried(1'b0, "no sibling above the owner");
+      expect_bucket(bucket, QUARTER, "owner keeps its bucket alone");
+      intent(model.node_count[neighbour_bucket] == 1, "neighbour keeps its bucket");
+      keys.push_back(key);
+      look_around(vrf, keys);
+      look_around(neighbour_vrf, neighbour_keys);
+
+      // empty the owner's bucket, which frees it
+      shrink(vrf, bucket, 0, 1'b1);
+      intent(model.last_freed, "owner's bucket freed");
+      look_around(vrf, keys);
+      look_around(neighbour_vrf, neighbour_keys);
     endtask
 
     // The partner lies above the owner at every bit from 1 to 63, and below it in one round in six.
