@@ -1908,6 +1908,47 @@ module lpm_tb;
       look_around(vrf + 1, keys);
     endtask
 
+    // A release keeps the routes under its node in the bucket above. The level-three row of slice 2
+    // gets a bucket by a split, and a NODE_WRITE then hangs it at slice 3, whose /12 and /24 routes
+    // stay hidden in the root bucket. A DELETE through slice 3 finds nothing for the row's keys and
+    // releases the bucket, and the hidden routes are read again.
+    task hidden_under(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key = fresh_key(4, 3);
+      int root_bucket;
+      int bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4), level2_row));
+      put(write_packet(1, level2_row, 1'b1, bit64(2), level3_row));
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket under slice 2 beside the two routes of slice 3, and split at slice 2
+      insert(vrf, key, 12, 2400);
+      insert(vrf, key, 24, 2401);
+      root_bucket = model.bucket_of(vrf, key);
+      filled.delete();
+      fill(vrf, 4, 2, PREFIXES - 2);
+      insert(vrf, fresh_key(4, 2), 24, 2402);
+      expect_split(2, "level-three row gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      intent(model.occupancy(root_bucket) == 2, "root bucket keeps the routes of slice 3");
+
+      // hang the row at slice 3, which hides them
+      node_write(1, level2_row, 1'b0, bit64(3), level3_row);
+      keys = filled;
+      keys.push_back(key);
+      keys.push_back(key_at(4, 3, 52'(rand64())));
+      look_around(vrf, keys);
+
+      // release the row's bucket with a route that is not installed
+      delete_route(vrf, key, 64);
+      expect_status(ST_OK, 0, 0, "release of a bucket that holds nothing for the row's keys");
+      expect_bucket(bucket, 0, "release frees the bucket");
+      intent(model.occupancy(root_bucket) == 2, "routes under the row stay in the root bucket");
+      look_around(vrf, keys);
+    endtask
+
     task run_review();
       bit [63:0] keys [$];
       bit [63:0] key;
@@ -1979,6 +2020,13 @@ module lpm_tb;
       insert(82, fresh_key(6, 2), 24, 2013);
       expect_split(2, "full shared bucket splits at the key's own node");
       intent(model.node_count[shared] == 1, "shared bucket keeps one node");
+      look_around(82, filled);
+
+      // The other row now owns the bucket alone, so its deletes try a merge and the last one frees it.
+      shrink(82, shared, model.occupancy(shared) > QUARTER ? QUARTER : model.occupancy(shared) - 1, 1'b1);
+      intent(model.last_merge_tried, "bucket kept by one row tries a merge");
+      shrink(82, shared, 0, 1'b1);
+      intent(model.last_freed, "bucket kept by one row is freed");
       look_around(82, filled);
 
       note("DR5: slot counts");
@@ -2180,6 +2228,9 @@ module lpm_tb;
 
       note("R2: split candidates that leave no entry free");
       full_candidates(86, 230, 340);
+
+      note("R1: a release keeps the routes under its node in the bucket above");
+      hidden_under(88, 234, 344);
     endtask
 
     // Cases of the control-plane model
