@@ -1296,6 +1296,9 @@ module lpm_tb;
       no_upper_sibling(1, 26, 27, 91, 0, -1);
       no_upper_sibling(2, 28, 29, 94, 201, 10);
 
+      note("R3: partner bucket shared by a copy in VRF 30");
+      shared_partner(30, 110);
+
       note("merge rounds over occupancies, entry numbers and partner bits in VRFs 100 to 175");
       merge_rounds(76, 100, 130);
       note($sformatf("%0d merges so far", merges));
@@ -1909,12 +1912,14 @@ module lpm_tb;
     endtask
 
     // A release keeps the routes under its node in the bucket above. The level-three row of slice 2
-    // gets a bucket by a split, and a NODE_WRITE then hangs it at slice 3, whose /12 and /24 routes
-    // stay hidden in the root bucket. A DELETE through slice 3 finds nothing for the row's keys and
-    // releases the bucket, and the hidden routes are read again.
+    // gets a bucket by a split, and the root bucket is then filled with prefixes of one key under
+    // slice 3, from /12 up, one in every entry. A NODE_WRITE hangs the row at slice 3, which hides
+    // them. A DELETE through slice 3 finds nothing for the row's keys and releases the bucket, and
+    // every prefix is read again.
     task hidden_under(bit [7:0] vrf, int level2_row, int level3_row);
       bit [63:0] keys [$];
       bit [63:0] key = fresh_key(4, 3);
+      int beside = 4;
       int root_bucket;
       int bucket;
 
@@ -1923,30 +1928,38 @@ module lpm_tb;
       put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
       quiet();
 
-      // fill the root bucket under slice 2 beside the two routes of slice 3, and split at slice 2
-      insert(vrf, key, 12, 2400);
-      insert(vrf, key, 24, 2401);
-      root_bucket = model.bucket_of(vrf, key);
+      // fill the root bucket with routes of slice 2 and prefixes of the key, and split at slice 2
       filled.delete();
-      fill(vrf, 4, 2, PREFIXES - 2);
-      insert(vrf, fresh_key(4, 2), 24, 2402);
+      fill(vrf, 4, 2, beside);
+      for (int length = 12; length < 12 + PREFIXES - beside; length++)
+        put(insert_packet(vrf, key, length, 2400 + length));
+      quiet();
+      root_bucket = model.bucket_of(vrf, key);
+      insert(vrf, fresh_key(4, 2), 24, 2399);
       expect_split(2, "level-three row gets a bucket");
       bucket = int'(last_expected[41:34]);
-      intent(model.occupancy(root_bucket) == 2, "root bucket keeps the routes of slice 3");
+
+      // fill the entries that the split emptied with the longest prefixes
+      for (int length = 12 + PREFIXES - beside; length < 12 + PREFIXES; length++)
+        put(insert_packet(vrf, key, length, 2400 + length));
+      quiet();
+      intent(model.occupancy(root_bucket) == PREFIXES, "prefixes of the key in every root entry");
 
       // hang the row at slice 3, which hides them
       node_write(1, level2_row, 1'b0, bit64(3), level3_row);
       keys = filled;
       keys.push_back(key);
-      keys.push_back(key_at(4, 3, 52'(rand64())));
-      look_around(vrf, keys);
+      for (int length = 12; length < 12 + PREFIXES; length++) keys.push_back(key ^ bit64(63 - length));
+      foreach (keys[i]) look(vrf, keys[i]);
+      settle();
 
       // release the row's bucket with a route that is not installed
       delete_route(vrf, key, 64);
       expect_status(ST_OK, 0, 0, "release of a bucket that holds nothing for the row's keys");
       expect_bucket(bucket, 0, "release frees the bucket");
-      intent(model.occupancy(root_bucket) == 2, "routes under the row stay in the root bucket");
-      look_around(vrf, keys);
+      intent(model.occupancy(root_bucket) == PREFIXES, "routes under the row stay in the root bucket");
+      foreach (keys[i]) look(vrf, keys[i]);
+      settle();
     endtask
 
     task run_review();
@@ -3088,6 +3101,53 @@ module lpm_tb;
       intent(model.free_count() == free_before, $sformatf("round %0d: every bucket back", round));
       foreach (partner_keys[i]) look(vrf, partner_keys[i]);
       settle();
+    endtask
+
+    // R3: the partner's bucket is small and apart from the owner's, but a NODE_COPY shares it with a
+    // spare row, so no merge runs. Owner X sits at root bit 4 and partner Y at bit 5.
+    task shared_partner(bit [7:0] vrf, int level2_base);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int owner_bucket;
+      int partner_bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base));
+      for (int row = level2_base; row < level2_base + 3; row++) put(write_packet(1, row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket with X's routes at the bottom and Y's at the top, and split at Y
+      filled.delete();
+      fill(vrf, 4, -1, QUARTER);
+      fill_root(vrf, 20, 63, PREFIXES - QUARTER - 3);
+      fill(vrf, 5, -1, 3);
+      key = fresh_key(5, $urandom_range(63));
+      insert(vrf, key, 24, 2310);
+      expect_split(1, "Y gets a bucket");
+      partner_bucket = int'(last_expected[41:34]);
+      filled.push_back(key);
+
+      // refill the root bucket and split at X
+      fill_root(vrf, 20, 63, 3);
+      key = fresh_key(4, $urandom_range(63));
+      insert(vrf, key, 24, 2311);
+      expect_split(1, "X gets a bucket");
+      owner_bucket = int'(last_expected[41:34]);
+      keys = filled;
+
+      // share Y's bucket with a spare row, then delete in X's down to a quarter
+      node_copy(1, level2_base + 1, level2_base + 2);
+      intent(model.node_count[partner_bucket] == 2 && model.occupancy(partner_bucket) <= QUARTER,
+             "small partner bucket with two nodes");
+      delete_route(vrf, key, 24);
+      expect_merge_tried(1'b0, "partner bucket shared");
+      expect_bucket(owner_bucket, QUARTER, "X keeps its bucket alone");
+      look_around(vrf, keys);
+
+      // release the spare row, after which the next delete merges
+      node_write(1, level2_base + 2, 1'b1, 64'd0, 0);
+      shrink(vrf, owner_bucket, QUARTER - 1, 1'b1);
+      expect_merge_tried(1'b1, "partner bucket with one node again");
+      look_around(vrf, keys);
     endtask
 
     // Owner with no sibling above it in the parent's bitmap, at level two (lower_bit < 0: no sibling
