@@ -1292,6 +1292,13 @@ module lpm_tb;
       foreach (filled[i]) delete_route(25, filled[i], 24);
       note($sformatf("%0d merges so far", merges));
 
+      note("DR7: no sibling above the owner in VRFs 26 to 29");
+      no_upper_sibling(1, 26, 27, 91, 0, -1);
+      no_upper_sibling(2, 28, 29, 94, 201, 10);
+
+      note("R3: partner bucket shared by a copy in VRF 30");
+      shared_partner(30, 110);
+
       note("merge rounds over occupancies, entry numbers and partner bits in VRFs 100 to 175");
       merge_rounds(76, 100, 130);
       note($sformatf("%0d merges so far", merges));
@@ -1838,6 +1845,123 @@ module lpm_tb;
       intent(last_slots == slots, $sformatf("%s: %0d slots in the model, wanted %0d", what, last_slots, slots));
     endtask
 
+    // Split candidates whose entries under them and covering them fill the bucket. From the root
+    // the level-two and the level-three candidate both hold every entry, and from a level-two owner
+    // the level-three candidate does, so both inserts are FULL. With one entry beside the
+    // level-three node the split runs and fills the new bucket exactly.
+    task full_candidates(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int root_bucket;
+      int bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4), level2_row));
+      put(write_packet(1, level2_row, 1'b1, bit64(1) | bit64(6), level3_row));
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(2, level3_row + 1, 1'b1, 64'd0, 0));
+      put(write_packet(0, vrf + 1, 1'b1, bit64(4), level2_row + 1));
+      put(write_packet(1, level2_row + 1, 1'b1, bit64(1), level3_row + 2));
+      put(write_packet(2, level3_row + 2, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket under the level-three node, with a /3 and a /9 covering it
+      insert(vrf, key_at(4, 1, 52'(rand64())), 3, 2200);
+      insert(vrf, key_at(4, 1, 52'(rand64())), 9, 2201);
+      filled.delete();
+      fill(vrf, 4, 1, PREFIXES - 2);
+      root_bucket = model.bucket_of(vrf, filled[0]);
+      intent(model.occupancy(root_bucket) == PREFIXES, "root bucket full");
+      key = fresh_key(4, 1);
+      insert(vrf, key, 24, 2202);
+      expect_status(ST_FULL, 0, 0, "both candidates hold every entry");
+      expect_bucket(root_bucket, PREFIXES, "FULL from the root");
+      keys = filled;
+      keys.push_back(key);
+      keys.push_back(key_at(4, 6, 52'(rand64())));
+      keys.push_back(key_at(4, 9, 52'(rand64())));
+      look_around(vrf, keys);
+
+      // put one entry beside the level-three node, which leaves exactly one entry free
+      delete_route(vrf, filled[0], 24);
+      fill(vrf, 4, 6, 1);
+      key = fresh_key(4, 1);
+      insert(vrf, key, 24, 2203);
+      expect_split(2, "one entry beside the level-three candidate");
+      expect_bucket(int'(last_expected[41:34]), PREFIXES, "new bucket filled exactly");
+      keys.push_back(filled[filled.size() - 1]);
+      keys.push_back(key);
+      look_around(vrf, keys);
+
+      // fill a level-two bucket under its level-three node, with a /8 covering that node
+      filled.delete();
+      fill(vrf + 1, 4, 1, 10);
+      fill_root(vrf + 1, 20, 63, PREFIXES - 10);
+      insert(vrf + 1, fresh_key(4, 1), 24, 2204);
+      expect_split(1, "level-two node gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      insert(vrf + 1, key_at(4, 1, 52'(rand64())), 8, 2205);
+      fill(vrf + 1, 4, 1, PREFIXES - model.occupancy(bucket));
+      key = fresh_key(4, 1);
+      insert(vrf + 1, key, 24, 2206);
+      expect_status(ST_FULL, 0, 0, "level-three candidate holds every entry");
+      expect_bucket(bucket, PREFIXES, "FULL from a level-two owner");
+      keys = filled;
+      keys.push_back(key);
+      keys.push_back(key_at(4, 2, 52'(rand64())));
+      look_around(vrf + 1, keys);
+    endtask
+
+    // A release keeps the routes under its node in the bucket above. The level-three row of slice 2
+    // gets a bucket by a split, and the root bucket is then filled with prefixes of one key under
+    // slice 3, from /12 up, one in every entry. A NODE_WRITE hangs the row at slice 3, which hides
+    // them. A DELETE through slice 3 finds nothing for the row's keys and releases the bucket, and
+    // every prefix is read again.
+    task hidden_under(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key = fresh_key(4, 3);
+      int beside = 4;
+      int root_bucket;
+      int bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4), level2_row));
+      put(write_packet(1, level2_row, 1'b1, bit64(2), level3_row));
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket with routes of slice 2 and prefixes of the key, and split at slice 2
+      filled.delete();
+      fill(vrf, 4, 2, beside);
+      for (int length = 12; length < 12 + PREFIXES - beside; length++)
+        put(insert_packet(vrf, key, length, 2400 + length));
+      quiet();
+      root_bucket = model.bucket_of(vrf, key);
+      insert(vrf, fresh_key(4, 2), 24, 2399);
+      expect_split(2, "level-three row gets a bucket");
+      bucket = int'(last_expected[41:34]);
+
+      // fill the entries that the split emptied with the longest prefixes
+      for (int length = 12 + PREFIXES - beside; length < 12 + PREFIXES; length++)
+        put(insert_packet(vrf, key, length, 2400 + length));
+      quiet();
+      intent(model.occupancy(root_bucket) == PREFIXES, "prefixes of the key in every root entry");
+
+      // hang the row at slice 3, which hides them
+      node_write(1, level2_row, 1'b0, bit64(3), level3_row);
+      keys = filled;
+      keys.push_back(key);
+      for (int length = 12; length < 12 + PREFIXES; length++) keys.push_back(key ^ bit64(63 - length));
+      foreach (keys[i]) look(vrf, keys[i]);
+      settle();
+
+      // release the row's bucket with a route that is not installed
+      delete_route(vrf, key, 64);
+      expect_status(ST_OK, 0, 0, "release of a bucket that holds nothing for the row's keys");
+      expect_bucket(bucket, 0, "release frees the bucket");
+      intent(model.occupancy(root_bucket) == PREFIXES, "routes under the row stay in the root bucket");
+      foreach (keys[i]) look(vrf, keys[i]);
+      settle();
+    endtask
+
     task run_review();
       bit [63:0] keys [$];
       bit [63:0] key;
@@ -1909,6 +2033,13 @@ module lpm_tb;
       insert(82, fresh_key(6, 2), 24, 2013);
       expect_split(2, "full shared bucket splits at the key's own node");
       intent(model.node_count[shared] == 1, "shared bucket keeps one node");
+      look_around(82, filled);
+
+      // The other row now owns the bucket alone, so its deletes try a merge and the last one frees it.
+      shrink(82, shared, model.occupancy(shared) > QUARTER ? QUARTER : model.occupancy(shared) - 1, 1'b1);
+      intent(model.last_merge_tried, "bucket kept by one row tries a merge");
+      shrink(82, shared, 0, 1'b1);
+      intent(model.last_freed, "bucket kept by one row is freed");
       look_around(82, filled);
 
       note("DR5: slot counts");
@@ -2107,6 +2238,12 @@ module lpm_tb;
           count_rows(1, 98, 0, 64, 131, count_bitmap(kind, slices[i]), slices[i]);
           count_rows(2, 99, 140, 440, 505, count_bitmap(kind, slices[i]), slices[i]);
         end
+
+      note("R2: split candidates that leave no entry free");
+      full_candidates(86, 230, 340);
+
+      note("R1: a release keeps the routes under its node in the bucket above");
+      hidden_under(88, 234, 344);
     endtask
 
     // Cases of the control-plane model
@@ -2964,6 +3101,132 @@ module lpm_tb;
       intent(model.free_count() == free_before, $sformatf("round %0d: every bucket back", round));
       foreach (partner_keys[i]) look(vrf, partner_keys[i]);
       settle();
+    endtask
+
+    // R3: the partner's bucket is small and apart from the owner's, but a NODE_COPY shares it with a
+    // spare row, so no merge runs. Owner X sits at root bit 4 and partner Y at bit 5.
+    task shared_partner(bit [7:0] vrf, int level2_base);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int owner_bucket;
+      int partner_bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_base));
+      for (int row = level2_base; row < level2_base + 3; row++) put(write_packet(1, row, 1'b1, 64'd0, 0));
+      quiet();
+
+      // fill the root bucket with X's routes at the bottom and Y's at the top, and split at Y
+      filled.delete();
+      fill(vrf, 4, -1, QUARTER);
+      fill_root(vrf, 20, 63, PREFIXES - QUARTER - 3);
+      fill(vrf, 5, -1, 3);
+      key = fresh_key(5, $urandom_range(63));
+      insert(vrf, key, 24, 2310);
+      expect_split(1, "Y gets a bucket");
+      partner_bucket = int'(last_expected[41:34]);
+      filled.push_back(key);
+
+      // refill the root bucket and split at X
+      fill_root(vrf, 20, 63, 3);
+      key = fresh_key(4, $urandom_range(63));
+      insert(vrf, key, 24, 2311);
+      expect_split(1, "X gets a bucket");
+      owner_bucket = int'(last_expected[41:34]);
+      keys = filled;
+
+      // share Y's bucket with a spare row, then delete in X's down to a quarter
+      node_copy(1, level2_base + 1, level2_base + 2);
+      intent(model.node_count[partner_bucket] == 2 && model.occupancy(partner_bucket) <= QUARTER,
+             "small partner bucket with two nodes");
+      delete_route(vrf, key, 24);
+      expect_merge_tried(1'b0, "partner bucket shared");
+      expect_bucket(owner_bucket, QUARTER, "X keeps its bucket alone");
+      look_around(vrf, keys);
+
+      // release the spare row, after which the next delete merges
+      node_write(1, level2_base + 2, 1'b1, 64'd0, 0);
+      shrink(vrf, owner_bucket, QUARTER - 1, 1'b1);
+      expect_merge_tried(1'b1, "partner bucket with one node again");
+      look_around(vrf, keys);
+    endtask
+
+    // Owner with no sibling above it in the parent's bitmap, at level two (lower_bit < 0: no sibling
+    // at all) or at level three with a lower sibling that has no bucket. The next row of the owner's
+    // level belongs to another parent and holds a small bucket with one node and no entry in common
+    // with the owner's, so only the partner search keeps the merge from taking it.
+    task no_upper_sibling(int level, bit [7:0] vrf, bit [7:0] neighbour_vrf, int level2_row, int level3_row,
+                          int lower_bit);
+      bit [63:0] keys [$];
+      bit [63:0] neighbour_keys [$];
+      bit [63:0] lower = lower_bit >= 0 ? bit64(lower_bit) : 64'd0;
+      bit [63:0] key;
+      int row = level == 1 ? level2_row : level3_row;
+      int first = level == 1 ? 50 : 2;
+      int second = level == 1 ? -1 : 50;
+      int neighbour_first = level == 1 ? 9 : 3;
+      int neighbour_second = level == 1 ? -1 : 1;
+      int neighbour_bucket;
+      int bucket;
+      bit clash = 1'b0;
+
+      // build the owner's parent and the neighbour's, whose child sits at the next row
+      if (level == 1) begin
+        put(write_packet(0, vrf, 1'b1, bit64(50) | lower, row - (lower_bit >= 0)));
+        put(write_packet(0, neighbour_vrf, 1'b1, bit64(neighbour_first), row + 1));
+        for (int i = row - 1; i <= row + 1; i++) put(write_packet(1, i, 1'b1, 64'd0, 0));
+      end else begin
+        put(write_packet(0, vrf, 1'b1, bit64(first), level2_row));
+        put(write_packet(1, level2_row, 1'b1, bit64(50) | lower, row - (lower_bit >= 0)));
+        put(write_packet(0, neighbour_vrf, 1'b1, bit64(neighbour_first), level2_row + 1));
+        put(write_packet(1, level2_row + 1, 1'b1, bit64(neighbour_second), row + 1));
+        for (int i = row - 1; i <= row + 1; i++) put(write_packet(2, i, 1'b1, 64'd0, 0));
+      end
+      quiet();
+
+      // give the neighbour four entries at the top of a bucket of its own
+      filled.delete();
+      if (level == 1) fill_root(neighbour_vrf, 20, 63, PREFIXES - 3);
+      else fill(neighbour_vrf, neighbour_first, -1, PREFIXES - 3);
+      fill(neighbour_vrf, neighbour_first, neighbour_second, 3);
+      key = fresh_key(neighbour_first, neighbour_second >= 0 ? neighbour_second : $urandom_range(63));
+      insert(neighbour_vrf, key, 24, 2300);
+      expect_split(level, "neighbour gets a bucket");
+      neighbour_bucket = int'(last_expected[41:34]);
+      neighbour_keys = filled;
+      neighbour_keys.push_back(key);
+
+      // give the owner a quarter and one at the bottom of its bucket
+      filled.delete();
+      fill(vrf, first, level == 1 ? -1 : second, QUARTER);
+      if (level == 1) fill_root(vrf, 20, 63, PREFIXES - QUARTER);
+      else fill(vrf, first, -1, PREFIXES - QUARTER);
+      key = fresh_key(first, level == 1 ? $urandom_range(63) : second);
+      insert(vrf, key, 24, 2301);
+      expect_split(level, "owner gets a bucket");
+      bucket = int'(last_expected[41:34]);
+      keys = filled;
+      intent(model.bucket_of(neighbour_vrf, neighbour_keys[PREFIXES - 3]) == neighbour_bucket &&
+             model.node_now(level, row + 1).bucket == 8'(neighbour_bucket) &&
+             model.node_count[neighbour_bucket] == 1 && model.occupancy(neighbour_bucket) <= QUARTER,
+             "small bucket with one node at the next row");
+      for (int i = 0; i < PREFIXES; i++)
+        if (occupied(model.buckets[bucket][i]) && occupied(model.buckets[neighbour_bucket][i])) clash = 1'b1;
+      intent(!clash, "owner's and neighbour's entries apart");
+
+      // delete down to a quarter and expect the merge tried without a partner
+      delete_route(vrf, key, 24);
+      expect_merge_tried(1'b0, "no sibling above the owner");
+      expect_bucket(bucket, QUARTER, "owner keeps its bucket alone");
+      intent(model.node_count[neighbour_bucket] == 1, "neighbour keeps its bucket");
+      keys.push_back(key);
+      look_around(vrf, keys);
+      look_around(neighbour_vrf, neighbour_keys);
+
+      // empty the owner's bucket, which frees it
+      shrink(vrf, bucket, 0, 1'b1);
+      intent(model.last_freed, "owner's bucket freed");
+      look_around(vrf, keys);
+      look_around(neighbour_vrf, neighbour_keys);
     endtask
 
     // The partner lies above the owner at every bit from 1 to 63, and below it in one round in six.
