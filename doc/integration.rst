@@ -6,12 +6,12 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
-Every figure on this page comes from the R11 build (commit 57caa04), whose
-layout every build checked since has repeated (same DEF). Sign-off run R13
-passed 29 checks on it with none failing, and release run R14 made release
-1.0 from it. The layout
+This page describes release 1.1. Every figure on it comes from the L1 build
+(a full rebuild from the tree of commit 2b19776 on release 1.0's
+floorplan), on which sign-off run R16 and release run R17 ran. The layout
 figures come from ``make views`` and ``make figures`` on that build, which
-print them again on any later layout.
+print them again on any later layout. Changes from release 1.0 lists what
+moved at the interface.
 
 Views
 -----
@@ -19,7 +19,7 @@ Views
 ``make views`` builds the GDS and the hand-off views from the final database
 into ``build/views/``. The LEF abstract and the three timing models are also
 committed under ``views/``, and sign-off checks that they equal the ones just
-built. The committed copies are those of the R11 build. Write them again
+built. The committed copies are those of the L1 build. Write them again
 with ``make views update-views`` whenever the layout changes.
 
 ==========================  ====================================================================
@@ -57,9 +57,55 @@ corners.
 ``make view-check`` times the block's ports at each corner once through the
 model and once flat from the netlist and SPEF, under the same constraints.
 Setup and hold at every input and clock-to-output at every output agree
-within 5 ps. On the R11 build the largest difference is 1.12 ps (SS, the
-late arrival at ``rsp_data[31]``), against 0.56 ps at TT and 0.62 ps at FF.
-The record is in the run record Hand-off views of the R11 build.
+within 5 ps. On the L1 build the largest difference is 1.06 ps (SS, the
+late arrival at ``rsp_data[47]``), against 0.59 ps at TT and 0.58 ps at FF
+(run V2, recorded in the run record Release 1.1).
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the update engine so that buckets emptied while they
+are shared are freed (Suevite-LPM interface, DELETE and Shared buckets).
+The ports, the packet formats and every lookup result are unchanged, and
+DELETE answers the new status SHARED (code 6). The control plane must
+release shared buckets as the interface describes, or they stay allocated
+as in release 1.0.
+
+The layout is a full rebuild on release 1.0's floorplan, with the same
+outline, rows, pins, memory places, power grid and reserved tracks. ``make
+abstract-check`` compares the abstract with release 1.0's: the 202 pins,
+their 2,082 shapes, the two supply pins, the size, class and site are the
+same, and so is the obstruction over every reserved M7 track. The
+obstructions that show the block's own wires differ (22,983 removed and
+22,546 added), because they follow the routing, which the rebuild changed.
+You route over the block only on the reserved tracks, so take the new
+abstract and change nothing else.
+
+``make arc-compare`` lists every arc of the timing models that moved by more
+than 1 ps against release 1.0's, in the generated table Timing arcs of the
+models in views against release commit e91b11a (``doc/arc_changes_1_1.rst``).
+The largest change of each group, at any index point of its tables, is:
+
+=========================================  ======  =========  =========  =========
+Ports and arcs                             Arcs    SS (ps)    TT (ps)    FF (ps)
+=========================================  ======  =========  =========  =========
+``req_data`` setup                         119     +86.0      +50.6      +41.8
+``req_data`` hold                          119     -76.2      -46.9      -33.2
+``rst_n`` setup, hold                      2       +84.9      +45.5      +28.0
+``scan_in`` setup, hold                    16      -56.4      +32.5      +22.9
+``req_valid`` setup, hold                  2       +14.4      +8.0       +6.2
+``clk`` period, pulse width, tree paths    4       -33.0      -20.7      -13.7
+``req_ready``, ``rsp_valid`` to output     4       -425.7     -261.4     -175.4
+``rsp_data`` to output                     95      +1368.2    +841.3     +659.8
+=========================================  ======  =========  =========  =========
+
+The port budgets are the same as in release 1.0, and the block meets them
+at every corner, so a top that was closed to the budgets still meets them.
+Time the top again with the new models. The clock's mean insertion at SS is
+11.6 ps earlier than in release 1.0 (402.2 against 413.8 ps), which the
+models carry. The output changes of several hundred ps are transitions at
+the models' largest loads, where a different last cell now drives the port
+(see Known limits of the views).
 
 Outline and placement
 ---------------------
@@ -114,8 +160,8 @@ edges. Your M7 straps must continue on the same tracks and meet the block's
 at the north and south edges. The block has no other supply pin.
 
 The block's own static IR drop, with the supply applied at exactly those
-strap ends, is 2.64% on VDD (18.5 mV) and 2.68% on VSS (18.8 mV) at 82.7 mW
-(sign-off run R13 on the R11 layout). Both rails are under the block's 3%
+strap ends, is 2.77% on VDD (19.4 mV) and 2.63% on VSS (18.4 mV) at 82.6 mW
+(sign-off run R16 on the L1 layout). Both rails are under the block's 3%
 limit. The drop of your grid to the strap ends adds to this figure, so the
 budget for the sum has to be shared between the top and the block.
 
@@ -131,15 +177,15 @@ to. The timing models hold it in their arcs.
 =========  ======  ==========  =================  ===============
 Clock      Corner  Registers   Mean insertion     Earliest, latest
 =========  ======  ==========  =================  ===============
-clk        SS      8,802       413.8 ps           310.6, 460.9 ps
-clk        TT      8,802       310.4 ps           238.6, 347.8 ps
-clk        FF      8,802       253.3 ps           189.9, 285.7 ps
-scan_clk   SS      8,802       412.3 ps           309.5, 458.9 ps
-scan_clk   TT      8,802       309.1 ps           237.7, 346.1 ps
-scan_clk   FF      8,802       252.2 ps           189.1, 284.2 ps
+clk        SS      8,803       402.2 ps           310.5, 449.1 ps
+clk        TT      8,803       299.9 ps           235.1, 336.0 ps
+clk        FF      8,803       243.4 ps           191.8, 273.8 ps
+scan_clk   SS      8,803       400.8 ps           309.6, 447.3 ps
+scan_clk   TT      8,803       298.7 ps           234.3, 334.5 ps
+scan_clk   FF      8,803       242.3 ps           191.1, 272.4 ps
 =========  ======  ==========  =================  ===============
 
-The register count holds the 8,787 flops and the 15 memories.
+The register count holds the 8,788 flops and the 15 memories.
 
 ``clk`` has a period of 943 ps and ``scan_clk`` of 10 ns. Both carry a setup
 uncertainty of 28 ps and a hold uncertainty of 8 ps, and the constraints
@@ -177,28 +223,30 @@ them on the final layout, at each corner in a session of its own:
 
 ``make view-check`` times the block flat under the hand-off constraints and
 under its own, and fails on any port whose setup or hold slack differs by more
-than 0.5 ps. On the R11 layout they agree within 0.01 ps at every corner in
-both modes.
+than 0.5 ps. On the L1 layout none differs by more than 0.5 ps at any
+corner in either mode (run V2).
 
 ======================================  =======  =======  =======
 Functional delay (ps)                   SS       TT       FF
 ======================================  =======  =======  =======
-Request and other inputs, max           822.99   711.44   650.27
-Request and other inputs, min           384.70   289.31   236.33
-``req_ready``, max                      -33.23   75.01    126.54
-``rsp_valid`` and ``rsp_data``, max     11.77    120.01   171.54
-``scan_out``, max                       40.30    135.69   188.67
-Outputs but ``scan_out``, min           -414.46  -315.76  -253.14
-``scan_out``, min                       -442.99  -331.44  -270.27
+Request and other inputs, max           811.43   700.93   640.45
+Request and other inputs, min           372.96   278.84   226.41
+``req_ready``, max                      -15.00   85.06    140.65
+``rsp_valid`` and ``rsp_data``, max     30.00    130.06   185.65
+``scan_out``, max                       52.04    146.16   198.59
+Outputs but ``scan_out``, min           -409.39  -304.82  -247.50
+``scan_out``, min                       -431.43  -320.93  -260.45
 ======================================  =======  =======  =======
 
 ======================================  =======  =======  =======
 Shift delay (ps)                        SS       TT       FF
 ======================================  =======  =======  =======
-Inputs, max                             2441.01  2329.83  2268.76
-Inputs, min                             383.59   288.42   235.53
-Outputs, max                            1595.67  1696.63  1752.63
-Outputs, min                            -420.27  -314.87  -256.92
+Inputs, max                             2429.64  2319.41  2258.98
+Inputs, min                             372.03   278.04   225.66
+Outputs, max, lowest                    1599.79  1701.78  1758.36
+Outputs, max, highest                   1606.79  1706.57  1762.12
+Outputs, min, lowest                    -408.46  -304.02  -246.75
+Outputs, min, highest                   -401.46  -299.23  -242.99
 ======================================  =======  =======  =======
 
 Pins
@@ -233,8 +281,8 @@ shift   1              1 to shift     ``scan_clk``, memories disabled
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The flops are cut
 into eight stripes of equal count from south to north, and chain i takes
-stripe i in a serpentine that starts and ends at the west edge. Chains 2, 5
-and 7 hold 1,099 flops and the others 1,098. The memories are not in the
+stripe i in a serpentine that starts and ends at the west edge. Chains 1, 3,
+5 and 7 hold 1,099 flops and the others 1,098. The memories are not in the
 chains. Each ``scan_out`` is 0 while ``scan_mode`` is 0, and the chains invert
 data in places, so the values that leave a chain are fixed by the netlist.
 
@@ -257,5 +305,10 @@ Known limits of the views
   blocked. Route your nets over the block on those tracks by your own track
   assignment, or from a copy of the abstract without the reserved-track
   obstructions, and never on other M7 tracks.
-- The committed views and the figures on this page are those of the R11
-  layout, signed off in run R13 and released in run R14.
+- Every output is driven by the last cell that hold repair left before the
+  port, which is a hold delay cell (``HB1xp67``) on 26 outputs of release
+  1.1 (44 of release 1.0). Its transition at the model's largest loads runs
+  to over a nanosecond. Keep the load on the outputs near the 10 fF of the
+  budgets.
+- The committed views and the figures on this page are those of the L1
+  layout, signed off in run R16 and released in run R17.

@@ -371,8 +371,8 @@ fakeram_256x128    4         2.98 to 3.00 mW  none              3.0 mW
 fakeram7_256x32    1         2.98 mW          none              3.0 mW
 =================  ========  ===============  ================  ========
 
-The memories draw 75.3 mW and the cells 7.4 mW (runs I3 and R13, 82.7 mW in
-all). The 256x32 stays 2 mW above the 1 mW that its requirement gives,
+The memories draw 75.3 mW and the cells 7.3 mW (run R16, 82.6 mW in all,
+against 82.7 mW in run R13 on release 1.0's layout). The 256x32 stays 2 mW above the 1 mW that its requirement gives,
 because its Liberty power alone exceeds that figure. The limits list no
 added power for the 256x128 and the 256x32, because the sign-off command
 takes an added figure only above zero. An earlier copy listed them at 0 mW, which stopped
@@ -392,29 +392,30 @@ of every M7 strap at the north and south edges. ``make ir-map IR_RUN=NAME
 IR_RUN_DIR=DIR`` draws each rail's drop from a sign-off run's ``ir``
 folder.
 
-==============================  ==========  ==========
-Analysis (R11 layout)           VDD         VSS
-==============================  ==========  ==========
-``make ir``, placed stage       2.49%       2.49%
-``make ir``, routed             2.64%       2.68%
-Sign-off IR check (R13)         2.64%       2.68%
-==============================  ==========  ==========
+=========================================  ==========  ==========
+Analysis                                   VDD         VSS
+=========================================  ==========  ==========
+``make ir``, placed stage, R11 layout      2.49%       2.49%
+``make ir``, routed, R11 layout            2.64%       2.68%
+Sign-off IR check, R11 layout (R13)        2.64%       2.68%
+Sign-off IR check, L1 layout (R16)         2.77%       2.63%
+=========================================  ==========  ==========
 
 The placed figure reads about 0.2 points low, because the cells draw less
 before the clock tree is built (4.8 mW against 7.7 mW in the routed
 analysis), so a placed figure of 2.6% or more leaves no margin to the aim.
 
 ==========  ==========  ====================================================
-Rail        Drop (R13)  Worst point
+Rail        Drop (R16)  Worst point
 ==========  ==========  ====================================================
-VDD         2.64%       clock leaf buffer north of the band (250.5, 152.0)
-VSS         2.68%       clock leaf buffer south of the band (152.3, 85.9)
+VDD         2.77%       clock buffer in the middle band (229.3, 138.5)
+VSS         2.63%       logic cell in the middle band (188.3, 101.0)
 ==========  ==========  ====================================================
 
 Most of the drop lies on the north-south path across the macro rows, where
 only M5 and M7 (and M3 in the channels) carry current, and the worst points
-are clock leaf buffers at the edges of the middle band between x = 150 and
-250 um. About a third of it arises within a few microns of the feed edges,
+are cells in the middle band between x = 150 and 250 um, where the clock
+buffers sit. About a third of it arises within a few microns of the feed edges,
 where the one-track M7 straps carry all of the current to the first M6
 strap.
 
@@ -442,10 +443,11 @@ Known risks
 -----------
 
 The requirements name three risks. Their measured figures below come from the
-R11 build (commit 57caa04). The layout figures are printed by ``make figures``
-at SS, with the flow's own extraction, and can be refreshed on any later
-layout. In that extraction the block's worst setup slack is +15.0 ps, against
-the +29.2 ps of run R11, which extracts afresh.
+release 1.1 layout (run L1, built from the tree of commit 2b19776). The
+layout figures are printed by ``make figures`` at SS, with the final stage's
+extraction, and can be refreshed on any later layout. In that extraction the
+block's worst setup slack is +48.1 ps, against the +66.0 ps of sign-off run
+R16, which extracts afresh.
 
 The bucket read is the bus of 2,550 bits from the ten bucket macros into the
 compare array. Each read has its own cycle, from the macro's clock at edge 7
@@ -457,16 +459,16 @@ it spent on nets:
 =================  ===========  ==========  ==========  ===========
 Bucket macro       Data path    On wires    Wire share  Setup slack
 =================  ===========  ==========  ==========  ===========
-``g_ram[0]``       250.5 ps     10.7 ps     4.3%        684.4 ps
-``g_ram[1]``       249.0 ps     9.2 ps      3.7%        686.7 ps
-``g_ram[2]``       244.4 ps     4.6 ps      1.9%        669.4 ps
-``g_ram[3]``       250.0 ps     10.2 ps     4.1%        661.7 ps
-``g_ram[4]``       256.3 ps     16.5 ps     6.4%        693.3 ps
-``g_ram[5]``       249.9 ps     10.1 ps     4.0%        679.9 ps
-``g_ram[6]``       250.3 ps     10.5 ps     4.2%        678.9 ps
-``g_ram[7]``       243.7 ps     3.9 ps      1.6%        681.0 ps
-``g_ram[8]``       254.2 ps     14.4 ps     5.7%        665.9 ps
-``g_ram[9]``       251.1 ps     11.3 ps     4.5%        666.6 ps
+``g_ram[0]``       258.3 ps     18.5 ps     7.2%        669.5 ps
+``g_ram[1]``       249.3 ps     9.5 ps      3.8%        675.2 ps
+``g_ram[2]``       245.2 ps     5.4 ps      2.2%        675.1 ps
+``g_ram[3]``       251.2 ps     11.4 ps     4.5%        670.1 ps
+``g_ram[4]``       264.2 ps     24.4 ps     9.3%        673.7 ps
+``g_ram[5]``       262.5 ps     22.7 ps     8.6%        675.1 ps
+``g_ram[6]``       250.3 ps     10.5 ps     4.2%        644.2 ps
+``g_ram[7]``       244.4 ps     4.6 ps      1.9%        657.9 ps
+``g_ram[8]``       252.4 ps     12.6 ps     5.0%        654.2 ps
+``g_ram[9]``       257.9 ps     18.1 ps     7.0%        652.5 ps
 =================  ===========  ==========  ==========  ===========
 
 The bus therefore does not limit the clock. Its largest wire share is at the
@@ -477,43 +479,45 @@ each layer's track length, east of the west region, in the two macro rows and
 in the middle band (58.0 um tall) between them. The reserved share is the
 top's third of M7. The supply share is the grid's metal area over the track
 pitch, without the spacing around it, so it reads lower than the grid-share
-check (23.0%, 15.7% and 24.7% of the unreserved tracks over the whole die, run
-R11). The signal share is the routed wire length over the track length.
+check (23.0%, 15.7% and 24.7% of the unreserved tracks over the whole die, on
+L1). The signal share is the routed wire length over the track length.
 
 ===========  =====  ========  ======  ======  =====
 Region       Layer  Reserved  Supply  Signal  Free
 ===========  =====  ========  ======  ======  =====
 North row    M5     0.0%      20.5%   8.6%    70.9%
-North row    M6     0.0%      9.9%    8.2%    81.9%
-North row    M7     33.3%     8.3%    5.7%    52.7%
-Middle band  M5     0.0%      21.1%   8.9%    69.9%
-Middle band  M6     0.0%      10.4%   13.7%   75.9%
-Middle band  M7     33.3%     8.3%    7.7%    50.7%
-South row    M5     0.0%      20.5%   8.7%    70.8%
-South row    M6     0.0%      10.2%   8.3%    81.5%
-South row    M7     33.3%     8.3%    5.8%    52.6%
+North row    M6     0.0%      9.9%    8.0%    82.1%
+North row    M7     33.3%     8.3%    6.0%    52.4%
+Middle band  M5     0.0%      21.1%   8.1%    70.8%
+Middle band  M6     0.0%      10.4%   14.3%   75.3%
+Middle band  M7     33.3%     8.3%    6.8%    51.6%
+South row    M5     0.0%      20.5%   8.6%    70.9%
+South row    M6     0.0%      10.2%   8.1%    81.7%
+South row    M7     33.3%     8.3%    6.1%    52.3%
 ===========  =====  ========  ======  ======  =====
 
 Routing did not crowd the upper layers. At least half of every layer's track
 length is free in each region. The middle band's M6, which runs along the
-band, is the most used at 13.7%.
+band, is the most used at 14.3%.
 
 The pointer flip must not race lookups in flight. The pipeline model (see
 Update protocol models) covers it with two assertions. At edge 7 a lookup
 must read a bucket row written for the same owner as the pointer that it
 read, and at edge 12 its result must lie in one of the table states of the
-updates in flight. The model passes with 5,703,435 states, and the planted
+updates in flight. The model passes with 6,980,221 states, and the planted
 fault in which a split flips C in its first bubble and writes F in its second
-fails the first assertion after 354,917 states. The model follows the
-interface's rules, which now carry the fixes for cases M1 and M2. On the RTL
+fails the first assertion after 354,917 states (a count taken on an earlier
+version of the model). The model follows the interface's rules, which now
+carry the fixes for cases M1, M2 and M3, and its scenario 7 releases a
+shared bucket (W, X1 and X2) with lookups in flight. On the RTL
 the flip is covered only by the testbench, which checks every lookup's result against the table states
 allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
 The third risk, the grid under ten macros that read every cycle, is the static
-IR drop, which meets its limit at 2.64% on VDD (18.5 mV) and 2.68% on VSS
-(18.8 mV) against 3%, at 82.7 mW, in sign-off run R13 on the R11 layout. The
-top's own drop adds to these figures.
+IR drop, which meets its limit at 2.77% on VDD (19.4 mV) and 2.63% on VSS
+(18.4 mV) against 3%, at 82.6 mW, in sign-off run R16 on the L1 layout. The top's own drop
+adds to these figures.
 
 Verification
 ------------

@@ -37,6 +37,23 @@ B3    4ee30b5       42        bench, simulator    n/a     n/a    n/a    n/a     
 R13   2d2f938       30        whole sign-off      +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 R14   81d191c       30        release sign-off    +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
 R15   76cee3b       30        make signoff        +29.2   0      +14.3  0         0      6,639    ``signoff_r13.rst``
+N2    7ff2e03       30        views, bad copies   n/a     n/a    n/a    n/a       n/a    n/a      ``own_checks_failing.rst``
+C1    b159493       30        bench, 1.0 and 1.1  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+U1    ef4b976       30        unit equivalence    n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+G1    993213c       30        global route        n/a     n/a    n/a    145,254   n/a    n/a      ``release_1_1.rst``
+P1    993213c       30        patch, routed       -286.3  n/a    -80.5  n/a       3,669  n/a      ``release_1_1.rst``
+P2    993213c       30        patch, routed       -74.5   -497   +14.1  n/a       432    n/a      ``release_1_1.rst``
+P3    993213c       30        patch, routing      n/a     n/a    n/a    n/a       4,150  n/a      ``release_1_1.rst``
+L1    2b19776       30        routed, extracted   +48.1   0      +14.0  0         0      6,656    ``release_1_1.rst``
+V2    2b19776       30        view check          n/a     n/a    n/a    n/a       n/a    6,656    ``release_1_1.rst``
+R16   23ad401       30        whole sign-off      +66.0   0      +13.7  0         0      6,656    ``release_1_1.rst``
+R17   3174f77       30        release sign-off    +66.0   0      +13.7  0         0      6,656    ``release_1_1.rst``
+D1    5d77e33       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
+D2    5d77e33       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
+D3    3174f77       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
+D4    3174f77       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
+T1    5d77e33       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+T2    3174f77       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -52,3 +69,8 @@ rows out, and R13 is the first whole run with power and IR. S11 runs its
 slack and electrical checks alone. I4 is the flow's own IR analysis at
 placement, V1 the view check, and B1 to B3 the bench at three sizes. R15 is
 ``make signoff`` in a fresh clone, from synthesis to the whole sign-off run.
+C1 runs the release 1.1 testbench on both releases' RTL. G1 and P1 to P3 are
+the layouts of release 1.1 that did not close (G1's overflow is the first
+global route's, in tracks; P1 to P3 count router violations in the DRC
+column), and L1 is the rebuild that R16 and R17 signed off. L1's figures are
+the flow's own extraction.

@@ -1,0 +1,320 @@
+Release 1.1: shared buckets freed (C1 to C4, G1, P1 to P3, L1, R16 to R17)
+==========================================================================
+
+Release 1.0 (commit e91b11a, release run R14) left case M3 of the design
+review partly open. A bucket that DELETEs emptied while other rows pointed
+at it stayed allocated, and so did a bucket above such rows that held a
+covering copy, because no DELETE reached it. A control plane that churns
+routes could drain the free list that way. Release 1.1 changes the update
+engine for it. The review finding is the reason for changing the frozen RTL.
+
+Rule and cost
+-------------
+
+A DELETE now releases its row from the bucket when no entry of the bucket,
+besides the route's own, lies under the row or covers it. The row's
+pointer is cleared, the node count falls by one, and the bucket is freed at
+0. The buckets above lose the covering copies and are released in turn when
+that empties them, as release 1.0 did for buckets with one row. A bucket
+that stays with other rows answers the new status SHARED (code 6), and the
+interface (Suevite-LPM interface, Shared buckets) tells the control plane
+to release it from those rows with a DELETE through each. The engine cannot
+find the other rows within the slots allowed, but the control plane issues
+every NODE_COPY and knows them. The specification (Update engine, Changes
+to the plan) gives the reason for this choice over a reclaim in idle
+cycles.
+
+The cost is one slot (bubble W, which writes the bucket without the route)
+when the bucket was shared and held the route, so a DELETE takes at most 6
+slots, 7 after waiting. Lookups keep one per cycle and a latency of 12
+cycles. No unit of the lookup path changed (run U1 below).
+
+Engine changes
+--------------
+
+Only ``rtl/lpm_engine.sv`` changed, and ``rtl/lpm_pkg.sv`` gained the
+status code. The change is in the walk's NOT_FOUND decision, the choice
+after DELETE_COUNT, the new write bubble before the freeing sequence, one
+new register (``release_b``) and the chain's condition, which no longer asks
+for one node above.
+
+The release 1.1 testbench also found a fault of release 1.0. FREE_HOLD left
+when the write bubble reached the capture stage, two edges before its
+select pulse, so the read that followed took the write's pulse as its own
+and rewrote the bucket above from the write's lanes. Release 1.0's chain (X2
+then X3) has the same timing. FREE_HOLD now waits for the select pulse, which
+adds two cycles of latency to those packets and no slot. With the old wait
+in an otherwise current engine, three runs fail:
+
+.. code-block:: text
+
+   BENCH FAIL review edge 20014: lookup ... vrf 93 key c27188de381b74ef: seen lookup hit 0 ...
+     allowed ... hit 1 length 24 next_hop 1392
+   BENCH FAIL merges edge 19383: ... expected status OK ... bucket 11 occupancy 0, seen NOT_FOUND ... occupancy 2
+   lpm_tb: churn: 248 of 256 buckets free after every route was deleted
+
+Testbench (C1 to C4)
+--------------------
+
+The bench follows the new rule in its reference model. New are the churn
+run (``+test=churn``) and three directed sections of the review run: M3 case
+two by NODE_COPY and by a merge, and M3 case three (a /5 covering copy
+above two rows that share a bucket). The churn run inserts and deletes
+random routes over 32 VRFs and all depths, with merges and with NODE_COPY
+sharing that keeps the interface's rules, then deletes every route and
+releases what the interface asks. It then counts the free buckets at the
+ports alone: first routes into VRFs the churn never touched, then splits in
+a probe structure on rows it never used, until the first NO_BUCKET.
+
+==================================  ===========================================  =========================
+Run                                 Release 1.0's RTL (e91b11a)                  Release 1.1's RTL
+==================================  ===========================================  =========================
+C1 churn, free buckets at the end   246 of 256 (10 leaked), 524 failures         256 of 256
+C2 review, M3 case two, NODE_COPY   fails: DELETE vrf 105 /3 expects SHARED,     passes
+                                    sees OK
+C3 review, M3 case two, merge       fails: DELETE /5 expects SHARED bucket 2,    passes
+                                    sees OK
+C4 review, M3 case three            fails: DELETE /5 expects SHARED bucket 2,    passes
+                                    sees OK
+==================================  ===========================================  =========================
+
+On release 1.0's RTL the sections also show the leak through the free-list
+order: the next first route gets another bucket than the one the section
+emptied. The first failing churn line on release 1.0's RTL is:
+
+.. code-block:: text
+
+   BENCH FAIL churn edge 66920: status of DELETE vrf 7 ... length 12: expected status SHARED ...
+     bucket 33 occupancy 2, seen status OK ... bucket 33 occupancy 2
+
+The sign-off command allows twelve bench runs, so the two random runs of
+release 1.0 (seeds 1 and 2) are one run now. Each seed restarts with a reset
+and its own seed, so the stimulus is the same as before, and the counts are
+the sums of the two old runs. Other runs changed where the interface did:
+
+- merges: the DELETE of a row's last route in a merged bucket expects SHARED
+  with the entries the bucket keeps, where release 1.0 expected OK.
+- reset: the DELETE that empties a bucket shared at random expects SHARED.
+- review, DR4: routes leave the merged bucket from both ends in turn, and
+  the node count stays 2.
+- review, case c: a second route keeps the copied bucket shared, and the
+  row is released by DELETE where release 1.0 used NODE_WRITE.
+- review, M3 with siblings: the run releases the emptied buckets and expects
+  every bucket back, where release 1.0 accepted them allocated.
+
+The runs workload, inserts, splits, nodes, race, bad, random and sweep are
+unchanged, and pass on release 1.0's RTL in Verilator.
+
+======================================  ============  ============  ==========
+Figure                                  Release 1.0   Release 1.1   Bar
+======================================  ============  ============  ==========
+Bench runs (Verilator, sign-off)        12 of 12      12 of 12
+Bench runs, simulator, 30, 36, 42       12 of 12      12 of 12
+Line coverage                           100 %         100 %
+Branch coverage                         99.3 %        99.3 %
+                                        (413 of 416)  (423 of 426)
+Mutants, all modules                    29 of 30      29 of 30      85 %
+Mutants, control                        20 of 20      20 of 20      70 %
+Churn run, Verilator / simulator at 42  n/a           0.9 s / 17 s
+======================================  ============  ============  ==========
+
+The three branches not taken are the ``else`` arms of the engine's waits for
+a busy free list. The surviving mutant is the same as in release 1.0 (a
+capture clock gate held open), which the capture gate check of ``make
+bench-size`` catches.
+
+Protocol models
+---------------
+
+The packet model now has a control plane that shares buckets by NODE_COPY
+under the interface's rules and releases them, and the check that every
+bucket is free once every route is removed. The pipeline model has a
+scenario in which a row releases a shared bucket (W, X1 and X2) with lookups
+in flight. ``make model`` on the merged models:
+
+================  ===========  ========  =======  ==============================================
+Model             States       Check     Verdict  With release 1.0's rule
+================  ===========  ========  =======  ==============================================
+``lpm_packets``   11,753,477   217 s     pass     fails "every bucket is free once every route
+                                                  is removed" (1,419,439 states, one thread)
+``lpm_pipeline``  6,980,221    174 s     pass     fails only covers that need SHARED
+================  ===========  ========  =======  ==============================================
+
+Before the sharing rules were tightened, the packet model found a copy onto
+a row that still pointed at a shared bucket bringing back a deleted covering
+copy (Update protocol models, Findings). The interface now asks the control
+plane to release a target's bucket before a copy. The pipeline model still
+does not carry the chain X3 to X5.
+
+Unit equivalence (U1)
+---------------------
+
+``make unit-equiv`` synthesizes each unit of release 1.0 and proves it
+equal to the current RTL, unit by unit. All 28 units other than the engine
+are proven equal in 73 s, with registers paired one to one in every unit
+with one clock. The top with the engine held as a black box is proven equal
+too (registers free, since the clock mux puts two clocks on it). The same
+target on a copy with one operator of ``lpm_select`` changed ends
+DIFFERENT for ``lpm_select``, ``lpm_respond`` and the top, and exits 2.
+
+Layout
+------
+
+The change calls for a patch of the routed database, since that keeps the
+interface to the top: the port paths, the clock tree and the abstract's
+obstructions would stay as handed off. It was tried and did not
+close in this release, so release 1.1 is a full rebuild on release 1.0's
+floorplan (run L1).
+
+====  ==========================================================  ===============================================
+Run   Layout                                                      Result
+====  ==========================================================  ===============================================
+G1    Full rebuild, global routing inside release 1.0's           Congestion: 145,254 tracks over on 54,736 gcell
+      abstract obstructions (M2 to M6), M7 closed to signals      edges at first, 1,603 after 25 passes, stopped
+P1    Patch (``make patch``): 801 cells copied, 268 swept,        42,610 router violations at first, 3,669 at the
+      routed inside the obstructions, M7 closed                   end, setup -286.3 ps, hold -80.5 ps
+P2    Patch, routed below M7 without blockages                    432 router violations, setup -74.5 ps, new
+                                                                  wires outside the obstructions on M3 to M6
+P3    Patch, inside the obstructions, the pin strip left open     4,150 violations after 23 router passes, stopped
+L1    Full rebuild on release 1.0's floorplan                     0 router violations, setup +48.1 ps, hold
+                                                                  +14.0 ps (the flow's own extraction)
+====  ==========================================================  ===============================================
+
+The patch stage finds the cone ends whose logic changed by proving each of
+the 8,930 against release 1.0's synthesis. 35 stayed unproven (the engine's
+state, status and request registers, the free list's pending occupancy and
+step, eight response bits and the response clock gate), and their cones,
+801 cells with the new register, were copied. After placement and repair
+the patch met setup (+20.1 ps with the released parasitics); the routing
+did not close. The abstract's obstructions show the block's own wires,
+bloated and merged, so any change of wiring changes them, and only a patch
+routed inside them would keep the handed-off abstract. G1 showed that a new
+placement cannot be routed so.
+
+L1's outline, rows, pins, macro places, power grid and reserved tracks come
+from the same floorplan and grid scripts as release 1.0. The abstract check
+compares the new abstract with release 1.0's and fails:
+
+.. code-block:: text
+
+   abstract_check: compared 202 pins (2 supply), 2082 pin shapes and 26031 obstructions
+     against 202 pins and 25594 obstructions
+   abstract_check: FAIL, 45529 differences
+
+Every difference is an obstruction (22,983 removed, 22,546 added). Pins,
+pin shapes, supply pins, size, class, site and the obstruction over every
+reserved M7 track are the same. The timing models moved too: 361 of 362
+arcs at SS by more than 1 ps (``make arc-compare``). The integration notes
+list them by port group with the top's action.
+
+The L1 build passed the project's own checks (``make own-checks``: layers
+and tracks, grid share M5 23.0 %, M6 15.7 %, M7 24.7 %, floorplan and scan
+with 8 chains of 1,098 to 1,099 flops, SLVT 6.7 %, scan shift and the
+four-state reset check), and ``make equiv`` proved both the stitched and the
+routed netlist equal to the RTL. ``make view-check`` (run V2) found the
+models within 1.06 ps of flat timing at SS, 0.59 ps at TT and 0.58 ps at FF,
+and the hand-off constraints within 0.5 ps of the block's own at every
+port.
+
+Sign-off
+--------
+
+R16 is ``signoff run signoff/lpm.toml --record`` in the tree of commit
+23ad401, on the L1 build, in 37 min 33 s::
+
+    PASS  mutants      2 of 2 items passed
+    drop/VDD pass 2.7717 % (at most 3), 19.4 mV at clkbuf_3_1__f__11897_ (229.338, 138.51)
+    drop/VSS pass 2.633 % (at most 3), 18.4 mV at _54706_ (188.271, 100.98)
+    SIGNOFF PASS lpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+R17 is ``signoff run signoff/lpm.toml --release`` in the tree of commit
+3174f77, which holds R16's record, on the same build, in 46 min 40 s::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R17 measured every figure of R16 again to the last digit. Hold stays 8.7 ps
+above the +5 ps that the block keeps for the top.
+
+=========================  =========================  =========================
+Figure                     Release 1.0 (R13)          Release 1.1 (R16)
+=========================  =========================  =========================
+Setup, func, SS, TT, FF    +29.2, +274.6, +333.7 ps   +66.0, +290.0, +347.9 ps
+Hold, func, SS, TT, FF     +35.9, +22.0, +14.3 ps     +28.6, +19.1, +13.7 ps
+Setup, shift, SS, TT, FF   +5,777.6, +6,457.3,        +6,439.9, +6,918.4,
+                           +6,841.0 ps                +7,189.2 ps
+Hold, shift                as func                    as func
+Static IR, VDD and VSS     2.64 %, 2.68 %             2.77 %, 2.63 %
+Power at the workload, TT  82.74 mW                   82.58 mW
+Synthesized cells          36,241                     36,207
+Cell area                  6,639 um2                  6,656 um2
+Wire length                613,684 um                 612,379 um
+Timed endpoints            50,377                     50,382
+=========================  =========================  =========================
+
+The VDD drop rose by 0.13 points and stays under the 2.8 % aim. Its worst
+point moved from a clock leaf buffer north of the band to a clock buffer in
+the band (drop maps ``ir_R16_VDD.png`` and ``ir_R16_VSS.png``, from ``make
+ir-map``).
+
+Review draws (D1 to D4, T1, T2)
+-------------------------------
+
+The sign-off command checks the layout's rules on a draw of 178 of the
+die's 888 windows in each run, and its mutants are one draw. Four more DRC
+draws and two more mutant draws ran on the L1 build, each alone with its
+own ``--out``:
+
+====  =========================================  ======  ==========================================
+Run   Command                                    Seed    Result
+====  =========================================  ======  ==========================================
+D1    ``signoff run ... --only drc --seed 101``  101     pass, 0 violations (178 windows)
+D2    ``--only drc --seed 102``                  102     pass, 0 violations (178 windows)
+D3    ``--only drc --seed 103``                  103     pass, 0 violations (178 windows)
+D4    ``--only drc --seed 104``                  104     pass, 0 violations (178 windows)
+T1    ``--only mutants --seed 201``              201     29 of 30, control 19 of 20
+T2    ``--only mutants --seed 202``              202     28 of 30, control 19 of 20
+====  =========================================  ======  ==========================================
+
+``make drc-windows`` places each window of a run on the die's grid of 37 by
+24 windows. R17's draw and D1 to D4 covered 399 of the 888 windows together
+(44.9 % of the die), and D1 to D4 alone 364 (41.0 %). The draws overlap, so
+five runs cover less than half of the die. Every draw found no violation
+besides the markers of the rules that stock blocks break too (274,634 to
+288,338 a run), which the command does not judge.
+
+The mutant draws left five survivors. Four get directed cases in the
+testbench, and each case fails with its mutant applied by hand:
+
+=======  ============================================  ==============================================
+Mutant   Change                                        Directed case and its failure with the mutant
+=======  ============================================  ==============================================
+T1 #22   The room check of a level-three split         review, R2: a full bucket whose level-three
+         candidate held true                           candidate fills every entry. ``INSERT vrf 86
+                                                       expected FULL, seen OK split 1``
+T1 #93   The merge search's upper sibling always       merges, DR7: a merge tried with no sibling
+         found                                         above. ``DELETE vrf 26 expected merge 0
+                                                       occupancy 7, seen merge 1 occupancy 11``
+T2 #3    Bit 0 of the split depth held at 1            review, DR4: a shared level-three bucket split
+                                                       at its own row. ``DELETE vrf 82 took 1 slot,
+                                                       expected 2``
+T2 #22   ``length < 12`` held true in the level-two    review, R1: a release keeps the routes under
+         cover flags                                   its row in the bucket above. ``vrf 88 lookup
+                                                       seen /26, expected /27``
+=======  ============================================  ==============================================
+
+The case R3 of the merges run (a partner bucket shared by a copy may not be
+merged) also catches a mutant of draw T2 (#109, the partner's node count
+check held true) that the review run's random stimulus had caught only by
+chance. With the new cases, draw T1 catches 30 of 30 and 20 of 20, draw T2
+30 of 30 and 19 of 20, and the default draw 29 of 30 and 20 of 20, with
+line coverage at 100 % (``--only design,bench,coverage,mutants`` with each
+seed on the merged testbench).
+
+Mutant 92 of draw T2 survives: the merge write's ``if (!free_busy)`` arm is
+never taken for the lanes' load command, which then keeps LOAD_MERGE through
+the merge's last bubble. No test was written for it, because by reasoning it
+cannot be seen at the ports: a lane load needs an engine read at the bucket
+stage, the merge's last bubble only writes, and the next packet is taken
+only after that bubble has passed and sets the load command anew. This was
+not proven, and coverage shows the free list never busy at that point.
