@@ -7,6 +7,8 @@ import re
 import sys
 from decimal import Decimal, InvalidOperation
 
+from word_reader import WordReader
+
 MACRO_ITEMS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE")
 
 
@@ -22,24 +24,11 @@ def tokens(path):
                 yield number, word
 
 
-class Reader:
+class Reader(WordReader):
+    error = LefError
+
     def __init__(self, path):
-        self.path = path
-        self.words = list(tokens(path))
-        self.position = 0
-
-    def fail(self, message):
-        line = self.words[max(min(self.position, len(self.words)) - 1, 0)][0] if self.words else 0
-        raise LefError(f"{self.path}, line {line}: {message}")
-
-    def peek(self):
-        return self.words[self.position][1] if self.position < len(self.words) else None
-
-    def next(self):
-        if self.position >= len(self.words):
-            self.fail("unexpected end of file")
-        self.position += 1
-        return self.words[self.position - 1][1]
+        super().__init__(path, tokens(path))
 
     def statement(self):
         """Words up to the next semicolon."""

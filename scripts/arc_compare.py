@@ -8,6 +8,8 @@ import re
 import sys
 import textwrap
 
+from word_reader import WordReader
+
 TIME_SCALE = {"fs": 0.001, "ps": 1.0, "ns": 1000.0, "us": 1e6}
 CAPACITANCE_SCALE = {"ff": 1.0, "pf": 1000.0}
 CAPACITANCES = ("capacitance", "rise_capacitance", "fall_capacitance",
@@ -45,24 +47,11 @@ def tokens(path):
             yield line, word
 
 
-class Reader:
+class Reader(WordReader):
+    error = LibertyError
+
     def __init__(self, path):
-        self.path = path
-        self.words = list(tokens(path))
-        self.position = 0
-
-    def fail(self, message):
-        line = self.words[max(min(self.position, len(self.words)) - 1, 0)][0] if self.words else 0
-        raise LibertyError(f"{self.path}, line {line}: {message}")
-
-    def peek(self):
-        return self.words[self.position][1] if self.position < len(self.words) else None
-
-    def next(self):
-        if self.position >= len(self.words):
-            self.fail("unexpected end of file")
-        self.position += 1
-        return self.words[self.position - 1][1]
+        super().__init__(path, tokens(path))
 
     def expect(self, word):
         found = self.next()

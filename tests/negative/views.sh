@@ -22,21 +22,7 @@ run_make() {
 
 # Run a report on a changed input, which must pass and list the change
 listed() {
-    local name=$1 log=$2 pattern=$3
-    shift 3
-    mkdir -p "$(dirname "$log")"
-    "$@" > "$log" 2>&1
-    local status=$?
-    local line
-    line=$(grep -h -m 1 -E "$pattern" "$log")
-    if [ $status -eq 0 ] && [ -n "$line" ]; then
-        echo "negative: $name: changed input listed: $line"
-        score pass
-    else
-        echo "negative: $name: changed input not listed (exit $status), see $log"
-        tail -n 5 "$log" | sed 's/^/    /'
-        score fail "$name listed"
-    fi
+    good_word="lists the change" good "$@"
 }
 
 # Start from an empty output folder with the released views
