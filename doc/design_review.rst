@@ -76,5 +76,5 @@ M3    Buckets emptied by deletes without reaching a node count of 0 stay        
       allocated                                                                             and rewrites the next bucket up. Release 1.1: a DELETE releases its row whenever    ``churn``, packet model
                                                                                             the bucket holds nothing more for the row's keys, whatever the node count, and
                                                                                             the status SHARED asks the control plane to release the other rows (interface,
-                                                                                            DELETE and Shared buckets; runs C1 to C4)
+                                                                                            DELETE and Shared buckets; run C1)
 ====  ==========================================================================  ========  ==================================================================================  =================================

@@ -8,7 +8,7 @@ the top.
 
 This page describes release 1.1. Every figure on it comes from the L1 build
 (a full rebuild from the tree of commit 2b19776 on release 1.0's
-floorplan), on which sign-off run R16 and release run R17 ran. The layout
+floorplan), on which sign-off run R16 and release runs R17 and R18 ran. The layout
 figures come from ``make views`` and ``make figures`` on that build, which
 print them again on any later layout. Changes from release 1.0 lists what
 moved at the interface.
@@ -311,4 +311,4 @@ Known limits of the views
   to over a nanosecond. Keep the load on the outputs near the 10 fF of the
   budgets.
 - The committed views and the figures on this page are those of the L1
-  layout, signed off in run R16 and released in run R17.
+  layout, signed off in run R16 and released in run R18.

@@ -48,6 +48,7 @@ L1    2b19776       30        routed, extracted   +48.1   0      +14.0  0       
 V2    2b19776       30        view check          n/a     n/a    n/a    n/a       n/a    6,656    ``release_1_1.rst``
 R16   23ad401       30        whole sign-off      +66.0   0      +13.7  0         0      6,656    ``release_1_1.rst``
 R17   3174f77       30        release sign-off    +66.0   0      +13.7  0         0      6,656    ``release_1_1.rst``
+R18   80aa4a8       30        release sign-off    +66.0   0      +13.7  0         0      6,656    ``release_1_1.rst``
 D1    5d77e33       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
 D2    5d77e33       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
 D3    3174f77       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
@@ -69,7 +70,9 @@ rows out, and R13 is the first whole run with power and IR. S11 runs its
 slack and electrical checks alone. I4 is the flow's own IR analysis at
 placement, V1 the view check, and B1 to B3 the bench at three sizes. R15 is
 ``make signoff`` in a fresh clone, from synthesis to the whole sign-off run.
-C1 runs the release 1.1 testbench on both releases' RTL. G1 and P1 to P3 are
+C1 runs the release 1.1 testbench on both releases' RTL, and D1 to D4 and
+T1 and T2 are the review draws of the sign-off command's DRC and mutants on
+L1 with other seeds. G1 and P1 to P3 are
 the layouts of release 1.1 that did not close (G1's overflow is the first
 global route's, in tracks; P1 to P3 count router violations in the DRC
 column), and L1 is the rebuild that R16 and R17 signed off. L1's figures are

@@ -1,5 +1,5 @@
-Release 1.1: shared buckets freed (C1 to C4, G1, P1 to P3, L1, R16 to R17)
-==========================================================================
+Release 1.1: shared buckets freed (C1, G1, P1 to P3, L1, R16 to R18)
+====================================================================
 
 Release 1.0 (commit e91b11a, release run R14) left case M3 of the design
 review partly open. A bucket that DELETEs emptied while other rows pointed
@@ -53,8 +53,8 @@ in an otherwise current engine, three runs fail:
    BENCH FAIL merges edge 19383: ... expected status OK ... bucket 11 occupancy 0, seen NOT_FOUND ... occupancy 2
    lpm_tb: churn: 248 of 256 buckets free after every route was deleted
 
-Testbench (C1 to C4)
---------------------
+Testbench (C1)
+--------------
 
 The bench follows the new rule in its reference model. New are the churn
 run (``+test=churn``) and three directed sections of the review run: M3 case
@@ -69,12 +69,12 @@ a probe structure on rows it never used, until the first NO_BUCKET.
 ==================================  ===========================================  =========================
 Run                                 Release 1.0's RTL (e91b11a)                  Release 1.1's RTL
 ==================================  ===========================================  =========================
-C1 churn, free buckets at the end   246 of 256 (10 leaked), 524 failures         256 of 256
-C2 review, M3 case two, NODE_COPY   fails: DELETE vrf 105 /3 expects SHARED,     passes
+churn, free buckets at the end      246 of 256 (10 leaked), 524 failures         256 of 256
+review, M3 case two, NODE_COPY      fails: DELETE vrf 105 /3 expects SHARED,     passes
                                     sees OK
-C3 review, M3 case two, merge       fails: DELETE /5 expects SHARED bucket 2,    passes
+review, M3 case two, merge          fails: DELETE /5 expects SHARED bucket 2,    passes
                                     sees OK
-C4 review, M3 case three            fails: DELETE /5 expects SHARED bucket 2,    passes
+review, M3 case three               fails: DELETE /5 expects SHARED bucket 2,    passes
                                     sees OK
 ==================================  ===========================================  =========================
 
@@ -235,6 +235,19 @@ R17 is ``signoff run signoff/lpm.toml --release`` in the tree of commit
 
 R17 measured every figure of R16 again to the last digit. Hold stays 8.7 ps
 above the +5 ps that the block keeps for the top.
+
+The review draws below added directed tests to the testbench, so the release
+run was made again on the final tree. R18 is ``signoff run signoff/lpm.toml
+--release`` in the tree of commit 80aa4a8, on the same build, in 40 min
+46 s::
+
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  mutants      2 of 2 items passed, 305 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R18 repeats R16's figures, with mutants 29 of 30 and 20 of 20 and line
+coverage at 100 %. Release 1.1 is the tree of commit 80aa4a8.
 
 =========================  =========================  =========================
 Figure                     Release 1.0 (R13)          Release 1.1 (R16)
