@@ -150,9 +150,9 @@ Unit equivalence (U1)
 ---------------------
 
 ``make unit-equiv`` synthesizes each unit of release 1.0 and proves it
-equal to the current RTL, unit by unit. All 28 units other than the engine
-are proven equal in 73 s, with registers paired one to one in every unit
-with one clock. The top with the engine held as a black box is proven equal
+equal to the current RTL, unit by unit. In the tree of commit ef4b976, all
+28 units other than the engine are proven equal in 70 s, with registers
+paired one to one in every unit with one clock. The top with the engine held as a black box is proven equal
 too (registers free, since the clock mux puts two clocks on it). The same
 target on a copy with one operator of ``lpm_select`` changed ends
 DIFFERENT for ``lpm_select``, ``lpm_respond`` and the top, and exits 2.
