@@ -25,21 +25,27 @@ make_input() {
     return 1
 }
 
+# Run a check into its log, and keep its exit status and first matching line
+run_logged() {
+    local log=$1 pattern=$2
+    shift 2
+    mkdir -p "$(dirname "$log")"
+    "$@" > "$log" 2>&1
+    run_status=$?
+    run_line=$(grep -h -m 1 -E "$pattern" "$log")
+}
+
 # Run a check on its good input, which must pass and print the given line
 # The words of the message can be set in good_word and bad_word.
 good() {
     local name=$1 log=$2 pattern=$3
     shift 3
-    mkdir -p "$(dirname "$log")"
-    "$@" > "$log" 2>&1
-    local status=$?
-    local line
-    line=$(grep -h -m 1 -E "$pattern" "$log")
-    if [ $status -eq 0 ] && [ -n "$line" ]; then
-        echo "negative: $name: good input ${good_word:-passes}: $line"
+    run_logged "$log" "$pattern" "$@"
+    if [ $run_status -eq 0 ] && [ -n "$run_line" ]; then
+        echo "negative: $name: good input ${good_word:-passes}: $run_line"
         score pass
     else
-        echo "negative: $name: good input FAILS (exit $status), see $log"
+        echo "negative: $name: good input FAILS (exit $run_status), see $log"
         tail -n 5 "$log" | sed 's/^/    /'
         score fail "$name good"
     fi
@@ -49,19 +55,15 @@ good() {
 bad() {
     local name=$1 log=$2 pattern=$3
     shift 3
-    mkdir -p "$(dirname "$log")"
-    "$@" > "$log" 2>&1
-    local status=$?
-    local line
-    line=$(grep -h -m 1 -E "$pattern" "$log")
-    if [ $status -ne 0 ] && [ -n "$line" ]; then
-        echo "negative: $name: bad input ${bad_word:-fails} (exit $status): $line"
+    run_logged "$log" "$pattern" "$@"
+    if [ $run_status -ne 0 ] && [ -n "$run_line" ]; then
+        echo "negative: $name: bad input ${bad_word:-fails} (exit $run_status): $run_line"
         score pass
-    elif [ $status -eq 0 ]; then
+    elif [ $run_status -eq 0 ]; then
         echo "negative: $name: bad input PASSES, see $log"
         score fail "$name bad"
     else
-        echo "negative: $name: bad input fails (exit $status) without the line /$pattern/, see $log"
+        echo "negative: $name: bad input fails (exit $run_status) without the line /$pattern/, see $log"
         tail -n 5 "$log" | sed 's/^/    /'
         score fail "$name bad"
     fi
