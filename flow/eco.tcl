@@ -3,12 +3,14 @@
 source flow/settings.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
-open_scenes 11_fill
+set eco_from [setting_from_env ECO_FROM 11_fill]
+set eco_to [setting_from_env ECO_TO 12_eco]
+open_scenes $eco_from
 set_thread_count $route_threads
 set block [ord::get_db_block]
 
 # Time the routed wires
-set routed_spef [stage_path 11_fill].spef
+set routed_spef [stage_path $eco_from].spef
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $routed_spef
 read_spef $routed_spef
@@ -27,9 +29,9 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
     + [sta::max_fanout_violation_count]}]
 if {![llength $misses] && !$limits} {
     foreach kind {odb def} {
-        file copy -force [stage_path 11_fill].$kind [stage_path 12_eco].$kind
+        file copy -force [stage_path $eco_from].$kind [stage_path $eco_to].$kind
     }
-    puts "eco: nothing to repair, 12_eco is 11_fill"
+    puts "eco: nothing to repair, $eco_to is $eco_from"
     report_runtime eco $start
     exit
 }
@@ -58,16 +60,27 @@ lassign [route_again $nets_before $cells_before] changed touched
 puts "eco: $changed cells added, resized or moved, $touched nets to route again"
 
 # Route the touched nets and fill again
+# With a footprint, the new wires stay under the handed-off abstract's
+# obstructions, as in the patch.
+# The router's passes stop after five minutes there, as in the patch.
+set footprint {}
+set refresh {}
+if {[setting_from_env FOOTPRINT_ABSTRACT ""] ne ""} {
+    refresh_footprint eco
+    set refresh {refresh_footprint eco}
+    set route_time_limit 300
+}
 global_route -end_incremental
-set violations [route_and_mend [stage_path 12_eco].drc.rpt eco]
+set violations [route_and_mend [stage_path $eco_to].drc.rpt eco $refresh]
 puts "eco: $violations router violations"
+remove_footprint_blockages $footprint eco
 filler_placement $fill_cells
 global_connect
 check_placement
 
 # Save, then time the result
 # Write the database first, because extraction drops the router's patches.
-save_stage 12_eco
+save_stage $eco_to
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes "eco: repaired"
 report_runtime eco $start

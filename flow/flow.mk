@@ -112,6 +112,9 @@ export IR_STAGE CHECK_DB GRID_DB
 
 .PHONY: cts groute droute fill eco final gds views update-views figures view-check check-layers clock-report power-sources
 
+# FINAL_STAGE = 14_patch_eco takes release 1.0's routed layout with the
+# functional patch and a timing ECO, both routed inside release 1.0's
+# abstract (flow/release.mk), in place of this tree's own full layout.
 FINAL_STAGE ?= 12_eco
 export FINAL_STAGE
 
@@ -207,18 +210,34 @@ VIEW_MODES := func shift
 VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) model:func
 COMMITTED_VIEWS := views/lpm.lef $(foreach corner,ss tt ff,views/lpm_$(corner).lib)
 
+# The abstract handed off
+# A layout patched from release 1.0's inside that release's abstract keeps
+# the abstract as handed off. The views then write the layout's own shapes,
+# without bloat, beside it, and the abstract check must find every one of
+# them under its obstructions or pins on each routing layer.
+VIEW_ABSTRACT ?= $(if $(filter 14_patch_eco,$(FINAL_STAGE)),$(RELEASE_DIR)/lpm.lef)
+ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7
+ABSTRACT_DRAWN ?= $(if $(VIEW_ABSTRACT),$(VIEW_DIR)/lpm.drawn.lef)
+
+$(VIEW_DIR)/inputs.sha: private STAMP_WORDS = VIEW_ABSTRACT=$(VIEW_ABSTRACT)
 $(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/views.tcl scripts/port_timing.tcl $(PNR_COMMON) FORCE
+    flow/views.tcl scripts/port_timing.tcl scripts/abstract_check.py $(PNR_COMMON) $(VIEW_ABSTRACT) FORCE
 	$(stamp_inputs)
 
 $(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do for step in $(VIEW_STEPS); do \
 	    mode=$${step#*:}; step=$${step%%:*}; log=$(VIEW_DIR)/views_$${step}_$${mode}_$$corner.log; \
 	    echo "layout: views, $$step of $$mode at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) $(PNR_ENV) $(PNR) flow/views.tcl \
-	        > $$log 2>&1; status=$$?; grep -h -E "^[a-z_]+: " $$log | cut -c1-160; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) VIEW_ABSTRACT=$(VIEW_ABSTRACT) \
+	        $(PNR_ENV) $(PNR) flow/views.tcl > $$log 2>&1; status=$$?; grep -h -E "^[a-z_]+: " $$log | cut -c1-160; \
 	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $$log | head -10; rm -f $@; exit $$status; fi; \
 	done; done
+	@if [ -n "$(VIEW_ABSTRACT)" ]; then \
+	    $(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS --drawn $(ABSTRACT_DRAWN) \
+	        $(addprefix --layer ,$(ABSTRACT_LAYERS)) $(VIEW_ABSTRACT) $@ > $(VIEW_DIR)/abstract_check.log 2>&1; \
+	    status=$$?; grep -v -E "not judged|outside the obstructions at" $(VIEW_DIR)/abstract_check.log; \
+	    if [ $$status -ne 0 ]; then rm -f $@; echo "views: the layout leaves the handed-off abstract"; exit 1; fi; \
+	fi
 
 views: gds $(VIEW_DIR)/lpm.lef
 

@@ -6,11 +6,10 @@ set ::clock_tree_built 1
 open_scenes 12_released
 set_thread_count $route_threads
 
-# Route the changes below M7
-# The top's abstract shows the block's M7 wires one by one, so the patch
-# leaves M7 as the release drew it.
-set max_routing_layer M6
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# Keep M7 as the top routing layer
+# Below a lower top layer the router would route anew every net that has M7
+# wire, 4,369 of them in run P3. The footprint's M7 blockages keep the new
+# wires off M7 but where the release drew M7 wire.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set patch_file $::env(PATCH)
@@ -170,8 +169,11 @@ foreach inst $held {
 }
 check_placement
 
-# Keep the new wires under the released abstract's obstructions
-add_footprint_blockages $::env(FOOTPRINT) patch
+# Block the routing outside the released abstract's obstructions
+# These blockages, taken from the obstructions grown by the rules, shape the
+# global routes that time the repair; the route itself gets blockages beside
+# the wires that stay (footprint_beside_wires).
+set footprint [add_footprint_blockages $::env(FOOTPRINT) patch]
 
 # Time with the released parasitics for the nets that stay
 global_route -start_incremental
@@ -200,11 +202,18 @@ if {[setting_from_env PATCH_STOP ""] eq "repaired"} {
 }
 
 # Route what changed and fill again
+# The router's last violations inside the footprint do not clear by further
+# passes (run P6 held one for ten minutes), so each route stops after five
+# minutes and the cells beside what is left, or its nets' drivers, move
+# instead.
+set route_time_limit 300
 lassign [route_again $nets_before $cells_before] changed touched
 puts "patch: $changed cells added, resized or moved, $touched nets to route again"
+refresh_footprint patch
 global_route -end_incremental
-set violations [route_and_mend [stage_path 13_patch].drc.rpt patch]
+set violations [route_and_mend [stage_path 13_patch].drc.rpt patch {refresh_footprint patch}]
 puts "patch: $violations router violations"
+remove_footprint_blockages $footprint patch
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -215,6 +224,8 @@ save_stage 13_patch
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes "patch: routed"
 report_runtime patch $start
+
+# Leave what is left to the timing ECO, whose route must end clean
 if {$violations} {
-    exit 1
+    puts "patch: $violations router violations go on to the timing ECO, which routes again"
 }

@@ -26,9 +26,15 @@ ABSTRACT_LEF ?= views/lpm.lef
 
 abstract-check:
 	$(call need_file,abstract_check,$(ABSTRACT_LEF))
+	$(if $(ABSTRACT_DRAWN),$(call need_file,abstract_check,$(ABSTRACT_DRAWN)))
 	$(call release_views,abstract_check,views/lpm.lef)
 	@$(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS \
+	    $(if $(ABSTRACT_DRAWN),--drawn $(ABSTRACT_DRAWN) $(addprefix --layer ,$(ABSTRACT_LAYERS))) \
 	    $(RELEASE_DIR)/lpm.lef $(ABSTRACT_LEF)
+
+# The released abstract, which a patched layout hands off again
+$(RELEASE_DIR)/lpm.lef:
+	$(call release_views,views,views/lpm.lef)
 
 # Timing arcs against the released models
 # The table lists what moved, and only a model that cannot be read fails.
@@ -119,24 +125,55 @@ $(PATCH_FILE): $(PATCH_DIR)/inputs.sha
 
 # Blockages that keep the patch's wires under the released obstructions
 # The pins' own shapes are not obstructions, so the strip that holds them
-# stays open.
+# stays open. The obstructions' edges lie on the released wires' edges, and
+# those wires need their spacing and line-end keep-out to a blockage (run P4,
+# with blockages on the edges, began with 37,754 spacing violations). The
+# route's blockages therefore leave each wire that stays free, grown by the
+# margins below (x then y; M2, M4 and M6 run along x, the others along y),
+# and meet the obstructions' edges everywhere else (run P8, with the
+# obstructions grown instead, left 82 wire ends just outside them). Across
+# the tracks a margin passes the layer's spacing and corner spacing and stays
+# under one pitch, so that no new wire fits beside a wire that stays; on M7,
+# whose obstructions are the wires one by one, it stays under 0.048 um, so
+# that a free track between two wires stays blocked. Along the tracks it
+# passes the line-end keep-out (0.031 um on M2 and M3, 0.048 um above), which
+# run P5 broke at 300 line ends; what it leaves past the end-to-end spacing
+# holds no wire of the layer's minimum area. The stage's global routes, which
+# time the repair, see the obstructions grown by the same margins.
 PATCH_FOOTPRINT := $(PATCH_DIR)/footprint.txt
+PATCH_GROW := M2:0.040,0.028 M3:0.028,0.040 M4:0.056,0.040 M5:0.040,0.056 M6:0.062,0.056 M7:0.044,0.062
+PATCH_FOOTPRINT_ARGS := $(foreach layer,M2 M3 M4 M5 M6 M7,--layer $(layer)) $(addprefix --grow ,$(PATCH_GROW)) \
+    --open-west 2.0
+PATCH_FOOTPRINT_ENV = FOOTPRINT_ABSTRACT=$(RELEASE_DIR)/lpm.lef FOOTPRINT_ARGS="$(PATCH_FOOTPRINT_ARGS)" \
+    PYTHON_EXE=$(PYTHON_EXE)
 
-$(PATCH_FOOTPRINT): scripts/abstract_footprint.py
+$(PATCH_FOOTPRINT): scripts/abstract_footprint.py flow/release.mk
 	$(call release_views,footprint,views/lpm.lef)
 	@mkdir -p $(@D)
-	@$(PYTHON_EXE) scripts/abstract_footprint.py --macro $(TOP) $(foreach layer,M2 M3 M4 M5 M6,--layer $(layer)) \
-	    --open-west 2.0 $(RELEASE_DIR)/lpm.lef $@
+	@$(PYTHON_EXE) scripts/abstract_footprint.py --macro $(TOP) $(PATCH_FOOTPRINT_ARGS) $(RELEASE_DIR)/lpm.lef $@
 
 $(PNR_DIR)/13_patch.sha: $(PNR_DIR)/12_released.odb $(PATCH_FILE) $(PATCH_FOOTPRINT) $(FUNC_SDC) $(SHIFT_SDC) \
     flow/patch.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(PNR_DIR)/13_patch.odb: $(PNR_DIR)/13_patch.sha
-	$(call run_layout,flow/patch.tcl,13_patch,FOOTPRINT=$(PATCH_FOOTPRINT) $(PNR))
+	$(call run_layout,flow/patch.tcl,13_patch,FOOTPRINT=$(PATCH_FOOTPRINT) FOOTPRINT_DIR=$(PNR_DIR)/13_patch.footprint \
+	    $(PATCH_FOOTPRINT_ENV) $(PNR))
 
 patch: $(PNR_DIR)/13_patch.odb
 .PHONY: patch
+
+# Timing ECO on the routed patch, inside the same footprint
+$(PNR_DIR)/14_patch_eco.sha: $(PNR_DIR)/13_patch.odb $(PATCH_FOOTPRINT) $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl \
+    $(PNR_COMMON) FORCE
+	$(stamp_inputs)
+
+$(PNR_DIR)/14_patch_eco.odb: $(PNR_DIR)/14_patch_eco.sha
+	$(call run_layout,flow/eco.tcl,14_patch_eco,ECO_FROM=13_patch ECO_TO=14_patch_eco \
+	    FOOTPRINT_DIR=$(PNR_DIR)/14_patch_eco.footprint $(PATCH_FOOTPRINT_ENV) $(PNR))
+
+patch-eco: $(PNR_DIR)/14_patch_eco.odb
+.PHONY: patch-eco
 
 # Die share that sampled DRC runs covered together
 # The sign-off command checks a draw of the die's 888 windows (37 by 24) in

@@ -420,7 +420,7 @@ proc count_violations {report} {
 # under them by a few sites, more in each round, and route their nets again,
 # which clears them where ripping up more wire did not. The count of
 # violations left is returned.
-proc route_and_mend {drc_report label} {
+proc route_and_mend {drc_report label {refresh ""}} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
         -droute_time_limit $::route_time_limit -verbose 1
@@ -448,6 +448,7 @@ proc route_and_mend {drc_report label} {
             }
             set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
             set y [expr {round(($y1 + $y2) / 2 * $dbu)}]
+            set near {}
             foreach inst [$block getInsts] {
                 set box [$inst getBBox]
                 if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $moved [$inst getName]]
@@ -455,6 +456,26 @@ proc route_and_mend {drc_report label} {
                         || [$box yMax] <= $y - $reach_y || [$box yMin] >= $y + $reach_y} {
                     continue
                 }
+                lappend near $inst
+            }
+
+            # Where no cell stands under the violation, move the drivers of
+            # its nets, which route those nets anew from elsewhere
+            if {![llength $near]} {
+                foreach source $sources {
+                    if {![regsub {^net:} $source {} name] || [set net [$block findNet $name]] eq "NULL"} {
+                        continue
+                    }
+                    foreach iterm [$net getITerms] {
+                        set inst [$iterm getInst]
+                        if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isFixed]
+                                && ![dict exists $moved [$inst getName]]} {
+                            lappend near $inst
+                        }
+                    }
+                }
+            }
+            foreach inst $near {
                 dict set moved [$inst getName] 1
                 set shift [expr {([dict size $moved] % 2 ? 1 : -1) * $round * $::route_repair_shift * $site_width}]
                 lassign [$inst getLocation] inst_x inst_y
@@ -478,6 +499,9 @@ proc route_and_mend {drc_report label} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+        if {$refresh ne ""} {
+            {*}$refresh
+        }
         global_route -end_incremental
         detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
             -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
@@ -497,17 +521,89 @@ proc add_footprint_blockages {file label} {
     set dbu [$block getDbUnitsPerMicron]
     set handle [open $file r]
     set count 0
+    set added {}
     foreach line [split [read $handle] "\n"] {
         if {[llength $line] == 0} {
             continue
         }
         lassign $line layer_name x0 y0 x1 y1
         set layer [[ord::get_db_tech] findLayer $layer_name]
-        odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        set obstruction [odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        # Give it the layer's minimum width for spacing, or its own width
+        # would call for the wide-metal spacing of 0.072 um on M4 to M7
+        $obstruction setEffectiveWidth [$layer getWidth]
+        lappend added $obstruction
         incr count
     }
     close $handle
     puts "$label: $count routing blockages outside the abstract's obstructions, from $file"
+    return $added
+}
+
+# Block the routing outside the handed-off abstract, beside the wires that stay
+# The abstract's obstructions end on the edges of the released wires, which
+# need their spacing and line-end keep-out to any blockage. The blockages
+# therefore leave each wire that stays grown by those rules free, and meet
+# the obstructions' edges everywhere else, so that no new wire ends outside
+# them. FOOTPRINT_ABSTRACT is the abstract, FOOTPRINT_ARGS the layers, growth
+# and open strip, and the files go to FOOTPRINT_DIR.
+proc footprint_beside_wires {label} {
+    set block [ord::get_db_block]
+    set dir $::env(FOOTPRINT_DIR)
+    file mkdir $dir
+    set handle [open $dir/wires.txt w]
+    set count 0
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {![$shape isVia]} {
+                puts $handle "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                incr count
+                continue
+            }
+            lassign [$shape getViaXY] via_x via_y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] eq "ROUTING"} {
+                    puts $handle [format "%s %d %d %d %d" [$layer getName] [expr {[$box xMin] + $via_x}] \
+                        [expr {[$box yMin] + $via_y}] [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]]
+                    incr count
+                }
+            }
+        }
+    }
+    close $handle
+    puts "$label: $count routing shapes stay, in $dir/wires.txt"
+    set output [exec $::env(PYTHON_EXE) scripts/abstract_footprint.py --macro $::design {*}$::env(FOOTPRINT_ARGS) \
+        --wires $dir/wires.txt --dbu [$block getDbUnitsPerMicron] $::env(FOOTPRINT_ABSTRACT) $dir/blockages.txt]
+    foreach line [split $output "\n"] {
+        puts "$label: $line"
+    }
+    return [add_footprint_blockages $dir/blockages.txt $label]
+}
+
+# Put blockages beside the wires that stay in place of those in ::footprint
+proc refresh_footprint {label} {
+    remove_footprint_blockages $::footprint $label
+    set ::footprint [footprint_beside_wires $label]
+}
+
+# Remove the blockages that add_footprint_blockages returned
+proc remove_footprint_blockages {blockages label} {
+    foreach obstruction $blockages {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "$label: removed [llength $blockages] footprint blockages, [llength [[ord::get_db_block] getObstructions]] obstructions stay"
 }
 
 # Record the instances and the pins of each signal net

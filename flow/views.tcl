@@ -220,6 +220,24 @@ file copy -force [stage_path final].v $view_dir/lpm.v
 file copy -force [stage_path final].spef $view_dir/lpm.spef
 puts "views: wrote lpm.v, and lpm.spef for every corner, since the extraction rules hold one RC model"
 
+# Keep the handed-off abstract, with the layout's own shapes beside it
+# A layout patched inside the abstract's obstructions keeps the abstract that
+# the top was built with. The shapes written here without bloat are what
+# make's abstract check holds against it.
+set handed_off [setting_from_env VIEW_ABSTRACT ""]
+if {$handed_off ne ""} {
+    write_abstract_lef -bloat_factor 0 $view_dir/lpm.drawn.lef
+    set reader [open $handed_off r]
+    set text [read $reader]
+    close $reader
+    set writer [open $view_dir/lpm.lef w]
+    puts -nonewline $writer $text
+    close $writer
+    puts "views: wrote lpm.drawn.lef from the layout, and lpm.lef as the handed-off abstract $handed_off"
+    report_runtime views $start
+    exit
+}
+
 # Collect the rectangles of one layer's obstructions in a LEF abstract
 proc obstruction_rects {file layer} {
     set rects {}

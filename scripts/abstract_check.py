@@ -190,13 +190,75 @@ def compare_shapes(label, reference, candidate):
     return lines
 
 
+def region(shapes, scale):
+    """A region of rectangles given in microns, in database units."""
+    import klayout.db as kdb
+
+    result = kdb.Region()
+    for _, x1, y1, x2, y2 in shapes:
+        result.insert(kdb.Box(*(int(value * scale) for value in (x1, y1, x2, y2))))
+    return result.merged()
+
+
+def check_drawn(path, macro_name, candidate, units, layers):
+    """Lines on drawn shapes that the candidate abstract does not cover.
+
+    The drawn abstract is one written from the layout without bloat, so that
+    its obstructions are the layout's own shapes. Each must lie inside the
+    candidate's obstructions or pin shapes on its layer, and its pins must
+    be the candidate's."""
+    drawn_units, drawn = read_abstract(path, macro_name)
+    lines = []
+    if drawn_units != units:
+        return [f"drawn: UNITS DATABASE {drawn_units} is not the candidate's {units}"]
+    for name in sorted(drawn["pins"].keys() ^ candidate["pins"].keys()):
+        lines.append(f"drawn: pin {name} is in one abstract only")
+    for name in sorted(drawn["pins"].keys() & candidate["pins"].keys()):
+        lines += compare_shapes(f"drawn: pin {name}",
+                                [shape for port in candidate["pins"][name]["ports"] for shape in port],
+                                [shape for port in drawn["pins"][name]["ports"] for shape in port])
+    scale = int(Decimal(units.split()[-1]))
+    by_layer = collections.defaultdict(list)
+    for shape in drawn["obstructions"]:
+        if shape[1] in ("POLYGON", "VIA"):
+            lines.append(f"drawn: {show(shape)} is not a rectangle, which this check does not read")
+        else:
+            by_layer[shape[0]].append(shape)
+    for layer in sorted(by_layer.keys() - set(layers)):
+        print(f"abstract_check: drawn {layer}: {len(by_layer[layer])} shapes not judged, "
+              f"since {layer} is not a layer given to check")
+    for layer in layers:
+        shapes = by_layer.get(layer, [])
+        cover = region([shape for shape in candidate["obstructions"] if shape[0] == layer]
+                       + [shape for pin in candidate["pins"].values() for port in pin["ports"]
+                          for shape in port if shape[0] == layer], scale)
+        outside = region(shapes, scale) - cover
+        area = outside.area() / scale ** 2
+        print(f"abstract_check: drawn {layer}: {len(shapes)} shapes, {outside.count()} pieces over {area:.4f} um2 "
+              f"outside the candidate's obstructions and pins")
+        for polygon in list(outside.each())[:20]:
+            box = polygon.bbox()
+            lines.append(f"drawn: {layer} outside the obstructions at ({box.left / scale}, {box.bottom / scale}) "
+                         f"({box.right / scale}, {box.top / scale})")
+        if outside.count() > 20:
+            lines.append(f"drawn: {layer} {outside.count() - 20} more pieces outside the obstructions")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare two LEF abstracts of a block and fail on any change")
     parser.add_argument("--macro", required=True)
     parser.add_argument("--supply", action="append", default=[], help="supply pin that both abstracts must have")
+    parser.add_argument("--drawn", help="abstract written from the layout without bloat, whose shapes "
+                                        "the candidate's obstructions and pins must cover")
+    parser.add_argument("--layer", action="append", default=[], help="layer on which --drawn is judged")
     parser.add_argument("reference", help="abstract as handed off")
     parser.add_argument("candidate", help="abstract under test")
     options = parser.parse_args()
+    if options.drawn and not options.layer:
+        print("abstract_check: --drawn needs the layers to judge (--layer)")
+        print("abstract_check: FAIL")
+        return 1
 
     # Read both abstracts
     try:
@@ -246,6 +308,13 @@ def main():
 
     # Compare obstructions
     differences += compare_shapes("obstruction", reference["obstructions"], candidate["obstructions"])
+
+    # Check that the candidate covers the layout
+    if options.drawn:
+        try:
+            differences += check_drawn(options.drawn, options.macro, candidate, candidate_units, options.layer)
+        except (LefError, OSError) as error:
+            differences.append(f"drawn: {error}")
 
     # Report
     print(f"abstract_check: compared {len(reference['pins'])} pins ({supply_pins} supply), {pin_shapes} pin shapes "

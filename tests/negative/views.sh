@@ -42,35 +42,56 @@ done
 # release's, which is what the check is for.
 dir=$out/abstract_check
 good abstract_check "$dir/good.log" "^abstract_check: pass$" \
-    run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef"
+    run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef" ABSTRACT_DRAWN=
 if make_input abstract_check "$dir/moved/input.log" "$python" tests/negative/view_faults.py pin-move \
         --pin clk --step 0.192 --out "$dir/moved/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/moved/bad.log" "^abstract_check: pin clk: removed M4 " \
-        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/moved/lpm.lef"
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/moved/lpm.lef" ABSTRACT_DRAWN=
     also abstract_check "$dir/moved/bad.log" "^abstract_check: pin clk: added M4 "
 fi
 if make_input abstract_check "$dir/obstruction/input.log" "$python" tests/negative/view_faults.py obstruction-drop \
         --layer M7 --out "$dir/obstruction/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/obstruction/bad.log" "^abstract_check: obstruction: removed M7 " \
-        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/obstruction/lpm.lef"
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/obstruction/lpm.lef" ABSTRACT_DRAWN=
 fi
 if make_input abstract_check "$dir/size/input.log" "$python" tests/negative/view_faults.py size-change \
         --step 0.054 --out "$dir/size/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/size/bad.log" "^abstract_check: SIZE .* changed to " \
-        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/size/lpm.lef"
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/size/lpm.lef" ABSTRACT_DRAWN=
 fi
 if make_input abstract_check "$dir/supply/input.log" "$python" tests/negative/view_faults.py pin-drop \
         --pin VSS --out "$dir/supply/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/supply/bad.log" "^abstract_check: supply pin VSS missing from the candidate" \
-        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/supply/lpm.lef"
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/supply/lpm.lef" ABSTRACT_DRAWN=
 fi
 if make_input abstract_check "$dir/truncated/input.log" "$python" tests/negative/view_faults.py truncate \
         --lines 20000 --out "$dir/truncated/lpm.lef" "$out/release/lpm.lef"; then
     bad abstract_check "$dir/truncated/bad.log" "^abstract_check: .*unexpected end of file" \
-        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/truncated/lpm.lef"
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/truncated/lpm.lef" ABSTRACT_DRAWN=
 fi
 bad abstract_check "$dir/no_release.log" "^abstract_check: release commit 0000000 is not in this clone" \
-    run_make abstract-check RELEASE_COMMIT=0000000
+    run_make abstract-check RELEASE_COMMIT=0000000 ABSTRACT_DRAWN=
+
+# Test the check of the layout's own shapes against the abstract
+# The released abstract covers itself; a layout shape where the candidate
+# has no obstruction, or a pin drawn elsewhere, must fail.
+good abstract_check "$dir/drawn_good.log" "^abstract_check: pass$" \
+    run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef" \
+    ABSTRACT_DRAWN="$out/release/lpm.lef"
+also abstract_check "$dir/drawn_good.log" "^abstract_check: drawn M7: [0-9]+ shapes, 0 pieces"
+if [ -f "$dir/obstruction/lpm.lef" ]; then
+    bad abstract_check "$dir/drawn_outside.log" "^abstract_check: drawn: M7 outside the obstructions at " \
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/obstruction/lpm.lef" \
+        ABSTRACT_DRAWN="$out/release/lpm.lef"
+fi
+if [ -f "$dir/moved/lpm.lef" ]; then
+    bad abstract_check "$dir/drawn_pin.log" "^abstract_check: drawn: pin clk: (removed|added) M4 " \
+        run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef" \
+        ABSTRACT_DRAWN="$dir/moved/lpm.lef"
+fi
+bad abstract_check "$dir/drawn_missing.log" "^abstract_check: $dir/none.lef is missing" \
+    run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef" \
+    ABSTRACT_DRAWN="$dir/none.lef"
 
 # Test the arc comparison on the released models against themselves and on changed copies
 # A change of 2 ps must be listed and one of 0.9 ps must not, since the threshold is 1 ps.
