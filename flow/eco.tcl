@@ -5,6 +5,7 @@ set start [clock seconds]
 set ::clock_tree_built 1
 set eco_from [setting_from_env ECO_FROM 11_fill]
 set eco_to [setting_from_env ECO_TO 12_eco]
+set in_footprint [expr {[setting_from_env FOOTPRINT_ABSTRACT ""] ne ""}]
 open_scenes $eco_from
 set_thread_count $route_threads
 set block [ord::get_db_block]
@@ -27,7 +28,9 @@ foreach scene [scene_names] {
 }
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
-if {![llength $misses] && !$limits} {
+# Inside a footprint the stage routes again whatever the timing, since the
+# stage before may leave wire outside the abstract.
+if {![llength $misses] && !$limits && !$in_footprint} {
     foreach kind {odb def} {
         file copy -force [stage_path $eco_from].$kind [stage_path $eco_to].$kind
     }
@@ -40,6 +43,14 @@ puts "eco: [llength $misses] scenes miss, $limits limit violations"
 remove_fillers
 set nets_before [signal_nets]
 set cells_before [placed_cells]
+
+# With a footprint, the new wires stay under the handed-off abstract's
+# obstructions, as in the patch, and each route stops after five minutes.
+set footprint {}
+if {$in_footprint} {
+    set footprint [add_footprint_blockages $::env(FOOTPRINT) eco]
+    set route_time_limit 300
+}
 
 # Keep the routed parasitics for the nets that stay
 global_route -start_incremental
@@ -60,19 +71,13 @@ lassign [route_again $nets_before $cells_before] changed touched
 puts "eco: $changed cells added, resized or moved, $touched nets to route again"
 
 # Route the touched nets and fill again
-# With a footprint, the new wires stay under the handed-off abstract's
-# obstructions, as in the patch.
-# The router's passes stop after five minutes there, as in the patch.
-set footprint {}
-set refresh {}
-if {[setting_from_env FOOTPRINT_ABSTRACT ""] ne ""} {
-    refresh_footprint eco
-    set refresh {refresh_footprint eco}
-    set route_time_limit 300
-}
 global_route -end_incremental
-set violations [route_and_mend [stage_path $eco_to].drc.rpt eco $refresh]
-puts "eco: $violations router violations"
+set violations [route_and_mend [stage_path $eco_to].drc.rpt eco]
+set leaks 0
+if {$in_footprint} {
+    lassign [contain_in_footprint [stage_path $eco_to].drc.rpt eco] leaks violations
+}
+puts "eco: $violations router violations, $leaks wire pieces outside the abstract"
 remove_footprint_blockages $footprint eco
 filler_placement $fill_cells
 global_connect
@@ -84,6 +89,6 @@ save_stage $eco_to
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_scenes "eco: repaired"
 report_runtime eco $start
-if {$violations} {
+if {$violations || $leaks} {
     exit 1
 }

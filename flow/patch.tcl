@@ -170,9 +170,8 @@ foreach inst $held {
 check_placement
 
 # Block the routing outside the released abstract's obstructions
-# These blockages, taken from the obstructions grown by the rules, shape the
-# global routes that time the repair; the route itself gets blockages beside
-# the wires that stay (footprint_beside_wires).
+# The blockages are the obstructions grown by the margins that the released
+# wires on their edges need (flow/release.mk).
 set footprint [add_footprint_blockages $::env(FOOTPRINT) patch]
 
 # Time with the released parasitics for the nets that stay
@@ -209,10 +208,10 @@ if {[setting_from_env PATCH_STOP ""] eq "repaired"} {
 set route_time_limit 300
 lassign [route_again $nets_before $cells_before] changed touched
 puts "patch: $changed cells added, resized or moved, $touched nets to route again"
-refresh_footprint patch
 global_route -end_incremental
-set violations [route_and_mend [stage_path 13_patch].drc.rpt patch {refresh_footprint patch}]
-puts "patch: $violations router violations"
+set violations [route_and_mend [stage_path 13_patch].drc.rpt patch]
+lassign [contain_in_footprint [stage_path 13_patch].drc.rpt patch] leaks violations
+puts "patch: $violations router violations, $leaks wire pieces outside the abstract"
 remove_footprint_blockages $footprint patch
 filler_placement $fill_cells
 global_connect
@@ -226,6 +225,6 @@ report_scenes "patch: routed"
 report_runtime patch $start
 
 # Leave what is left to the timing ECO, whose route must end clean
-if {$violations} {
-    puts "patch: $violations router violations go on to the timing ECO, which routes again"
+if {$violations || $leaks} {
+    puts "patch: the violations and wire pieces outside go on to the timing ECO, which routes again"
 }

@@ -115,7 +115,7 @@ $(PATCH_FILE): $(PATCH_DIR)/inputs.sha
 	    yosys -q -l $(PATCH_DIR)/compare/compare_$$part.log $(PATCH_DIR)/compare/compare_$$part.ys > /dev/null 2>&1 & \
 	done; wait; \
 	for part in $$(seq 0 $$(($(PATCH_PARTS) - 1))); do \
-	    grep -q -E "^Found [0-9]+ unproven|successfully proven" $(PATCH_DIR)/compare/unproven_$$part.txt 2>/dev/null \
+	    grep -q -E "^Found (a total of )?[0-9]+ unproven|successfully proven" $(PATCH_DIR)/compare/unproven_$$part.txt 2>/dev/null \
 	        || { echo "patch: cone comparison $$part ended without a status, see $(PATCH_DIR)/compare"; exit 1; }; \
 	done
 	@cat $(PATCH_DIR)/compare/unproven_*.txt > $(PATCH_DIR)/unproven.txt
@@ -126,20 +126,22 @@ $(PATCH_FILE): $(PATCH_DIR)/inputs.sha
 # Blockages that keep the patch's wires under the released obstructions
 # The pins' own shapes are not obstructions, so the strip that holds them
 # stays open. The obstructions' edges lie on the released wires' edges, and
-# those wires need their spacing and line-end keep-out to a blockage (run P4,
-# with blockages on the edges, began with 37,754 spacing violations). The
-# route's blockages therefore leave each wire that stays free, grown by the
-# margins below (x then y; M2, M4 and M6 run along x, the others along y),
-# and meet the obstructions' edges everywhere else (run P8, with the
-# obstructions grown instead, left 82 wire ends just outside them). Across
+# those wires need their spacing, corner spacing and line-end keep-out to a
+# blockage (run P4, with blockages on the edges, began with 37,754 spacing
+# violations). So the blockages are the obstructions grown by the margins
+# below (x then y; M2, M4 and M6 run along x, the others along y). Across
 # the tracks a margin passes the layer's spacing and corner spacing and stays
-# under one pitch, so that no new wire fits beside a wire that stays; on M7,
+# under one pitch, so that no new wire fits beside a wire on the edge; on M7,
 # whose obstructions are the wires one by one, it stays under 0.048 um, so
 # that a free track between two wires stays blocked. Along the tracks it
-# passes the line-end keep-out (0.031 um on M2 and M3, 0.048 um above), which
-# run P5 broke at 300 line ends; what it leaves past the end-to-end spacing
-# holds no wire of the layer's minimum area. The stage's global routes, which
-# time the repair, see the obstructions grown by the same margins.
+# passes the line-end keep-out (0.031 um on M2 and M3, 0.048 um above),
+# which run P5 broke at 300 line ends. Without the margins across y the
+# route began with 1,582 violations (run P11). A new wire can still end
+# inside a margin (run P8 left 82 such pieces), so the stage then routes
+# again each net with wire outside the obstructions, with blockages around
+# the pieces (contain_in_footprint). Blocking beside the wires that stay,
+# and not beside every obstruction, left no room on the tracks that the
+# patch freed (run P9, 719 violations).
 PATCH_FOOTPRINT := $(PATCH_DIR)/footprint.txt
 PATCH_GROW := M2:0.040,0.028 M3:0.028,0.040 M4:0.056,0.040 M5:0.040,0.056 M6:0.062,0.056 M7:0.044,0.062
 PATCH_FOOTPRINT_ARGS := $(foreach layer,M2 M3 M4 M5 M6 M7,--layer $(layer)) $(addprefix --grow ,$(PATCH_GROW)) \
@@ -152,7 +154,8 @@ $(PATCH_FOOTPRINT): scripts/abstract_footprint.py flow/release.mk
 	@mkdir -p $(@D)
 	@$(PYTHON_EXE) scripts/abstract_footprint.py --macro $(TOP) $(PATCH_FOOTPRINT_ARGS) $(RELEASE_DIR)/lpm.lef $@
 
-$(PNR_DIR)/13_patch.sha: $(PNR_DIR)/12_released.odb $(PATCH_FILE) $(PATCH_FOOTPRINT) $(FUNC_SDC) $(SHIFT_SDC) \
+$(PNR_DIR)/13_patch.sha: $(PNR_DIR)/12_released.odb $(PATCH_FILE) $(PATCH_FOOTPRINT) scripts/abstract_footprint.py \
+    $(FUNC_SDC) $(SHIFT_SDC) \
     flow/patch.tcl $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
@@ -164,13 +167,14 @@ patch: $(PNR_DIR)/13_patch.odb
 .PHONY: patch
 
 # Timing ECO on the routed patch, inside the same footprint
-$(PNR_DIR)/14_patch_eco.sha: $(PNR_DIR)/13_patch.odb $(PATCH_FOOTPRINT) $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl \
+$(PNR_DIR)/14_patch_eco.sha: $(PNR_DIR)/13_patch.odb $(PATCH_FOOTPRINT) scripts/abstract_footprint.py $(FUNC_SDC) \
+    $(SHIFT_SDC) flow/eco.tcl \
     $(PNR_COMMON) FORCE
 	$(stamp_inputs)
 
 $(PNR_DIR)/14_patch_eco.odb: $(PNR_DIR)/14_patch_eco.sha
 	$(call run_layout,flow/eco.tcl,14_patch_eco,ECO_FROM=13_patch ECO_TO=14_patch_eco \
-	    FOOTPRINT_DIR=$(PNR_DIR)/14_patch_eco.footprint $(PATCH_FOOTPRINT_ENV) $(PNR))
+	    FOOTPRINT=$(PATCH_FOOTPRINT) FOOTPRINT_DIR=$(PNR_DIR)/14_patch_eco.footprint $(PATCH_FOOTPRINT_ENV) $(PNR))
 
 patch-eco: $(PNR_DIR)/14_patch_eco.odb
 .PHONY: patch-eco

@@ -396,6 +396,8 @@ set route_start_slack 20.0
 set route_end_iterations 64
 set route_time_limit 3600
 set route_repair_rounds 3
+# Rounds that route again the nets with wire outside a handed-off abstract
+set contain_rounds 6
 set route_repair_reach {0.3 0.1}
 set route_repair_shift 3
 
@@ -420,7 +422,7 @@ proc count_violations {report} {
 # under them by a few sites, more in each round, and route their nets again,
 # which clears them where ripping up more wire did not. The count of
 # violations left is returned.
-proc route_and_mend {drc_report label {refresh ""}} {
+proc route_and_mend {drc_report label} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
         -droute_time_limit $::route_time_limit -verbose 1
@@ -499,9 +501,6 @@ proc route_and_mend {drc_report label {refresh ""}} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        if {$refresh ne ""} {
-            {*}$refresh
-        }
         global_route -end_incremental
         detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
             -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
@@ -540,18 +539,10 @@ proc add_footprint_blockages {file label} {
     return $added
 }
 
-# Block the routing outside the handed-off abstract, beside the wires that stay
-# The abstract's obstructions end on the edges of the released wires, which
-# need their spacing and line-end keep-out to any blockage. The blockages
-# therefore leave each wire that stays grown by those rules free, and meet
-# the obstructions' edges everywhere else, so that no new wire ends outside
-# them. FOOTPRINT_ABSTRACT is the abstract, FOOTPRINT_ARGS the layers, growth
-# and open strip, and the files go to FOOTPRINT_DIR.
-proc footprint_beside_wires {label} {
+# Write every signal net's routing shapes, one "net layer x0 y0 x1 y1" a line
+proc write_signal_wires {path} {
     set block [ord::get_db_block]
-    set dir $::env(FOOTPRINT_DIR)
-    file mkdir $dir
-    set handle [open $dir/wires.txt w]
+    set handle [open $path w]
     set count 0
     set shape [odb::dbShape]
     foreach net [$block getNets] {
@@ -559,11 +550,12 @@ proc footprint_beside_wires {label} {
         if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
             continue
         }
+        set name [$net getName]
         set shapes [odb::dbWireShapeItr]
         $shapes begin $wire
         while {[$shapes next $shape]} {
             if {![$shape isVia]} {
-                puts $handle "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+                puts $handle "$name [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
                 incr count
                 continue
             }
@@ -575,7 +567,7 @@ proc footprint_beside_wires {label} {
             foreach box [$via getBoxes] {
                 set layer [$box getTechLayer]
                 if {[$layer getType] eq "ROUTING"} {
-                    puts $handle [format "%s %d %d %d %d" [$layer getName] [expr {[$box xMin] + $via_x}] \
+                    puts $handle [format "%s %s %d %d %d %d" $name [$layer getName] [expr {[$box xMin] + $via_x}] \
                         [expr {[$box yMin] + $via_y}] [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}]]
                     incr count
                 }
@@ -583,19 +575,56 @@ proc footprint_beside_wires {label} {
         }
     }
     close $handle
-    puts "$label: $count routing shapes stay, in $dir/wires.txt"
-    set output [exec $::env(PYTHON_EXE) scripts/abstract_footprint.py --macro $::design {*}$::env(FOOTPRINT_ARGS) \
-        --wires $dir/wires.txt --dbu [$block getDbUnitsPerMicron] $::env(FOOTPRINT_ABSTRACT) $dir/blockages.txt]
-    foreach line [split $output "\n"] {
-        puts "$label: $line"
-    }
-    return [add_footprint_blockages $dir/blockages.txt $label]
+    return $count
 }
 
-# Put blockages beside the wires that stay in place of those in ::footprint
-proc refresh_footprint {label} {
-    remove_footprint_blockages $::footprint $label
-    set ::footprint [footprint_beside_wires $label]
+# Route again every net with wire outside the handed-off abstract
+# The footprint's blockages keep a margin beside the obstructions, where the
+# released wires need their spacing, so a new wire can still end a little
+# outside them (run P8 left 82 such pieces). Each round finds the pieces,
+# blocks the free room around them, away from other nets' wires, and routes
+# their nets again. FOOTPRINT_ABSTRACT is the abstract, FOOTPRINT_ARGS the
+# layers and margins, and the files go to FOOTPRINT_DIR. The blockages are
+# added to ::footprint. The wire pieces left outside and the router's
+# violations are returned.
+proc contain_in_footprint {drc_report label} {
+    set block [ord::get_db_block]
+    set dir $::env(FOOTPRINT_DIR)
+    file mkdir $dir
+    set violations [count_violations $drc_report]
+    for {set round 1} {1} {incr round} {
+        set count [write_signal_wires $dir/wires_$round.txt]
+        set output [exec $::env(PYTHON_EXE) scripts/abstract_footprint.py --macro $::design {*}$::env(FOOTPRINT_ARGS) \
+            --wires $dir/wires_$round.txt --dbu [$block getDbUnitsPerMicron] --nets $dir/nets_$round.txt \
+            $::env(FOOTPRINT_ABSTRACT) $dir/leaks_$round.txt]
+        foreach line [split $output "\n"] {
+            puts "$label: containment $round: $line"
+        }
+        set handle [open $dir/nets_$round.txt r]
+        set nets {}
+        set pieces 0
+        foreach line [split [string trim [read $handle]] "\n"] {
+            if {[llength $line] == 2} {
+                lappend nets [lindex $line 0]
+                incr pieces [lindex $line 1]
+            }
+        }
+        close $handle
+        if {![llength $nets] || $round > $::contain_rounds} {
+            puts "$label: $pieces wire pieces of [llength $nets] nets outside the abstract after [expr {$round - 1}] containment rounds"
+            return [list $pieces $violations]
+        }
+        global_route -start_incremental
+        lappend ::footprint {*}[add_footprint_blockages $dir/leaks_$round.txt "$label: containment $round"]
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        set violations [route_and_mend $drc_report "$label: containment $round"]
+    }
 }
 
 # Remove the blockages that add_footprint_blockages returned

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 
 def fail(message):
@@ -86,11 +87,11 @@ def complement(rects, width, height):
     return pieces
 
 
-def read_wires(path, dbu, scale):
-    """Routing shapes by layer, in the abstract's units"""
+def read_net_wires(path, dbu, scale):
+    """Routing shapes by net and layer, in the abstract's units"""
     if not dbu or scale % dbu and dbu % scale:
         fail(f"--dbu {dbu} does not divide or multiply the abstract's {scale} units")
-    wires = {}
+    wires = []
     try:
         handle = open(path)
     except OSError as error:
@@ -98,37 +99,74 @@ def read_wires(path, dbu, scale):
     with handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
-            if len(words) != 5:
-                fail(f"{path}, line {number}: not 'LAYER x0 y0 x1 y1'")
             try:
-                x0, y0, x1, y1 = (int(word) * scale // dbu for word in words[1:])
+                if len(words) != 6:
+                    raise ValueError
+                x0, y0, x1, y1 = (int(word) * scale // dbu for word in words[2:])
             except ValueError:
-                fail(f"{path}, line {number}: not 'LAYER x0 y0 x1 y1'")
-            wires.setdefault(words[0], []).append((x0, y0, x1, y1))
+                fail(f"{path}, line {number}: not 'NET LAYER x0 y0 x1 y1'")
+            wires.append((words[0], words[1], x0, y0, x1, y1))
     return wires
 
 
-def beside_wires(obstructions, wires, margin_x, margin_y, width, height):
-    """Rectangles outside the obstructions and outside the grown wires
+def leaks(path, macro, layers, grow, wires, reach, scale):
+    """Wire pieces outside the abstract's obstructions and pins, and blockages
 
-    The wires that stay keep their rules to the blockages, and the blockages
-    meet the obstructions' edges everywhere else, so that no new wire can end
-    outside them."""
+    Each piece of a wire outside the obstructions and pins names its net. The
+    blockages cover the free room around each piece, out to the reach, that
+    lies outside the obstructions and pins and away from other nets' wires by
+    the layer's margins, so that the net, routed again, cannot leave there."""
     import klayout.db as kdb
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from abstract_check import LefError, read_abstract as read_lef
 
-    free = kdb.Region()
-    for rect in obstructions:
-        free.insert(kdb.Box(*rect))
-    for x0, y0, x1, y1 in wires:
-        free.insert(kdb.Box(x0 - margin_x, y0 - margin_y, x1 + margin_x, y1 + margin_y))
-    blocked = kdb.Region(kdb.Box(0, 0, width, height)) - free.merged()
+    try:
+        _, abstract = read_lef(path, macro)
+    except (LefError, OSError) as error:
+        fail(str(error))
+    nets = {}
     pieces = []
-    for polygon in blocked.decompose_trapezoids_to_region(kdb.Polygon.TD_htrapezoids).each():
-        box = polygon.bbox()
-        if not polygon.is_box():
-            fail(f"blockage piece at {box} is not a rectangle")
-        pieces.append((box.left, box.bottom, box.right, box.top))
-    return pieces
+    for layer in layers:
+        cover = kdb.Region()
+        for shape in abstract["obstructions"] + [shape for pin in abstract["pins"].values()
+                                                 for port in pin["ports"] for shape in port]:
+            if shape[0] == layer and shape[1] not in ("POLYGON", "VIA"):
+                cover.insert(kdb.Box(*(round(value * scale) for value in shape[1:])))
+        boxes = [(net, kdb.Box(x0, y0, x1, y1)) for net, wire_layer, x0, y0, x1, y1 in wires if wire_layer == layer]
+        drawn = kdb.Region()
+        for _, box in boxes:
+            drawn.insert(box)
+        outside = [polygon.bbox() for polygon in (drawn - cover).each()]
+
+        # Name the nets whose shapes touch a piece outside
+        leaking = set()
+        for net, box in boxes:
+            if any(box.overlaps(piece) for piece in outside):
+                leaking.add(net)
+                nets[net] = nets.get(net, 0) + sum(box.overlaps(piece) for piece in outside)
+        room = kdb.Region()
+        for piece in outside:
+            room.insert(piece.enlarged(reach, reach))
+        room.merge()
+        margin_x, margin_y = grow.get(layer, (0, 0))
+        others = kdb.Region()
+        if outside:
+            span = room.bbox().enlarged(margin_x, margin_y)
+            for net, box in boxes:
+                if net not in leaking and box.overlaps(span):
+                    others.insert(box.enlarged(margin_x, margin_y))
+        blocked = (room - cover - others).decompose_trapezoids_to_region(kdb.Polygon.TD_htrapezoids)
+        added = 0
+        for polygon in blocked.each():
+            box = polygon.bbox()
+            if not polygon.is_box():
+                fail(f"blockage piece at {box} is not a rectangle")
+            pieces.append(f"{layer} {box.left / scale:.4f} {box.bottom / scale:.4f} {box.right / scale:.4f} "
+                          f"{box.top / scale:.4f}")
+            added += 1
+        print(f"abstract_footprint: {layer}: {len(outside)} wire pieces outside the obstructions and pins, "
+              f"{len(leaking)} nets, {added} blockages beside them")
+    return nets, pieces
 
 
 def main():
@@ -139,10 +177,12 @@ def main():
                         help="grow the obstructions of a layer by X microns across x and Y (default X) across y "
                              "before taking the blockages, so that the blockages keep their spacing from wires "
                              "drawn exactly on them")
-    parser.add_argument("--wires", help="routing shapes that stay in the layout, one 'LAYER x0 y0 x1 y1' a line in "
-                                        "database units; with it, --grow grows these shapes, not the obstructions, "
-                                        "and the blockages leave the grown shapes free")
+    parser.add_argument("--wires", help="the layout's routing shapes, one 'NET LAYER x0 y0 x1 y1' a line in "
+                                        "database units; with it, the output gets blockages beside the pieces of "
+                                        "wire outside the obstructions and pins, and --nets their nets")
     parser.add_argument("--dbu", type=int, help="database units per micron of --wires")
+    parser.add_argument("--nets", help="file for the nets with wire outside the obstructions and pins, with --wires")
+    parser.add_argument("--reach", type=float, default=0.2, help="reach of the blockages around such a piece")
     parser.add_argument("--closed", action="append", default=[], help="layer blocked over the whole outline")
     parser.add_argument("--open-west", type=float, default=0.0,
                         help="leave this width at the west edge free, where the pins are")
@@ -158,23 +198,29 @@ def main():
             fail(f"--grow {item} is not LAYER:X[,Y] in microns for a layer given with --layer")
         grow[match.group(1)] = (round(float(match.group(2)) * scale),
                                 round(float(match.group(3) or match.group(2)) * scale))
-    wires = read_wires(args.wires, args.dbu, scale) if args.wires else {}
+    if args.wires:
+        if not args.nets:
+            fail("--wires needs --nets")
+        nets, lines = leaks(args.abstract, args.macro, args.layer, grow,
+                            read_net_wires(args.wires, args.dbu, scale), round(args.reach * scale), scale)
+        with open(args.nets, "w") as handle:
+            handle.write("".join(f"{net} {count}\n" for net, count in sorted(nets.items())))
+        with open(args.output, "w") as handle:
+            handle.write("".join(f"{line}\n" for line in lines))
+        print(f"abstract_footprint: {len(nets)} nets with wire outside, {len(lines)} blockages to {args.output}")
+        return
     lines = []
     for layer in args.layer:
         if not layers.get(layer):
             fail(f"{args.abstract} has no obstruction on {layer}")
         margin_x, margin_y = grow.get(layer, (0, 0))
-        if args.wires:
-            pieces = beside_wires(layers[layer], wires.get(layer, []), margin_x, margin_y, width, height)
-        else:
-            rects = [(max(x0 - margin_x, 0), max(y0 - margin_y, 0), min(x1 + margin_x, width),
-                      min(y1 + margin_y, height)) for x0, y0, x1, y1 in layers[layer]]
-            pieces = complement(rects, width, height)
+        rects = [(max(x0 - margin_x, 0), max(y0 - margin_y, 0), min(x1 + margin_x, width),
+                  min(y1 + margin_y, height)) for x0, y0, x1, y1 in layers[layer]]
+        pieces = complement(rects, width, height)
         edge = round(args.open_west * scale)
         pieces = [(max(x0, edge), y0, x1, y1) for x0, y0, x1, y1 in pieces if x1 > edge]
         area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in pieces) / scale ** 2
-        grown = f"{len(wires.get(layer, []))} wires" if args.wires else "obstructions"
-        print(f"abstract_footprint: {layer}: {len(layers[layer])} obstructions, {grown} grown by {margin_x / scale:.3f} um "
+        print(f"abstract_footprint: {layer}: {len(layers[layer])} obstructions, grown by {margin_x / scale:.3f} um "
               f"across x and {margin_y / scale:.3f} um across y, "
               f"{len(pieces)} blockages over {area:.0f} um2 of {width * height / scale ** 2:.0f} um2")
         lines += [f"{layer} {x0 / scale:.3f} {y0 / scale:.3f} {x1 / scale:.3f} {y1 / scale:.3f}" for x0, y0, x1, y1 in pieces]
