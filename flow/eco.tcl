@@ -50,6 +50,9 @@ set footprint {}
 if {$in_footprint} {
     set footprint [add_footprint_blockages $::env(FOOTPRINT) eco]
     set route_time_limit 300
+    # The routes inside the footprint detour, and took 17.2 ps more than
+    # the repair's estimate in run E12
+    set setup_margin 30.0
 }
 
 # Keep the routed parasitics for the nets that stay

@@ -124,8 +124,9 @@ $(PATCH_FILE): $(PATCH_DIR)/inputs.sha
 	    --unproven $(PATCH_DIR)/unproven.txt $@
 
 # Blockages that keep the patch's wires under the released obstructions
-# The pins' own shapes are not obstructions, so the strip that holds them
-# stays open. The obstructions' edges lie on the released wires' edges, and
+# The pins' shapes, which are not obstructions, stay free too (--pins): with
+# the strip that holds them left open, port nets kept wire outside them
+# through every containment round (run P12). The obstructions' edges lie on the released wires' edges, and
 # those wires need their spacing, corner spacing and line-end keep-out to a
 # blockage (run P4, with blockages on the edges, began with 37,754 spacing
 # violations). So the blockages are the obstructions grown by the margins
@@ -145,7 +146,7 @@ $(PATCH_FILE): $(PATCH_DIR)/inputs.sha
 PATCH_FOOTPRINT := $(PATCH_DIR)/footprint.txt
 PATCH_GROW := M2:0.040,0.028 M3:0.028,0.040 M4:0.056,0.040 M5:0.040,0.056 M6:0.062,0.056 M7:0.044,0.062
 PATCH_FOOTPRINT_ARGS := $(foreach layer,M2 M3 M4 M5 M6 M7,--layer $(layer)) $(addprefix --grow ,$(PATCH_GROW)) \
-    --open-west 2.0
+    --pins
 PATCH_FOOTPRINT_ENV = FOOTPRINT_ABSTRACT=$(RELEASE_DIR)/lpm.lef FOOTPRINT_ARGS="$(PATCH_FOOTPRINT_ARGS)" \
     PYTHON_EXE=$(PYTHON_EXE)
 

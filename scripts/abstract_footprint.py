@@ -87,6 +87,25 @@ def complement(rects, width, height):
     return pieces
 
 
+def read_pins(path, macro, scale):
+    """The pins' rectangles by layer, in database units"""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    from abstract_check import LefError, read_abstract as read_lef
+
+    try:
+        _, abstract = read_lef(path, macro)
+    except (LefError, OSError) as error:
+        fail(str(error))
+    pins = {}
+    for pin in abstract["pins"].values():
+        for port in pin["ports"]:
+            for shape in port:
+                if shape[1] in ("POLYGON", "VIA"):
+                    fail(f"pin shape {' '.join(map(str, shape))} is not a rectangle")
+                pins.setdefault(shape[0], []).append(tuple(round(value * scale) for value in shape[1:]))
+    return pins
+
+
 def read_net_wires(path, dbu, scale):
     """Routing shapes by net and layer, in the abstract's units"""
     if not dbu or scale % dbu and dbu % scale:
@@ -184,6 +203,8 @@ def main():
     parser.add_argument("--nets", help="file for the nets with wire outside the obstructions and pins, with --wires")
     parser.add_argument("--reach", type=float, default=0.2, help="reach of the blockages around such a piece")
     parser.add_argument("--closed", action="append", default=[], help="layer blocked over the whole outline")
+    parser.add_argument("--pins", action="store_true",
+                        help="keep the pins' shapes free too, grown by the same margins as the obstructions")
     parser.add_argument("--open-west", type=float, default=0.0,
                         help="leave this width at the west edge free, where the pins are")
     parser.add_argument("abstract")
@@ -209,18 +230,20 @@ def main():
             handle.write("".join(f"{line}\n" for line in lines))
         print(f"abstract_footprint: {len(nets)} nets with wire outside, {len(lines)} blockages to {args.output}")
         return
+    pins = read_pins(args.abstract, args.macro, scale) if args.pins else {}
     lines = []
     for layer in args.layer:
         if not layers.get(layer):
             fail(f"{args.abstract} has no obstruction on {layer}")
         margin_x, margin_y = grow.get(layer, (0, 0))
         rects = [(max(x0 - margin_x, 0), max(y0 - margin_y, 0), min(x1 + margin_x, width),
-                  min(y1 + margin_y, height)) for x0, y0, x1, y1 in layers[layer]]
+                  min(y1 + margin_y, height)) for x0, y0, x1, y1 in layers[layer] + pins.get(layer, [])]
         pieces = complement(rects, width, height)
         edge = round(args.open_west * scale)
         pieces = [(max(x0, edge), y0, x1, y1) for x0, y0, x1, y1 in pieces if x1 > edge]
         area = sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in pieces) / scale ** 2
-        print(f"abstract_footprint: {layer}: {len(layers[layer])} obstructions, grown by {margin_x / scale:.3f} um "
+        print(f"abstract_footprint: {layer}: {len(layers[layer])} obstructions and {len(pins.get(layer, []))} "
+              f"pin shapes, grown by {margin_x / scale:.3f} um "
               f"across x and {margin_y / scale:.3f} um across y, "
               f"{len(pieces)} blockages over {area:.0f} um2 of {width * height / scale ** 2:.0f} um2")
         lines += [f"{layer} {x0 / scale:.3f} {y0 / scale:.3f} {x1 / scale:.3f} {y1 / scale:.3f}" for x0, y0, x1, y1 in pieces]
