@@ -400,6 +400,9 @@ set route_repair_rounds 3
 set contain_rounds 6
 set route_repair_reach {0.3 0.1}
 set route_repair_shift 3
+# How far, in um, a cell under a marker may move to open tracks inside a
+# footprint
+set route_open_reach 6.0
 
 # Count the entries of a router's report
 proc count_violations {report} {
@@ -436,6 +439,7 @@ proc route_and_mend {drc_report label} {
     set reach_y [expr {round($reach_y * $dbu)}]
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     for {set round 1} {$round <= $::route_repair_rounds && $violations} {incr round} {
+        set open_boxes [footprint_closed_boxes]
         set handle [open $drc_report r]
         set text [read $handle]
         close $handle
@@ -477,8 +481,22 @@ proc route_and_mend {drc_report label} {
                     }
                 }
             }
+            # Inside a footprint, also take the cells under the whole marker
+            if {$open_boxes ne ""} {
+                foreach inst [cells_under_box $block [expr {round($x1 * $dbu) - $reach_x}] \
+                        [expr {round($y1 * $dbu) - $reach_y}] [expr {round($x2 * $dbu) + $reach_x}] \
+                        [expr {round($y2 * $dbu) + $reach_y}] $moved] {
+                    if {$inst ni $near} {
+                        lappend near $inst
+                    }
+                }
+            }
             foreach inst $near {
                 dict set moved [$inst getName] 1
+                if {$open_boxes ne "" && [set place [footprint_open_place $inst $open_boxes $site_width]] ne ""} {
+                    $inst setLocation {*}$place
+                    continue
+                }
                 set shift [expr {([dict size $moved] % 2 ? 1 : -1) * $round * $::route_repair_shift * $site_width}]
                 lassign [$inst getLocation] inst_x inst_y
                 $inst setLocation [expr {$inst_x + $shift}] $inst_y
@@ -509,6 +527,85 @@ proc route_and_mend {drc_report label} {
         puts "$label: round $round moved [dict size $moved] cells, routed [dict size $nets] nets again, $violations violations left"
     }
     return $violations
+}
+
+# Cells under a box, other than macros, fixed cells and those already moved
+proc cells_under_box {block x0 y0 x1 y1 moved} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $moved [$inst getName]]
+                || [$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            continue
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# The footprint's blockages on M2 and M3, as boxes, or "" without a footprint
+# Inside the footprint, a marker that a shift of a few sites does not clear
+# sits where the released layout had no wire, and so no open track, above
+# the cells: in run E13 one short on M2 outlasted every round under two
+# cells with M3 closed from 124.79 um to 128.38 um. Those cells move to the
+# nearest place with M2 and M3 open above them (footprint_open_place).
+proc footprint_closed_boxes {} {
+    if {![info exists ::footprint] || ![llength $::footprint]} {
+        return ""
+    }
+    set boxes {}
+    foreach obstruction $::footprint {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] in {M2 M3}} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# The nearest place, in the cell's row or two rows up or down, with no
+# closed box over the cell, within route_open_reach; "" where the cell's
+# own place is open or none is found
+proc footprint_open_place {inst boxes site_width} {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lassign [$inst getLocation] inst_x inst_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {round($::route_open_reach * $dbu)}]
+    set near {}
+    foreach item $boxes {
+        lassign $item x0 y0 x1 y1
+        if {$x1 > $inst_x - $reach && $x0 < $inst_x + $width + $reach
+                && $y1 > $inst_y - 2 * $height && $y0 < $inst_y + 3 * $height} {
+            lappend near $item
+        }
+    }
+    set open_at {{x y w h near} {
+        foreach item $near {
+            lassign $item x0 y0 x1 y1
+            if {$x1 > $x && $x0 < $x + $w && $y1 > $y && $y0 < $y + $h} {
+                return 0
+            }
+        }
+        return 1
+    }}
+    if {[apply $open_at $inst_x $inst_y $width $height $near]} {
+        return ""
+    }
+    set steps [expr {$reach / $site_width}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        foreach rows {0 2 -2} {
+            foreach side {-1 1} {
+                set x [expr {$inst_x + $side * $step * $site_width}]
+                set y [expr {$inst_y + $rows * $height}]
+                if {[apply $open_at $x $y $width $height $near]} {
+                    return [list $x $y]
+                }
+            }
+        }
+    }
+    return ""
 }
 
 # Block the routing outside the handed-off abstract's obstructions
