@@ -21,6 +21,10 @@ STACK_LEF := build/stack/asap7_tech_m7.lef
 SYNTH_NETLIST := build/synth/lpm.v
 PNR_DIR := build/pnr
 
+# Release 1.0, whose routed layout and abstract release 1.1 keeps
+RELEASE_COMMIT ?= e91b11a
+RELEASE_DIR = build/release/$(RELEASE_COMMIT)
+
 export PREFIXES THREADS
 
 .DEFAULT_GOAL := place

@@ -112,10 +112,11 @@ export IR_STAGE CHECK_DB GRID_DB
 
 .PHONY: cts groute droute fill eco final gds views update-views figures view-check check-layers clock-report power-sources
 
-# FINAL_STAGE = 14_patch_eco takes release 1.0's routed layout with the
-# functional patch and a timing ECO, both routed inside release 1.0's
-# abstract (flow/release.mk), in place of this tree's own full layout.
-FINAL_STAGE ?= 12_eco
+# The final layout is release 1.0's routed layout with the functional patch
+# and a timing ECO, both routed inside release 1.0's abstract
+# (flow/release.mk, runs P14 and E14). FINAL_STAGE = 12_eco takes this
+# tree's own full layout instead (run L1).
+FINAL_STAGE ?= 14_patch_eco
 export FINAL_STAGE
 
 # Routing blockages outside the handed-off abstract's obstructions

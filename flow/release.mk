@@ -2,9 +2,6 @@
 
 .PHONY: abstract-check arc-compare
 
-RELEASE_COMMIT ?= e91b11a
-RELEASE_DIR = build/release/$(RELEASE_COMMIT)
-
 # Take committed views out of the release commit into RELEASE_DIR
 # Arguments: check name, committed files
 define release_views
