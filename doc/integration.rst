@@ -6,11 +6,11 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
-This page describes release 1.1. Every figure on it comes from the L1 build
-(a full rebuild from the tree of commit 2b19776 on release 1.0's
-floorplan), on which sign-off run R16 and release runs R17 and R18 ran. The layout
-figures come from ``make views`` and ``make figures`` on that build, which
-print them again on any later layout. Changes from release 1.0 lists what
+This page describes release 1.1. Every figure on it comes from the build
+whose final stage is the patch of release 1.0's routed layout (runs P14 and
+E14, from the tree of commit 697ddb7), on which sign-off run R19 and release
+run R20 ran. The layout figures come from ``make views`` and ``make
+figures`` on that build, which print them again on any later layout. Changes from release 1.0 lists what
 moved at the interface.
 
 Views
@@ -19,7 +19,7 @@ Views
 ``make views`` builds the GDS and the hand-off views from the final database
 into ``build/views/``. The LEF abstract and the three timing models are also
 committed under ``views/``, and sign-off checks that they equal the ones just
-built. The committed copies are those of the L1 build. Write them again
+built. The committed copies are those of the E14 build. Write them again
 with ``make views update-views`` whenever the layout changes.
 
 ==========================  ====================================================================
@@ -57,9 +57,9 @@ corners.
 ``make view-check`` times the block's ports at each corner once through the
 model and once flat from the netlist and SPEF, under the same constraints.
 Setup and hold at every input and clock-to-output at every output agree
-within 5 ps. On the L1 build the largest difference is 1.06 ps (SS, the
-late arrival at ``rsp_data[47]``), against 0.59 ps at TT and 0.58 ps at FF
-(run V2, recorded in the run record Release 1.1).
+within 5 ps. On the E14 build the largest difference is 1.13 ps (SS, the
+late arrival at ``rsp_data[32]``), against 0.58 ps at TT and 0.63 ps at FF
+(run V3, recorded in the run record Release 1.1).
 
 Changes from release 1.0
 ------------------------
@@ -71,15 +71,14 @@ DELETE answers the new status SHARED (code 6). The control plane must
 release shared buckets as the interface describes, or they stay allocated
 as in release 1.0.
 
-The layout is a full rebuild on release 1.0's floorplan, with the same
-outline, rows, pins, memory places, power grid and reserved tracks. ``make
-abstract-check`` compares the abstract with release 1.0's: the 202 pins,
-their 2,082 shapes, the two supply pins, the size, class and site are the
-same, and so is the obstruction over every reserved M7 track. The
-obstructions that show the block's own wires differ (22,983 removed and
-22,546 added), because they follow the routing, which the rebuild changed.
-You route over the block only on the reserved tracks, so take the new
-abstract and change nothing else.
+The layout is release 1.0's routed layout with a functional patch and a
+timing ECO, whose new wires were routed inside release 1.0's abstract. The
+outline, rows, pins, memory places, power grid and reserved tracks are
+release 1.0's, and so is the abstract: ``views/lpm.lef`` is release 1.0's
+file unchanged. ``make abstract-check`` compares it with release 1.0's (202
+pins, 2,082 pin shapes, 26,031 obstructions, all equal) and holds every
+shape that the layout draws on M1 to M7 against its obstructions and pins:
+none lies outside. Keep the abstract that you have.
 
 ``make arc-compare`` lists every arc of the timing models that moved by more
 than 1 ps against release 1.0's, in the generated table Timing arcs of the
@@ -89,23 +88,27 @@ The largest change of each group, at any index point of its tables, is:
 =========================================  ======  =========  =========  =========
 Ports and arcs                             Arcs    SS (ps)    TT (ps)    FF (ps)
 =========================================  ======  =========  =========  =========
-``req_data`` setup                         119     +86.0      +50.6      +41.8
-``req_data`` hold                          119     -76.2      -46.9      -33.2
-``rst_n`` setup, hold                      2       +84.9      +45.5      +28.0
-``scan_in`` setup, hold                    16      -56.4      +32.5      +22.9
-``req_valid`` setup, hold                  2       +14.4      +8.0       +6.2
-``clk`` period, pulse width, tree paths    4       -33.0      -20.7      -13.7
-``req_ready``, ``rsp_valid`` to output     4       -425.7     -261.4     -175.4
-``rsp_data`` to output                     95      +1368.2    +841.3     +659.8
+``req_data`` setup                         119     +31.5      +19.6      +13.5
+``req_data`` hold                          119     -26.4      -16.6      -10.7
+``rst_n`` setup, hold                      2       +11.5      -9.3       +8.8
+``scan_in`` setup, hold                    16      +6.0       +4.6       +3.8
+``req_valid`` setup, hold                  2       +4.8       +4.0       +3.4
+``clk`` period, pulse width, tree paths    4       +5.5       +4.8       +4.3
+``req_ready``, ``rsp_valid`` to output     4       +4.6       +3.8       +3.3
+``rsp_data`` to output                     96      +1488.2    +853.9     +509.0
 =========================================  ======  =========  =========  =========
 
 The port budgets are the same as in release 1.0, and the block meets them
 at every corner, so a top that was closed to the budgets still meets them.
-Time the top again with the new models. The clock's mean insertion at SS is
-11.6 ps earlier than in release 1.0 (402.2 against 413.8 ps), which the
-models carry. The output changes of several hundred ps are transitions at
-the models' largest loads, where a different last cell now drives the port
-(see Known limits of the views).
+Time the top again with the new models; no other action is needed. Most
+arcs moved by 4 to 6 ps, because the clock's mean insertion at SS is 5.3 ps
+later than in release 1.0 (419.1 against 413.8 ps), which the models
+carry: the ECO routed again the clock nets of the cells it added or moved.
+The output changes of several hundred ps are transitions at the models'
+largest loads on ``rsp_data[30]``, ``rsp_data[32]``, ``rsp_data[44]`` and
+``rsp_data[45]``, which the patch's hold repair now drives through a hold
+delay cell, as 44 other outputs were in release 1.0 (see Known limits of
+the views). Keep the load on those four near the budgets' 10 fF.
 
 Outline and placement
 ---------------------
@@ -160,8 +163,8 @@ edges. Your M7 straps must continue on the same tracks and meet the block's
 at the north and south edges. The block has no other supply pin.
 
 The block's own static IR drop, with the supply applied at exactly those
-strap ends, is 2.77% on VDD (19.4 mV) and 2.63% on VSS (18.4 mV) at 82.6 mW
-(sign-off run R16 on the L1 layout). Both rails are under the block's 3%
+strap ends, is 2.64% on VDD (18.5 mV) and 2.69% on VSS (18.8 mV) at 82.8 mW
+(sign-off run R19 on the E14 layout). Both rails are under the block's 3%
 limit. The drop of your grid to the strap ends adds to this figure, so the
 budget for the sum has to be shared between the top and the block.
 
@@ -177,12 +180,12 @@ to. The timing models hold it in their arcs.
 =========  ======  ==========  =================  ===============
 Clock      Corner  Registers   Mean insertion     Earliest, latest
 =========  ======  ==========  =================  ===============
-clk        SS      8,803       402.2 ps           310.5, 449.1 ps
-clk        TT      8,803       299.9 ps           235.1, 336.0 ps
-clk        FF      8,803       243.4 ps           191.8, 273.8 ps
-scan_clk   SS      8,803       400.8 ps           309.6, 447.3 ps
-scan_clk   TT      8,803       298.7 ps           234.3, 334.5 ps
-scan_clk   FF      8,803       242.3 ps           191.1, 272.4 ps
+clk        SS      8,803       419.1 ps           315.4, 466.2 ps
+clk        TT      8,803       314.7 ps           242.4, 352.3 ps
+clk        FF      8,803       256.9 ps           192.8, 289.7 ps
+scan_clk   SS      8,803       418.1 ps           314.7, 464.8 ps
+scan_clk   TT      8,803       313.7 ps           241.9, 351.0 ps
+scan_clk   FF      8,803       256.0 ps           192.2, 288.4 ps
 =========  ======  ==========  =================  ===============
 
 The register count holds the 8,788 flops and the 15 memories.
@@ -223,30 +226,30 @@ them on the final layout, at each corner in a session of its own:
 
 ``make view-check`` times the block flat under the hand-off constraints and
 under its own, and fails on any port whose setup or hold slack differs by more
-than 0.5 ps. On the L1 layout none differs by more than 0.5 ps at any
-corner in either mode (run V2).
+than 0.5 ps. On the E14 layout none differs by more than 0.5 ps at any
+corner in either mode (run V3).
 
 ======================================  =======  =======  =======
 Functional delay (ps)                   SS       TT       FF
 ======================================  =======  =======  =======
-Request and other inputs, max           811.43   700.93   640.45
-Request and other inputs, min           372.96   278.84   226.41
-``req_ready``, max                      -15.00   85.06    140.65
-``rsp_valid`` and ``rsp_data``, max     30.00    130.06   185.65
-``scan_out``, max                       52.04    146.16   198.59
-Outputs but ``scan_out``, min           -409.39  -304.82  -247.50
-``scan_out``, min                       -431.43  -320.93  -260.45
+Request and other inputs, max           827.80   715.90   654.38
+Request and other inputs, min           390.44   293.39   239.52
+``req_ready``, max                      -39.38   70.57    122.95
+``rsp_valid`` and ``rsp_data``, max     5.62     115.57   167.95
+``scan_out``, max                       34.56    131.61   185.48
+Outputs but ``scan_out``, min           -418.86  -319.86  -256.84
+``scan_out``, min                       -447.80  -335.90  -274.38
 ======================================  =======  =======  =======
 
 ======================================  =======  =======  =======
 Shift delay (ps)                        SS       TT       FF
 ======================================  =======  =======  =======
-Inputs, max                             2429.64  2319.41  2258.98
-Inputs, min                             372.03   278.04   225.66
-Outputs, max, lowest                    1599.79  1701.78  1758.36
-Outputs, max, highest                   1606.79  1706.57  1762.12
-Outputs, min, lowest                    -408.46  -304.02  -246.75
-Outputs, min, highest                   -401.46  -299.23  -242.99
+Inputs, max                             2446.37  2334.64  2273.14
+Inputs, min                             389.76   292.80   238.96
+Outputs, max, lowest                    1582.05  1678.53  1744.19
+Outputs, max, highest                   1589.10  1691.83  1748.86
+Outputs, min, lowest                    -425.24  -319.27  -260.96
+Outputs, min, highest                   -418.18  -305.97  -256.28
 ======================================  =======  =======  =======
 
 Pins
@@ -306,9 +309,10 @@ Known limits of the views
   assignment, or from a copy of the abstract without the reserved-track
   obstructions, and never on other M7 tracks.
 - Every output is driven by the last cell that hold repair left before the
-  port, which is a hold delay cell (``HB1xp67``) on 26 outputs of release
-  1.1 (44 of release 1.0). Its transition at the model's largest loads runs
-  to over a nanosecond. Keep the load on the outputs near the 10 fF of the
-  budgets.
-- The committed views and the figures on this page are those of the L1
-  layout, signed off in run R16 and released in run R18.
+  port, which is a hold delay cell (``HB1xp67``) on 48 outputs of release
+  1.1 (44 of release 1.0, the same ones and ``rsp_data[30]``,
+  ``rsp_data[32]``, ``rsp_data[44]`` and ``rsp_data[45]``). Its transition
+  at the model's largest loads runs to over a nanosecond. Keep the load on
+  the outputs near the 10 fF of the budgets.
+- The committed views and the figures on this page are those of the E14
+  layout, signed off in run R19 and released in run R20.

@@ -371,7 +371,7 @@ fakeram_256x128    4         2.98 to 3.00 mW  none              3.0 mW
 fakeram7_256x32    1         2.98 mW          none              3.0 mW
 =================  ========  ===============  ================  ========
 
-The memories draw 75.3 mW and the cells 7.3 mW (run R16, 82.6 mW in all,
+The memories draw 75.3 mW and the cells 7.5 mW (run R19, 82.8 mW in all,
 against 82.7 mW in run R13 on release 1.0's layout). The 256x32 stays 2 mW above the 1 mW that its requirement gives,
 because its Liberty power alone exceeds that figure. The limits list no
 added power for the 256x128 and the 256x32, because the sign-off command
@@ -399,6 +399,7 @@ Analysis                                   VDD         VSS
 ``make ir``, routed, R11 layout            2.64%       2.68%
 Sign-off IR check, R11 layout (R13)        2.64%       2.68%
 Sign-off IR check, L1 layout (R16)         2.77%       2.63%
+Sign-off IR check, E14 layout (R19)        2.64%       2.69%
 =========================================  ==========  ==========
 
 The placed figure reads about 0.2 points low, because the cells draw less
@@ -406,16 +407,19 @@ before the clock tree is built (4.8 mW against 7.7 mW in the routed
 analysis), so a placed figure of 2.6% or more leaves no margin to the aim.
 
 ==========  ==========  ====================================================
-Rail        Drop (R16)  Worst point
+Rail        Drop (R19)  Worst point
 ==========  ==========  ====================================================
-VDD         2.77%       clock buffer in the middle band (229.3, 138.5)
-VSS         2.63%       logic cell in the middle band (188.3, 101.0)
+VDD         2.64%       clock leaf buffer north of the band (250.5, 152.0)
+VSS         2.69%       clock leaf buffer south of the band (152.3, 85.9)
 ==========  ==========  ====================================================
+
+The E14 layout keeps release 1.0's grid, cells and clock tree but for the
+patch, and its drop equals release 1.0's (R13) to 0.01 points.
 
 Most of the drop lies on the north-south path across the macro rows, where
 only M5 and M7 (and M3 in the channels) carry current, and the worst points
-are cells in the middle band between x = 150 and 250 um, where the clock
-buffers sit. About a third of it arises within a few microns of the feed edges,
+are clock buffers at the edges of the middle band between x = 150 and
+251 um. About a third of it arises within a few microns of the feed edges,
 where the one-track M7 straps carry all of the current to the first M6
 strap.
 
@@ -443,11 +447,12 @@ Known risks
 -----------
 
 The requirements name three risks. Their measured figures below come from the
-release 1.1 layout (run L1, built from the tree of commit 2b19776). The
-layout figures are printed by ``make figures`` at SS, with the final stage's
-extraction, and can be refreshed on any later layout. In that extraction the
-block's worst setup slack is +48.1 ps, against the +66.0 ps of sign-off run
-R16, which extracts afresh.
+release 1.1 layout (runs P14 and E14, the patch of release 1.0's routed
+layout, built from the tree of commit 697ddb7). The layout figures are
+printed by ``make figures`` at SS, with the final stage's extraction, and
+can be refreshed on any later layout. In that extraction the block's worst
+setup slack is +18.5 ps, against the +41.3 ps of sign-off run R19,
+which extracts afresh.
 
 The bucket read is the bus of 2,550 bits from the ten bucket macros into the
 compare array. Each read has its own cycle, from the macro's clock at edge 7
@@ -459,16 +464,16 @@ it spent on nets:
 =================  ===========  ==========  ==========  ===========
 Bucket macro       Data path    On wires    Wire share  Setup slack
 =================  ===========  ==========  ==========  ===========
-``g_ram[0]``       258.3 ps     18.5 ps     7.2%        669.5 ps
-``g_ram[1]``       249.3 ps     9.5 ps      3.8%        675.2 ps
-``g_ram[2]``       245.2 ps     5.4 ps      2.2%        675.1 ps
-``g_ram[3]``       251.2 ps     11.4 ps     4.5%        670.1 ps
-``g_ram[4]``       264.2 ps     24.4 ps     9.3%        673.7 ps
-``g_ram[5]``       262.5 ps     22.7 ps     8.6%        675.1 ps
-``g_ram[6]``       250.3 ps     10.5 ps     4.2%        644.2 ps
-``g_ram[7]``       244.4 ps     4.6 ps      1.9%        657.9 ps
-``g_ram[8]``       252.4 ps     12.6 ps     5.0%        654.2 ps
-``g_ram[9]``       257.9 ps     18.1 ps     7.0%        652.5 ps
+``g_ram[0]``       250.5 ps     10.7 ps     4.3%        685.2 ps
+``g_ram[1]``       249.0 ps     9.2 ps      3.7%        686.7 ps
+``g_ram[2]``       244.4 ps     4.6 ps      1.9%        669.4 ps
+``g_ram[3]``       250.0 ps     10.2 ps     4.1%        661.7 ps
+``g_ram[4]``       256.1 ps     16.3 ps     6.3%        693.2 ps
+``g_ram[5]``       249.9 ps     10.1 ps     4.1%        681.2 ps
+``g_ram[6]``       250.3 ps     10.5 ps     4.2%        679.9 ps
+``g_ram[7]``       243.7 ps     3.9 ps      1.6%        681.0 ps
+``g_ram[8]``       254.2 ps     14.4 ps     5.7%        665.9 ps
+``g_ram[9]``       251.1 ps     11.3 ps     4.5%        665.9 ps
 =================  ===========  ==========  ==========  ===========
 
 The bus therefore does not limit the clock. Its largest wire share is at the
@@ -480,25 +485,25 @@ in the middle band (58.0 um tall) between them. The reserved share is the
 top's third of M7. The supply share is the grid's metal area over the track
 pitch, without the spacing around it, so it reads lower than the grid-share
 check (23.0%, 15.7% and 24.7% of the unreserved tracks over the whole die, on
-L1). The signal share is the routed wire length over the track length.
+the E14 build). The signal share is the routed wire length over the track length.
 
 ===========  =====  ========  ======  ======  =====
 Region       Layer  Reserved  Supply  Signal  Free
 ===========  =====  ========  ======  ======  =====
 North row    M5     0.0%      20.5%   8.6%    70.9%
-North row    M6     0.0%      9.9%    8.0%    82.1%
-North row    M7     33.3%     8.3%    6.0%    52.4%
-Middle band  M5     0.0%      21.1%   8.1%    70.8%
-Middle band  M6     0.0%      10.4%   14.3%   75.3%
-Middle band  M7     33.3%     8.3%    6.8%    51.6%
-South row    M5     0.0%      20.5%   8.6%    70.9%
-South row    M6     0.0%      10.2%   8.1%    81.7%
-South row    M7     33.3%     8.3%    6.1%    52.3%
+North row    M6     0.0%      9.9%    8.2%    81.9%
+North row    M7     33.3%     8.3%    5.7%    52.7%
+Middle band  M5     0.0%      21.1%   9.1%    69.7%
+Middle band  M6     0.0%      10.4%   14.0%   75.6%
+Middle band  M7     33.3%     8.3%    7.6%    50.8%
+South row    M5     0.0%      20.5%   8.7%    70.8%
+South row    M6     0.0%      10.2%   8.3%    81.5%
+South row    M7     33.3%     8.3%    5.8%    52.6%
 ===========  =====  ========  ======  ======  =====
 
 Routing did not crowd the upper layers. At least half of every layer's track
 length is free in each region. The middle band's M6, which runs along the
-band, is the most used at 14.3%.
+band, is the most used at 14.0%.
 
 The pointer flip must not race lookups in flight. The pipeline model (see
 Update protocol models) covers it with two assertions. At edge 7 a lookup
@@ -515,8 +520,8 @@ allowed for it in every run, the race test included. No assertion in the RTL
 and no formal proof on the RTL cover it.
 
 The third risk, the grid under ten macros that read every cycle, is the static
-IR drop, which meets its limit at 2.77% on VDD (19.4 mV) and 2.63% on VSS
-(18.4 mV) against 3%, at 82.6 mW, in sign-off run R16 on the L1 layout. The top's own drop
+IR drop, which meets its limit at 2.64% on VDD (18.5 mV) and 2.69% on VSS
+(18.8 mV) against 3%, at 82.8 mW, in sign-off run R19 on the E14 layout. The top's own drop
 adds to these figures.
 
 Verification

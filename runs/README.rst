@@ -55,6 +55,22 @@ D3    3174f77       30        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D4    3174f77       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,656    ``release_1_1.rst``
 T1    5d77e33       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
 T2    3174f77       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+P4    2abd014+      30        patch, routing      n/a     n/a    n/a    n/a       37754  n/a      ``release_1_1.rst``
+P5    2abd014+      30        patch, routed       n/a     n/a    n/a    n/a       2379   n/a      ``release_1_1.rst``
+P6    2abd014+      30        patch, routed       n/a     n/a    n/a    n/a       1      n/a      ``release_1_1.rst``
+P7    2abd014+      30        patch, routed       n/a     n/a    n/a    n/a       1      n/a      ``release_1_1.rst``
+P8    2abd014+      30        patch, routed       -108.8  -1140  +14.8  n/a       1      n/a      ``release_1_1.rst``
+P9    c7a8dc4       30        patch, routed       -68.4   -781   -9.7   n/a       719    n/a      ``release_1_1.rst``
+P10   e771e6d       30        patch, routed       -89.3   -1010  +14.8  n/a       0      n/a      ``release_1_1.rst``
+P11   e771e6d+      30        patch, routing      n/a     n/a    n/a    n/a       2597   n/a      ``release_1_1.rst``
+P12   e771e6d       30        patch, routed       -84.6   -967   +14.8  n/a       0      n/a      ``release_1_1.rst``
+E12   e771e6d       30        patch ECO, routed   -17.2   -39    n/a    n/a       38     n/a      ``release_1_1.rst``
+P13   bda21e3       30        patch, routed       -93.8   -1099  +14.8  n/a       0      n/a      ``release_1_1.rst``
+E13   bda21e3       30        patch ECO, routing  n/a     n/a    n/a    n/a       1      n/a      ``release_1_1.rst``
+P14   9f7ddb7       30        patch, routed       -111.7  -1116  +14.8  n/a       0      n/a      ``release_1_1.rst``
+E14   9f7ddb7       30        patch ECO, routed   +18.5   0      +14.8  n/a       0      6,693    ``release_1_1.rst``
+V3    697ddb7       30        view check          n/a     n/a    n/a    n/a       n/a    6,693    ``release_1_1.rst``
+R19   697ddb7       30        whole sign-off      +41.3   0      +14.4  0         0      6,693    ``release_1_1.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -75,5 +91,10 @@ T1 and T2 are the review draws of the sign-off command's DRC and mutants on
 L1 with other seeds. G1 and P1 to P3 are
 the layouts of release 1.1 that did not close (G1's overflow is the first
 global route's, in tracks; P1 to P3 count router violations in the DRC
-column), and L1 is the rebuild that R16 and R17 signed off. L1's figures are
-the flow's own extraction.
+column), and L1 is the rebuild that R16 to R18 signed off. L1's figures are
+the flow's own extraction. P4 to P14 are patches of release 1.0's routed
+layout inside its abstract, and E12 to E14 the timing ECO on a patch, with
+router violations at the end in the DRC column (P4 at the start, P11 and E13
+when stopped) and the flow's own extraction; a commit marked + ran with
+changes that the record describes. E14 is release 1.1's layout, which R19
+signed off, and V3 its view check.

@@ -1,5 +1,5 @@
-Release 1.1: shared buckets freed (C1, G1, P1 to P3, L1, R16 to R18)
-====================================================================
+Release 1.1: shared buckets freed (C1, G1, P1 to P14, E12 to E14, L1, R16 to R20)
+==================================================================================
 
 Release 1.0 (commit e91b11a, release run R14) left case M3 of the design
 review partly open. A bucket that DELETEs emptied while other rows pointed
@@ -162,59 +162,140 @@ Layout
 
 The change calls for a patch of the routed database, since that keeps the
 interface to the top: the port paths, the clock tree and the abstract's
-obstructions would stay as handed off. It was tried and did not
-close in this release, so release 1.1 is a full rebuild on release 1.0's
-floorplan (run L1).
+obstructions stay as handed off. Release 1.1's layout is that patch: the
+functional patch (run P14) and a timing ECO on it (run E14), both routed
+inside release 1.0's abstract, with ``FINAL_STAGE = 14_patch_eco``. The
+first attempts at a patch did not close, and a full rebuild on release
+1.0's floorplan (run L1) was signed off first (R16 to R18). Its abstract
+differed from release 1.0's, so the patch was taken up again; L1 stays
+buildable with ``FINAL_STAGE = 12_eco``.
 
-====  ==========================================================  ===============================================
-Run   Layout                                                      Result
-====  ==========================================================  ===============================================
-G1    Full rebuild, global routing inside release 1.0's           Congestion: 145,254 tracks over on 54,736 gcell
-      abstract obstructions (M2 to M6), M7 closed to signals      edges at first, 1,603 after 25 passes, stopped
-P1    Patch (``make patch``): 801 cells copied, 268 swept,        42,610 router violations at first, 3,669 at the
-      routed inside the obstructions, M7 closed                   end, setup -286.3 ps, hold -80.5 ps
-P2    Patch, routed below M7 without blockages                    432 router violations, setup -74.5 ps, new
-                                                                  wires outside the obstructions on M3 to M6
-P3    Patch, inside the obstructions, the pin strip left open     4,150 violations after 23 router passes, stopped
-L1    Full rebuild on release 1.0's floorplan                     0 router violations, setup +48.1 ps, hold
-                                                                  +14.0 ps (the flow's own extraction)
-====  ==========================================================  ===============================================
+====  ============  ==========================================================  ===============================================
+Run   Commit        Layout                                                      Result
+====  ============  ==========================================================  ===============================================
+G1    993213c       Full rebuild, global routing inside release 1.0's           Congestion: 145,254 tracks over on 54,736 gcell
+                    abstract obstructions (M2 to M6), M7 closed to signals      edges at first, 1,603 after 25 passes, stopped
+P1    993213c       Patch (``make patch``): 801 cells copied, 268 swept,        42,610 router violations at first, 3,669 at the
+                    routed inside the obstructions, M7 closed                   end, setup -286.3 ps, hold -80.5 ps
+P2    993213c       Patch, routed below M7 without blockages                    432 router violations, setup -74.5 ps, new
+                                                                                wires outside the obstructions on M3 to M6
+P3    993213c       Patch, inside the obstructions, the pin strip left open     4,150 violations after 23 router passes, stopped
+L1    2b19776       Full rebuild on release 1.0's floorplan                     0 router violations, setup +48.1 ps, hold
+                                                                                +14.0 ps (the flow's own extraction)
+P4    2abd014 and   M7 kept as the top layer, blockages on the obstructions'    37,754 router violations at first, spacing to
+      changes       edges                                                       the blockages
+P5    2abd014 and   Blockages grown across the tracks only                      17,000 at first, 549 after the first route,
+      changes                                                                   2,379 at the end: line-end keep-out
+P6    2abd014 and   Blockages grown across and along the tracks                 1 violation held through ten minutes of passes
+      changes
+P7    2abd014 and   Route stopped after five minutes, cells under what is       The mend round moved 0 cells: none stood under
+      changes       left shifted                                                the violation
+P8    2abd014 and   The drivers of its nets moved where no cell stands under    1 violation, setup -108.8 ps, TNS -1,140 ps,
+      changes       a violation                                                 hold +37.0 / +14.8 ps, 82 wire pieces outside
+                                                                                the abstract on 76 nets
+P9    c7a8dc4       Blockages beside the wires that stay, not beside every      63 violations after the first route, 719 at the
+                    obstruction                                                 end, setup -68.4 ps, hold -9.7 ps (FF)
+P10   e771e6d       P8's blockages, then up to four containment rounds          0 violations; nets with wire outside 76, 25, 7,
+                                                                                3, then 5 (27 pieces); setup -89.3 ps, 1,424 s
+P11   e771e6d and   As P10, without the margins across the tracks               1,582 violations after the first route, 2,597
+      a change                                                                  in containment round 2, stopped
+P12   e771e6d       As P10, with six containment rounds                         0 violations, 8 pieces on 3 port nets in the
+                                                                                open pin strip left, setup -84.6 ps, 1,425 s
+E12   e771e6d       Timing ECO on P12 in the footprint                          144 cells changed, 0 violations after the first
+                                                                                route, 38 in the containment rounds, 24 pieces
+                                                                                on 6 nets left, setup -17.2 ps, 762 s
+P13   bda21e3       The pin strip blocked but for the pins; a 30 ps setup       0 violations, 0 pieces after five containment
+                    margin in the ECO                                           rounds, setup -93.8 ps, 1,182 s
+E13   bda21e3       Timing ECO on P13                                           6 violations after the first route, then one
+                                                                                M2 short held through eight mend rounds;
+                                                                                stopped in containment round 2 (nets outside
+                                                                                54, then 17)
+P14   9f7ddb7       Cells under a marker move to open M2 and M3 tracks          0 violations after one mend round, 0 pieces
+                                                                                after four containment rounds, setup -111.7 ps,
+                                                                                hold +37.0 / +14.8 ps, 515 s
+E14   9f7ddb7       Timing ECO on P14                                           133 cells changed, 0 violations, 0 pieces after
+                                                                                three containment rounds, setup +18.5 ps, hold
+                                                                                +37.0 / +14.8 ps, 169 s
+====  ============  ==========================================================  ===============================================
+
+Setup and hold are the flow's own extraction at SS (hold at SS and FF). P4
+to P8 and P11 ran on working trees: P4 to P8 on commit 2abd014 with the
+changes that commit c7a8dc4 and then e771e6d kept in the form given in the
+table, and P11 on e771e6d with the margins across the tracks set to 0. Their
+figures come from the stage logs of those runs, which are not kept.
 
 The patch stage finds the cone ends whose logic changed by proving each of
 the 8,930 against release 1.0's synthesis. 35 stayed unproven (the engine's
 state, status and request registers, the free list's pending occupancy and
 step, eight response bits and the response clock gate), and their cones,
-801 cells with the new register, were copied. After placement and repair
-the patch met setup (+20.1 ps with the released parasitics); the routing
-did not close. The abstract's obstructions show the block's own wires,
-bloated and merged, so any change of wiring changes them, and only a patch
-routed inside them would keep the handed-off abstract. G1 showed that a new
-placement cannot be routed so.
+801 cells with the new register, were copied. 268 cells of release 1.0 that
+then drove nothing were removed. After placement and repair the patch met
+setup (+20.2 ps with the released parasitics in P14).
 
-L1's outline, rows, pins, macro places, power grid and reserved tracks come
-from the same floorplan and grid scripts as release 1.0. The abstract check
-compares the new abstract with release 1.0's and fails:
+The abstract's obstructions show release 1.0's wires, bloated and merged.
+A patch keeps them only if every new wire stays under them, and G1 showed
+that a new placement cannot be routed so. The patch routes with a
+footprint (``make patch``, flow/release.mk): blockages on M2 to M7 over all
+of the die but release 1.0's obstructions and pin shapes, each grown by a
+margin that passes the layer's spacing and line-end keep-out (P4 and P5
+broke both without it, P11 without the margin across the tracks). M7 stays
+the top layer, open only where release 1.0 drew M7 wire. A new wire can
+still end inside a margin (82 pieces in P8), so after routing the stage
+finds every wire piece outside the obstructions and pins, blocks the free
+room around it and routes its net again, for up to six rounds. Blocking
+beside the wires that stay instead left no room on the tracks that the
+patch freed (P9), and leaving the pin strip at the west edge open left port
+nets outside (P12).
+
+The router's last violations inside the footprint did not clear by further
+passes (P6), so each route stops after five minutes and the cells under
+what is left move. A shift of a few sites served outside a footprint but
+not inside it: in E13 one short on M2 stayed through all eight mend rounds
+under two patch cells at x 126.3 to 127.4 um, where the footprint closed
+M3 over all but 0.29 um of 124.79 to 128.38 um, since release 1.0 had no
+M3 wire there. Inside a footprint the cells under a marker now
+move to the nearest place, within 6 um, with M2 and M3 open above them
+(P14). P14 and E14 then closed: 0 router violations and 0 wire pieces
+outside the abstract. E14's repair aimed at a 30 ps setup margin, since
+E12's routes in the footprint came 17.2 ps short of the repair's estimate,
+and E14 ended at +18.5 ps.
+
+``make views`` writes release 1.0's abstract again as the block's abstract,
+and the layout's own shapes without bloat beside it, and fails unless each
+of those shapes lies under an obstruction or pin of the abstract. On the
+E14 build (``make abstract-check`` in the tree of commit 697ddb7):
 
 .. code-block:: text
 
+   abstract_check: drawn M1: 1037257 shapes, 0 pieces over 0.0000 um2 outside the candidate's obstructions and pins
+   abstract_check: drawn M4: 91721 shapes, 0 pieces over 0.0000 um2 outside the candidate's obstructions and pins
+   abstract_check: drawn M7: 11208 shapes, 0 pieces over 0.0000 um2 outside the candidate's obstructions and pins
    abstract_check: compared 202 pins (2 supply), 2082 pin shapes and 26031 obstructions
-     against 202 pins and 25594 obstructions
-   abstract_check: FAIL, 45529 differences
+     against 202 pins and 26031 obstructions
+   abstract_check: pass
 
-Every difference is an obstruction (22,983 removed, 22,546 added). Pins,
-pin shapes, supply pins, size, class, site and the obstruction over every
-reserved M7 track are the same. The timing models moved too: 361 of 362
-arcs at SS by more than 1 ps (``make arc-compare``). The integration notes
-list them by port group with the top's action.
+M2, M3, M5 and M6 give the same line with 220,802, 149,947, 40,788 and
+22,623 shapes. ``views/lpm.lef`` is byte for byte release 1.0's.
 
-The L1 build passed the project's own checks (``make own-checks``: layers
-and tracks, grid share M5 23.0 %, M6 15.7 %, M7 24.7 %, floorplan and scan
-with 8 chains of 1,098 to 1,099 flops, SLVT 6.7 %, scan shift and the
-four-state reset check), and ``make equiv`` proved both the stitched and the
-routed netlist equal to the RTL. ``make view-check`` (run V2) found the
-models within 1.06 ps of flat timing at SS, 0.59 ps at TT and 0.58 ps at FF,
-and the hand-off constraints within 0.5 ps of the block's own at every
-port.
+On L1 the same check failed on the obstructions alone (45,529 differences:
+22,983 removed, 22,546 added); pins, pin shapes, supply pins, size and the
+reserved-track obstructions were equal.
+
+The E14 build passed the project's own checks (``make own-checks``: layers
+and tracks, grid share M5 23.0 %, M6 15.7 %, M7 24.7 %, SLVT 5.3 %, scan
+shift through 8 chains of 1,098 to 1,099 flops, and the four-state reset
+check on the RTL and the routed netlist). ``make own-checks`` runs the
+floorplan and scan check on this tree's own stitched placement; on release
+1.0's stitched placement, which the patch keeps (``make check-floorplan
+CHECK_DB=build/release-tree/e91b11a/build/pnr/5_stitch.odb``), it passed
+too. ``make equiv`` proved this tree's stitched netlist, and with
+``EQ_NETLIST=build/pnr/final.v`` the patched routed netlist, equal to the
+RTL. ``make view-check`` (run V3) found the models within 1.13 ps of flat
+timing at SS, 0.58 ps at TT and 0.63 ps at FF, and the hand-off constraints
+within 0.5 ps of the block's own at every port. ``make arc-compare`` finds
+359, 360 and 362 of the 362 arcs moved by more than 1 ps at SS, TT and FF,
+most by 4 to 6 ps with the clock's insertion (Integration notes, Changes
+from release 1.0).
 
 Sign-off
 --------
@@ -247,28 +328,52 @@ run was made again on the final tree. R18 is ``signoff run signoff/lpm.toml
     SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
 
 R18 repeats R16's figures, with mutants 29 of 30 and 20 of 20 and line
-coverage at 100 %. Release 1.1 is the tree of commit 80aa4a8.
+coverage at 100 %. R16 to R18 signed off the L1 build, which the patch
+below supersedes.
 
-=========================  =========================  =========================
-Figure                     Release 1.0 (R13)          Release 1.1 (R16)
-=========================  =========================  =========================
-Setup, func, SS, TT, FF    +29.2, +274.6, +333.7 ps   +66.0, +290.0, +347.9 ps
-Hold, func, SS, TT, FF     +35.9, +22.0, +14.3 ps     +28.6, +19.1, +13.7 ps
-Setup, shift, SS, TT, FF   +5,777.6, +6,457.3,        +6,439.9, +6,918.4,
-                           +6,841.0 ps                +7,189.2 ps
-Hold, shift                as func                    as func
-Static IR, VDD and VSS     2.64 %, 2.68 %             2.77 %, 2.63 %
-Power at the workload, TT  82.74 mW                   82.58 mW
-Synthesized cells          36,241                     36,207
-Cell area                  6,639 um2                  6,656 um2
-Wire length                613,684 um                 612,379 um
-Timed endpoints            50,377                     50,382
-=========================  =========================  =========================
+R19 is ``signoff run signoff/lpm.toml --record --out build/signoff-R19`` in
+the tree of commit 697ddb7, on the E14 build (the patch of release 1.0's
+routed layout), in about 28 minutes::
 
-The VDD drop rose by 0.13 points and stays under the 2.8 % aim. Its worst
-point moved from a clock leaf buffer north of the band to a clock buffer in
-the band (drop maps ``ir_R16_VDD.png`` and ``ir_R16_VSS.png``, from ``make
-ir-map``).
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 651 s
+    PASS  slack        36 of 36 items passed, 824 s
+    drop/VDD pass 2.6379 % (at most 3), 18.5 mV at clkbuf_leaf_23__11896_ (250.452, 152.01)
+    drop/VSS pass 2.6899 % (at most 3), 18.8 mV at clkbuf_leaf_13__11896_ (152.28, 85.86)
+    SIGNOFF PASS lpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Mutants were 29 of 30 and 20 of 20, lines 100 % and branches 99.3 %, as in
+R16, since the RTL and testbench are those of commit 80aa4a8. The drop maps
+are ``ir_R19_VDD.png`` and ``ir_R19_VSS.png`` (``make ir-map IR_RUN=R19
+IR_RUN_DIR=build/signoff-R19``).
+
+=========================  ========================  ========================  ========================
+Figure                     Release 1.0 (R13)         L1 build (R16)            Release 1.1, E14 (R19)
+=========================  ========================  ========================  ========================
+Setup, func, SS, TT, FF    +29.2, +274.6, +333.7 ps  +66.0, +290.0, +347.9 ps  +41.3, +272.9, +333.0 ps
+Hold, func, SS, TT, FF     +35.9, +22.0, +14.3 ps    +28.6, +19.1, +13.7 ps    +36.7, +22.4, +14.4 ps
+Setup, shift, SS, TT, FF   +5,777.6, +6,457.3,       +6,439.9, +6,918.4,       +5,768.5, +6,450.7,
+                           +6,841.0 ps               +7,189.2 ps               +6,837.2 ps
+Hold, shift                as func                   as func                   as func
+Static IR, VDD and VSS     2.64 %, 2.68 %            2.77 %, 2.63 %            2.64 %, 2.69 %
+Power at the workload, TT  82.74 mW                  82.58 mW                  82.77 mW
+Synthesized cells          36,241                    36,207                    36,207
+Cell area                  6,639 um2                 6,656 um2                 6,693 um2
+Wire length                613,684 um                612,379 um                622,658 um
+Timed endpoints            50,377                    50,382                    50,382
+Abstract against 1.0's     n/a                       45,529 differences        equal
+=========================  ========================  ========================  ========================
+
+On L1 the VDD drop rose by 0.13 points, and its worst point moved from a
+clock leaf buffer north of the band to a clock buffer in the band (drop
+maps ``ir_R16_VDD.png`` and ``ir_R16_VSS.png``, from ``make ir-map``). The
+E14 build keeps release 1.0's grid and clock tree, and its drop and worst
+points are release 1.0's within 0.01 points. Its setup at SS is 24.7 ps
+below L1's and 12.1 ps above release 1.0's; its worst path runs from
+``u_trie.l2_q_count[14]`` to the address of the level-three memory
+``u_trie.u_l3_high_ram``.
 
 Review draws (D1 to D4, T1, T2)
 -------------------------------

@@ -4,15 +4,15 @@ lpm,bench_lookup_rate_pct,100
 lpm,bench_merges,0
 lpm,bench_split_merge_slots,2
 lpm,bench_splits,131
-lpm,cell_area_um2,6656.22
+lpm,cell_area_um2,6692.88
 lpm,core_area_um2,81702.2
 lpm,die_area_um2,84258.9
 lpm,excepted_endpoints,0
 lpm,exceptions,3
-lpm,hold_slack_ns,0.013676
+lpm,hold_slack_ns,0.014371
 lpm,period_ns,0.943
-lpm,power_mw,82.5789
-lpm,setup_slack_ns,0.066034
+lpm,power_mw,82.7743
+lpm,setup_slack_ns,0.041273
 lpm,synth_cells,36207
 lpm,timed_endpoints,50382
-lpm,wire_length_um,612379
+lpm,wire_length_um,622658
