@@ -71,6 +71,13 @@ P14   9f7ddb7       30        patch, routed       -111.7  -1116  +14.8  n/a     
 E14   9f7ddb7       30        patch ECO, routed   +18.5   0      +14.8  n/a       0      6,693    ``release_1_1.rst``
 V3    697ddb7       30        view check          n/a     n/a    n/a    n/a       n/a    6,693    ``release_1_1.rst``
 R19   697ddb7       30        whole sign-off      +41.3   0      +14.4  0         0      6,693    ``release_1_1.rst``
+R20   35e1703       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_1.rst``
+D5    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_1.rst``
+D6    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_1.rst``
+D7    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_1.rst``
+D8    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_1.rst``
+T3    35e1703       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+T4    35e1703       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -97,4 +104,5 @@ layout inside its abstract, and E12 to E14 the timing ECO on a patch, with
 router violations at the end in the DRC column (P4 at the start, P11 and E13
 when stopped) and the flow's own extraction; a commit marked + ran with
 changes that the record describes. E14 is release 1.1's layout, which R19
-signed off, and V3 its view check.
+signed off and R20 released, V3 its view check, and D5 to D8 and T3 and
+T4 the review draws on it.

@@ -349,6 +349,18 @@ R16, since the RTL and testbench are those of commit 80aa4a8. The drop maps
 are ``ir_R19_VDD.png`` and ``ir_R19_VSS.png`` (``make ir-map IR_RUN=R19
 IR_RUN_DIR=build/signoff-R19``).
 
+R20 is ``signoff run signoff/lpm.toml --release --out build/signoff-R20``
+in the tree of commit 35e1703, which holds R19's record, on the same build,
+in 26 min 47 s (two DRC draws ran beside it)::
+
+    PASS  bench        16 of 16 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 231 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R20 measured R19's figures again, with the same drop on both rails and
+mutants 29 of 30 and 20 of 20. Release 1.1 is the tree of commit 35e1703.
+
 =========================  ========================  ========================  ========================
 Figure                     Release 1.0 (R13)         L1 build (R16)            Release 1.1, E14 (R19)
 =========================  ========================  ========================  ========================
@@ -375,13 +387,29 @@ below L1's and 12.1 ps above release 1.0's; its worst path runs from
 ``u_trie.l2_q_count[14]`` to the address of the level-three memory
 ``u_trie.u_l3_high_ram``.
 
-Review draws (D1 to D4, T1, T2)
--------------------------------
+Review draws (D1 to D8, T1 to T4)
+---------------------------------
 
 The sign-off command checks the layout's rules on a draw of 178 of the
-die's 888 windows in each run, and its mutants are one draw. Four more DRC
-draws and two more mutant draws ran on the L1 build, each alone with its
-own ``--out``:
+die's 888 windows in each run, and its mutants are one draw.
+
+On the E14 build, release 1.1's layout, four more DRC draws ran with seeds
+105 to 108 (D5 to D8, ``signoff run signoff/lpm.toml --only drc --seed N
+--out build/signoff-drc-N``), D5 and D6 beside R20 and D7 and D8 after it.
+Each passed with 0 wires, vias or pins missing from the GDS, 0 cells that
+differ, and no violation besides the markers of the rules that stock blocks
+break too (281,834 to 296,230 a run), which the command does not judge. R20's
+draw and D5 to D8 covered 404 of the 888 windows together (45.5 % of the
+die; ``make drc-windows``), D5 to D8 alone 368 (41.4 %). The RTL and the
+testbench are those of the L1 draws below, and the mutant draws ran again on
+the release tree (35e1703) with ``--only design,bench,coverage,mutants``:
+T3 with seed 201 caught 30 of 30 and control 20 of 20, T4 with seed 202
+30 of 30 and control 19 of 20. T4's survivor is mutant 92 again (the merge
+write's ``if (!free_busy)`` arm for the lanes' load command), which stays
+listed below; the draws found nothing new.
+
+Before, four DRC draws and two mutant draws ran on the L1 build, each alone
+with its own ``--out``:
 
 ====  =========================================  ======  ==========================================
 Run   Command                                    Seed    Result
