@@ -161,8 +161,9 @@ Layout
 ------
 
 The change calls for a patch of the routed database, since that keeps the
-interface to the top: the port paths, the clock tree and the abstract's
-obstructions stay as handed off. Release 1.1's layout is that patch: the
+interface to the top: the abstract's obstructions stay as handed off, and
+the port paths and the clock tree change only where the patch and its ECO
+touch them. Release 1.1's layout is that patch: the
 functional patch (run P14) and a timing ECO on it (run E14), both routed
 inside release 1.0's abstract, with ``FINAL_STAGE = 14_patch_eco``. The
 first attempts at a patch did not close, and a full rebuild on release
@@ -219,10 +220,15 @@ E14   9f7ddb7       Timing ECO on P14                                           
 ====  ============  ==========================================================  ===============================================
 
 Setup and hold are the flow's own extraction at SS (hold at SS and FF). P4
-to P8 and P11 ran on working trees: P4 to P8 on commit 2abd014 with the
-changes that commit c7a8dc4 and then e771e6d kept in the form given in the
-table, and P11 on e771e6d with the margins across the tracks set to 0. Their
-figures come from the stage logs of those runs, which are not kept.
+to P8 and P11 ran on working trees: P4 to P8 on commit 2abd014 with
+uncommitted changes, whose kept parts went into commits c7a8dc4 and
+e771e6d, and P11 on e771e6d with the margins across the tracks set to 0;
+each row gives what the run changed. The figures of P4 to P12 and E12 were
+read from the stage logs when the runs ended; those logs were on a machine
+that has since been replaced and are not kept. The figures of P13 to E14
+come from their stage logs (``build/pnr/13_patch.log`` and
+``14_patch_eco.log`` of each run), which are not committed either; the
+lines above quote them.
 
 The patch stage finds the cone ends whose logic changed by proving each of
 the 8,930 against release 1.0's synthesis. 35 stayed unproven (the engine's
