@@ -454,16 +454,8 @@ proc route_and_mend {drc_report label} {
             }
             set x [expr {round(($x1 + $x2) / 2 * $dbu)}]
             set y [expr {round(($y1 + $y2) / 2 * $dbu)}]
-            set near {}
-            foreach inst [$block getInsts] {
-                set box [$inst getBBox]
-                if {[[$inst getMaster] isBlock] || [$inst isFixed] || [dict exists $moved [$inst getName]]
-                        || [$box xMax] <= $x - $reach_x || [$box xMin] >= $x + $reach_x
-                        || [$box yMax] <= $y - $reach_y || [$box yMin] >= $y + $reach_y} {
-                    continue
-                }
-                lappend near $inst
-            }
+            set near [cells_under_box $block [expr {$x - $reach_x}] [expr {$y - $reach_y}] \
+                [expr {$x + $reach_x}] [expr {$y + $reach_y}] $moved]
 
             # Where no cell stands under the violation, move the drivers of
             # its nets, which route those nets anew from elsewhere
@@ -547,8 +539,9 @@ proc cells_under_box {block x0 y0 x1 y1 moved} {
 # Inside the footprint, a marker that a shift of a few sites does not clear
 # sits where the released layout had no wire, and so no open track, above
 # the cells: in run E13 one short on M2 outlasted every round under two
-# cells with M3 closed from 124.79 um to 128.38 um. Those cells move to the
-# nearest place with M2 and M3 open above them (footprint_open_place).
+# cells where M3 was closed over all but 0.29 um of x = 124.79 to
+# 128.38 um. Those cells move to the nearest place with M2 and M3 open
+# above them (footprint_open_place).
 proc footprint_closed_boxes {} {
     if {![info exists ::footprint] || ![llength $::footprint]} {
         return ""
