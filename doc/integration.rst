@@ -10,8 +10,8 @@ This page describes release 1.1. Every figure on it comes from the build
 whose final stage is the patch of release 1.0's routed layout (runs P14 and
 E14, from the tree of commit 697ddb7), on which sign-off run R19 and release
 run R20 ran. The layout figures come from ``make views`` and ``make
-figures`` on that build, which print them again on any later layout. Changes from release 1.0 lists what
-moved at the interface.
+figures`` on that build, which print them again on any later layout.
+Changes from release 1.0 lists what moved at the interface.
 
 Views
 -----
@@ -103,7 +103,9 @@ at every corner, so a top that was closed to the budgets still meets them.
 Time the top again with the new models; no other action is needed. Most
 arcs moved by 4 to 6 ps, because the clock's mean insertion at SS is 5.3 ps
 later than in release 1.0 (419.1 against 413.8 ps), which the models
-carry: the ECO routed again the clock nets of the cells it added or moved.
+carry. The patch and its ECO placed a new register and routed the clock
+nets of the cells they added or moved again, which is the likely cause;
+it was not traced path by path.
 The output changes of several hundred ps are transitions at the models'
 largest loads on ``rsp_data[30]``, ``rsp_data[32]``, ``rsp_data[44]`` and
 ``rsp_data[45]``, which the patch's hold repair now drives through a hold
