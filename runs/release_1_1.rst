@@ -366,6 +366,9 @@ in 26 min 47 s (two DRC draws ran beside it)::
 
 R20 measured R19's figures again, with the same drop on both rails and
 mutants 29 of 30 and 20 of 20. Release 1.1 is the tree of commit 35e1703.
+Commit 7014246 later changed how the mend finds the cells near a marker,
+without changing what it finds: the patch and ECO, run again from that
+tree, gave a final DEF with the same SHA-256 as the E14 build.
 
 =========================  ========================  ========================  ========================
 Figure                     Release 1.0 (R13)         L1 build (R16)            Release 1.1, E14 (R19)
