@@ -335,7 +335,7 @@ run was made again on the final tree. R18 is ``signoff run signoff/lpm.toml
 
 R18 repeats R16's figures, with mutants 29 of 30 and 20 of 20 and line
 coverage at 100 %. R16 to R18 signed off the L1 build, which the patch
-below supersedes.
+(E14) supersedes.
 
 R19 is ``signoff run signoff/lpm.toml --record --out build/signoff-R19`` in
 the tree of commit 697ddb7, on the E14 build (the patch of release 1.0's
