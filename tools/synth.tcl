@@ -1,4 +1,4 @@
-# Synthesis of lpm
+# Synthesis of the lpm levels
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(SYNTH_OUT)
@@ -49,4 +49,4 @@ report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 write_register_record $out/registers.tsv
-write_netlist $out/lpm.v
+write_netlist $out/$::env(SYNTH_TOP).v

@@ -20,7 +20,7 @@ SYNTH_LIBS := $(call ss_libs,RVT LVT)
 EQ_LIBS := $(call ss_libs,RVT LVT SLVT)
 
 # Synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 
 $(SYNTH_DIR)/inputs.sha: private STAMP_WORDS = PREFIXES=$(PREFIXES) $(SYNTH_LIBS) $(shell $(SYNTH) --version)
 $(SYNTH_DIR)/inputs.sha: $(RTL) $(FUNC_SDC) $(STACK_LEF) tools/synth.tcl tools/tools.mk FORCE
@@ -39,7 +39,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Equivalence of a netlist with the RTL
 # The job runs in the real folder, with its inputs one folder below it, since
 # the checker refuses paths through a link and inputs in its working folder.
-EQ_DIR := build/eqcheck
+EQ_DIR := $(BUILD)/eqcheck
 EQ_NETLIST ?= $(EQ_DIR)/5_stitch.v
 EQ_WALL_S ?= 1800
 EQ_REMOVED_PORTS := scan_out
@@ -112,17 +112,17 @@ simulate = $(SIM) sim $(SIM_FLAGS) $(addprefix -v ,$(3)) $(addprefix +incdir+,$(
 # one after another, with the reference model and the design sized by
 # PREFIXES and the capture gate check around the bench. A run passes on exit
 # 0 when its last bench line is BENCH PASS.
-BENCH_SIZE_DIR = build/bench-size/$(PREFIXES)
-BENCH_SIZE_SOURCES = +define+LPM_PREFIXES=$(PREFIXES) $(RTL) $(MACRO_MODELS) \
+BENCH_SIZE_DIR = build/bench-size/$(TOP)-$(PREFIXES)
+BENCH_SIZE_SOURCES = +define+LPM_TOP=$(TOP) +define+LPM_PREFIXES=$(PREFIXES) $(RTL) $(MACRO_MODELS) \
     tb/lpm_ref_pkg.sv tb/lpm_tb.sv tb/lpm_gate_check.sv
 
 .PHONY: bench-size
 bench-size:
 	@rm -rf $(BENCH_SIZE_DIR)
 	@mkdir -p $(BENCH_SIZE_DIR)
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))' \
 	    > $(BENCH_SIZE_DIR)/runs.txt
-	@period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	@period=$$(python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])'); \
 	    echo "bench-size: PREFIXES=$(PREFIXES), $$(wc -l < $(BENCH_SIZE_DIR)/runs.txt) runs, logs in $(BENCH_SIZE_DIR)"; \
 	    begin=$$(date +%s); passed=0; count=0; \
 	    while read -r plusargs; do \
