@@ -1,13 +1,34 @@
 # Suevite-LPM build
 
-PREFIXES ?= 30
 THREADS ?= 4
 
-TOP := lpm
-RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Level
+# lpm is the released block at 30 prefixes. lpm36 is the derivative at 36
+# prefixes, whose top wraps lpm and whose results stand in build/lpm36.
+LEVEL ?= lpm
+LEVEL_TOPS := rtl/lpm36.sv
+ifeq ($(LEVEL),lpm)
+PREFIXES ?= 30
+BUILD := build
+DESIGN_FILE := design.json
+else ifeq ($(LEVEL),lpm36)
+PREFIXES := 36
+BUILD := build/lpm36
+DESIGN_FILE := designs/lpm36.json
+FINAL_STAGE ?= 12_eco
+else
+$(error LEVEL is lpm or lpm36, not $(LEVEL))
+endif
+
+TOP := $(LEVEL)
+RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv $(LEVEL_TOPS),$(sort $(wildcard rtl/*.sv))) \
+    $(filter rtl/$(TOP).sv,$(LEVEL_TOPS))
 FUNC_SDC := constraints/lpm_func.sdc
 SHIFT_SDC := constraints/lpm_shift.sdc
-SIGNOFF_CONFIG := signoff/lpm.toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Benches pick the design's top and size
+LEVEL_DEFINES := +define+LPM_TOP=$(TOP) +define+LPM_PREFIXES=$(PREFIXES)
 
 # Kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -18,14 +39,14 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # Build results
 STACK_LEF := build/stack/asap7_tech_m7.lef
-SYNTH_NETLIST := build/synth/lpm.v
-PNR_DIR := build/pnr
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+PNR_DIR := $(BUILD)/pnr
 
 # Release 1.0, whose routed layout and abstract release 1.1 keeps
 RELEASE_COMMIT ?= e91b11a
 RELEASE_DIR = build/release/$(RELEASE_COMMIT)
 
-export PREFIXES THREADS
+export PREFIXES THREADS LEVEL
 
 .DEFAULT_GOAL := place
 .PHONY: synth place ci-flow gate equiv early model bench ci signoff own-checks FORCE
@@ -69,14 +90,14 @@ equiv: $(EQ_DIR)/pass
 # Constraints and taps of the last placed database
 EARLY_DEF ?= $(PNR_DIR)/5_stitch.def
 early: $(EARLY_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 # Models and testbench
 model:
 	bash model/run.sh
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff-bench
 
 # The project's own checks of the routed block
 own-checks: final gds
@@ -87,7 +108,7 @@ own-checks: final gds
 # The command's verdict and the own checks both count; each prints its misses.
 signoff: final gds views
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	    signoff run $(SIGNOFF_CONFIG) --out build/signoff-all || status=1; exit $$status
+	    signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-all || status=1; exit $$status
 
 # Continuous integration
 ci:

@@ -2,7 +2,8 @@
 
 .PHONY: floorplan pdn scan gplace stitch dplace repair ir ir-map grid-share check-floorplan picture
 
-PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FOOTPRINT=$(FOOTPRINT) \
+PNR_ENV = DESIGN=$(TOP) LIMITS=signoff/$(TOP).limits.toml SOURCES_FILE=signoff/$(TOP).sources.toml \
+    NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FOOTPRINT=$(FOOTPRINT) \
     PATCH=$(PATCH_FILE)
 PNR_COMMON := flow/settings.tcl
 OPENROAD ?= openroad
@@ -64,7 +65,7 @@ IR_STAGE ?= 7_repair
 CHECK_DB ?= $(PNR_DIR)/5_stitch.odb
 GRID_DB ?= $(PNR_DIR)/2_pdn.odb
 PICTURE_DEF ?= $(PNR_DIR)/7_repair.def
-PICTURE_PNG ?= $(PNR_DIR)/lpm.png
+PICTURE_PNG ?= $(PNR_DIR)/$(TOP).png
 PICTURE_LAYERS ?=
 
 # Static IR drop
@@ -80,7 +81,7 @@ ir: $(PNR_DIR)/$(IR_STAGE).odb
 
 # Drop maps of a sign-off run's IR check, one picture for each supply
 IR_RUN ?= I1
-IR_RUN_DIR ?= build/signoff-i1
+IR_RUN_DIR ?= $(BUILD)/signoff-i1
 IR_MAP_DIR ?= runs
 
 ir-map: $(PNR_DIR)/final.def
@@ -168,8 +169,8 @@ final: $(PNR_DIR)/final.odb
 
 # GDS on the reduced stack, with the kit's cells
 # The kit has no layout for the memories, which stay empty black boxes.
-GDS_DIR := build/gds
-LAYOUT_GDS := $(GDS_DIR)/lpm.gds
+GDS_DIR := $(BUILD)/gds
+LAYOUT_GDS := $(GDS_DIR)/$(TOP).gds
 PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -193,7 +194,7 @@ gds: $(LAYOUT_GDS)
 # Layer and track check of the final GDS, DEF and LEF abstract
 CHECK_GDS ?= $(LAYOUT_GDS)
 CHECK_DEF ?= $(PNR_DIR)/final.def
-CHECK_LEF ?= build/views/lpm.lef
+CHECK_LEF ?= $(BUILD)/views/$(TOP).lef
 
 check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
 	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
@@ -205,11 +206,11 @@ check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
 # every timing model would get the slow corner's clock-to-output. The
 # budget sessions come first, because the model is written from their
 # constraints.
-VIEW_DIR := build/views
+VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) model:func
-COMMITTED_VIEWS := views/lpm.lef $(foreach corner,ss tt ff,views/lpm_$(corner).lib)
+COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,ss tt ff,views/$(TOP)_$(corner).lib)
 
 # The abstract handed off
 # A layout patched from release 1.0's inside that release's abstract keeps
@@ -218,14 +219,14 @@ COMMITTED_VIEWS := views/lpm.lef $(foreach corner,ss tt ff,views/lpm_$(corner).l
 # them under its obstructions or pins on each routing layer.
 VIEW_ABSTRACT ?= $(if $(filter 14_patch_eco,$(FINAL_STAGE)),$(RELEASE_DIR)/lpm.lef)
 ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7
-ABSTRACT_DRAWN ?= $(if $(VIEW_ABSTRACT),$(VIEW_DIR)/lpm.drawn.lef)
+ABSTRACT_DRAWN ?= $(if $(VIEW_ABSTRACT),$(VIEW_DIR)/$(TOP).drawn.lef)
 
 $(VIEW_DIR)/inputs.sha: private STAMP_WORDS = VIEW_ABSTRACT=$(VIEW_ABSTRACT)
 $(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(FUNC_SDC) $(SHIFT_SDC) \
     flow/views.tcl scripts/port_timing.tcl scripts/abstract_check.py $(PNR_COMMON) $(VIEW_ABSTRACT) FORCE
 	$(stamp_inputs)
 
-$(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do for step in $(VIEW_STEPS); do \
 	    mode=$${step#*:}; step=$${step%%:*}; log=$(VIEW_DIR)/views_$${step}_$${mode}_$$corner.log; \
 	    echo "layout: views, $$step of $$mode at $$corner"; \
@@ -240,10 +241,10 @@ $(VIEW_DIR)/lpm.lef: $(VIEW_DIR)/inputs.sha
 	    if [ $$status -ne 0 ]; then rm -f $@; echo "views: the layout leaves the handed-off abstract"; exit 1; fi; \
 	fi
 
-views: gds $(VIEW_DIR)/lpm.lef
+views: gds $(VIEW_DIR)/$(TOP).lef
 
 # Copy the LEF abstract and the timing models to their committed place
-update-views: $(VIEW_DIR)/lpm.lef
+update-views: $(VIEW_DIR)/$(TOP).lef
 	@mkdir -p views
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
 
@@ -251,7 +252,7 @@ update-views: $(VIEW_DIR)/lpm.lef
 # The clock and budget figures come from the logs of the views.
 FIGURES_LOG := $(VIEW_DIR)/figures.log
 
-figures: $(VIEW_DIR)/lpm.lef
+figures: $(VIEW_DIR)/$(TOP).lef
 	@echo "layout: figures"
 	@$(PNR_ENV) $(PNR) scripts/layout_figures.tcl > $(FIGURES_LOG) 2>&1 \
 	    || { grep -h -E "ERROR|^Error" $(FIGURES_LOG) | head -10; exit 1; }
@@ -266,7 +267,7 @@ figures: $(VIEW_DIR)/lpm.lef
 # agree with the block's own at every port, then flat and through its
 # model under the same constraints without port drivers. VIEW_CHECK_MODEL
 # puts another model in place of a single corner's, to see the check fail.
-VIEW_CHECK_DIR := build/view-check
+VIEW_CHECK_DIR := $(BUILD)/view-check
 VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_CHECK_MODEL ?=
 VIEW_TOLERANCE_PS := 5.0
@@ -282,14 +283,14 @@ define view_check_session
 endef
 
 view-check:
-	$(call need_file,view_check,$(VIEW_DIR)/lpm.lef)
+	$(call need_file,view_check,$(VIEW_DIR)/$(TOP).lef)
 	@rm -rf $(VIEW_CHECK_DIR); mkdir -p $(VIEW_CHECK_DIR); status=0; \
 	for corner in $(VIEW_CHECK_CORNERS); do \
 	    name=$$(echo $$corner | tr A-Z a-z); record=$(VIEW_CHECK_DIR)/ports_$$name; \
-	    model=$(if $(VIEW_CHECK_MODEL),$(VIEW_CHECK_MODEL),$(VIEW_DIR)/lpm_$$name.lib); \
+	    model=$(if $(VIEW_CHECK_MODEL),$(VIEW_CHECK_MODEL),$(VIEW_DIR)/$(TOP)_$$name.lib); \
 	    echo "view_check: $$corner: model $$model"; \
 	    for mode in $(VIEW_MODES); do \
-	        $(call view_check_session,$$corner,flat,$(VIEW_DIR)/lpm_$${mode}_$$name.sdc,$${record}_$${mode}_handoff.tsv,$$model); \
+	        $(call view_check_session,$$corner,flat,$(VIEW_DIR)/$(TOP)_$${mode}_$$name.sdc,$${record}_$${mode}_handoff.tsv,$$model); \
 	        $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner $$mode" --slack-only \
 	            --tolerance $(HANDOFF_TOLERANCE_PS) --reference $(VIEW_DIR)/ports_$${mode}_$${name}_block.tsv \
 	            --candidate $${record}_$${mode}_handoff.tsv --table $(VIEW_CHECK_DIR)/handoff.txt \
@@ -311,10 +312,10 @@ export CLOCK_STAGE
 clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
 	$(call run_layout,scripts/clock_report.tcl,clock_report)
 
-signoff/lpm.sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
+signoff/$(TOP).sources.toml: $(PNR_DIR)/final.odb scripts/power_sources.tcl
 	$(call run_layout,scripts/power_sources.tcl,power_sources)
 
-power-sources: signoff/lpm.sources.toml
+power-sources: signoff/$(TOP).sources.toml
 
 # Own checks of the routed block
 
@@ -322,7 +323,7 @@ power-sources: signoff/lpm.sources.toml
 
 # No check names the final files as prerequisites, so none of them can start
 # a layout stage. Each one stops where its input is missing.
-OWN_CHECKS := build/own-checks
+OWN_CHECKS := $(BUILD)/own-checks
 CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
 MACRO_MODELS := $(sort $(wildcard models/*.sv))
 SCAN_NETLIST ?= $(PNR_DIR)/final.v
@@ -347,7 +348,7 @@ endef
 # unless set to another, such as the routed netlist beside a copy of it.
 SCAN_RUN := $(OWN_CHECKS)/scan
 SCAN_MODELS = $(CELL_MODELS) $(SCAN_RUN)/flavor_twins.v
-SCAN_SOURCES = $(SIM_NETLIST_FLAGS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/lpm_scan_tb.sv
+SCAN_SOURCES = $(SIM_NETLIST_FLAGS) $(LEVEL_DEFINES) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/lpm_scan_tb.sv
 
 scan-shift:
 	$(call need_file,scan_shift,$(SCAN_NETLIST))
@@ -376,7 +377,7 @@ XCHECK_BENCH := tb/lpm_ref_pkg.sv tb/lpm_tb.sv tests/xcheck/lpm_xcheck.sv
 define xcheck_view
 	@echo "xcheck: $(1): reset test"
 	@start=$$(date +%s); \
-	    $(call simulate,lpm_xcheck,$(XCHECK_RUN)/$(1).log,$(2),,$(3) $(XCHECK_BENCH),+test=reset); status=$$?; \
+	    $(call simulate,lpm_xcheck,$(XCHECK_RUN)/$(1).log,$(2),,$(LEVEL_DEFINES) $(3) $(XCHECK_BENCH),+test=reset); status=$$?; \
 	    grep -h -E "^lpm_xcheck: |^BENCH " $(XCHECK_RUN)/$(1).log | sed -e 's/^lpm_xcheck: //' -e 's/^BENCH /bench /' \
 	        -e 's/^/xcheck: $(1): /'; \
 	    if [ $$status -eq 0 ] && grep -q "^lpm_xcheck: PASS" $(XCHECK_RUN)/$(1).log; then verdict=pass; \

@@ -9,10 +9,10 @@ proc setting_from_env {name default} {
 }
 
 # Design and inputs
-set design lpm
+set design [setting_from_env DESIGN lpm]
 set prefixes [setting_from_env PREFIXES 30]
 set threads [setting_from_env THREADS 4]
-set netlist [setting_from_env NETLIST build/synth/lpm.v]
+set netlist [setting_from_env NETLIST build/synth/$design.v]
 set sdc_file [setting_from_env SDC constraints/lpm_func.sdc]
 set pnr_dir [setting_from_env PNR_DIR build/pnr]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -225,7 +225,7 @@ set ir_source_length 0.25
 set supply_volts 0.7
 set ir_limit_pct 3.0
 set ir_aim_pct 2.8
-set ir_limits_file signoff/lpm.limits.toml
+set ir_limits_file [setting_from_env LIMITS signoff/$design.limits.toml]
 set ir_activity_file [setting_from_env IR_ACTIVITY ""]
 set ir_default_activity 0.05
 set ir_clock_sinks 200

@@ -162,7 +162,7 @@ if {$view_step eq "budgets"} {
     close $table
 
     # Write the hand-off constraints
-    set handoff_sdc $view_dir/lpm_${view_mode}_$corner_name.sdc
+    set handoff_sdc $view_dir/${design}_${view_mode}_$corner_name.sdc
     set writer [open $handoff_sdc w]
     puts $writer [join $handoff "\n"]
     close $writer
@@ -189,8 +189,8 @@ if {$view_step eq "budgets"} {
 read_sdc $view_dir/model_$corner_name.sdc
 puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps with the hand-off budgets and ideal port drivers" \
     $view_corner [worst_slack -max] [worst_slack -min]]
-set library $view_dir/lpm_$corner_name.lib
-write_timing_model -library_name lpm_$corner_name -cell_name $design $library.raw
+set library $view_dir/${design}_$corner_name.lib
+write_timing_model -library_name ${design}_$corner_name -cell_name $design $library.raw
 set reader [open $library.raw r]
 set text [read $reader]
 close $reader
@@ -216,9 +216,9 @@ if {$models != 1} {
 }
 
 # Copy the netlist and parasitics
-file copy -force [stage_path final].v $view_dir/lpm.v
-file copy -force [stage_path final].spef $view_dir/lpm.spef
-puts "views: wrote lpm.v, and lpm.spef for every corner, since the extraction rules hold one RC model"
+file copy -force [stage_path final].v $view_dir/$design.v
+file copy -force [stage_path final].spef $view_dir/$design.spef
+puts "views: wrote $design.v, and $design.spef for every corner, since the extraction rules hold one RC model"
 
 # Keep the handed-off abstract, with the layout's own shapes beside it
 # A layout patched inside the abstract's obstructions keeps the abstract that
@@ -226,14 +226,14 @@ puts "views: wrote lpm.v, and lpm.spef for every corner, since the extraction ru
 # make's abstract check holds against it.
 set handed_off [setting_from_env VIEW_ABSTRACT ""]
 if {$handed_off ne ""} {
-    write_abstract_lef -bloat_factor 0 $view_dir/lpm.drawn.lef
+    write_abstract_lef -bloat_factor 0 $view_dir/$design.drawn.lef
     set reader [open $handed_off r]
     set text [read $reader]
     close $reader
-    set writer [open $view_dir/lpm.lef w]
+    set writer [open $view_dir/$design.lef w]
     puts -nonewline $writer $text
     close $writer
-    puts "views: wrote lpm.drawn.lef from the layout, and lpm.lef as the handed-off abstract $handed_off"
+    puts "views: wrote $design.drawn.lef from the layout, and $design.lef as the handed-off abstract $handed_off"
     report_runtime views $start
     exit
 }
@@ -263,10 +263,10 @@ proc obstruction_rects {file layer} {
 # rectangle a wire wide over each reserved track. The threshold implants that
 # the writer also lists are not routing layers and are left out.
 set top_layer $max_routing_layer
-write_abstract_lef $view_dir/lpm.merged.lef
-write_abstract_lef -bloat_factor 0 $view_dir/lpm.exact.lef
+write_abstract_lef $view_dir/$design.merged.lef
+write_abstract_lef -bloat_factor 0 $view_dir/$design.exact.lef
 set top_rects [dict create]
-foreach rect [obstruction_rects $view_dir/lpm.exact.lef $top_layer] {
+foreach rect [obstruction_rects $view_dir/$design.exact.lef $top_layer] {
     dict set top_rects [format "%.3f %.3f %.3f %.3f" {*}$rect] 1
 }
 set reserved 0
@@ -287,10 +287,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # Rewrite the merged abstract with those obstructions
-set reader [open $view_dir/lpm.merged.lef r]
+set reader [open $view_dir/$design.merged.lef r]
 set lines [split [read $reader] "\n"]
 close $reader
-set writer [open $view_dir/lpm.lef w]
+set writer [open $view_dir/$design.lef w]
 puts $writer "# $generated"
 set in_obstructions 0
 set skipping 0
@@ -320,7 +320,7 @@ foreach line $lines {
     }
 }
 close $writer
-file delete $view_dir/lpm.merged.lef $view_dir/lpm.exact.lef
-puts "views: wrote lpm.lef with [llength $top_rects] $top_layer obstructions, one of them over each of $reserved reserved tracks"
+file delete $view_dir/$design.merged.lef $view_dir/$design.exact.lef
+puts "views: wrote $design.lef with [llength $top_rects] $top_layer obstructions, one of them over each of $reserved reserved tracks"
 
 report_runtime views $start

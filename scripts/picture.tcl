@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set def_file [setting_from_env PICTURE_DEF $pnr_dir/7_repair.def]
-set png_file [setting_from_env PICTURE_PNG $pnr_dir/lpm.png]
+set png_file [setting_from_env PICTURE_PNG $pnr_dir/$design.png]
 set width_pixels [setting_from_env PICTURE_WIDTH 1200]
 
 # Read the layout

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set sources_stage [setting_from_env SOURCES_STAGE final]
-set sources_file [setting_from_env SOURCES_FILE signoff/lpm.sources.toml]
+set sources_file [setting_from_env SOURCES_FILE signoff/$design.sources.toml]
 read_db [stage_path $sources_stage].odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,7 +7,7 @@ set corner [string toupper [setting_from_env VIEW_CORNER $place_corner]]
 set corner_name [string tolower $corner]
 set view_dir [setting_from_env VIEW_DIR build/views]
 set side [setting_from_env CHECK_SIDE flat]
-set model [setting_from_env CHECK_MODEL $view_dir/lpm_$corner_name.lib]
+set model [setting_from_env CHECK_MODEL $view_dir/${design}_$corner_name.lib]
 set constraints [setting_from_env CHECK_SDC $view_dir/model_$corner_name.sdc]
 set record [setting_from_env CHECK_RECORD build/view-check/ports_${corner_name}_$side.tsv]
 file mkdir [file dirname $record]
@@ -16,13 +16,13 @@ read_libraries $corner
 
 if {$side eq "flat"} {
     # Read the block flat from its netlist and parasitics
-    read_verilog $view_dir/lpm.v
+    read_verilog $view_dir/$design.v
     link_design $design
-    read_spef $view_dir/lpm.spef
+    read_spef $view_dir/$design.spef
 } else {
     # Wrap the timing model in a netlist with the block's ports
     read_liberty $model
-    set netlist [open $view_dir/lpm.v r]
+    set netlist [open $view_dir/$design.v r]
     set names {}
     set declarations {}
     set connections {}

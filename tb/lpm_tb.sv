@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Design top, lpm unless the build names another level
+`ifndef LPM_TOP
+`define LPM_TOP lpm
+`endif
+
 module lpm_tb;
 
   import lpm_ref_pkg::*;
@@ -22,7 +27,7 @@ module lpm_tb;
   wire  [47:0]  rsp_data;
   wire  [7:0]   scan_out;
 
-  lpm dut (
+  `LPM_TOP dut (
     .clk       (clk),
     .scan_clk  (scan_clk),
     .rst_n     (port_rst_n),

@@ -2,6 +2,11 @@
 
 `timescale 1ns/1ps
 
+// Design top, lpm unless the build names another level
+`ifndef LPM_TOP
+`define LPM_TOP lpm
+`endif
+
 // The chain table comes from the trace of the stitched netlist. It gives the
 // length of each chain and whether it inverts from scan_in to scan_out.
 module lpm_scan_tb;
@@ -25,7 +30,7 @@ module lpm_scan_tb;
   wire  [47:0]  rsp_data;
   wire  [7:0]   scan_out;
 
-  lpm dut (
+  `LPM_TOP dut (
     .clk       (clk),
     .scan_clk  (scan_clk),
     .rst_n     (rst_n),
