@@ -100,8 +100,13 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff-bench
 
 # The project's own checks of the routed block
+# lpm's outputs end in hold delay cells (Integration notes, Known limits of
+# the views), so the output check runs on the derivative alone.
+OWN_CHECK_TARGETS := check-layers grid-share check-floorplan vt-share scan-shift xcheck \
+    $(if $(filter lpm36,$(LEVEL)),check-outputs)
+
 own-checks: final gds
-	@status=0; for target in check-layers grid-share check-floorplan vt-share scan-shift xcheck; do \
+	@status=0; for target in $(OWN_CHECK_TARGETS); do \
 	    $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # Whole rebuild and sign-off

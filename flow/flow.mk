@@ -319,7 +319,7 @@ power-sources: signoff/$(TOP).sources.toml
 
 # Own checks of the routed block
 
-.PHONY: scan-shift xcheck vt-share
+.PHONY: scan-shift xcheck vt-share check-outputs
 
 # No check names the final files as prerequisites, so none of them can start
 # a layout stage. Each one stops where its input is missing.
@@ -410,3 +410,15 @@ vt-share:
 	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $(OWN_CHECKS)/vt_share.log | head -10; \
 	        grep -q "^vt_share: FAIL" $(OWN_CHECKS)/vt_share.log || echo "vt_share: FAIL"; fi; \
 	    echo "layout: vt_share took $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Output drivers
+# Each output must be driven by one buffer placed by its pin.
+OUTPUTS_DB ?= $(PNR_DIR)/final.odb
+
+check-outputs:
+	$(call need_file,check_outputs,$(OUTPUTS_DB))
+	@mkdir -p $(OWN_CHECKS)
+	@OUTPUTS_DB=$(OUTPUTS_DB) $(PNR_ENV) $(PNR) scripts/check_outputs.tcl > $(OWN_CHECKS)/check_outputs.log 2>&1; \
+	    status=$$?; grep -h -E "^check_outputs: " $(OWN_CHECKS)/check_outputs.log | cut -c1-200; \
+	    if [ $$status -ne 0 ]; then grep -q "^check_outputs: FAIL" $(OWN_CHECKS)/check_outputs.log || echo "check_outputs: FAIL"; fi; \
+	    exit $$status

@@ -53,6 +53,35 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_touch $port_buffer_cells
 
+# Place each output's buffer at its pin and fix it
+# Its net to the pin stays untouched from here on, so that hold repair puts
+# any delay ahead of the buffer and the buffer alone drives the pin.
+if {$output_buffer_last} {
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        set inst [lindex $drivers 0]
+        if {[llength $drivers] != 1 || ![regexp $output_buffer_pattern [[$inst getMaster] getName]]} {
+            error "repair: output [$bterm getName] is not driven by one port buffer"
+        }
+        if {[[$inst getMaster] getName] ne $port_buffer_cell} {
+            $inst swapMaster [[ord::get_db] findMaster $port_buffer_cell]
+        }
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+        $inst setLocation [$core xMin] $y
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr moved
+    }
+    puts "repair: placed $moved output buffers at their pins"
+}
+
 # Legalize the new cells
 detailed_placement
 check_placement
@@ -63,6 +92,7 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3
+report_count_paths repair
 report_failing_paths -format tsv -slack_max $report_slack -max_count 40 -file [stage_path 7_repair].failing.tsv
 puts [format "repair: after, WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]

@@ -153,6 +153,18 @@ proc report_scenes {label} {
     }
 }
 
+# Print the worst setup paths into and out of the level-two counts
+proc report_count_paths {label {scene ""}} {
+    set counts [get_cells -hierarchical $::count_pattern]
+    set scene_args [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    foreach side {to from} {
+        set path [find_timing_paths -path_delay max -$side $counts {*}$scene_args]
+        puts [format "%s: level-two counts, path %s them: setup slack %.1f ps from %s to %s" $label $side \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # Write a stage's database and DEF
 proc save_stage {stage} {
     write_db [stage_path $stage].odb
@@ -204,6 +216,15 @@ set grid_share_limit 0.25
 
 # Placement
 set place_density 0.60
+
+# Level-two count registers of lpm36
+# They start the adder into the level-three address, whose pins face the
+# band from the north row. Held beside those pins, the wire across the band
+# falls into the level-two read cycle instead. lpm keeps the placement that
+# it was released with.
+set count_region [expr {$design eq "lpm36"}]
+set count_pattern *u_trie.l2_q_count*
+set count_region_depth 10.0
 set scan_chain_count 8
 set scan_length_tolerance 0.05
 set scan_band_height 5.0
@@ -232,6 +253,12 @@ set ir_clock_sinks 200
 
 # Port buffers
 set port_buffer_cell BUFx4_ASAP7_75t_R
+
+# Outputs end in their port buffer, placed at the pin, with any hold delay
+# ahead of it. lpm, released before this rule, has hold delay cells last.
+set output_buffer_last [expr {$design eq "lpm36"}]
+set output_buffer_pattern {^BUFx[0-9]+f?_ASAP7_75t_[RLS]+$}
+set output_buffer_reach 10.0
 
 # Clock tree
 # Estimate the clock wires as M5, the layer they mostly take, because the
