@@ -54,6 +54,18 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitc
     -offset [expr {$m5_strap_pitch / 4}] -snap_to_grid
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch \
     -offset [expr {$m6_strap_pitch / 4}] -snap_to_grid
+# Put a VSS strap on M6 by the north and south core edges
+# The M7 straps are one track wide, and each feed current runs along M7 from
+# the die edge to the first M6 strap of its supply. In the regular pattern
+# the first VSS strap lies over 5 um in at both edges, twice as far as VDD's,
+# and lpm36's edge rows read 1.5 mV for each um of it.
+if {$m6_edge_straps} {
+    set core_height [expr {[[$block getCoreArea] dy] / double($dbu)}]
+    foreach offset [list $m6_edge_inset [expr {$core_height - $m6_edge_top_inset - $m6_strap_width}]] {
+        add_pdn_stripe -grid core -layer M6 -nets VSS -width $m6_strap_width -pitch [expr {$core_height / 2}] \
+            -offset $offset -number_of_straps 1
+    }
+}
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_strap_pitch \
     -spacing $m7_spacing -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -83,6 +95,23 @@ foreach net_name {VDD VSS} {
 # Check the grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+
+# Report how far each supply's feed current runs on M7
+set die_top [[$block getDieArea] yMax]
+foreach net_name {VDD VSS} {
+    set south $die_top
+    set north $die_top
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                set south [expr {min($south, [$box yMin])}]
+                set north [expr {min($north, $die_top - [$box yMax])}]
+            }
+        }
+    }
+    puts [format "pdn: first %s strap on M6 %.2f um from the south die edge and %.2f um from the north" $net_name \
+        [expr {$south / double($dbu)}] [expr {$north / double($dbu)}]]
+}
 
 # Block the top level's M7 tracks
 # Give each reserved track an obstruction one wire wide over the full die

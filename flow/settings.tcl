@@ -212,6 +212,11 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_tracks 12
 set m6_m7_cut_pitch 0.078
+
+# M6 straps by the feed edges, on lpm36 only, since lpm keeps its released grid
+set m6_edge_straps [expr {$design eq "lpm36"}]
+set m6_edge_inset 0.2
+set m6_edge_top_inset 1.0
 set grid_share_limit 0.25
 
 # Placement
