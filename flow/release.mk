@@ -178,12 +178,14 @@ patch-eco: $(PNR_DIR)/14_patch_eco.odb
 .PHONY: patch-eco
 
 # Die share that sampled DRC runs covered together
-# The sign-off command checks a draw of the die's 888 windows (37 by 24) in
-# each run. DRC_RUNS names the runs' drc folders.
+# The sign-off command checks a draw of the die's windows, about 10 um
+# square, in each run: 888 (37 by 24) on lpm and 1,000 (40 by 25) on lpm36.
+# DRC_RUNS names the runs' drc folders.
 DRC_RUNS ?=
+DRC_WINDOWS_lpm := --die 365.85 230.31 --windows 888 --grid 37 24
+DRC_WINDOWS_lpm36 := --die 394.362 248.13 --windows 1000 --grid 40 25
 
 .PHONY: drc-windows
 drc-windows:
 	@test -n "$(DRC_RUNS)" || { echo "drc_windows: FAIL, name the runs' drc folders in DRC_RUNS"; exit 1; }
-	@$(PYTHON_EXE) scripts/drc_windows.py --die 365.85 230.31 --windows 888 --grid 37 24 \
-	    --x-layer 70 0 --y-layer 60 0 $(DRC_RUNS)
+	@$(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOWS_$(TOP)) --x-layer 70 0 --y-layer 60 0 $(DRC_RUNS)

@@ -44,6 +44,13 @@ step early signoff run signoff/lpm.toml --early build/pnr/5_stitch.def --out bui
 # Check the floorplan and scan targets of the placed design
 step floorplan make check-floorplan
 
+# Run the derivative lpm36 through global placement, equivalence, the early
+# sign-off checks and the floorplan check
+step flow-lpm36 make LEVEL=lpm36 ci-flow
+step equiv-lpm36 make LEVEL=lpm36 equiv
+step early-lpm36 signoff run signoff/lpm36.toml --early build/lpm36/pnr/5_stitch.def --out build/lpm36/signoff-early
+step floorplan-lpm36 make LEVEL=lpm36 check-floorplan
+
 # Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "ci: missed $name"
