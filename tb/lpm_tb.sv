@@ -1110,6 +1110,63 @@ module lpm_tb;
       end
       quiet();
       note($sformatf("%0d splits so far", splits));
+
+      note("shared level-three bucket under two level-two rows in VRF 16");
+      shared_leaf(16, 60, 200);
+    endtask
+
+    // X at slices (4, 2) gets a bucket by two splits, and NODE_COPY shares it with Y at (5, 2), which
+    // hangs from another level-two row. Y's routes fill the bucket, and the next insert through X must
+    // split at X. X's level-two row is no candidate, although Y's routes lie beside it, because the
+    // bucket is shared.
+    task shared_leaf(bit [7:0] vrf, int level2_row, int level3_row);
+      bit [63:0] keys [$];
+      bit [63:0] key;
+      int bucket;
+
+      put(write_packet(0, vrf, 1'b1, bit64(4) | bit64(5), level2_row));
+      put(write_packet(1, level2_row, 1'b1, bit64(2), level3_row));
+      put(write_packet(1, level2_row + 1, 1'b1, bit64(2), level3_row + 1));
+      put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
+      put(write_packet(2, level3_row + 1, 1'b1, 64'd0, 0));
+      quiet();
+
+      // give X's level-two row, then X, a bucket
+      filled.delete();
+      fill(vrf, 4, 2, 10);
+      fill_root(vrf, 10, 63, PREFIXES - 10);
+      key = fresh_key(4, 2);
+      insert(vrf, key, 24, 17);
+      expect_split(1, "X's level-two row gets a bucket");
+      filled.push_back(key);
+      fill(vrf, 4, -1, 10);
+      fill(vrf, 4, 2, PREFIXES - 21);
+      key = fresh_key(4, 2);
+      insert(vrf, key, 24, 18);
+      expect_split(2, "X gets a bucket");
+      filled.push_back(key);
+      bucket = int'(last_expected[41:34]);
+      expect_bucket(bucket, PREFIXES - 9, "X's bucket");
+
+      // share it with Y and fill it through Y
+      intent(!model.node_now(2, level3_row + 1).bucket_valid, "Y points at no bucket");
+      node_copy(2, level3_row, level3_row + 1);
+      intent(model.node_count[bucket] == 2, "X and Y share the bucket");
+      fill(vrf, 5, 2, 9);
+      intent(model.occupancy(bucket) == PREFIXES && model.bucket_of(vrf, filled[filled.size() - 1]) == bucket,
+             "Y's routes fill the shared bucket");
+      look_around(vrf, filled);
+
+      // split through X
+      key = fresh_key(4, 2);
+      insert(vrf, key, 24, 19);
+      expect_split(2, "full shared bucket splits at X");
+      expect_bucket(int'(last_expected[41:34]), PREFIXES - 8, "X's routes leave the shared bucket");
+      intent(model.node_count[bucket] == 1 && model.occupancy(bucket) == 9, "Y keeps the shared bucket alone");
+      filled.push_back(key);
+      keys = filled;
+      for (int first = 3; first < 7; first++) keys.push_back(key_at(first, 2, 52'(rand64())));
+      look_around(vrf, keys);
     endtask
 
     // Merges
