@@ -2951,6 +2951,102 @@ module lpm_tb;
       merged_release(107, 108, 100);
       note("M3, case three: a covering copy above two rows that share a bucket");
       covered_release(109, 110, 112);
+
+      note("M3: a chained release beside every other level-three row, from a fresh reset");
+      settle();
+      reset_now(4, lookup_packet(0, rand64(), next_tag()), lookup_packet(1, rand64(), next_tag()), nothing);
+      chain_rows(111, 112);
+    endtask
+
+    // Look up one key through each level-three row of VRF u below W.
+    task look_rows(bit [7:0] vrf, int last_row);
+      for (int row = 0; row < last_row; row++) look(vrf, key_at(row / 64, row % 64, 52'(rand64())));
+      settle();
+    endtask
+
+    // Every level-three row but W (row 511) hangs from VRF u and shares one bucket S that holds a /0
+    // route. In VRF c, W at slices (0, 1) under A gets a bucket, and a /0 route sits in it and in the
+    // buckets of A and the root. Its DELETE through W frees all three, and every row of u must still
+    // read S. The chain's read of the root bucket passes the level-three stage with nothing to write
+    // there, on a row formed from a level-two row that was not read, so any row of the table can be
+    // the one a fault there would hit.
+    task chain_rows(bit [7:0] vrf_u, bit [7:0] vrf_c);
+      localparam int W_ROW = 511;
+      localparam int A_ROW = 8;
+      bit [63:0] beside [$];
+      bit [63:0] beside_a [$];
+      bit [63:0] keys_w [$];
+      bit [63:0] key;
+      int bucket_s;
+
+      // VRF u: level-two rows 0 to 7, each over 64 level-three rows
+      put(write_packet(0, vrf_u, 1'b1, 64'hff, 0));
+      for (int row = 0; row < 8; row++) put(write_packet(1, row, 1'b1, row == 7 ? ~bit64(63) : ~64'd0, 64 * row));
+      quiet();
+
+      // give row 0 a bucket S by a split at level-two row 0, then at row 0
+      fill(vrf_u, 0, 0, 10);
+      filled.delete();
+      fill_root(vrf_u, 8, 63, PREFIXES - 10);
+      beside = filled;
+      insert(vrf_u, fresh_key(0, 0), 24, 2320);
+      expect_split(1, "level-two row 0 gets a bucket");
+      filled.delete();
+      fill(vrf_u, 0, 1, PREFIXES - 11);
+      beside_a = filled;
+      insert(vrf_u, fresh_key(0, 0), 24, 2321);
+      expect_split(2, "row 0 gets S");
+      bucket_s = int'(last_expected[41:34]);
+
+      // leave S alone with a /0 route, then share it with every row of u
+      foreach (beside_a[i]) delete_route(vrf_u, beside_a[i], 24);
+      foreach (beside[i]) delete_route(vrf_u, beside[i], 24);
+      intent(model.free_count() == BUCKETS - 1, "S is the only bucket");
+      insert(vrf_u, key_at(0, 0, 52'(rand64())), 0, 2322);
+      expect_bucket(bucket_s, 13, "/0 in S");
+      for (int row = 1; row < W_ROW; row++) put(copy_packet(2, 0, row));
+      quiet();
+      intent(model.node_count[bucket_s] == W_ROW, "every row of u shares S");
+      look_rows(vrf_u, W_ROW);
+
+      // VRF c: the /0 route in the root bucket, A's and W's
+      put(write_packet(1, A_ROW, 1'b1, bit64(1), W_ROW));
+      put(write_packet(0, vrf_c, 1'b1, bit64(0), A_ROW));
+      quiet();
+      insert(vrf_c, 64'd0, 0, 2323);
+      filled.delete();
+      fill(vrf_c, 0, 1, 8);
+      keys_w = filled;
+      filled.delete();
+      fill_root(vrf_c, 1, 63, PREFIXES - 9);
+      beside = filled;
+      key = fresh_key(0, 1);
+      insert(vrf_c, key, 24, 2324);
+      expect_split(1, "A gets a bucket");
+      keys_w.push_back(key);
+      filled.delete();
+      fill(vrf_c, 0, -1, 3);
+      beside_a = filled;
+      filled.delete();
+      fill(vrf_c, 0, 1, PREFIXES - 13);
+      foreach (filled[i]) keys_w.push_back(filled[i]);
+      key = fresh_key(0, 1);
+      insert(vrf_c, key, 24, 2325);
+      expect_split(2, "W gets a bucket");
+      keys_w.push_back(key);
+
+      // leave only the /0 copies, then delete it through W
+      foreach (keys_w[i]) delete_route(vrf_c, keys_w[i], 24);
+      foreach (beside_a[i]) delete_route(vrf_c, beside_a[i], 24);
+      foreach (beside[i]) delete_route(vrf_c, beside[i], 24);
+      intent(model.free_count() == BUCKETS - 4, "W, A and the root bucket of c hold only the /0 route");
+      delete_route(vrf_c, key_at(0, 1, 52'(rand64())), 0);
+      intent(model.last_freed && model.last_released_above == 2 && model.free_count() == BUCKETS - 1,
+             "delete frees the buckets of W, A and the root");
+      expect_slots(5, "delete that frees three buckets");
+      intent(model.node_count[bucket_s] == W_ROW, "every row of u still shares S");
+      look_rows(vrf_u, W_ROW);
+      look_around(vrf_c, keys_w);
     endtask
 
     // Longest-match sweep
