@@ -11,13 +11,20 @@ package lpm_gate_pkg;
   import lpm_ref_pkg::PREFIXES;
 
   localparam int RAMS = PREFIXES / 3;
+  localparam int KINDS = 3;
   localparam realtime NEVER = -1.0;
+
+  // Gate kinds, each with its cell's place under g_ram[N], its name and the edges from a read to
+  // its opening
+  localparam string PLACES [KINDS] = '{"u_gate_held.u_icg", "u_gate_result.u_icg", "u_lane.u_lane_gate.u_icg"};
+  localparam string NAMES [KINDS] = '{"held-row gate", "result gate", "write-lane gate"};
+  localparam int LAGS [KINDS] = '{1, 2, 1};
 
   bit      armed = 1'b0;
   int      memories [RAMS];
-  int      gates [RAMS][2];
+  int      gates [RAMS][KINDS];
   int      reads [RAMS];
-  int      openings [RAMS][2];
+  int      openings [RAMS][KINDS];
   realtime read_times [RAMS][3];
   string   faults [$];
 
@@ -47,20 +54,17 @@ package lpm_gate_pkg;
     return ram;
   endfunction
 
-  // Give the edges from a read to the gate's opening, 0 for other gates
+  // Give the gate's kind, and its memory or -1 for other gates
   function automatic int add_gate(string path, output int ram);
-    int lag = 1;
-    ram = memory_of(path, "u_gate_held.u_icg");
-    if (ram < 0) begin
-      lag = 2;
-      ram = memory_of(path, "u_gate_result.u_icg");
+    for (int kind = 0; kind < KINDS; kind++) begin
+      ram = memory_of(path, PLACES[kind]);
+      if (ram < 0) continue;
+      if (!in_range(ram, path)) break;
+      gates[ram][kind]++;
+      return kind;
     end
-    if (ram < 0 || !in_range(ram, path)) begin
-      ram = -1;
-      return 0;
-    end
-    gates[ram][lag - 1]++;
-    return lag;
+    ram = -1;
+    return 0;
   endfunction
 
   function automatic void note_read(int ram, realtime now);
@@ -70,16 +74,15 @@ package lpm_gate_pkg;
     reads[ram]++;
   endfunction
 
-  // Check that the memory was read at the falling edge lag edges back
-  function automatic void note_opening(int ram, int lag, realtime read_fall);
-    string gate = lag == 1 ? "held-row gate" : "result gate";
-    string edges = lag == 1 ? "edge" : "edges";
+  // Check that the memory was read at the falling edge the gate's lag back
+  function automatic void note_opening(int ram, int kind, realtime read_fall);
+    string edges = LAGS[kind] == 1 ? "edge" : "edges";
     bit    read = 1'b0;
-    openings[ram][lag - 1]++;
+    openings[ram][kind]++;
     for (int i = 0; i < 3; i++) if (read_fall != NEVER && read_times[ram][i] == read_fall) read = 1'b1;
     if (!read)
-      faults.push_back($sformatf("the %s of bucket memory %0d opened with no read of that memory %0d %s before", gate,
-                                 ram, lag, edges));
+      faults.push_back($sformatf("the %s of bucket memory %0d opened with no read of that memory %0d %s before",
+                                 NAMES[kind], ram, LAGS[kind], edges));
   endfunction
 
 endpackage
@@ -109,16 +112,17 @@ module lpm_capture_gate_probe (
 );
 
   int      ram;
-  int      lag;
+  int      kind;
   realtime falls [2] = '{lpm_gate_pkg::NEVER, lpm_gate_pkg::NEVER};
 
-  initial lag = lpm_gate_pkg::add_gate($sformatf("%m"), ram);
+  initial kind = lpm_gate_pkg::add_gate($sformatf("%m"), ram);
 
   // The latch passes the enable while the clock is low, so the value at the falling edge opens the
-  // gate at the next rising edge. An unknown enable counts as open.
+  // gate at the next rising edge. An unknown enable counts as open. A gate whose clock pin is
+  // inverted falls at the rising edge of the memory's clock, so no read matches its opening.
   always @(negedge CLK) begin
     if (ram >= 0 && lpm_gate_pkg::armed && SE === 1'b0 && ENA !== 1'b0)
-      lpm_gate_pkg::note_opening(ram, lag, falls[lag - 1]);
+      lpm_gate_pkg::note_opening(ram, kind, falls[lpm_gate_pkg::LAGS[kind] - 1]);
     falls[1] = falls[0];
     falls[0] = $realtime;
   end
@@ -139,10 +143,11 @@ module lpm_gate_tb;
   // Arm once reset has acted, with one probe on every bucket memory and gate
   function automatic void arm();
     for (int ram = 0; ram < lpm_gate_pkg::RAMS; ram++)
-      if (lpm_gate_pkg::memories[ram] != 1 || lpm_gate_pkg::gates[ram][0] != 1 || lpm_gate_pkg::gates[ram][1] != 1)
-        bench.fail($sformatf("bucket memory %0d has %0d memory, %0d held-row gate and %0d result gate probes",
-                             ram, lpm_gate_pkg::memories[ram], lpm_gate_pkg::gates[ram][0],
-                             lpm_gate_pkg::gates[ram][1]));
+      if (lpm_gate_pkg::memories[ram] != 1 || lpm_gate_pkg::gates[ram][0] != 1 || lpm_gate_pkg::gates[ram][1] != 1 ||
+          lpm_gate_pkg::gates[ram][2] != 1)
+        bench.fail($sformatf({"bucket memory %0d has %0d memory, %0d held-row gate, %0d result gate and ",
+                              "%0d write-lane gate probes"}, ram, lpm_gate_pkg::memories[ram],
+                             lpm_gate_pkg::gates[ram][0], lpm_gate_pkg::gates[ram][1], lpm_gate_pkg::gates[ram][2]));
     bench.note($sformatf("capture gates of %0d bucket memories checked from here", lpm_gate_pkg::RAMS));
     lpm_gate_pkg::armed = 1'b1;
   endfunction
@@ -158,16 +163,20 @@ module lpm_gate_tb;
     int reads;
     int held;
     int result;
+    int lane;
     reads = 0;
     held = 0;
     result = 0;
+    lane = 0;
     for (int ram = 0; ram < lpm_gate_pkg::RAMS; ram++) begin
       reads += lpm_gate_pkg::reads[ram];
       held += lpm_gate_pkg::openings[ram][0];
       result += lpm_gate_pkg::openings[ram][1];
+      lane += lpm_gate_pkg::openings[ram][2];
     end
     $display("lpm_gate_tb: %0d bucket memory reads, held-row gates opened %0d times and result gates %0d times",
              reads, held, result);
+    $display("lpm_gate_tb: write-lane gates opened %0d times", lane);
     if (lpm_gate_pkg::faults.size() > 0) $error("lpm_gate_tb: %s", lpm_gate_pkg::faults[0]);
   end
 
