@@ -5,10 +5,13 @@
 // The probes find their bucket memory by the instance name g_ram[N], which the
 // RTL and a flattened netlist share. No port shows when these gates open, and
 // the sign-off bench may not look inside the design, so this check runs only
-// around the bench, in the project's own runs.
+// around the bench, in the project's own runs. The same wrapper checks the
+// occupancy that the free list keeps for every bucket, which no port shows
+// either.
 package lpm_gate_pkg;
 
   import lpm_ref_pkg::PREFIXES;
+  import lpm_ref_pkg::BUCKETS;
 
   localparam int RAMS = PREFIXES / 3;
   localparam int KINDS = 3;
@@ -27,6 +30,10 @@ package lpm_gate_pkg;
   int      openings [RAMS][KINDS];
   realtime read_times [RAMS][3];
   string   faults [$];
+
+  // Occupancy field of every free-list row, as last written
+  int         free_probes = 0;
+  logic [5:0] free_occupancy [BUCKETS];
 
   // Find the number N of g_ram[N] followed by the part, or -1
   function automatic int memory_of(string path, string part);
@@ -129,6 +136,25 @@ module lpm_capture_gate_probe (
 
 endmodule
 
+// Free-list write probe
+module lpm_free_write_probe (
+  input logic        clk,
+  input logic        ce_in,
+  input logic        we_in,
+  input logic [7:0]  addr_in,
+  input logic [31:0] wd_in
+);
+
+  initial lpm_gate_pkg::free_probes++;
+
+  always @(posedge clk)
+    if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in))
+      lpm_gate_pkg::free_occupancy[addr_in] = wd_in[lpm_pkg::FREE_OCCUPANCY_HI:lpm_pkg::FREE_OCCUPANCY_LO];
+
+endmodule
+
+bind fakeram7_256x32 lpm_free_write_probe u_free_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in), .addr_in(addr_in),
+                                                       .wd_in(wd_in));
 bind fakeram7_256x256 lpm_bucket_read_probe u_read_probe (.clk(clk), .ce_in(ce_in), .we_in(we_in));
 bind ICGx1_ASAP7_75t_R lpm_capture_gate_probe u_gate_probe (.CLK(CLK), .ENA(ENA), .SE(SE));
 
@@ -148,14 +174,36 @@ module lpm_gate_tb;
         bench.fail($sformatf({"bucket memory %0d has %0d memory, %0d held-row gate, %0d result gate and ",
                               "%0d write-lane gate probes"}, ram, lpm_gate_pkg::memories[ram],
                              lpm_gate_pkg::gates[ram][0], lpm_gate_pkg::gates[ram][1], lpm_gate_pkg::gates[ram][2]));
+    if (lpm_gate_pkg::free_probes != 1)
+      bench.fail($sformatf("the free list has %0d write probes", lpm_gate_pkg::free_probes));
     bench.note($sformatf("capture gates of %0d bucket memories checked from here", lpm_gate_pkg::RAMS));
     lpm_gate_pkg::armed = 1'b1;
+  endfunction
+
+  // Compare the free list's occupancy of every allocated bucket with the model
+  // Run once all statuses are in, since the model runs ahead of the design
+  // while packets are in flight.
+  int statuses_compared = -1;
+  int occupancy_checks = 0;
+
+  function automatic void compare_occupancy();
+    for (int bucket = 0; bucket < lpm_ref_pkg::BUCKETS; bucket++) begin
+      logic [5:0] kept = lpm_gate_pkg::free_occupancy[bucket];
+      int         expected = bench.model.occupancy(bucket);
+      if (bench.model.node_count[bucket] > 0 && kept !== 6'(expected))
+        bench.fail($sformatf("the free list gives bucket %0d occupancy %0d, the model %0d", bucket, kept, expected));
+    end
+    statuses_compared = bench.statuses_checked;
+    occupancy_checks++;
   endfunction
 
   // Pass each fault to the bench
   always @(negedge bench.clk) begin
     if (!lpm_gate_pkg::armed && bench.phase == bench.RUNNING) arm();
     while (lpm_gate_pkg::faults.size() > 0) bench.fail(lpm_gate_pkg::faults.pop_front());
+    if (lpm_gate_pkg::armed && bench.phase == bench.RUNNING && bench.configs.size() == 0 &&
+        bench.statuses_checked != statuses_compared)
+      compare_occupancy();
   end
 
   // Report the counts
@@ -176,7 +224,8 @@ module lpm_gate_tb;
     end
     $display("lpm_gate_tb: %0d bucket memory reads, held-row gates opened %0d times and result gates %0d times",
              reads, held, result);
-    $display("lpm_gate_tb: write-lane gates opened %0d times", lane);
+    $display("lpm_gate_tb: write-lane gates opened %0d times, free-list occupancy compared %0d times", lane,
+             occupancy_checks);
     if (lpm_gate_pkg::faults.size() > 0) $error("lpm_gate_tb: %s", lpm_gate_pkg::faults[0]);
   end
 
