@@ -44,6 +44,13 @@ step early signoff run signoff/lpm.toml --early build/pnr/5_stitch.def --out bui
 # Check the floorplan and scan targets of the placed design
 step floorplan make check-floorplan
 
+# Run the bench, coverage and mutants of the derivative lpm36 at 36 prefixes
+step function-lpm36 signoff run signoff/lpm36.toml --only lock,design,bench,coverage,mutants \
+    --out build/lpm36/signoff-function
+
+# Run lpm36's bench again with the capture gate check
+step gates-lpm36 make bench-size LEVEL=lpm36
+
 # Run the derivative lpm36 through global placement, equivalence, the early
 # sign-off checks and the floorplan check
 step flow-lpm36 make LEVEL=lpm36 ci-flow
