@@ -78,6 +78,13 @@ D7    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D8    35e1703       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_1.rst``
 T3    35e1703       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
 T4    35e1703       30        mutant draw         n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_1.rst``
+B4    c401f6e       36        gate check          n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B5    c401f6e       30        gate check          n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B6    c401f6e       30        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B7    c401f6e       36        bench, mutants      n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B8    c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B9    c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+B10   c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -91,7 +98,10 @@ of the limits without the two rows of macro power 0, which the command
 rightly refuses, and are not sign-off runs. The corrected limits leave those
 rows out, and R13 is the first whole run with power and IR. S11 runs its
 slack and electrical checks alone. I4 is the flow's own IR analysis at
-placement, V1 the view check, and B1 to B3 the bench at three sizes. R15 is
+placement, V1 the view check, and B1 to B3 the bench at three sizes.
+B4 and B5 are the capture gate check at lpm36 and lpm, B6 and B7 the
+sign-off command's function checks at each level, and B8 to B10 the
+capture gate check on scratch copies of the RTL with one mutant each. R15 is
 ``make signoff`` in a fresh clone, from synthesis to the whole sign-off run.
 C1 runs the release 1.1 testbench on both releases' RTL, and D1 to D4 and
 T1 and T2 are the review draws of the sign-off command's DRC and mutants on
