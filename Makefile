@@ -116,5 +116,8 @@ signoff: final gds views
 	    signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff-all || status=1; exit $$status
 
 # Continuous integration
+# The steps call make for both levels, so clear what this make exports, or
+# lpm's stage and database choices would reach lpm36's steps.
 ci:
-	bash scripts/ci.sh
+	env -u CHECK_DB -u GRID_DB -u IR_STAGE -u IR_ACTIVITY -u FINAL_STAGE -u CLOCK_STAGE -u PREFIXES -u LEVEL \
+	    -u MAKEFLAGS -u MAKELEVEL bash scripts/ci.sh
