@@ -248,6 +248,13 @@ update-views: $(VIEW_DIR)/$(TOP).lef
 	@mkdir -p views
 	@for file in $(COMMITTED_VIEWS); do cp $(VIEW_DIR)/$$(basename $$file) $$file; echo "views: updated $$file"; done
 
+# Output transitions of the committed models at the budgets' load and four times it
+.PHONY: output-transitions
+output-transitions:
+	$(PYTHON_EXE) scripts/output_transitions.py --load 10 --load 40 --title "Output transitions of $(TOP)" \
+	    $(foreach corner,ss tt ff,--corner $(shell echo $(corner) | tr a-z A-Z) views/$(TOP)_$(corner).lib) \
+	    --out doc/$(TOP)_output_transitions.rst
+
 # Layout figures for the integration notes and the specification
 # The clock and budget figures come from the logs of the views.
 FIGURES_LOG := $(VIEW_DIR)/figures.log
