@@ -429,3 +429,11 @@ check-outputs:
 	    status=$$?; grep -h -E "^check_outputs: " $(OWN_CHECKS)/check_outputs.log | cut -c1-200; \
 	    if [ $$status -ne 0 ]; then grep -q "^check_outputs: FAIL" $(OWN_CHECKS)/check_outputs.log || echo "check_outputs: FAIL"; fi; \
 	    exit $$status
+
+# Level-two count paths of the routed block at SS
+.PHONY: count-paths
+count-paths: $(PNR_DIR)/final.odb
+	@mkdir -p $(BUILD)/reports
+	@$(PNR_ENV) $(PNR) scripts/count_paths.tcl > $(BUILD)/reports/count_paths.log 2>&1 \
+	    || { grep -h -E "ERROR|^Error" $(BUILD)/reports/count_paths.log | head -10; exit 1; }
+	@grep -h -E "^count_paths: " $(BUILD)/reports/count_paths.log
