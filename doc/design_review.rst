@@ -78,3 +78,25 @@ M3    Buckets emptied by deletes without reaching a node count of 0 stay        
                                                                                             the status SHARED asks the control plane to release the other rows (interface,
                                                                                             DELETE and Shared buckets; run C1)
 ====  ==========================================================================  ========  ==================================================================================  =================================
+
+Derivative lpm36
+----------------
+
+The derivative ``lpm36`` was read against the budgets by arithmetic on its
+plan and on ``lpm``'s figures before it was laid out, and the plan was fixed.
+The runs named below are in the run record Derivative lpm36.
+
+====  ==========================================================================  ==================================================================================  ==================================
+ID    Failing case                                                                Fix                                                                                 Covered by
+====  ==========================================================================  ==================================================================================  ==================================
+DV1   The IR estimate scaled ``lpm``'s drop by power density and height squared,  The column estimate (about 2.7%), ``lpm``'s grid as the start, and the drop         flow IR at placement X1 to X3;
+      a rule for a uniform load, while the derivative's extra height is band      measured at the first placement. That measurement found VSS short at the north      sign-off ir R22, R23
+      that draws little                                                           and south edges, and X3 adds one VSS strap on M6 by each edge
+DV2   M6 was named as the IR lever, but it runs east to west and carries little   Levers in order: wider M5 over the bucket columns, M3 straps in the channels and    grid-share check X4, X5;
+      current to the feeds, and M7 is held by the top's strap pitch               band, M6 only to share current, M7 unchanged. Only the two M6 edge straps were      sign-off ir R22, R23
+                                                                                  needed
+DV3   The worst path of ``lpm``, level-two counts into the level-three address,   The 32 level-two count registers are held in a region between the level-three       placement X1, X2 (path reports);
+      gains about 18 um of band                                                   pair's address pins, so the wire falls into the level-two read cycle                sign-off timing R22, R23
+DV4   The plan gave about 58,000 placed instances, where the scaled logic and     The plan states about 61,000, and the README says which reading of the size each    placed instances X4, X5; README
+      the taps of the larger core give about 61,000                               block meets
+====  ==========================================================================  ==================================================================================  ==================================

@@ -6,7 +6,9 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
-This page describes release 1.1. Every figure on it comes from the build
+This page describes ``lpm`` as release 1.1 left it, which release 1.2 keeps
+unchanged. The derivative ``lpm36`` has a page of its own (Integration
+notes, lpm36). Every figure on it comes from the build
 whose final stage is the patch of release 1.0's routed layout (runs P14 and
 E14, from the tree of commit 697ddb7), on which sign-off run R19 and release
 run R20 ran. The layout figures come from ``make views`` and ``make
@@ -315,6 +317,7 @@ Known limits of the views
   1.1 (44 of release 1.0, the same ones and ``rsp_data[30]``,
   ``rsp_data[32]``, ``rsp_data[44]`` and ``rsp_data[45]``). Its transition
   at the model's largest loads runs to over a nanosecond. Keep the load on
-  the outputs near the 10 fF of the budgets.
+  the outputs near the 10 fF of the budgets. The generated table Output
+  transitions of lpm gives each output's transition at 10 fF and 40 fF.
 - The committed views and the figures on this page are those of the E14
   layout, signed off in run R19 and released in run R20.

@@ -524,6 +524,59 @@ IR drop, which meets its limit at 2.64% on VDD (18.5 mV) and 2.69% on VSS
 (18.8 mV) against 3%, at 82.8 mW, in sign-off run R19 on the E14 layout. The top's own drop
 adds to these figures.
 
+Derivative lpm36
+----------------
+
+``lpm36`` is the same design at the planned size, ``PREFIXES`` = 36, as a
+second hardened block. Its top module ``lpm36`` sets the parameter on
+``lpm``, so the ports, packets, statuses, clocks, modes and port names are
+``lpm``'s, and so is the lookup latency of 12 cycles. It is built with ``make
+LEVEL=lpm36`` into ``build/lpm36`` and signed off against its own limits
+(``signoff/lpm36.toml``).
+
+=====================  ===========================================================
+Item                   Value
+=====================  ===========================================================
+Bucket macros          12 of fakeram7_256x256, three facing pairs in each row
+All macros             17, 39,485 um2
+First synthesis        42,176 cells, 10,038 of them registers (plan 40,000)
+Core                   390.042 um by 243.810 um (1.60 to 1), 2.16 um inside the die
+Die                    394.362 um by 248.130 um, 97,853 um2 (at most 100,000)
+West region            107.5 um
+Middle band            75.8 um
+=====================  ===========================================================
+
+The floorplan script sizes the core from the first synthesis at 48%
+utilization (cells, taps and macros over the core), as for ``lpm``, and
+prints 48.2%. Every row of bucket macros holds three facing pairs with no
+unpaired macro, and the 18 um of extra height goes to the middle band.
+
+The static IR drop was estimated column by column. About 91% of the power
+is drawn in the 84 um rows of macros against the north and south edges, and
+each bucket column draws the same 6 mW in both blocks, so two more macros
+add columns rather than current per column. The band draws about 0.02 mW
+per um of height, and summed over a column the load on a feed grows by
+about 1%, to about 2.7% on ``lpm``'s grid. The measurement at the first
+placement found VSS higher than VDD, because the regular M6 pattern, which
+starts at the south core edge, ends about 5 um from the north edge on VSS
+in the taller core. The feed current then runs that far on the one-track M7
+straps, at about 1.5 mV per um, before it reaches an M6 strap of its own
+rail. One VSS strap on M6 is therefore added by each of the north and south
+core edges, so that neither rail's first M6 strap is more than 3.4 um from
+its feeds. M7 keeps ``lpm``'s tracks and pitch.
+
+The longest path of ``lpm`` runs from the level-two count registers into
+the address and enables of the level-three memories, and the taller band
+adds about 18 um to it. The 32 count registers are held in a placement
+region of 21 um by 12 um between the address pins of the level-three pair,
+so that the extra wire falls into the level-two read cycle, which has about
+240 ps of read and per-byte counts.
+
+Each output ends in a ``BUFx4_ASAP7_75t_R`` placed at its pin. The net from
+the buffer to the pin is fixed before the clock tree, so hold repair puts
+its delay cells ahead of the buffer, and no output of ``lpm36`` is driven
+by a hold delay cell.
+
 Verification
 ------------
 
