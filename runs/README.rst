@@ -85,6 +85,15 @@ B7    c401f6e       36        bench, mutants      n/a     n/a    n/a    n/a     
 B8    c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
 B9    c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
 B10   c401f6e+      36        gate check, mutant  n/a     n/a    n/a    n/a       n/a    n/a      ``bench_36.rst``
+X1    35e8b28       36        routed, extracted   +23.1   0      +14.8  n/a       n/a    n/a      ``lpm36.rst``
+X2    3b6c186       36        routed, extracted   +25.0   0      +14.9  n/a       n/a    n/a      ``lpm36.rst``
+X3    9f05f06       36        flow IR, placement  n/a     n/a    n/a    n/a       n/a    n/a      ``lpm36.rst``
+X4    9f05f06       36        routed, extracted   +58.4   0      +14.1  0         0      7,723    ``lpm36.rst``
+X5    c401f6e       36        routed, extracted   +58.4   0      +14.1  0         0      7,723    ``lpm36.rst``
+R21   738dcef       30        make signoff        +41.3   0      +14.4  0         0      6,693    ``release_1_2.rst``
+R22   c401f6e       36        whole sign-off      +78.2   0      +13.6  0         0      7,723    ``lpm36.rst``
+R23   009d0c7       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``lpm36.rst``
+R24   009d0c7       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_2.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -116,3 +125,9 @@ when stopped) and the flow's own extraction; a commit marked + ran with
 changes that the record describes. E14 is release 1.1's layout, which R19
 signed off and R20 released, V3 its view check, and D5 to D8 and T3 and
 T4 the review draws on it.
+X1 to X5 are the layouts of the derivative ``lpm36`` with the flow's own
+extraction, and X3 the flow's IR at its placement; X5 rebuilt X4 on a new
+machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
+fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
+release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
+D9 onwards are DRC draws with other seeds on the layouts of release 1.2.
