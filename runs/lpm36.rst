@@ -1,5 +1,5 @@
-Derivative lpm36 (X1 to X4)
-===========================
+Derivative lpm36 (X1 to X5, R22, R23)
+=====================================
 
 ``lpm36`` is release 1.1's RTL at ``PREFIXES`` = 36 under its own top
 (``rtl/lpm36.sv``, which sets the parameter on ``lpm``), with twelve bucket
@@ -126,6 +126,10 @@ Scan chains                                    8 of 1,254 to 1,255 flops
 Router violations                              0
 =============================================  ==============================
 
+The 63,028 placed instances are 3% over the design review's estimate of
+about 61,000 (DV4): 53,451 logic cells against the estimated 50,400, and
+9,560 taps and end caps against 10,300, with the 17 memories.
+
 The own checks all passed on X4: layers and reserved tracks, grid share,
 floorplan and scan, SLVT share, scan shift through all eight chains (0
 mismatches), the four-state reset check on the RTL and the routed netlist,
@@ -214,6 +218,11 @@ Against the flow's own estimates, the routed IR is lower than X3's
 placement figure with the X1 activity (VDD 2.26%, VSS 2.12%) on VDD and
 higher on VSS, and both stay under the plan's column estimate of about
 2.7% (design review, DV1).
+
+The size check reads the locked ceiling of 80,000 synthesized cells as the
+planned figure and judges against 120,000 (``cells pass 41873 cells (at most
+1.2e+05), buffers and ties aside; 80000 planned``). The block is under
+80,000 by either count, so nothing rests on that reading.
 
 Notes that the run printed and that stay open: the RTL comparison rests
 41 of its 33,967 compare points on 20,000 random cycles rather than a
