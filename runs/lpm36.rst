@@ -139,6 +139,11 @@ routed netlist equal to the RTL in 10 s. The view check passed at SS, TT and
 FF, within 0.5 ps of flat timing for the hand-off constraints and within
 5 ps for the models.
 
+``make own-checks-negative`` now also runs the output check on both
+layouts: it passes on ``lpm36``'s and fails on ``lpm``'s with
+``check_outputs: FAIL, 55 outputs``. On the X5 and E14 builds the suite
+passed 23 of 23 cases, and its view cases 22 of 22, in 150 s.
+
 Rebuild on a new machine, X5
 ----------------------------
 

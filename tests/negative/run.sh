@@ -139,6 +139,16 @@ if make_input clock_report "$dir/input.log" fault_copy clock_open build/pnr/fina
         layout PNR_DIR="$dir" CLOCK_STAGE=final $pnr scripts/clock_report.tcl
 fi
 
+# Test the output driver check
+# The good input is lpm36's routed layout. lpm's released layout is the bad
+# one, since hold repair left delay cells and far buffers before its outputs.
+dir=$out/check_outputs
+mkdir -p "$dir"
+good check_outputs "$dir/good.log" "^check_outputs: PASS$" \
+    run_make LEVEL=lpm36 check-outputs OWN_CHECKS="$dir/good"
+bad check_outputs "$dir/bad.log" "^check_outputs: FAIL, [0-9]+ outputs$" \
+    run_make LEVEL=lpm36 check-outputs OUTPUTS_DB=build/pnr/final.odb OWN_CHECKS="$dir/bad"
+
 # Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "negative: missed $name"
