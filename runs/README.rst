@@ -94,6 +94,31 @@ R21   738dcef       30        make signoff        +41.3   0      +14.4  0       
 R22   c401f6e       36        whole sign-off      +78.2   0      +13.6  0         0      7,723    ``lpm36.rst``
 R23   009d0c7       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``lpm36.rst``
 R24   009d0c7       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_2.rst``
+D9    009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D10   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D11   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D12   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D13   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D14   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D15   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D16   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D17   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D18   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D19   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D20   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D21   009d0c7+      36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D22   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D23   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D24   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D25   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D26   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D27   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D28   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D29   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D30   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D31   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D32   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D33   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -130,4 +155,4 @@ extraction, and X3 the flow's IR at its placement; X5 rebuilt X4 on a new
 machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
 fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
 release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
-D9 onwards are DRC draws with other seeds on the layouts of release 1.2.
+D9 to D33 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree around commit 009d0c7 (marked +, with later documents only).

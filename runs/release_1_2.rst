@@ -103,4 +103,50 @@ fresh clone of R21, whose layout is E14's. ``make drc-windows`` places each
 window of a run on the die's grid and counts the windows that all runs
 covered together.
 
-The draws are still running; their table follows when they end.
+D9 to D21 ran on ``lpm36`` (seeds 301 to 313) and D22 to D33 on ``lpm``
+(seeds 105 to 114, 119 and 120). The last column counts the windows that
+the draw and every row above it for the same block covered, starting from
+the release runs' own draw (200 windows of ``lpm36`` in R22 and R23, 178 of
+``lpm`` in R21 and R24). Every draw passed with 0 violations, 0 wires, vias
+or pins missing from the GDS and 0 cells that differ. The stock markers lie
+in the rules that stock blocks break too, which the command does not judge.
+
+===  =========  ====  =======  ==================  =============  =========  ================
+Run  Block      Seed  Windows  Result              Stock markers  Wall time  Covered together
+===  =========  ====  =======  ==================  =============  =========  ================
+D9   ``lpm36``  301   200      pass, 0 violations  324,995        1,765 s    290 (29.0%)
+D10  ``lpm36``  302   200      pass, 0 violations  323,317        1,702 s    352 (35.2%)
+D11  ``lpm36``  303   200      pass, 0 violations  320,655        2,000 s    403 (40.3%)
+D12  ``lpm36``  304   200      pass, 0 violations  323,025        2,029 s    450 (45.0%)
+D13  ``lpm36``  305   200      pass, 0 violations  328,992        1,758 s    487 (48.7%)
+D14  ``lpm36``  306   200      pass, 0 violations  341,599        1,935 s    517 (51.7%)
+D15  ``lpm36``  307   200      pass, 0 violations  320,502        1,853 s    544 (54.4%)
+D16  ``lpm36``  308   200      pass, 0 violations  326,655        1,715 s    564 (56.4%)
+D17  ``lpm36``  309   200      pass, 0 violations  325,952        1,671 s    584 (58.4%)
+D18  ``lpm36``  310   200      pass, 0 violations  334,680        1,716 s    612 (61.2%)
+D19  ``lpm36``  311   200      pass, 0 violations  327,350        1,703 s    627 (62.7%)
+D20  ``lpm36``  312   200      pass, 0 violations  324,562        1,933 s    647 (64.7%)
+D21  ``lpm36``  313   200      pass, 0 violations  323,241        1,902 s    665 (66.5%)
+D22  ``lpm``    105   178      pass, 0 violations  283,338        3,068 s    253 (28.5%)
+D23  ``lpm``    106   178      pass, 0 violations  281,834        3,068 s    316 (35.6%)
+D24  ``lpm``    107   178      pass, 0 violations  296,230        1,508 s    363 (40.9%)
+D25  ``lpm``    108   178      pass, 0 violations  282,789        1,592 s    404 (45.5%)
+D26  ``lpm``    109   178      pass, 0 violations  282,990        1,465 s    443 (49.9%)
+D27  ``lpm``    110   178      pass, 0 violations  291,851        1,486 s    475 (53.5%)
+D28  ``lpm``    111   178      pass, 0 violations  296,895        1,487 s    500 (56.3%)
+D29  ``lpm``    112   178      pass, 0 violations  290,243        1,478 s    526 (59.2%)
+D30  ``lpm``    113   178      pass, 0 violations  290,803        1,682 s    544 (61.3%)
+D31  ``lpm``    114   178      pass, 0 violations  286,545        2,146 s    568 (64.0%)
+D32  ``lpm``    119   178      pass, 0 violations  299,817        2,004 s    580 (65.3%)
+D33  ``lpm``    120   178      pass, 0 violations  296,473        1,912 s    595 (67.0%)
+===  =========  ====  =======  ==================  =============  =========  ================
+
+All runs together covered 665 of ``lpm36``'s 1,000 windows (66.5%) and 595
+of ``lpm``'s 888 (67.0%), short of the 90% that was asked. The draw is not
+uniform. Windows wholly inside a memory (210 of ``lpm36``'s windows, 154 of
+``lpm``'s) held about 5% of the windows drawn against their 17 to 21% of
+the die, and the draws return to the windows with logic: in ``lpm36``'s
+first eleven draws, 1,903 drawn logic windows covered only 508 of 790. The
+last draws added 2 to 4 points each, so 90% would take some 30 more draws
+for each block, at about half an hour on four cores each. That was more
+than this release could run, and the coverage stays open.
