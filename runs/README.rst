@@ -119,6 +119,24 @@ D30   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D31   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 D32   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 D33   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D34   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D35   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D36   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D37   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D38   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D39   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D40   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D41   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D42   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D43   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D44   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D45   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D46   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D47   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D48   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D49   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D50   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D51   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -155,4 +173,4 @@ extraction, and X3 the flow's IR at its placement; X5 rebuilt X4 on a new
 machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
 fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
 release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
-D9 to D33 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree around commit 009d0c7 (marked +, with later documents only).
+D9 to D51 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.

@@ -104,9 +104,15 @@ window of a run on the die's grid and counts the windows that all runs
 covered together.
 
 D9 to D21 ran on ``lpm36`` (seeds 301 to 313) and D22 to D33 on ``lpm``
-(seeds 105 to 114, 119 and 120). The last column counts the windows that
-the draw and every row above it for the same block covered, starting from
-the release runs' own draw (200 windows of ``lpm36`` in R22 and R23, 178 of
+(seeds 105 to 114, 119 and 120). D34 to D51 ran later from one queue that took
+the blocks in turn, four draws side by side on 15 cores (three at ``-j 4``
+and one at ``-j 3``): 9 on ``lpm36`` (seeds 314 to 322) in this tree at
+commit f01f20a, whose ``lpm36`` layout is still X5's (final DEF SHA-256
+6f0d3289...c51cb1), and 9 on ``lpm`` (seeds 115 to 118 and 121 to 125) in the fresh
+clone of R21 (final DEF SHA-256 5ed3b62c..., E14's). From D34 the rows stand
+in the order the draws ended. The last column counts the windows that the
+draw and every row above it for the same block covered, starting from the
+release runs' own draw (200 windows of ``lpm36`` in R22 and R23, 178 of
 ``lpm`` in R21 and R24). Every draw passed with 0 violations, 0 wires, vias
 or pins missing from the GDS and 0 cells that differ. The stock markers lie
 in the rules that stock blocks break too, which the command does not judge.
@@ -139,14 +145,34 @@ D30  ``lpm``    113   178      pass, 0 violations  290,803        1,682 s    544
 D31  ``lpm``    114   178      pass, 0 violations  286,545        2,146 s    568 (64.0%)
 D32  ``lpm``    119   178      pass, 0 violations  299,817        2,004 s    580 (65.3%)
 D33  ``lpm``    120   178      pass, 0 violations  296,473        1,912 s    595 (67.0%)
+D34  ``lpm``    115   178      pass, 0 violations  280,013        1,507 s    616 (69.4%)
+D35  ``lpm``    116   178      pass, 0 violations  288,704        1,556 s    629 (70.8%)
+D36  ``lpm36``  315   200      pass, 0 violations  331,174        1,836 s    680 (68.0%)
+D37  ``lpm36``  314   200      pass, 0 violations  323,555        2,346 s    702 (70.2%)
+D38  ``lpm``    117   178      pass, 0 violations  291,010        1,678 s    639 (72.0%)
+D39  ``lpm36``  316   200      pass, 0 violations  325,353        1,936 s    716 (71.6%)
+D40  ``lpm36``  317   200      pass, 0 violations  323,366        1,956 s    730 (73.0%)
+D41  ``lpm``    118   178      pass, 0 violations  280,848        2,087 s    653 (73.5%)
+D42  ``lpm``    121   178      pass, 0 violations  290,952        1,662 s    662 (74.5%)
+D43  ``lpm36``  318   200      pass, 0 violations  318,188        1,880 s    746 (74.6%)
+D44  ``lpm36``  319   200      pass, 0 violations  325,801        1,875 s    760 (76.0%)
+D45  ``lpm``    122   178      pass, 0 violations  290,264        2,067 s    675 (76.0%)
+D46  ``lpm``    123   178      pass, 0 violations  282,864        1,575 s    685 (77.1%)
+D47  ``lpm36``  320   200      pass, 0 violations  332,634        1,904 s    769 (76.9%)
+D48  ``lpm36``  321   200      pass, 0 violations  326,753        1,795 s    778 (77.8%)
+D49  ``lpm``    124   178      pass, 0 violations  285,324        1,957 s    692 (77.9%)
+D50  ``lpm36``  322   200      pass, 0 violations  333,549        1,848 s    788 (78.8%)
+D51  ``lpm``    125   178      pass, 0 violations  285,716        1,550 s    708 (79.7%)
 ===  =========  ====  =======  ==================  =============  =========  ================
 
-All runs together covered 665 of ``lpm36``'s 1,000 windows (66.5%) and 595
-of ``lpm``'s 888 (67.0%), short of the 90% that was asked. The draw is not
-uniform. Windows wholly inside a memory (210 of ``lpm36``'s windows, 154 of
+All runs together covered 788 of ``lpm36``'s 1,000 windows (78.8%) and 708
+of ``lpm``'s 888 (79.7%), short of the 90% that was asked: 112 more windows of
+``lpm36`` and 92 of ``lpm`` are needed. The draw is not uniform.
+Windows wholly inside a memory (210 of ``lpm36``'s windows, 154 of
 ``lpm``'s) held about 5% of the windows drawn against their 17 to 21% of
 the die, and the draws return to the windows with logic: in ``lpm36``'s
-first eleven draws, 1,903 drawn logic windows covered only 508 of 790. The
-last draws added 2 to 4 points each, so 90% would take some 30 more draws
-for each block, at about half an hour on four cores each. That was more
-than this release could run, and the coverage stays open.
+first eleven draws, 1,903 drawn logic windows covered only 508 of 790. Each
+of the last four draws of a block added 7 to 16 new windows (a mean of 10 on
+``lpm36`` and 12 on ``lpm``), and the gain falls as the die fills, so 90%
+needs at least 12 more draws on ``lpm36`` and 8 on ``lpm``, at about half
+an hour on four cores each. The coverage stays open.
