@@ -117,6 +117,20 @@ release runs' own draw (200 windows of ``lpm36`` in R22 and R23, 178 of
 or pins missing from the GDS and 0 cells that differ. The stock markers lie
 in the rules that stock blocks break too, which the command does not judge.
 
+While the draws after D51 ran, the disk filled: eight draws (``lpm36``
+seeds 323 to 326 and ``lpm`` seeds 126 to 129) stopped on a write error of
+the command and are not counted, and they ran again with the same seeds
+once space was made. Since then the window layouts and marker files of
+every draw are kept compressed (gzip), which takes a draw's folder from
+about 2.2 GB to 0.45 GB, and ``make drc-windows`` reads ``window*.gds.gz``
+as well as ``window*.gds``. The bad-input suite (``make
+own-checks-negative``) now gives the window count a run made by
+``tests/negative/window_faults.py`` with two windows, one of them
+compressed, which it counts as 2, and three bad runs, which it fails: one
+window twice (once compressed), a window without grid straps and a run
+without windows. On the builds of X5 and E14 the suite passed 27 of 27
+cases, and its view cases 22 of 22, in 125 s.
+
 ===  =========  ====  =======  ==================  =============  =========  ================
 Run  Block      Seed  Windows  Result              Stock markers  Wall time  Covered together
 ===  =========  ====  =======  ==================  =============  =========  ================

@@ -31,7 +31,9 @@ def main():
     y_layer = db.LayerInfo(*args.y_layer)
     centres = {}
     for folder in args.runs:
-        files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        # A window's layout may be kept compressed, as window*.gds.gz
+        files = sorted(glob.glob(os.path.join(folder, "window*.gds"))
+                       + glob.glob(os.path.join(folder, "window*.gds.gz")))
         if not files:
             fail(f"no window layouts in {folder}")
         points = []

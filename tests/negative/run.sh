@@ -149,6 +149,28 @@ good check_outputs "$dir/good.log" "^check_outputs: PASS$" \
 bad check_outputs "$dir/bad.log" "^check_outputs: FAIL, [0-9]+ outputs$" \
     run_make LEVEL=lpm36 check-outputs OUTPUTS_DB=build/pnr/final.odb OWN_CHECKS="$dir/bad"
 
+# Test the window count of DRC runs
+# The runs are made here: windows of 10 um, each holding an M7 and an M6
+# strap, laid on lpm36's grid. The bad runs hold one window twice, a window
+# without grid straps, and no window at all.
+dir=$out/drc_windows
+if make_input drc_windows "$dir/good/input.log" "$python" tests/negative/window_faults.py good --out "$dir/good/drc"; then
+    good drc_windows "$dir/good.log" "^drc_windows: together 2 of 1000 windows, 0.2% of the die$" \
+        run_make LEVEL=lpm36 drc-windows DRC_RUNS="$dir/good/drc"
+fi
+if make_input drc_windows "$dir/duplicate/input.log" "$python" tests/negative/window_faults.py duplicate --out "$dir/duplicate/drc"; then
+    bad drc_windows "$dir/duplicate.log" "^drc_windows: FAIL, .*: 2 windows fall on 1 grid windows$" \
+        run_make LEVEL=lpm36 drc-windows DRC_RUNS="$dir/duplicate/drc"
+fi
+if make_input drc_windows "$dir/no-grid/input.log" "$python" tests/negative/window_faults.py no-grid --out "$dir/no-grid/drc"; then
+    bad drc_windows "$dir/no-grid.log" "^drc_windows: FAIL, .*window0.gds has no top cell or no grid layer$" \
+        run_make LEVEL=lpm36 drc-windows DRC_RUNS="$dir/no-grid/drc"
+fi
+if make_input drc_windows "$dir/empty/input.log" "$python" tests/negative/window_faults.py empty --out "$dir/empty/drc"; then
+    bad drc_windows "$dir/empty.log" "^drc_windows: FAIL, no window layouts in " \
+        run_make LEVEL=lpm36 drc-windows DRC_RUNS="$dir/empty/drc"
+fi
+
 # Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "negative: missed $name"
