@@ -137,6 +137,28 @@ D48   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D49   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 D50   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
 D51   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D52   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D53   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D54   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D55   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D56   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D57   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D58   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D59   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D60   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D61   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D62   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D63   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D64   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D65   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D66   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D67   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D68   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D69   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D70   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D71   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D72   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D73   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -173,4 +195,4 @@ extraction, and X3 the flow's IR at its placement; X5 rebuilt X4 on a new
 machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
 fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
 release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
-D9 to D51 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.
+D9 to D73 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.

@@ -104,18 +104,21 @@ window of a run on the die's grid and counts the windows that all runs
 covered together.
 
 D9 to D21 ran on ``lpm36`` (seeds 301 to 313) and D22 to D33 on ``lpm``
-(seeds 105 to 114, 119 and 120). D34 to D51 ran later from one queue that took
-the blocks in turn, four draws side by side on 15 cores (three at ``-j 4``
-and one at ``-j 3``): 9 on ``lpm36`` (seeds 314 to 322) in this tree at
-commit f01f20a, whose ``lpm36`` layout is still X5's (final DEF SHA-256
-6f0d3289...c51cb1), and 9 on ``lpm`` (seeds 115 to 118 and 121 to 125) in the fresh
-clone of R21 (final DEF SHA-256 5ed3b62c..., E14's). From D34 the rows stand
-in the order the draws ended. The last column counts the windows that the
-draw and every row above it for the same block covered, starting from the
-release runs' own draw (200 windows of ``lpm36`` in R22 and R23, 178 of
-``lpm`` in R21 and R24). Every draw passed with 0 violations, 0 wires, vias
-or pins missing from the GDS and 0 cells that differ. The stock markers lie
-in the rules that stock blocks break too, which the command does not judge.
+(seeds 105 to 114, 119 and 120). D34 to D73 ran later from one queue that
+took the blocks in turn until seed 330, and from seed 330 ``lpm36`` alone,
+so that one block would reach 90% in the time left; the draws ran side by
+side on 15 cores (three at ``-j 4`` and one at ``-j 3``, and the last two
+at ``-j 8`` and ``-j 11``): 24 on ``lpm36`` (seeds 314 to 337) in this tree
+at commit f01f20a, whose ``lpm36`` layout is still X5's (final DEF SHA-256
+6f0d3289...c51cb1), and 16 on ``lpm`` (seeds 115 to 118 and 121 to 132) in
+the fresh clone of R21 (final DEF SHA-256 5ed3b62c..., E14's). From D34 the
+rows stand in the order the draws ended. The last column counts the windows
+that the draw and every row above it for the same block covered, starting
+from the release runs' own draw (200 windows of ``lpm36`` in R22 and R23,
+178 of ``lpm`` in R21 and R24). Every draw passed with 0 violations, 0
+wires, vias or pins missing from the GDS and 0 cells that differ. The stock
+markers lie in the rules that stock blocks break too, which the command
+does not judge.
 
 While the draws after D51 ran, the disk filled: eight draws (``lpm36``
 seeds 323 to 326 and ``lpm`` seeds 126 to 129) stopped on a write error of
@@ -177,16 +180,38 @@ D48  ``lpm36``  321   200      pass, 0 violations  326,753        1,795 s    778
 D49  ``lpm``    124   178      pass, 0 violations  285,324        1,957 s    692 (77.9%)
 D50  ``lpm36``  322   200      pass, 0 violations  333,549        1,848 s    788 (78.8%)
 D51  ``lpm``    125   178      pass, 0 violations  285,716        1,550 s    708 (79.7%)
+D52  ``lpm``    126   178      pass, 0 violations  292,400        1,472 s    715 (80.5%)
+D53  ``lpm36``  323   200      pass, 0 violations  324,658        1,687 s    797 (79.7%)
+D54  ``lpm36``  324   200      pass, 0 violations  324,412        1,704 s    806 (80.6%)
+D55  ``lpm``    127   178      pass, 0 violations  279,075        1,823 s    726 (81.8%)
+D56  ``lpm36``  325   200      pass, 0 violations  330,657        1,871 s    819 (81.9%)
+D57  ``lpm``    128   178      pass, 0 violations  292,440        1,658 s    736 (82.9%)
+D58  ``lpm36``  326   200      pass, 0 violations  331,318        1,855 s    828 (82.8%)
+D59  ``lpm``    129   178      pass, 0 violations  285,523        1,997 s    743 (83.7%)
+D60  ``lpm``    130   178      pass, 0 violations  290,769        1,437 s    750 (84.5%)
+D61  ``lpm36``  327   200      pass, 0 violations  325,247        1,673 s    838 (83.8%)
+D62  ``lpm36``  328   200      pass, 0 violations  330,653        1,696 s    847 (84.7%)
+D63  ``lpm``    131   178      pass, 0 violations  289,705        1,912 s    755 (85.0%)
+D64  ``lpm``    132   178      pass, 0 violations  282,507        1,457 s    759 (85.5%)
+D65  ``lpm36``  329   200      pass, 0 violations  326,599        1,764 s    856 (85.6%)
+D66  ``lpm36``  330   200      pass, 0 violations  316,408        1,684 s    867 (86.7%)
+D67  ``lpm36``  331   200      pass, 0 violations  323,402        2,211 s    881 (88.1%)
+D68  ``lpm36``  332   200      pass, 0 violations  327,849        1,752 s    885 (88.5%)
+D69  ``lpm36``  333   200      pass, 0 violations  327,167        1,725 s    890 (89.0%)
+D70  ``lpm36``  334   200      pass, 0 violations  328,889        1,648 s    893 (89.3%)
+D71  ``lpm36``  336   200      pass, 0 violations  327,362        885 s      897 (89.7%)
+D72  ``lpm36``  335   200      pass, 0 violations  317,366        1,915 s    902 (90.2%)
+D73  ``lpm36``  337   200      pass, 0 violations  335,651        712 s      906 (90.6%)
 ===  =========  ====  =======  ==================  =============  =========  ================
 
-All runs together covered 788 of ``lpm36``'s 1,000 windows (78.8%) and 708
-of ``lpm``'s 888 (79.7%), short of the 90% that was asked: 112 more windows of
-``lpm36`` and 92 of ``lpm`` are needed. The draw is not uniform.
-Windows wholly inside a memory (210 of ``lpm36``'s windows, 154 of
-``lpm``'s) held about 5% of the windows drawn against their 17 to 21% of
-the die, and the draws return to the windows with logic: in ``lpm36``'s
-first eleven draws, 1,903 drawn logic windows covered only 508 of 790. Each
-of the last four draws of a block added 7 to 16 new windows (a mean of 10 on
-``lpm36`` and 12 on ``lpm``), and the gain falls as the die fills, so 90%
-needs at least 12 more draws on ``lpm36`` and 8 on ``lpm``, at about half
-an hour on four cores each. The coverage stays open.
+All runs together covered 906 of ``lpm36``'s 1,000 windows (90.6%), which
+meets the 90% that was asked, and 759 of ``lpm``'s 888 (85.5%), 41 windows
+short of it. The draw is not uniform. Windows wholly inside a memory (210
+of ``lpm36``'s windows, 154 of ``lpm``'s) held about 5% of the windows
+drawn against their 17 to 21% of the die, and the draws return to the
+windows with logic: in ``lpm36``'s first eleven draws, 1,903 drawn logic
+windows covered only 508 of 790. Each of the last four draws of a block
+added 3 to 7 new windows (a mean of 4 on ``lpm36`` and 6 on ``lpm``), and
+the gain falls as the die fills, so 90% of ``lpm``'s die needs at least 7
+more draws, at about half an hour on four cores each. The coverage of
+``lpm`` stays open.
