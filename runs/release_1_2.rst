@@ -204,6 +204,12 @@ D72  ``lpm36``  335   200      pass, 0 violations  317,366        1,915 s    902
 D73  ``lpm36``  337   200      pass, 0 violations  335,651        712 s      906 (90.6%)
 ===  =========  ====  =======  ==================  =============  =========  ================
 
+``make drc-windows`` in this tree at commit 410ac16, over the drc folders
+of R22 and D9 to D21 and the later ``lpm36`` draws (38 runs), and of R21
+and the ``lpm`` draws (29 runs), gave the totals: ``together 906 of 1000
+windows, 90.6% of the die`` and ``together 759 of 888 windows, 85.5% of the
+die``.
+
 All runs together covered 906 of ``lpm36``'s 1,000 windows (90.6%), which
 meets the 90% that was asked, and 759 of ``lpm``'s 888 (85.5%), 41 windows
 short of it. The draw is not uniform. Windows wholly inside a memory (210
