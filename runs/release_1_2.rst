@@ -204,7 +204,7 @@ D72  ``lpm36``  335   200      pass, 0 violations  317,366        1,915 s    902
 D73  ``lpm36``  337   200      pass, 0 violations  335,651        712 s      906 (90.6%)
 ===  =========  ====  =======  ==================  =============  =========  ================
 
-``make drc-windows`` in this tree at commit 410ac16, over the drc folders
+``make drc-windows`` with the window count of commit 25dc1d4, over the drc folders
 of R22 and D9 to D21 and the later ``lpm36`` draws (38 runs), and of R21
 and the ``lpm`` draws (29 runs), gave the totals: ``together 906 of 1000
 windows, 90.6% of the die`` and ``together 759 of 888 windows, 85.5% of the
