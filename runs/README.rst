@@ -159,6 +159,15 @@ D70   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D71   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
 D72   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
 D73   f01f20a       36        sign-off DRC draw   n/a     n/a    n/a    n/a       0      7,723    ``release_1_2.rst``
+D74   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D75   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D76   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D77   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D78   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D79   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D80   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D81   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+D82   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -195,4 +204,4 @@ extraction, and X3 the flow's IR at its placement; X5 rebuilt X4 on a new
 machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
 fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
 release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
-D9 to D73 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.
+D9 to D82 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.

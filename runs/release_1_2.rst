@@ -111,8 +111,12 @@ side on 15 cores (three at ``-j 4`` and one at ``-j 3``, and the last two
 at ``-j 8`` and ``-j 11``): 24 on ``lpm36`` (seeds 314 to 337) in this tree
 at commit f01f20a, whose ``lpm36`` layout is still X5's (final DEF SHA-256
 6f0d3289...c51cb1), and 16 on ``lpm`` (seeds 115 to 118 and 121 to 132) in
-the fresh clone of R21 (final DEF SHA-256 5ed3b62c..., E14's). From D34 the
-rows stand in the order the draws ended. The last column counts the windows
+the fresh clone of R21 (final DEF SHA-256 5ed3b62c..., E14's). D74 to D82
+ran later on ``lpm`` alone (seeds 133 to 141), three side by side at ``-j
+5`` on 15 cores, in the same clone with the same layout; the queue held
+seeds up to 150 and was stopped once the count passed 800 windows, so seeds
+142 to 150 did not run. From D34 the rows stand in the order the draws
+ended. The last column counts the windows
 that the draw and every row above it for the same block covered, starting
 from the release runs' own draw (200 windows of ``lpm36`` in R22 and R23,
 178 of ``lpm`` in R21 and R24). Every draw passed with 0 violations, 0
@@ -202,22 +206,29 @@ D70  ``lpm36``  334   200      pass, 0 violations  328,889        1,648 s    893
 D71  ``lpm36``  336   200      pass, 0 violations  327,362        885 s      897 (89.7%)
 D72  ``lpm36``  335   200      pass, 0 violations  317,366        1,915 s    902 (90.2%)
 D73  ``lpm36``  337   200      pass, 0 violations  335,651        712 s      906 (90.6%)
+D74  ``lpm``    134   178      pass, 0 violations  276,405        1,149 s    768 (86.5%)
+D75  ``lpm``    133   178      pass, 0 violations  282,550        1,176 s    770 (86.7%)
+D76  ``lpm``    135   178      pass, 0 violations  286,604        1,174 s    779 (87.7%)
+D77  ``lpm``    137   178      pass, 0 violations  288,794        1,164 s    786 (88.5%)
+D78  ``lpm``    138   178      pass, 0 violations  288,344        1,179 s    792 (89.2%)
+D79  ``lpm``    136   178      pass, 0 violations  295,910        1,216 s    795 (89.5%)
+D80  ``lpm``    139   178      pass, 0 violations  288,567        1,047 s    797 (89.8%)
+D81  ``lpm``    140   178      pass, 0 violations  285,046        1,031 s    800 (90.1%)
+D82  ``lpm``    141   178      pass, 0 violations  292,019        1,063 s    806 (90.8%)
 ===  =========  ====  =======  ==================  =============  =========  ================
 
-``make drc-windows`` with the window count of commit 25dc1d4, over the drc folders
-of R22 and D9 to D21 and the later ``lpm36`` draws (38 runs), and of R21
-and the ``lpm`` draws (29 runs), gave the totals: ``together 906 of 1000
-windows, 90.6% of the die`` and ``together 759 of 888 windows, 85.5% of the
-die``.
+``make drc-windows`` with the window count of commit 25dc1d4 (unchanged
+since), run in the tree of commit 505190f over the drc folders of R22 and
+D9 to D21 and the later ``lpm36`` draws (38 runs), and of R21 and the
+``lpm`` draws (38 runs), gave the totals: ``together 906 of 1000 windows,
+90.6% of the die`` and ``together 806 of 888 windows, 90.8% of the die``.
 
-All runs together covered 906 of ``lpm36``'s 1,000 windows (90.6%), which
-meets the 90% that was asked, and 759 of ``lpm``'s 888 (85.5%), 41 windows
-short of it. The draw is not uniform. Windows wholly inside a memory (210
-of ``lpm36``'s windows, 154 of ``lpm``'s) held about 5% of the windows
-drawn against their 17 to 21% of the die, and the draws return to the
-windows with logic: in ``lpm36``'s first eleven draws, 1,903 drawn logic
-windows covered only 508 of 790. Each of the last four draws of a block
-added 3 to 7 new windows (a mean of 4 on ``lpm36`` and 6 on ``lpm``), and
-the gain falls as the die fills, so 90% of ``lpm``'s die needs at least 7
-more draws, at about half an hour on four cores each. The coverage of
-``lpm`` stays open.
+All runs together covered 906 of ``lpm36``'s 1,000 windows (90.6%) and 806
+of ``lpm``'s 888 (90.8%), which meets the 90% that was asked on both dies.
+The draw is not uniform. Windows wholly inside a memory (210 of
+``lpm36``'s windows, 154 of ``lpm``'s) held about 5% of the windows drawn
+against their 17 to 21% of the die, and the draws return to the windows
+with logic: in ``lpm36``'s first eleven draws, 1,903 drawn logic windows
+covered only 508 of 790. The nine ``lpm`` draws D74 to D82 added 47 new
+windows, 2 to 9 each. Of the 82 ``lpm`` windows that no run drew, 21 lie
+wholly inside a memory; the other 61 are not. No draw found a violation, so no layout changed.
