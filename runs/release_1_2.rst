@@ -116,13 +116,21 @@ ran later on ``lpm`` alone (seeds 133 to 141), three side by side at ``-j
 5`` on 15 cores, in the same clone with the same layout; the queue held
 seeds up to 150 and was stopped once the count passed 800 windows, so seeds
 142 to 150 did not run. From D34 the rows stand in the order the draws
-ended. The last column counts the windows
-that the draw and every row above it for the same block covered, starting
-from the release runs' own draw (200 windows of ``lpm36`` in R22 and R23,
-178 of ``lpm`` in R21 and R24). Every draw passed with 0 violations, 0
-wires, vias or pins missing from the GDS and 0 cells that differ. The stock
-markers lie in the rules that stock blocks break too, which the command
-does not judge.
+ended. The last column counts the windows that the draw and every row
+above it for the same block covered, starting from the release runs' own
+draw (200 windows of ``lpm36`` in R22 and R23, 178 of ``lpm`` in R21 and
+R24). Every draw passed with 0 violations, 0 wires, vias or pins missing
+from the GDS and 0 cells that differ. The stock markers lie in the rules
+that stock blocks break too, which the command does not judge. The command
+printed this for D82, the last draw (seed 141):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1061 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram7_256x32, fakeram_256x128
+           note: the deck ran on 178 of the die's 888 windows; --seed draws others
+           note: 292019 markers lie in 13 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL lpm (not signed off): 1 passed; not run: lock, design, ...
 
 While the draws after D51 ran, the disk filled: eight draws (``lpm36``
 seeds 323 to 326 and ``lpm`` seeds 126 to 129) stopped on a write error of
@@ -230,5 +238,6 @@ The draw is not uniform. Windows wholly inside a memory (210 of
 against their 17 to 21% of the die, and the draws return to the windows
 with logic: in ``lpm36``'s first eleven draws, 1,903 drawn logic windows
 covered only 508 of 790. The nine ``lpm`` draws D74 to D82 added 47 new
-windows, 2 to 9 each. Of the 82 ``lpm`` windows that no run drew, 21 lie
-wholly inside a memory; the other 61 are not. No draw found a violation, so no layout changed.
+windows, 2 to 9 each. The 82 windows of ``lpm`` and 94 of ``lpm36`` that
+no run drew were not checked. No draw found a violation, so no layout
+changed.
