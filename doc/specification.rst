@@ -340,8 +340,11 @@ is frozen with the RTL. The west region is 112.3 um wide and the middle band
 
 Top-level nets own every M7 track whose index, counted from the die's west
 edge, is a multiple of three. The floorplan script blocks those tracks for
-routing, and the LEF abstract shows them as M7 obstructions. Nothing is drawn
-on M8 or above.
+the block's own routing. The LEF abstract states the same contract to the
+top's router: every M7 track that the block owns is obstructed over the
+block's whole height, each reserved track is left open over that height,
+and M1 to M6 are obstructed over the whole block except the access to the
+signal pins at the west edge. Nothing is drawn on M8 or above.
 
 The grid uses M1 and M2 rails, M5 straps (over the macros too, joining their
 M4 supply), M6 straps and one-track M7 straps on free tracks. Each of M5, M6

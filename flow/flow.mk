@@ -196,10 +196,15 @@ CHECK_GDS ?= $(LAYOUT_GDS)
 CHECK_DEF ?= $(PNR_DIR)/final.def
 CHECK_LEF ?= $(BUILD)/views/$(TOP).lef
 
-check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
-	@$(PYTHON_EXE) scripts/check_layers.py --gds $(CHECK_GDS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
+# CHECK_ABSTRACT_ONLY = 1 checks the abstract alone, with the DEF's tracks
+# and straps, and reads no GDS.
+CHECK_ABSTRACT_ONLY ?= 0
+CHECK_LAYOUT_ARGS := $(if $(filter 1,$(CHECK_ABSTRACT_ONLY)),--skip-def,--gds $(CHECK_GDS))
+
+check-layers: $(if $(filter 1,$(CHECK_ABSTRACT_ONLY)),,$(CHECK_GDS)) $(CHECK_DEF) $(CHECK_LEF)
+	@$(PYTHON_EXE) scripts/check_layers.py $(CHECK_LAYOUT_ARGS) --def $(CHECK_DEF) --lyt $(KLAYOUT_TECH) \
 	    --kit-lef $(KIT_TECH_LEF) $(addprefix --lef ,$(LAYOUT_LEFS)) --top-layer M7 --reserved-period 3 \
-	    --abstract $(CHECK_LEF) --supply VDD --supply VSS --pin-layer M4
+	    --abstract $(CHECK_LEF) --supply VDD --supply VSS --pin-layer M4 --pin-clearance 0.072
 
 # Hand-off views
 # Each corner gets sessions of its own, since with several corners loaded
@@ -209,37 +214,36 @@ check-layers: $(CHECK_GDS) $(CHECK_DEF) $(CHECK_LEF)
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) model:func
-COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,ss tt ff,views/$(TOP)_$(corner).lib)
+VIEW_STEPS := $(addprefix budgets:,$(VIEW_MODES)) $(addprefix model:,$(VIEW_MODES))
+COMMITTED_VIEWS := views/$(TOP).lef $(foreach corner,ss tt ff,views/$(TOP)_$(corner).lib views/$(TOP)_shift_$(corner).lib)
 
-# The abstract handed off
-# A layout patched from release 1.0's inside that release's abstract keeps
-# the abstract as handed off. The views then write the layout's own shapes,
-# without bloat, beside it, and the abstract check must find every one of
-# them under its obstructions or pins on each routing layer.
-VIEW_ABSTRACT ?= $(if $(filter 14_patch_eco,$(FINAL_STAGE)),$(RELEASE_DIR)/lpm.lef)
+# Abstract checks of the views
+# The layout's own shapes, written without bloat, must lie under the
+# abstract's obstructions or pins on every routing layer. lpm's abstract is
+# also held to release 1.0's, whose outline and pins it keeps; the change of
+# its obstructions is listed.
 ABSTRACT_LAYERS := M1 M2 M3 M4 M5 M6 M7
-ABSTRACT_DRAWN ?= $(if $(VIEW_ABSTRACT),$(VIEW_DIR)/$(TOP).drawn.lef)
+ABSTRACT_DRAWN := $(VIEW_DIR)/$(TOP).drawn.lef
+ABSTRACT_REFERENCE := $(if $(filter lpm,$(TOP)),$(RELEASE_DIR)/lpm.lef)
 
-$(VIEW_DIR)/inputs.sha: private STAMP_WORDS = VIEW_ABSTRACT=$(VIEW_ABSTRACT)
 $(VIEW_DIR)/inputs.sha: $(PNR_DIR)/final.odb $(PNR_DIR)/final.spef $(PNR_DIR)/final.v $(FUNC_SDC) $(SHIFT_SDC) \
-    flow/views.tcl scripts/port_timing.tcl scripts/abstract_check.py $(PNR_COMMON) $(VIEW_ABSTRACT) FORCE
+    flow/views.tcl flow/abstract.tcl scripts/port_timing.tcl scripts/abstract_check.py $(PNR_COMMON) \
+    $(ABSTRACT_REFERENCE) FORCE
 	$(stamp_inputs)
 
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/inputs.sha
 	@for corner in $(VIEW_CORNERS); do for step in $(VIEW_STEPS); do \
 	    mode=$${step#*:}; step=$${step%%:*}; log=$(VIEW_DIR)/views_$${step}_$${mode}_$$corner.log; \
 	    echo "layout: views, $$step of $$mode at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) VIEW_ABSTRACT=$(VIEW_ABSTRACT) \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_STEP=$$step VIEW_DIR=$(VIEW_DIR) \
 	        $(PNR_ENV) $(PNR) flow/views.tcl > $$log 2>&1; status=$$?; grep -h -E "^[a-z_]+: " $$log | cut -c1-160; \
 	    if [ $$status -ne 0 ]; then grep -h -E "ERROR|^Error" $$log | head -10; rm -f $@; exit $$status; fi; \
 	done; done
-	@if [ -n "$(VIEW_ABSTRACT)" ]; then \
-	    $(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS --drawn $(ABSTRACT_DRAWN) \
-	        $(addprefix --layer ,$(ABSTRACT_LAYERS)) $(VIEW_ABSTRACT) $@ > $(VIEW_DIR)/abstract_check.log 2>&1; \
-	    status=$$?; grep -v -E "not judged|outside the obstructions at" $(VIEW_DIR)/abstract_check.log; \
-	    if [ $$status -ne 0 ]; then rm -f $@; echo "views: the layout leaves the handed-off abstract"; exit 1; fi; \
-	fi
+	@$(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS --drawn $(ABSTRACT_DRAWN) \
+	    $(addprefix --layer ,$(ABSTRACT_LAYERS)) --obstructions list $(ABSTRACT_REFERENCE) $@ \
+	    > $(VIEW_DIR)/abstract_check.log 2>&1; \
+	    status=$$?; grep -v -E "not judged|outside the obstructions at|obstruction: (removed|added) " $(VIEW_DIR)/abstract_check.log; \
+	    if [ $$status -ne 0 ]; then rm -f $@; echo "views: the abstract fails its check"; exit 1; fi
 
 views: gds $(VIEW_DIR)/$(TOP).lef
 
@@ -272,11 +276,13 @@ figures: $(VIEW_DIR)/$(TOP).lef
 # Timing models against flat timing
 # Each corner is timed flat under the hand-off constraints, which must
 # agree with the block's own at every port, then flat and through its
-# model under the same constraints without port drivers. VIEW_CHECK_MODEL
-# puts another model in place of a single corner's, to see the check fail.
+# model under the same constraints without port drivers, in the functional
+# and then the shift mode. VIEW_CHECK_MODEL and VIEW_CHECK_SHIFT_MODEL put
+# another model in place of a single corner's, to see the check fail.
 VIEW_CHECK_DIR := $(BUILD)/view-check
 VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
 VIEW_CHECK_MODEL ?=
+VIEW_CHECK_SHIFT_MODEL ?=
 VIEW_TOLERANCE_PS := 5.0
 HANDOFF_TOLERANCE_PS := 0.5
 
@@ -309,6 +315,13 @@ view-check:
 	    $(PYTHON_EXE) scripts/compare_port_timing.py --label $$corner --tolerance $(VIEW_TOLERANCE_PS) \
 	        --reference $${record}_flat.tsv --candidate $${record}_model.tsv --table $(VIEW_CHECK_DIR)/model.txt \
 	        || status=1; \
+	    model=$(if $(VIEW_CHECK_SHIFT_MODEL),$(VIEW_CHECK_SHIFT_MODEL),$(VIEW_DIR)/$(TOP)_shift_$$name.lib); \
+	    echo "view_check: $$corner shift: model $$model"; \
+	    $(call view_check_session,$$corner,flat,$(VIEW_DIR)/model_shift_$$name.sdc,$${record}_shift_flat.tsv,$$model); \
+	    $(call view_check_session,$$corner,model,$(VIEW_DIR)/model_shift_$$name.sdc,$${record}_shift_model.tsv,$$model); \
+	    $(PYTHON_EXE) scripts/compare_port_timing.py --label "$$corner shift" --tolerance $(VIEW_TOLERANCE_PS) \
+	        --reference $${record}_shift_flat.tsv --candidate $${record}_shift_model.tsv \
+	        --table $(VIEW_CHECK_DIR)/model_shift.txt || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "view_check: FAIL"; exit 1; fi; echo "view_check: PASS"
 

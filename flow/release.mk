@@ -18,14 +18,16 @@ define release_views
 endef
 
 # Abstract against the released one
-# Any change of a pin, supply pin, obstruction or macro outline fails.
+# Any change of a pin, supply pin, site or macro outline fails. Release 1.3
+# closes M1 to M6 and the owned M7 tracks, so the obstructions are listed by
+# layer and not judged here; the layer check judges them.
 ABSTRACT_LEF ?= views/lpm.lef
 
 abstract-check:
 	$(call need_file,abstract_check,$(ABSTRACT_LEF))
 	$(if $(ABSTRACT_DRAWN),$(call need_file,abstract_check,$(ABSTRACT_DRAWN)))
 	$(call release_views,abstract_check,views/lpm.lef)
-	@$(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS \
+	@$(PYTHON_EXE) scripts/abstract_check.py --macro $(TOP) --supply VDD --supply VSS --obstructions list \
 	    $(if $(ABSTRACT_DRAWN),--drawn $(ABSTRACT_DRAWN) $(addprefix --layer ,$(ABSTRACT_LAYERS))) \
 	    $(RELEASE_DIR)/lpm.lef $(ABSTRACT_LEF)
 
@@ -35,13 +37,14 @@ $(RELEASE_DIR)/lpm.lef:
 
 # Timing arcs against the released models
 # The table lists what moved, and only a model that cannot be read fails.
+# Release 1.0 has no shift models, so only the functional ones are compared.
 ARC_MODEL_DIR ?= views
 ARC_THRESHOLD_PS ?= 1
 ARC_CAPACITANCE_FF ?= 0.01
 ARC_TABLE ?= build/arc_compare/arc_compare.rst
 
 arc-compare:
-	$(call release_views,arc_compare,$(filter %.lib,$(COMMITTED_VIEWS)))
+	$(call release_views,arc_compare,$(filter-out views/$(TOP)_shift_%,$(filter %.lib,$(COMMITTED_VIEWS))))
 	@mkdir -p $(dir $(ARC_TABLE)); rm -f $(ARC_TABLE)
 	@corners=; for corner in $(VIEW_CORNERS); do name=$$(echo $$corner | tr A-Z a-z); \
 	    corners="$$corners --corner $$corner $(RELEASE_DIR)/lpm_$$name.lib $(ARC_MODEL_DIR)/lpm_$$name.lib"; done; \

@@ -29,6 +29,16 @@ proc rising_arrival {clock pin} {
     return [list $early $late]
 }
 
+# Name the model's constraints and library after the mode
+# The functional files keep the names that release 1.0 handed off.
+if {$view_mode eq "func"} {
+    set model_sdc $view_dir/model_$corner_name.sdc
+    set library_name ${design}_$corner_name
+} else {
+    set model_sdc $view_dir/model_${view_mode}_$corner_name.sdc
+    set library_name ${design}_${view_mode}_$corner_name
+}
+
 # Turn the budgets into hand-off constraints
 if {$view_step eq "budgets"} {
     set mode_sdc [expr {$view_mode eq "func" ? $sdc_file : $shift_sdc_file}]
@@ -171,26 +181,24 @@ if {$view_step eq "budgets"} {
     # Write a copy without the port drivers for the timing model
     # The timing model would count an input's driving cell into every arc, and
     # the top gives its own drivers.
-    if {$view_mode eq "func"} {
-        set writer [open $view_dir/model_$corner_name.sdc w]
-        foreach line $handoff {
-            if {![regexp {^\s*set_driving_cell\s} $line]} {
-                puts $writer $line
-            }
+    set writer [open $model_sdc w]
+    foreach line $handoff {
+        if {![regexp {^\s*set_driving_cell\s} $line]} {
+            puts $writer $line
         }
-        close $writer
-        puts "views: wrote $view_dir/model_$corner_name.sdc"
     }
+    close $writer
+    puts "views: wrote $model_sdc"
     report_runtime views $start
     exit
 }
 
 # Write the timing model from the constraints without port drivers
-read_sdc $view_dir/model_$corner_name.sdc
-puts [format "views: %s setup WNS %.1f ps, hold WNS %.1f ps with the hand-off budgets and ideal port drivers" \
-    $view_corner [worst_slack -max] [worst_slack -min]]
-set library $view_dir/${design}_$corner_name.lib
-write_timing_model -library_name ${design}_$corner_name -cell_name $design $library.raw
+read_sdc $model_sdc
+puts [format "views: %s %s setup WNS %.1f ps, hold WNS %.1f ps with the hand-off budgets and ideal port drivers" \
+    $view_corner $view_mode [worst_slack -max] [worst_slack -min]]
+set library $view_dir/$library_name.lib
+write_timing_model -library_name $library_name -cell_name $design $library.raw
 set reader [open $library.raw r]
 set text [read $reader]
 close $reader
@@ -201,8 +209,9 @@ close $writer
 file delete $library.raw
 puts "views: wrote $library"
 
-# Write the views that serve every corner at the placement corner only
-if {$view_corner ne $place_corner} {
+# Write the views that serve every corner and mode once, with the
+# functional model at the placement corner
+if {$view_mode ne "func" || $view_corner ne $place_corner} {
     report_runtime views $start
     exit
 }
@@ -220,107 +229,7 @@ file copy -force [stage_path final].v $view_dir/$design.v
 file copy -force [stage_path final].spef $view_dir/$design.spef
 puts "views: wrote $design.v, and $design.spef for every corner, since the extraction rules hold one RC model"
 
-# Keep the handed-off abstract, with the layout's own shapes beside it
-# A layout patched inside the abstract's obstructions keeps the abstract that
-# the top was built with. The shapes written here without bloat are what
-# make's abstract check holds against it.
-set handed_off [setting_from_env VIEW_ABSTRACT ""]
-if {$handed_off ne ""} {
-    write_abstract_lef -bloat_factor 0 $view_dir/$design.drawn.lef
-    set reader [open $handed_off r]
-    set text [read $reader]
-    close $reader
-    set writer [open $view_dir/$design.lef w]
-    puts -nonewline $writer $text
-    close $writer
-    puts "views: wrote $design.drawn.lef from the layout, and $design.lef as the handed-off abstract $handed_off"
-    report_runtime views $start
-    exit
-}
-
-# Collect the rectangles of one layer's obstructions in a LEF abstract
-proc obstruction_rects {file layer} {
-    set rects {}
-    set handle [open $file r]
-    set in_obstructions 0
-    set current ""
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*OBS\s*$} $line]} {
-            set in_obstructions 1
-        } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> current]} {
-        } elseif {$in_obstructions && $current eq $layer && [regexp {^\s*RECT\s+(.*);} $line -> coordinates]} {
-            lappend rects [string trim $coordinates]
-        }
-    }
-    close $handle
-    return $rects
-}
-
-# Write the abstract with the reserved tracks as M7 obstructions
-# The abstract writer merges the block's M7 metal into one rectangle over the
-# whole die, which hides the reserved tracks. The M7 obstructions are
-# therefore the block's M7 shapes, taken from an exact abstract, and one
-# rectangle a wire wide over each reserved track. The threshold implants that
-# the writer also lists are not routing layers and are left out.
-set top_layer $max_routing_layer
-write_abstract_lef $view_dir/$design.merged.lef
-write_abstract_lef -bloat_factor 0 $view_dir/$design.exact.lef
-set top_rects [dict create]
-foreach rect [obstruction_rects $view_dir/$design.exact.lef $top_layer] {
-    dict set top_rects [format "%.3f %.3f %.3f %.3f" {*}$rect] 1
-}
-set reserved 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq $top_layer} {
-        dict set top_rects [format "%.3f %.3f %.3f %.3f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-            {expr {$value / double($dbu)}}]] 1
-        incr reserved
-    }
-}
-set top_rects [dict keys $top_rects]
-set routing_layers {}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        lappend routing_layers [$layer getName]
-    }
-}
-
-# Rewrite the merged abstract with those obstructions
-set reader [open $view_dir/$design.merged.lef r]
-set lines [split [read $reader] "\n"]
-close $reader
-set writer [open $view_dir/$design.lef w]
-puts $writer "# $generated"
-set in_obstructions 0
-set skipping 0
-foreach line $lines {
-    if {[regexp {^#\s*generated-by} $line]} {
-        continue
-    }
-    if {[regexp {^\s*OBS\s*$} $line]} {
-        set in_obstructions 1
-    }
-    if {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-        set skipping [expr {$layer eq $top_layer || $layer ni $routing_layers}]
-        if {$layer eq $top_layer} {
-            puts $writer $line
-            foreach rect $top_rects {
-                puts $writer "     RECT  $rect ;"
-            }
-            continue
-        }
-    }
-    if {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
-        set in_obstructions 0
-        set skipping 0
-    }
-    if {!$skipping} {
-        puts $writer $line
-    }
-}
-close $writer
-file delete $view_dir/$design.merged.lef $view_dir/$design.exact.lef
-puts "views: wrote $design.lef with [llength $top_rects] $top_layer obstructions, one of them over each of $reserved reserved tracks"
+# Write the abstract for the top
+source flow/abstract.tcl
 
 report_runtime views $start

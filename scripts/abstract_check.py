@@ -252,9 +252,22 @@ def main():
     parser.add_argument("--drawn", help="abstract written from the layout without bloat, whose shapes "
                                         "the candidate's obstructions and pins must cover")
     parser.add_argument("--layer", action="append", default=[], help="layer on which --drawn is judged")
-    parser.add_argument("reference", help="abstract as handed off")
-    parser.add_argument("candidate", help="abstract under test")
+    parser.add_argument("--obstructions", choices=("fail", "list"), default="fail",
+                        help="fail on a changed obstruction, or list the changes by layer")
+    parser.add_argument("abstracts", nargs="+", metavar="abstract",
+                        help="the abstract as handed off, then the one under test; or the one under test alone, "
+                             "which is then held to --drawn only")
     options = parser.parse_args()
+    if len(options.abstracts) > 2:
+        print("abstract_check: give at most two abstracts, the reference and the candidate")
+        print("abstract_check: FAIL")
+        return 1
+    options.candidate = options.abstracts[-1]
+    options.reference = options.abstracts[0] if len(options.abstracts) == 2 else None
+    if options.reference is None and not options.drawn:
+        print("abstract_check: an abstract alone needs --drawn")
+        print("abstract_check: FAIL")
+        return 1
     if options.drawn and not options.layer:
         print("abstract_check: --drawn needs the layers to judge (--layer)")
         print("abstract_check: FAIL")
@@ -262,13 +275,19 @@ def main():
 
     # Read both abstracts
     try:
-        reference_units, reference = read_abstract(options.reference, options.macro)
         candidate_units, candidate = read_abstract(options.candidate, options.macro)
+        if options.reference:
+            reference_units, reference = read_abstract(options.reference, options.macro)
+        else:
+            reference_units, reference = candidate_units, candidate
     except (LefError, OSError) as error:
         print(f"abstract_check: {error}")
         print("abstract_check: FAIL")
         return 1
-    print(f"abstract_check: {options.candidate} against {options.reference}")
+    if options.reference:
+        print(f"abstract_check: {options.candidate} against {options.reference}")
+    else:
+        print(f"abstract_check: {options.candidate} against the layout's own shapes only")
     differences = []
 
     # Compare units and macro items
@@ -306,8 +325,17 @@ def main():
         differences += compare_shapes(f"pin {name}", [shape for port in before["ports"] for shape in port],
                                       [shape for port in after["ports"] for shape in port])
 
-    # Compare obstructions
-    differences += compare_shapes("obstruction", reference["obstructions"], candidate["obstructions"])
+    # Compare obstructions, where there is a reference
+    changes = compare_shapes("obstruction", reference["obstructions"], candidate["obstructions"])
+    if options.obstructions == "fail":
+        differences += changes
+    elif options.reference:
+        for line in changes:
+            print(f"abstract_check: {line}")
+        for layer in sorted({shape[0] for shape in reference["obstructions"] + candidate["obstructions"]}):
+            before = sum(1 for shape in reference["obstructions"] if shape[0] == layer)
+            after = sum(1 for shape in candidate["obstructions"] if shape[0] == layer)
+            print(f"abstract_check: obstructions on {layer}: {before} changed to {after} (listed only)")
 
     # Check that the candidate covers the layout
     if options.drawn:
@@ -317,9 +345,13 @@ def main():
             differences.append(f"drawn: {error}")
 
     # Report
-    print(f"abstract_check: compared {len(reference['pins'])} pins ({supply_pins} supply), {pin_shapes} pin shapes "
-          f"and {len(reference['obstructions'])} obstructions against {len(candidate['pins'])} pins and "
-          f"{len(candidate['obstructions'])} obstructions")
+    if options.reference:
+        print(f"abstract_check: compared {len(reference['pins'])} pins ({supply_pins} supply), {pin_shapes} pin "
+              f"shapes and {len(reference['obstructions'])} obstructions against {len(candidate['pins'])} pins and "
+              f"{len(candidate['obstructions'])} obstructions")
+    else:
+        print(f"abstract_check: read {len(candidate['pins'])} pins ({supply_pins} supply), {pin_shapes} pin shapes "
+              f"and {len(candidate['obstructions'])} obstructions")
     for line in differences:
         print(f"abstract_check: {line}")
     if differences:

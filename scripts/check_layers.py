@@ -10,6 +10,8 @@ import sys
 
 import klayout.db as db
 
+DBU = 0.001
+
 
 def lef_layers(path):
     """Layers of a technology LEF in stack order, with their width and spacing in um."""
@@ -166,10 +168,13 @@ def lef_abstract(path):
     return size, pins, obstructions
 
 
-def check_abstract(path, die, above_names, top_layer, wire_width, reserved, straps, pin_layer):
+def check_abstract(path, die, above_names, top_layer, wire_width, reach, tracks, reserved_period, straps,
+                   pin_layer, closed_layers, pin_clearance):
     """Count the faults of a LEF abstract against the DEF."""
     label = os.path.basename(path)
     size, pins, obstructions = lef_abstract(path)
+    reserved = tracks[::reserved_period]
+    owned = [x for index, x in enumerate(tracks) if index % reserved_period]
     faults = 0
     tolerance = 0.0005
 
@@ -191,24 +196,69 @@ def check_abstract(path, die, above_names, top_layer, wire_width, reserved, stra
     else:
         print(f"check_layers: {label}: no pin or obstruction above {top_layer}")
 
-    # Find a whole-height top-layer obstruction over every reserved track
-    spans = sorted(box for layer, box in obstructions
-                   if layer == top_layer and box[1] <= die[1] + tolerance and box[3] >= die[3] - tolerance)
-    starts = [box[0] for box in spans]
-    reach = list(itertools.accumulate((box[2] for box in spans), max))
-    open_tracks = []
-    for x in reserved:
-        index = bisect.bisect_right(starts, x - wire_width / 2 + tolerance)
-        if index == 0 or reach[index - 1] < x + wire_width / 2 - tolerance:
-            open_tracks.append(x)
-    if open_tracks:
-        faults += len(open_tracks)
-        print(f"check_layers: {label}: FAIL, {len(open_tracks)} of {len(reserved)} reserved tracks have no "
-              f"{top_layer} obstruction over the block's height, such as x = "
-              f"{', '.join(f'{x:.3f}' for x in open_tracks[:3])}")
+    # Build the obstruction region of each layer
+    def box(values):
+        return db.Box(*(round(value / DBU) for value in values))
+
+    covered = {}
+    for layer, rect in obstructions:
+        covered.setdefault(layer, db.Region()).insert(box(rect))
+    for region in covered.values():
+        region.merge()
+    top_cover = covered.get(top_layer, db.Region())
+
+    # Check that no obstruction reaches a reserved track
+    bands = db.Region([box((x - reach, die[1], x + reach, die[3])) for x in reserved])
+    blocked = top_cover & bands
+    if blocked.count():
+        faults += blocked.count()
+        places = [str(piece.bbox().to_dtype(DBU)) for piece in list(blocked.each())[:3]]
+        print(f"check_layers: {label}: FAIL, {blocked.count()} {top_layer} obstructions on a reserved track or within "
+              f"{reach:.3f} um of its centre line, such as {', '.join(places)}")
     else:
-        print(f"check_layers: {label}: every one of {len(reserved)} reserved tracks is covered by an obstruction on {top_layer} "
-              f"over the block's height")
+        print(f"check_layers: {label}: every one of {len(reserved)} reserved tracks is open over the block's height, "
+              f"with no obstruction within {reach:.3f} um of its centre line")
+
+    # Check that every owned track is closed over the block's height
+    owned_region = db.Region([box((x - wire_width / 2, die[1], x + wire_width / 2, die[3])) for x in owned])
+    gaps = owned_region - top_cover
+    gap_tracks = sorted({round(piece.bbox().center().x * DBU, 3) for piece in gaps.each()})
+    if gap_tracks:
+        faults += len(gap_tracks)
+        print(f"check_layers: {label}: FAIL, {len(gap_tracks)} of {len(owned)} owned {top_layer} tracks are not "
+              f"obstructed over the block's height, such as x = {', '.join(f'{x:.3f}' for x in gap_tracks[:3])}")
+    else:
+        print(f"check_layers: {label}: every one of {len(owned)} owned {top_layer} tracks is obstructed over the "
+              f"block's height")
+
+    # Check that the lower layers are closed but for the pin channels
+    # A channel runs over the pin's length from the west edge and clears
+    # the pin by the given clearance to the north and south.
+    signal_shapes = [(name, layer, rect) for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")
+                     for layer, rect in pin["shapes"]]
+    die_region = db.Region(box(die))
+    for layer in closed_layers:
+        channels = db.Region([box((die[0], rect[1] - pin_clearance, rect[2], rect[3] + pin_clearance))
+                              for name, pin_layer_name, rect in signal_shapes if pin_layer_name == layer])
+        cover = covered.get(layer, db.Region())
+        opening = die_region - cover
+        stray = opening - channels
+        if stray.count():
+            faults += stray.count()
+            area = stray.area() * DBU * DBU
+            places = [str(piece.bbox().to_dtype(DBU)) for piece in list(stray.each())[:3]]
+            print(f"check_layers: {label}: FAIL, {layer} is open outside the pin channels in {stray.count()} "
+                  f"places over {area:.3f} um2 of {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2, "
+                  f"such as {', '.join(places)}")
+        else:
+            channel_text = f" except {channels.count()} pin channels" if channels.count() else ""
+            print(f"check_layers: {label}: {layer} is obstructed over the whole block{channel_text}")
+        shut = [name for name, pin_layer_name, rect in signal_shapes
+                if pin_layer_name == layer and (db.Region(box(rect)) & cover).count()]
+        if shut:
+            faults += len(shut)
+            print(f"check_layers: {label}: FAIL, {len(shut)} signal pins on {layer} lie under an obstruction, "
+                  f"such as {', '.join(shut[:3])}")
 
     # Match the supply pins to the strap ends of the DEF
     nets = sorted({strap[0] for strap in straps})
@@ -271,6 +321,8 @@ def main():
     parser.add_argument("--abstract", help="LEF abstract of the block")
     parser.add_argument("--supply", action="append", default=[], help="supply net whose straps end in pins")
     parser.add_argument("--pin-layer", default="M4")
+    parser.add_argument("--pin-clearance", type=float, default=0.072,
+                        help="clearance of a pin channel north and south of the pin, in um")
     args = parser.parse_args()
 
     # Find the layers above the top layer and their GDS numbers
@@ -325,8 +377,9 @@ def main():
     # Check the abstract against the DEF
     if args.abstract:
         straps = def_straps(args.def_file, args.top_layer, set(args.supply))
-        faults += check_abstract(args.abstract, die, above_names, args.top_layer, width, reserved, straps,
-                                 args.pin_layer)
+        closed_layers = [name for name in stack[:stack.index(args.top_layer)] if name.startswith("M")]
+        faults += check_abstract(args.abstract, die, above_names, args.top_layer, width, reach, tracks,
+                                 args.reserved_period, straps, args.pin_layer, closed_layers, args.pin_clearance)
 
     print(f"check_layers: {'FAIL' if faults else 'pass'}")
     return 1 if faults else 0

@@ -72,11 +72,12 @@ def main():
                 misses.append(f"{port} {name}: {value} against {other} ps, {difference:+.2f} ps")
 
     # Print the table of groups
-    lines = [f"{'Corner':<8}{'Ports':<14}{'Figure':<8}{'Count':>6}{'Timed':>7}{'Reference':>11}"
+    width = max(8, len(args.label) + 2)
+    lines = [f"{'Corner':<{width}}{'Ports':<14}{'Figure':<8}{'Count':>6}{'Timed':>7}{'Reference':>11}"
              f"{'Largest diff':>14}  At"]
     for (group, direction, name), entry in sorted(groups.items()):
         worst = "-" if entry["reference"] is None else f"{entry['reference']:.1f}"
-        lines.append(f"{args.label:<8}{group:<14}{name:<8}{entry['ports']:>6}{entry['timed']:>7}{worst:>11}"
+        lines.append(f"{args.label:<{width}}{group:<14}{name:<8}{entry['ports']:>6}{entry['timed']:>7}{worst:>11}"
                      f"{entry['worst']:>+14.2f}  {entry['at']}")
     for line in lines:
         print(f"compare_port_timing: {line}")

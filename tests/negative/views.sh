@@ -39,7 +39,8 @@ done
 
 # Test the abstract check on the released abstract itself and on bad copies of it
 # The committed abstract is not the good input, since it may differ from the
-# release's, which is what the check is for.
+# release's, which is what the check is for. A moved pin, a changed outline
+# or a lost supply pin must fail; a dropped obstruction must be listed.
 dir=$out/abstract_check
 good abstract_check "$dir/good.log" "^abstract_check: pass$" \
     run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$out/release/lpm.lef" ABSTRACT_DRAWN=
@@ -51,8 +52,9 @@ if make_input abstract_check "$dir/moved/input.log" "$python" tests/negative/vie
 fi
 if make_input abstract_check "$dir/obstruction/input.log" "$python" tests/negative/view_faults.py obstruction-drop \
         --layer M7 --out "$dir/obstruction/lpm.lef" "$out/release/lpm.lef"; then
-    bad abstract_check "$dir/obstruction/bad.log" "^abstract_check: obstruction: removed M7 " \
+    listed abstract_check "$dir/obstruction/run.log" "^abstract_check: obstruction: removed M7 " \
         run_make abstract-check RELEASE_COMMIT="$release" ABSTRACT_LEF="$dir/obstruction/lpm.lef" ABSTRACT_DRAWN=
+    also abstract_check "$dir/obstruction/run.log" "^abstract_check: obstructions on M7: [0-9]+ changed to [0-9]+ \(listed only\)"
 fi
 if make_input abstract_check "$dir/size/input.log" "$python" tests/negative/view_faults.py size-change \
         --step 0.054 --out "$dir/size/lpm.lef" "$out/release/lpm.lef"; then
