@@ -72,6 +72,7 @@ $(STACK_LEF): build/stack/inputs.sha
 include tools/tools.mk
 include flow/flow.mk
 include flow/release.mk
+include flow/trial.mk
 include tests/negative/negative.mk
 
 # Stages

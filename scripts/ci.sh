@@ -58,6 +58,10 @@ step equiv-lpm36 make LEVEL=lpm36 equiv
 step early-lpm36 signoff run signoff/lpm36.toml --early build/lpm36/pnr/5_stitch.def --out build/lpm36/signoff-early
 step floorplan-lpm36 make LEVEL=lpm36 check-floorplan
 
+# Route a small top around each block's committed abstract
+step trial make top-trial
+step trial-lpm36 make LEVEL=lpm36 top-trial
+
 # Report the totals
 for name in "${missed[@]+"${missed[@]}"}"; do
     echo "ci: missed $name"
