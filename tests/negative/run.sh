@@ -7,6 +7,7 @@ out=${NEGATIVE_DIR:-build/negative}
 make_command=${NEGATIVE_MAKE:-make}
 python=${PYTHON_EXE:-python3}
 pnr=${NEGATIVE_PNR:?run this through make own-checks-negative}
+release_1_2=${NEGATIVE_RELEASE_1_2:?run this through make own-checks-negative}
 read -r -a pnr_env <<< "${NEGATIVE_PNR_ENV:?run this through make own-checks-negative}"
 passed=0
 failed=0
@@ -52,6 +53,42 @@ if make_input check_layers "$dir/input.log" \
         run_make check-layers CHECK_GDS="$dir/lpm.gds" CHECK_DEF="$dir/final.def"
     also check_layers "$dir/bad.log" "lpm.gds: FAIL, [0-9]+ shapes within spacing of a reserved track"
 fi
+
+# Test the abstract part of the layer check on release 1.2's abstracts
+# Those obstruct every reserved M7 track and leave the owned tracks and M1
+# to M6 partly open. The committed abstracts are the good inputs. The DEF,
+# which gives the tracks and straps, is taken through a link.
+for level in lpm lpm36; do
+    pnr_dir=build/pnr
+    [ $level = lpm36 ] && pnr_dir=build/lpm36/pnr
+    dir=$out/check_layers/abstract_$level
+    mkdir -p "$dir"
+    ln -s "$(realpath $pnr_dir/final.def)" "$dir/final.def"
+    good check_layers "$dir/good.log" "^check_layers: pass$" \
+        run_make LEVEL=$level check-layers CHECK_ABSTRACT_ONLY=1 CHECK_DEF="$dir/final.def" CHECK_LEF=views/$level.lef
+    if make_input check_layers "$dir/input.log" git show "$release_1_2:views/$level.lef" --output="$dir/$level.lef"; then
+        bad check_layers "$dir/bad.log" "$level.lef: FAIL, [0-9]+ M7 obstructions on a reserved track" \
+            run_make LEVEL=$level check-layers CHECK_ABSTRACT_ONLY=1 CHECK_DEF="$dir/final.def" CHECK_LEF="$dir/$level.lef"
+        also check_layers "$dir/bad.log" "$level.lef: FAIL, [0-9]+ of [0-9]+ owned M7 tracks are not obstructed"
+        also check_layers "$dir/bad.log" "$level.lef: FAIL, M5 is open outside the pin channels"
+    fi
+done
+
+# Test the top routing trial on release 1.2's abstracts
+# The committed abstracts are the good inputs. On release 1.2's, the router
+# crosses off the reserved tracks and below M7, and ends with violations.
+for level in lpm lpm36; do
+    dir=$out/top_trial/$level
+    mkdir -p "$dir"
+    good top_trial "$dir/good.log" "^top_trial: PASS$" \
+        run_make LEVEL=$level top-trial TRIAL_DIR="$dir/good"
+    if make_input top_trial "$dir/input.log" git show "$release_1_2:views/$level.lef" --output="$dir/$level.lef"; then
+        bad top_trial "$dir/bad.log" "^top_trial: tracks +FAIL" \
+            run_make LEVEL=$level top-trial TRIAL_LEF="$dir/$level.lef" TRIAL_DIR="$dir/bad"
+        also top_trial "$dir/bad.log" "^top_trial: layers +FAIL"
+        also top_trial "$dir/bad.log" "^top_trial: router +FAIL"
+    fi
+done
 
 # Test the grid share with the M6 straps three times as wide
 dir=$out/grid_share
