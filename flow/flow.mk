@@ -102,7 +102,8 @@ check-floorplan: $(CHECK_DB)
 
 # Picture of a stage
 picture: $(PICTURE_DEF)
-	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_LAYERS="$(PICTURE_LAYERS)" QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_LAYERS="$(PICTURE_LAYERS)" \
+	    PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_AREA="$(PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PICTURE_PNG)"

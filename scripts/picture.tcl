@@ -7,7 +7,7 @@ set width_pixels [setting_from_env PICTURE_WIDTH 1200]
 
 # Read the layout
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs [setting_from_env PICTURE_LEFS ""]] {
     read_lef $lef
 }
 read_def $def_file
@@ -23,6 +23,12 @@ foreach {control visible} $controls {
     lappend options -display_option [list $control $visible]
 }
 
-# Save the picture
+# Save the picture, of the whole die or of an area given in um
+set area [setting_from_env PICTURE_AREA ""]
+if {[llength $area] == 4} {
+    lappend options -area $area
+} elseif {[llength $area] != 0} {
+    error "PICTURE_AREA needs four numbers in um, not '$area'"
+}
 save_image -width $width_pixels {*}$options $png_file
 puts "picture: wrote $png_file"
