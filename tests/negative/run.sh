@@ -90,6 +90,17 @@ for level in lpm lpm36; do
     fi
 done
 
+# Test the view check's shift comparison with the SS shift model read at FF
+# The good input is the FF check with its own models. The functional
+# comparison of the bad run still reads the FF model, so only the shift
+# comparison must miss.
+dir=$out/view_check
+good view_check "$dir/good.log" "^view_check: PASS$" \
+    run_make view-check VIEW_CHECK_CORNERS=FF VIEW_CHECK_DIR="$dir/good"
+bad view_check "$dir/bad.log" "^compare_port_timing: FF shift: [0-9]+ misses beyond" \
+    run_make view-check VIEW_CHECK_CORNERS=FF VIEW_CHECK_DIR="$dir/bad" VIEW_CHECK_SHIFT_MODEL=build/views/lpm_shift_ss.lib
+also view_check "$dir/bad.log" "^compare_port_timing: FF: 0 misses beyond"
+
 # Test the grid share with the M6 straps three times as wide
 dir=$out/grid_share
 good grid_share "$dir/good.log" "^grid_share: pass$" \
