@@ -100,3 +100,23 @@ DV3   The worst path of ``lpm``, level-two counts into the level-three address, 
 DV4   The plan gave about 58,000 placed instances, where the scaled logic and     The plan states about 61,000, and the README says which reading of the size each    placed instances X4, X5; README
       the taps of the larger core give about 61,000                               block meets
 ====  ==========================================================================  ==================================================================================  ==================================
+
+Hand-off abstracts
+------------------
+
+The committed abstracts of release 1.2 were read against the routing
+contract of the requirements, with a count of their obstruction rectangles
+by layer; the specification's floorplan section now states the contract as
+the abstracts do. The runs named below are in the run record Release 1.3.
+
+====  ==========================================================================  ==================================================================================  ==================================
+ID    Failing case                                                                Fix                                                                                 Covered by
+====  ==========================================================================  ==================================================================================  ==================================
+HV1   Each abstract obstructs every reserved M7 track over the block's height     Every owned M7 track is obstructed one wire wide over the block's height, straps    ``make check-layers`` on both
+      (1,906 in ``lpm``, 2,054 in ``lpm36``) and its own tracks only where it     included, and each reserved track is left open with the layer's minimum spacing     abstracts; routing trials A1 and
+      draws metal, so a top router cannot cross on the top's tracks and can       to the obstructions on either side                                                  A3; both fail on release 1.2's
+      cross on the block's                                                                                                                                            abstracts (N3, A2, A4)
+HV2   Below M7 the abstracts obstruct only the block's own metal (43 to 49% of    M1 to M6 are obstructed over the whole block except a channel on M4 at each         as HV1
+      the die on M5 and M6 and about 70% on M3 and M4, before overlaps), so a     signal pin, from the west edge over the pin's length, clear of the pin by the
+      top router can route through the block below M7                             layer's wide-metal spacing (0.072 um)
+====  ==========================================================================  ==================================================================================  ==================================

@@ -6,12 +6,13 @@ switch, which instantiates eight copies. The block is closed on ASAP7 with M8
 and M9 removed, draws nothing above M7, and leaves every third M7 track to
 the top.
 
-This page describes ``lpm`` as release 1.1 left it, which release 1.2 keeps
-unchanged. The derivative ``lpm36`` has a page of its own (Integration
+This page describes ``lpm`` as release 1.1 left it, which releases 1.2 and
+1.3 keep unchanged; release 1.3 changes the views only (Changes in release
+1.3). The derivative ``lpm36`` has a page of its own (Integration
 notes, lpm36). Every figure on it comes from the build
 whose final stage is the patch of release 1.0's routed layout (runs P14 and
 E14, from the tree of commit 697ddb7), on which sign-off run R19 and release
-run R20 ran. The layout figures come from ``make views`` and ``make
+runs R20, R24 and R26 ran. The layout figures come from ``make views`` and ``make
 figures`` on that build, which print them again on any later layout.
 Changes from release 1.0 lists what moved at the interface.
 
@@ -19,7 +20,7 @@ Views
 -----
 
 ``make views`` builds the GDS and the hand-off views from the final database
-into ``build/views/``. The LEF abstract and the three timing models are also
+into ``build/views/``. The LEF abstract and the six timing models are also
 committed under ``views/``, and sign-off checks that they equal the ones just
 built. The committed copies are those of the E14 build. Write them again
 with ``make views update-views`` whenever the layout changes.
@@ -29,9 +30,12 @@ File                        Contents
 ==========================  ====================================================================
 ``build/gds/lpm.gds``       Layout merged with the kit's cells, M1 to M7 only, memories as empty cells
 ``views/lpm.lef``           Abstract: pins, supply pins and obstructions on M1 to M7
-``views/lpm_ss.lib``        Timing model at SS (0.63 V, 100 C)
-``views/lpm_tt.lib``        Timing model at TT
-``views/lpm_ff.lib``        Timing model at FF
+``views/lpm_ss.lib``        Timing model of the functional mode at SS (0.63 V, 100 C)
+``views/lpm_tt.lib``        Timing model of the functional mode at TT
+``views/lpm_ff.lib``        Timing model of the functional mode at FF
+``views/lpm_shift_ss.lib``  Timing model of scan shift at SS
+``views/lpm_shift_tt.lib``  Timing model of scan shift at TT
+``views/lpm_shift_ff.lib``  Timing model of scan shift at FF
 ``lpm.v``                   Final netlist, without taps and fill
 ``lpm.spef``                Parasitics of the routed block, for every corner
 ``lpm_func_CORNER.sdc``     Functional constraints at SS, TT or FF, with the budgets as numbers
@@ -46,22 +50,31 @@ Corner  Check            Timing model                            Constraints
 SS      Setup            ``lpm_ss.lib``                          ``lpm_func_ss.sdc``
 TT      Power, typical   ``lpm_tt.lib``                          ``lpm_func_tt.sdc``
 FF      Hold             ``lpm_ff.lib``                          ``lpm_func_ff.sdc``
-any     Scan shift       none, time the netlist and SPEF flat    ``lpm_shift_CORNER.sdc``
+SS      Shift setup      ``lpm_shift_ss.lib``                    ``lpm_shift_ss.sdc``
+TT      Shift, typical   ``lpm_shift_tt.lib``                    ``lpm_shift_tt.sdc``
+FF      Shift hold       ``lpm_shift_ff.lib``                    ``lpm_shift_ff.sdc``
 any     Flat sign-off    none, time the netlist and SPEF flat    the top's own
 ======  ===============  ======================================  ==============================
 
 Each timing model is written in a session with only its own corner loaded,
-and from a copy of that corner's functional constraints without
+and from a copy of that corner's constraints of its mode without
 ``set_driving_cell``, so that no driver is counted into the arcs. The kit's
 extraction rules hold one RC model, so the single SPEF serves all three
-corners.
+corners. A shift model holds the block with ``scan_mode`` at 1: its clock is
+``scan_clk``, with the pulse width, period and clock tree arcs of that pin;
+``scan_en`` and ``scan_in`` have setup and hold arcs, and ``scan_out`` has
+its clock-to-output arcs. ``scan_en`` is free in that mode, so the other
+inputs and outputs keep the arcs of their capture and launch under
+``scan_clk``. ``clk`` and ``scan_mode`` have no arcs.
 
-``make view-check`` times the block's ports at each corner once through the
-model and once flat from the netlist and SPEF, under the same constraints.
-Setup and hold at every input and clock-to-output at every output agree
-within 5 ps. On the E14 build the largest difference is 1.13 ps (SS, the
-late arrival at ``rsp_data[32]``), against 0.58 ps at TT and 0.63 ps at FF
-(run V3, recorded in the run record Release 1.1).
+``make view-check`` times the block's ports at each corner and in each mode
+once through the model and once flat from the netlist and SPEF, under the
+same constraints. Setup and hold at every input and clock-to-output at every
+output agree within 5 ps. On the E14 build the largest difference in the
+functional mode is 1.13 ps (SS, the late arrival at ``rsp_data[32]``),
+against 0.58 ps at TT and 0.63 ps at FF (runs V3 and V5), and in the shift
+mode 1.14 ps at SS (``rsp_data[32]`` again), 0.56 ps at TT and 0.63 ps
+at FF (run V5, run record Release 1.3).
 
 Changes from release 1.0
 ------------------------
@@ -76,11 +89,8 @@ as in release 1.0.
 The layout is release 1.0's routed layout with a functional patch and a
 timing ECO, whose new wires were routed inside release 1.0's abstract. The
 outline, rows, pins, memory places, power grid and reserved tracks are
-release 1.0's, and so is the abstract: ``views/lpm.lef`` is release 1.0's
-file unchanged. ``make abstract-check`` compares it with release 1.0's (202
-pins, 2,082 pin shapes, 26,031 obstructions, all equal) and holds every
-shape that the layout draws on M1 to M7 against its obstructions and pins:
-none lies outside. Keep the abstract that you have.
+release 1.0's. Releases 1.1 and 1.2 handed off release 1.0's abstract
+unchanged; release 1.3 replaces its obstructions (Changes in release 1.3).
 
 ``make arc-compare`` lists every arc of the timing models that moved by more
 than 1 ps against release 1.0's, in the generated table Timing arcs of the
@@ -113,6 +123,24 @@ largest loads on ``rsp_data[30]``, ``rsp_data[32]``, ``rsp_data[44]`` and
 ``rsp_data[45]``, which the patch's hold repair now drives through a hold
 delay cell, as 44 other outputs were in release 1.0 (see Known limits of
 the views). Keep the load on those four near the budgets' 10 fF.
+
+Changes in release 1.3
+----------------------
+
+The layout is unchanged: the final DEF is E14's, byte for byte (SHA-256
+5ed3b62c...f714797). Two views change.
+
+- The abstract now states the routing contract (Routing over the block). It
+  obstructs every M7 track that the block owns and leaves the reserved
+  tracks open, where release 1.0's obstructed each reserved track and only
+  the block's own M7 metal; and it obstructs M1 to M6 over the whole block
+  but for the pin channels, where release 1.0's obstructed only the shapes
+  that the block draws. Take the new abstract, and drop any copy of the old
+  one edited to open the reserved tracks. The outline, site and all 202 pins
+  (2,082 pin shapes) are release 1.0's (``make abstract-check``), so the
+  top's placement and pin wires stand.
+- Timing models of scan shift are new (Views). The functional models are
+  unchanged.
 
 Outline and placement
 ---------------------
@@ -148,13 +176,89 @@ The top may route over the block only on the reserved M7 tracks, which are
 the tracks whose index k is a multiple of three (1,906 of 5,716). The block
 draws nothing on them and nothing within 0.048 um of their centre lines.
 Every other M7 track and all of M1 to M6 belong to the block. The abstract
-shows the block's own M7 metal and one obstruction a wire wide over
-each reserved track, over the block's whole height, and obstructs M1 to M6
-where the block uses them.
+gives a router that reads it exactly that:
+
+- **M7.** One obstruction a wire wide (0.032 um) over the block's whole
+  height on each of the 3,810 tracks that the block owns, the supply
+  straps' tracks included. The 1,906 reserved tracks are open, and a
+  minimum wire on one of them stands 0.032 um from the obstructions on its
+  neighbours, the technology LEF's spacing for wires of that width. The
+  obstructions are a wire wide because one rectangle over two neighbouring
+  tracks would be a wide shape, which the LEF's spacing table keeps
+  0.072 um from a wire, more than the 0.032 um gap.
+- **M1 to M3, M5 and M6.** One obstruction over the whole block.
+- **M4.** One obstruction over the whole block but for a channel to each of
+  the 200 signal pins. The pins lie on M4 at the west edge, and M4 runs east
+  to west, so a channel is the pin's own track from the west edge to the
+  pin's east end (0.084 um in): it spans the pin's height and clears the pin
+  by 0.072 um to the north and south, the spacing that the LEF's table asks
+  between a wire and its widest shapes, since the rest of M4 is one
+  obstruction the size of the block. A top wire reaches a pin on M4 from the
+  west, in line with it. One wire of the block's own on M4 runs beside
+  ``scan_out[5]`` inside its channel (x 0.037 to 0.084 um, y 123.888 to
+  123.912 um) and stays obstructed as drawn.
+- **Pins.** The signal pins and the 1,882 supply pins at the strap ends
+  keep their names, layers, places and sizes. Nothing lies above M7.
 
 ``make check-layers`` checks the GDS, the DEF and the abstract: nothing above
-M7, no block shape on or beside a reserved track, an obstruction over every
-reserved track, and one supply pin at each M7 strap end of the DEF.
+M7, no block shape on or beside a reserved track, no obstruction on or
+within spacing of a reserved track, an obstruction over the whole height of
+every owned M7 track, M1 to M6 obstructed over the whole block except the
+pin channels, no signal pin under an obstruction, and one supply pin at each
+M7 strap end of the DEF.
+
+Top routing trial
+~~~~~~~~~~~~~~~~~
+
+``make top-trial`` shows what a top's router makes of the abstract. It
+builds a small top from the reduced technology LEF and the committed
+abstract alone: a die of 383.13 um by 247.59 um with the block FIRM at
+(8.64, 8.64) um, its west edge on the top's M7 track grid, and M7 straps
+that continue each of the block's 1,882 supply pin squares to the die's
+north or south edge. It then routes 300 nets from pins on the die's south
+edge to pins on its north edge, spread over the block's width on whatever
+track lies nearest (152 of the 600 pins lie on reserved tracks, the others
+off them), and 52 nets from the die's west edge to a sample of the block's
+west pins from both channels: every fourth ``req_data`` bit, every third
+``rsp_data`` bit, ``req_valid``, ``req_ready``, ``rsp_valid`` and
+``scan_out[5]``, which has the block's wire beside it. The router runs
+globally, then in detail for at most 12 iterations, on four threads.
+
+The trial passes when the router ends with no violation and a fresh check
+of the saved top finds none, every M7 shape of a top net inside the block
+lies on a reserved track and every south-to-north net crosses the block on
+M7, no top shape lies inside the block on M1 to M6 or a via layer outside
+its own pin's channel, no top shape overlaps an obstruction, every sampled
+pin is reached by its net's wire, every net is joined, and every supply pin
+square meets a strap of its net. With the committed abstract it passes:
+0 violations, 300 M7 crossings all on reserved tracks, no shape below M7
+inside the block but the 52 pin wires in their channels, and all 52 pins
+reached, in seconds (run A1). With release 1.2's abstract it fails (run A2):
+the router crosses on the block's own tracks (2,184 M7 shapes inside the
+block off the reserved tracks, and only 138 of the 300 nets cross on M7),
+runs 9,514 shapes through the block on M1 to M6, and ends with 508
+violations. CI runs the trial for both blocks.
+
+.. image:: trial_lpm.png
+   :width: 400
+   :alt: Trial A1: pin wires on M4 end at the block's west edge, crossings on open M7 tracks
+
+.. image:: trial_lpm_1_2.png
+   :width: 400
+   :alt: Trial A2: with release 1.2's abstract the router runs over the block below M7
+
+The pictures show the same 8 um square of the trial's top at the block's
+west edge (x 6 to 14 um, y 118 to 126 um of the top; the block starts at
+x = 8.64 um), with M4 to M7 wires and the abstract's obstructions, from
+run A1 above and run A2 below (``make picture PICTURE_DEF=build/trial-A1/trial.def
+PICTURE_LEFS="build/stack/asap7_tech_m7.lef views/lpm.lef" PICTURE_LAYERS="M4 M5 M6 M7"
+PICTURE_AREA="6 118 14 126" PICTURE_WIDTH=800``, and for A2 its own folder
+and release 1.2's abstract). In A1 the pin wires (green, M4) end in their
+channels at the block's edge, and the crossings (pink, M7) run on open
+tracks between the owned tracks' obstructions (blue). In A2 the abstract
+obstructs only the block's own shapes, layer by layer, and the gaps between
+them are open to the router: the check counts 9,514 top shapes below M7
+inside the block.
 
 Supply
 ------
@@ -299,8 +403,10 @@ Known limits of the views
 - The memories have a typical Liberty view only. The block's constraints
   derate them by 10% and raise their setup and hold checks by 10%, and every
   model rests on that estimate at SS and FF.
-- The timing models describe the functional mode only. ``scan_out`` and
-  ``scan_clk`` have no arcs in them, so time scan shift flat.
+- The functional and shift models of a corner share the cell name
+  ``lpm``, so read the models of one mode in a timing session, and the
+  other mode's in a session of its own. A shift model holds only with
+  ``scan_mode`` at 1.
 - A model's delay arcs carry no derate, while its setup and hold checks
   already hold the block's own. The models agree with flat timing when your
   constraints derate the block's cells by the same 5% as its own constraints
@@ -308,10 +414,8 @@ Known limits of the views
 - The hand-off constraints derate the memories by name
   (``get_lib_cells */fakeram*``), which matches nothing where only the models
   are read.
-- A router that reads the abstract as it stands sees the reserved tracks
-  blocked. Route your nets over the block on those tracks by your own track
-  assignment, or from a copy of the abstract without the reserved-track
-  obstructions, and never on other M7 tracks.
+- The trial's top is small and holds no cells of its own; a top whose own
+  cells crowd the west edge has to keep the 2 um halo for the pin wires.
 - Every output is driven by the last cell that hold repair left before the
   port, which is a hold delay cell (``HB1xp67``) on 48 outputs of release
   1.1 (44 of release 1.0, the same ones and ``rsp_data[30]``,
@@ -320,4 +424,4 @@ Known limits of the views
   the outputs near the 10 fF of the budgets. The generated table Output
   transitions of lpm gives each output's transition at 10 fF and 40 fF.
 - The committed views and the figures on this page are those of the E14
-  layout, signed off in run R19 and released in run R20.
+  layout, signed off in run R19 and released in runs R20, R24 and R26.

@@ -11,27 +11,48 @@ leaves every third M7 track to the top.
 
 Every figure on this page comes from the layout of run X5 (``make
 LEVEL=lpm36 final gds views`` in the tree of commit c401f6e), which
-sign-off run R22 recorded and release run R23 released. The layout
-figures come from ``make LEVEL=lpm36 views figures`` on that build.
+sign-off run R22 recorded and release runs R23 (release 1.2) and R25
+(release 1.3) released. The layout figures come from ``make LEVEL=lpm36
+views figures`` on that build. Release 1.3 keeps that layout and changes
+the views: an abstract that leaves the reserved M7 tracks open and closes
+the rest of the block, and timing models of the shift mode.
 
 Views
 -----
 
 ``make LEVEL=lpm36 views`` writes the GDS and the hand-off views into
 ``build/lpm36/views/``, with the same files and contents as ``lpm``'s under
-the name ``lpm36``. The abstract and the three timing models are committed
-as ``views/lpm36.lef`` and ``views/lpm36_ss.lib``, ``_tt.lib`` and
-``_ff.lib``, and sign-off checks that they equal the ones just built. The
-models are written in a session for each corner, from the functional
-constraints without ``set_driving_cell``.
+the name ``lpm36``. The abstract and the six timing models are committed
+as ``views/lpm36.lef``, ``views/lpm36_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+(functional mode) and ``views/lpm36_shift_ss.lib``, ``_tt.lib`` and
+``_ff.lib`` (scan shift), and sign-off checks that all seven equal the ones just
+built. The models are written in a
+session for each corner and mode, from that mode's constraints without
+``set_driving_cell``, and are used as the Integration notes of ``lpm``
+describe.
 
-``make LEVEL=lpm36 view-check`` agrees with flat timing at every port, within
-1.22 ps at SS (the late arrival at ``rsp_data[24]``), 0.50 ps at TT and
-0.68 ps at FF, and the hand-off constraints within 0.5 ps of the block's
-own at every corner in both modes.
+``make LEVEL=lpm36 view-check`` agrees with flat timing at every port
+(run V4). In the functional mode the models agree within 1.22 ps at SS
+(the late arrival at ``rsp_data[24]``), 0.50 ps at TT and 0.68 ps at FF;
+in the shift mode within 1.21 ps at SS (``rsp_data[24]``), 0.51 ps at TT
+(``scan_out[7]``) and 0.68 ps at FF. The hand-off constraints agree within
+0.5 ps of the block's own at every corner in both modes.
 
-Unlike ``lpm``, whose release 1.1 layout is a patch inside release 1.0's
-abstract, ``lpm36`` is laid out from synthesis, and its abstract is its own.
+The abstract is built as ``lpm``'s is (Integration notes, Routing over the
+block): on M7 it obstructs each of the 4,108 tracks that the block owns
+over the block's whole height and leaves the 2,054 reserved tracks open; it
+obstructs M1 to M6 over the whole block except a channel on M4 to each of
+the 200 signal pins. No drawn shape of another net lies in a channel.
+``make LEVEL=lpm36 check-layers`` checks that contract, and ``make
+LEVEL=lpm36 top-trial`` routes ``lpm``'s trial top around this block
+(Integration notes, Top routing trial): a die of 411.642 um by 265.410 um,
+2,032 supply pin squares continued by straps, 300 crossing nets and 52
+sampled pin nets. With the committed abstract it passes, with 0 router
+violations, all 300 crossings on reserved M7 tracks, no top shape below M7
+inside the block but the 52 pin wires in their channels, and every sampled
+pin reached (run A3). With release 1.2's abstract it fails (run A4): 141
+router violations, 2,585 M7 shapes inside the block off the reserved
+tracks and 8,594 shapes below M7 inside it.
 
 Outline and placement
 ---------------------
@@ -76,8 +97,8 @@ block, and its two ends are the supply pins. Put each block's west edge a
 whole number of strap periods (0.768 um) from the top's own pattern, so
 that the top's VDD and VSS straps meet the block's on the same tracks at the
 north and south edges. The top routes over the block only on the reserved
-tracks, which the abstract obstructs one wire wide over the block's whole
-height, as for ``lpm``.
+tracks, which the abstract leaves open over the block's whole height while
+it obstructs every other M7 track, as for ``lpm``.
 
 Below M7, the grid differs from ``lpm``'s in one place. ``lpm36`` has one
 extra VSS strap on M6 along each of the north and south core edges, so that
@@ -172,7 +193,8 @@ The figure of each output at both loads and every corner is in the
 generated table Output transitions of lpm36
 (``doc/lpm36_output_transitions.rst``, ``make LEVEL=lpm36
 output-transitions``). The eight ``scan_out`` ports have no arc in the
-models, so they have no figure there; time them flat. For comparison,
+functional models, so they have no figure there; the shift models give
+their arcs. For comparison,
 ``lpm``'s outputs driven by a hold delay cell reach 230.3 ps at 10 fF and
 908.4 ps at 40 fF at SS (Output transitions of lpm).
 
@@ -189,13 +211,12 @@ Known limits of the views
 
 - The memories have a typical Liberty view only, and the models rest on the
   block's 10% derate of them at SS and FF, as for ``lpm``.
-- The models describe the functional mode only. Time scan shift flat.
+- The shift models are ``lpm``'s kind and carry its limits: they share the
+  cell name ``lpm36`` with the functional ones, so read one mode's models
+  in a session, and they hold only with ``scan_mode`` at 1.
 - The models' delay arcs carry no derate. Derate the block's cells by the
   same 5% as its own constraints to agree with them.
 - The hand-off constraints derate the memories by name, which matches
   nothing where only the models are read.
-- A router that reads the abstract as it stands sees the reserved tracks
-  blocked. Route over the block on those tracks by your own track
-  assignment.
 - ``lpm36`` holds about 63,000 placed instances, 26% over the requirements'
   figure of about 50,000 (README, Size).
