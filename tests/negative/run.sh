@@ -27,6 +27,11 @@ fault_copy() {
     layout FAULT=$1 FAULT_SOURCE=$2 FAULT_TARGET=$3 $pnr tests/negative/layout_faults.tcl
 }
 
+# Write a file of an earlier commit
+commit_file() {
+    git show "$1" > "$2"
+}
+
 # Run a make target quietly
 run_make() {
     $make_command --no-print-directory "$@"
@@ -66,7 +71,7 @@ for level in lpm lpm36; do
     ln -s "$(realpath $pnr_dir/final.def)" "$dir/final.def"
     good check_layers "$dir/good.log" "^check_layers: pass$" \
         run_make LEVEL=$level check-layers CHECK_ABSTRACT_ONLY=1 CHECK_DEF="$dir/final.def" CHECK_LEF=views/$level.lef
-    if make_input check_layers "$dir/input.log" git show "$release_1_2:views/$level.lef" --output="$dir/$level.lef"; then
+    if make_input check_layers "$dir/input.log" commit_file "$release_1_2:views/$level.lef" "$dir/$level.lef"; then
         bad check_layers "$dir/bad.log" "$level.lef: FAIL, [0-9]+ M7 obstructions on a reserved track" \
             run_make LEVEL=$level check-layers CHECK_ABSTRACT_ONLY=1 CHECK_DEF="$dir/final.def" CHECK_LEF="$dir/$level.lef"
         also check_layers "$dir/bad.log" "$level.lef: FAIL, [0-9]+ of [0-9]+ owned M7 tracks are not obstructed"
@@ -82,7 +87,7 @@ for level in lpm lpm36; do
     mkdir -p "$dir"
     good top_trial "$dir/good.log" "^top_trial: PASS$" \
         run_make LEVEL=$level top-trial TRIAL_DIR="$dir/good"
-    if make_input top_trial "$dir/input.log" git show "$release_1_2:views/$level.lef" --output="$dir/$level.lef"; then
+    if make_input top_trial "$dir/input.log" commit_file "$release_1_2:views/$level.lef" "$dir/$level.lef"; then
         bad top_trial "$dir/bad.log" "^top_trial: tracks +FAIL" \
             run_make LEVEL=$level top-trial TRIAL_LEF="$dir/$level.lef" TRIAL_DIR="$dir/bad"
         also top_trial "$dir/bad.log" "^top_trial: layers +FAIL"
@@ -97,9 +102,9 @@ done
 dir=$out/view_check
 good view_check "$dir/good.log" "^view_check: PASS$" \
     run_make view-check VIEW_CHECK_CORNERS=FF VIEW_CHECK_DIR="$dir/good"
-bad view_check "$dir/bad.log" "^compare_port_timing: FF shift: [0-9]+ misses beyond" \
+bad view_check "$dir/bad.log" "^compare_port_timing: FF shift: [1-9][0-9]* misses beyond 5.0 ps, FAIL" \
     run_make view-check VIEW_CHECK_CORNERS=FF VIEW_CHECK_DIR="$dir/bad" VIEW_CHECK_SHIFT_MODEL=build/views/lpm_shift_ss.lib
-also view_check "$dir/bad.log" "^compare_port_timing: FF: 0 misses beyond"
+also view_check "$dir/bad.log" "^compare_port_timing: FF: 0 misses beyond 5.0 ps, pass"
 
 # Test the grid share with the M6 straps three times as wide
 dir=$out/grid_share
