@@ -136,7 +136,7 @@ The layout is unchanged: the final DEF is E14's, byte for byte (SHA-256
   the block's own M7 metal; and it obstructs M1 to M6 over the whole block
   but for the pin channels, where release 1.0's obstructed only the shapes
   that the block draws. Take the new abstract, and drop any copy of the old
-  one edited to open the reserved tracks. The outline, site and all 202 pins
+  one edited to open the reserved tracks. The outline and all 202 pins
   (2,082 pin shapes) are release 1.0's (``make abstract-check``), so the
   top's placement and pin wires stand.
 - Timing models of scan shift are new (Views). The functional models are

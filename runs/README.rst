@@ -168,6 +168,15 @@ D79   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a     
 D80   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 D81   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
 D82   738dcef       30        sign-off DRC draw   n/a     n/a    n/a    n/a       0      6,693    ``release_1_2.rst``
+V4    4504c28       36        views, view check   n/a     n/a    n/a    n/a       n/a    7,723    ``release_1_3.rst``
+V5    4504c28       30        views, view check   n/a     n/a    n/a    n/a       n/a    6,693    ``release_1_3.rst``
+A1    4504c28       30        top routing trial   n/a     n/a    n/a    n/a       0      n/a      ``release_1_3.rst``
+A2    4504c28       30        top routing trial   n/a     n/a    n/a    n/a       508    n/a      ``release_1_3.rst``
+A3    4504c28       36        top routing trial   n/a     n/a    n/a    n/a       0      n/a      ``release_1_3.rst``
+A4    4504c28       36        top routing trial   n/a     n/a    n/a    n/a       141    n/a      ``release_1_3.rst``
+N3    fdd458e       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
+R25   4504c28       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
+R26   4504c28       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -205,3 +214,8 @@ machine with the same figures. R21 is ``make signoff`` of release 1.1 in a
 fresh clone. R22 recorded ``lpm36``'s figures, and R23 and R24 are the
 release runs of release 1.2 for ``lpm36`` and ``lpm``, in one tree.
 D9 to D82 are DRC draws with other seeds on the layouts of release 1.2: the ``lpm`` draws in the fresh clone of R21, and the ``lpm36`` draws on X5 in this tree, D9 to D21 around commit 009d0c7 (marked +, with later documents only) and the later ones at f01f20a.
+V4 and V5 are the views and view checks of release 1.3 on X5 and E14, A1 to
+A4 the top routing trials around each block's new abstract and release
+1.2's (router violations at the end in the DRC column), N3 the bad-input
+suite with release 1.2's abstracts among its cases, and R25 and R26 the
+release runs of release 1.3 for ``lpm36`` and ``lpm``, in one tree.
