@@ -89,7 +89,7 @@ check_placement
 # Save, then time the result
 # Write the database first, because extraction drops the router's patches.
 save_stage $eco_to
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules {*}[extraction_options]
 report_scenes "eco: repaired"
 report_runtime eco $start
 if {$violations || $leaks} {

@@ -2,10 +2,12 @@
 
 .PHONY: floorplan pdn scan gplace stitch dplace repair ir ir-map grid-share check-floorplan picture
 
+# The layout hooks hold the place-and-route tool's own commands and options
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 PNR_ENV = DESIGN=$(TOP) LIMITS=signoff/$(TOP).limits.toml SOURCES_FILE=signoff/$(TOP).sources.toml \
     NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PNR_DIR=$(PNR_DIR) FOOTPRINT=$(FOOTPRINT) \
-    PATCH=$(PATCH_FILE)
-PNR_COMMON := flow/settings.tcl
+    PATCH=$(PATCH_FILE) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+PNR_COMMON := flow/settings.tcl $(LAYOUT_HOOKS)
 OPENROAD ?= openroad
 
 # Run one layout script, keep its log, and show its summary lines

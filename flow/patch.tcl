@@ -220,7 +220,7 @@ check_placement
 # Save, then time the result
 # Write the database first, because extraction drops the router's patches.
 save_stage 13_patch
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_parasitics -ext_model_file $rcx_rules {*}[extraction_options]
 report_scenes "patch: routed"
 report_runtime patch $start
 

@@ -47,7 +47,7 @@ set_dont_touch $port_buffer_cells
 # Ask for the case-analysis ports too, so that scan_en gets its buffer tree
 # here. The functional constraints hold scan_en by case analysis, and the
 # repair leaves such ports unbuffered otherwise.
-repair_design -case_ports
+repair_design {*}[design_repair_options]
 
 # Repair setup with the clock ideal
 repair_timing -setup -setup_margin $setup_margin
@@ -93,7 +93,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3
 report_count_paths repair
-report_failing_paths -format tsv -slack_max $report_slack -max_count 40 -file [stage_path 7_repair].failing.tsv
+report_missing_paths [stage_path 7_repair].failing.tsv $report_slack 40
 puts [format "repair: after, WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, hold TNS %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
@@ -112,7 +112,7 @@ puts [format "repair: %d instances, %d logic cells, RVT %.1f%%, LVT %.1f%%, SLVT
     [llength [$block getInsts]] $logic {*}[lmap flavor {R L SL} {expr {100.0 * [dict get $flavors $flavor] / $logic}}]]
 
 # Report routing room
-check_routability -report_file [stage_path 7_repair].congestion.rpt
+report_routing_room [stage_path 7_repair].congestion.rpt
 
 save_stage 7_repair
 report_runtime repair $start

@@ -8,6 +8,14 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# Load the layout hooks
+# The place-and-route tool's own commands and options sit behind the
+# procedures of the file that LAYOUT_HOOKS names (flow/flow.mk sets it).
+set layout_hooks [setting_from_env LAYOUT_HOOKS ""]
+if {$layout_hooks ne ""} {
+    source $layout_hooks
+}
+
 # Design and inputs
 set design [setting_from_env DESIGN lpm]
 set prefixes [setting_from_env PREFIXES 30]
@@ -460,7 +468,7 @@ proc count_violations {report} {
 proc route_and_mend {drc_report label} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
         -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
-        -droute_time_limit $::route_time_limit -verbose 1
+        {*}[route_time_options $::route_time_limit] -verbose 1
     set violations [count_violations $drc_report]
     puts "$label: $violations router violations after the first route"
 
@@ -546,7 +554,7 @@ proc route_and_mend {drc_report label} {
         global_route -end_incremental
         detailed_route -output_drc $drc_report -bottom_routing_layer $::min_routing_layer \
             -top_routing_layer $::max_routing_layer -droute_end_iter $::route_end_iterations \
-            -droute_time_limit $::route_time_limit -verbose 1
+            {*}[route_time_options $::route_time_limit] -verbose 1
         set violations [count_violations $drc_report]
         puts "$label: round $round moved [dict size $moved] cells, routed [dict size $nets] nets again, $violations violations left"
     }
