@@ -12,7 +12,7 @@ This page describes ``lpm`` as release 1.1 left it, which releases 1.2 and
 notes, lpm36). Every figure on it comes from the build
 whose final stage is the patch of release 1.0's routed layout (runs P14 and
 E14, from the tree of commit 697ddb7), on which sign-off run R19 and release
-runs R20, R24 and R26 ran. The layout figures come from ``make views`` and ``make
+runs R20, R24 and R28 ran. The layout figures come from ``make views`` and ``make
 figures`` on that build, which print them again on any later layout.
 Changes from release 1.0 lists what moved at the interface.
 
@@ -424,4 +424,4 @@ Known limits of the views
   the outputs near the 10 fF of the budgets. The generated table Output
   transitions of lpm gives each output's transition at 10 fF and 40 fF.
 - The committed views and the figures on this page are those of the E14
-  layout, signed off in run R19 and released in runs R20, R24 and R26.
+  layout, signed off in run R19 and released in runs R20, R24 and R28.

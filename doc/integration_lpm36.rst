@@ -11,7 +11,7 @@ leaves every third M7 track to the top.
 
 Every figure on this page comes from the layout of run X5 (``make
 LEVEL=lpm36 final gds views`` in the tree of commit c401f6e), which
-sign-off run R22 recorded and release runs R23 (release 1.2) and R25
+sign-off run R22 recorded and release runs R23 (release 1.2) and R27
 (release 1.3) released. The layout figures come from ``make LEVEL=lpm36
 views figures`` on that build. Release 1.3 keeps that layout and changes
 the views: an abstract that leaves the reserved M7 tracks open and closes

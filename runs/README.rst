@@ -177,6 +177,9 @@ A4    4504c28       36        top routing trial   n/a     n/a    n/a    n/a     
 N3    fdd458e       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
 R25   4504c28       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
 R26   4504c28       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
+N4    0940308       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
+R27   0940308       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
+R28   0940308       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -218,4 +221,6 @@ V4 and V5 are the views and view checks of release 1.3 on X5 and E14, A1 to
 A4 the top routing trials around each block's new abstract and release
 1.2's (router violations at the end in the DRC column), N3 the bad-input
 suite with release 1.2's abstracts among its cases, and R25 and R26 the
-release runs of release 1.3 for ``lpm36`` and ``lpm``, in one tree.
+first release runs of release 1.3 for ``lpm36`` and ``lpm``, in one tree.
+N4, R27 and R28 ran again after the layout hooks, on the same layouts
+rebuilt byte for byte; R27 and R28 are the release runs of release 1.3.

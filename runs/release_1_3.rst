@@ -1,5 +1,5 @@
-Release 1.3 (V4, V5, A1 to A4, N3, R25, R26)
-============================================
+Release 1.3 (V4, V5, A1 to A4, N3, N4, R25 to R28)
+==================================================
 
 Release 1.3 keeps both layouts of release 1.2 and changes their views. The
 abstracts of release 1.2 stated the routing contract the wrong way round
@@ -13,7 +13,12 @@ whose build folder started empty. The rebuild and the views runs V4 and V5
 ran in the working tree just before the commits that hold their scripts
 (27332b3 to 4504c28), with those scripts as committed, and the views they
 wrote equal the committed ones file for file; A1 to A4, R25 and R26 ran
-at commit 4504c28, and N3 at fdd458e.
+at commit 4504c28, and N3 at fdd458e. After those runs the layout scripts
+were found to call commands and options of the place-and-route tool's own,
+which now sit behind the layout hooks; both layouts were rebuilt with the
+hooks, byte for byte, and the release runs R27 and R28, which release 1.3
+rests on, and N4 ran at commit 0940308 (Layout hooks, and release runs R27
+and R28).
 
 Rebuild on an empty build folder
 --------------------------------
@@ -27,9 +32,10 @@ minutes in all; ``lpm36``'s ran from synthesis to GDS in 16 minutes.
 Block           Final DEF SHA-256                           Against the signed-off layout
 ==============  ==========================================  ==========================================
 ``lpm``         5ed3b62c6704b6f712acc3d2a406b534            equal to E14's (run record Release 1.1),
-                c44048b7a5143c95e91417af8f714797            which R19, R24 and R26 signed off
+                c44048b7a5143c95e91417af8f714797            which R19, R24, R26 and R28 signed off
 ``lpm36``       6f0d32891c42dea5b3b14c9eab8969b6            equal to X5's (run record Derivative
-                60a2fd52c3754d997a405bd8e9c51cb1            lpm36), which R22, R23 and R25 signed off
+                60a2fd52c3754d997a405bd8e9c51cb1            lpm36), which R22, R23, R25 and R27 signed
+                                                            off
 ==============  ==========================================  ==========================================
 
 The GDS records the time it was written, so its SHA-256 differs at every
@@ -372,6 +378,132 @@ R25:
    PASS  sdc          21 of 21 items passed, 1830 s
    PASS  routing      6 of 6 items passed, 3017 s
    PASS  ir           2 of 2 items passed, 3027 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lpm36: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Layout hooks, and release runs R27 and R28
+------------------------------------------
+
+A check of every command and option in the layout scripts (``flow/*.tcl``
+and ``scripts/*.tcl``) against OpenROAD's own help found five that are the
+place-and-route tool's alone: the detailed router's time limit
+(``route_and_mend`` in ``flow/settings.tcl``), ``repair_design
+-case_ports`` and two reports in ``flow/repair.tcl``, and
+``extract_parasitics -for_timing`` in ``flow/patch.tcl`` and
+``flow/eco.tcl``. They now sit behind procedures of
+``tools/layout_hooks.tcl`` (commits bd36fea and 29cdbf2), which
+``flow/settings.tcl`` loads from ``LAYOUT_HOOKS``; the commands that run
+are the same. Release 1.0's own scripts, rebuilt from commit e91b11a,
+still call them directly. ``drt::check_drc`` and ``set_thread_count`` were
+read as OpenROAD's (the machine's notes use the first in OpenROAD).
+
+The hooks file and the settings are inputs of every layout stage, so
+``make final gds`` and ``make LEVEL=lpm36 final gds`` ran every stage again
+from the same synthesized netlists (``lpm``'s patch 516 s and timing ECO
+150 s; ``lpm36`` from the floorplan). Both final DEFs came out byte for
+byte equal to the ones before (``cmp``; SHA-256 5ed3b62c...f714797 and
+6f0d3289...c51cb1), so the GDS inputs were unchanged and the merge did not
+run again. The views, ``make view-check``, ``make check-layers``, ``make
+abstract-check``, ``make top-trial`` and ``make own-checks`` of both blocks
+passed again, and all seven views of each block equal the committed ones.
+``make own-checks-negative`` (N4) passed 46 of 46 and 23 of 23 cases.
+
+Both release runs then ran side by side in the tree of commit 0940308:
+
+.. code-block:: text
+
+   signoff run signoff/lpm36.toml --release -j 6 --out build/lpm36/signoff-R27
+   signoff run signoff/lpm.toml --release -j 5 --out build/signoff-R28
+
+====  =========  ===========  ========================================================================
+Run   Block      Last check   Verdict
+====  =========  ===========  ========================================================================
+R27   ``lpm36``  3,398 s      SIGNOFF PASS lpm36: 30 passed; not applicable: frozen, antenna, levels,
+                              faults
+R28   ``lpm``    2,747 s      SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels,
+                              faults
+====  =========  ===========  ========================================================================
+
+Every figure in the reports of R27 and R28 equals R25's and R26's (the
+table above), but the bench's simulation time. CI in a fresh clone of the
+same commit, with an empty HOME, passed all 14 steps in 889 s while the
+release runs ran beside it. R28:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  design       14 of 14 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 61 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 312 s
+   PASS  crossings    4 of 4 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  placement    4 of 4 items passed, 379 s
+   PASS  bench        16 of 16 items passed, 379 s
+   PASS  lvs          7 of 7 items passed, 407 s
+   PASS  rtl          7 of 7 items passed, 488 s
+   PASS  gatesim      24 of 24 items passed, 814 s
+   PASS  grid         7 of 7 items passed, 910 s
+   PASS  power        3 of 3 items passed, 1300 s
+   PASS  electrical   13 of 13 items passed, 1303 s
+   PASS  parasitics   3 of 3 items passed, 1306 s
+   PASS  corners      11 of 11 items passed, 1309 s
+   PASS  slack        36 of 36 items passed, 1309 s
+   PASS  exceptions   3 of 3 items passed, 1808 s
+   PASS  clocks       10 of 10 items passed, 1809 s
+   PASS  constrained  19 of 19 items passed, 1809 s
+   PASS  sdc          21 of 21 items passed, 1809 s
+   PASS  macros       15 of 15 items passed, 1910 s
+   PASS  routing      6 of 6 items passed, 2055 s
+   PASS  drc          3 of 3 items passed, 2302 s
+   PASS  mutants      2 of 2 items passed, 2312 s
+   PASS  ir           2 of 2 items passed, 2747 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lpm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+R27:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 54 s
+   PASS  design       14 of 14 items passed, 57 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  crossings    4 of 4 items passed, 160 s
+   PASS  placement    4 of 4 items passed, 162 s
+   PASS  bench        16 of 16 items passed, 162 s
+   PASS  coverage     3 of 3 items passed, 178 s
+   PASS  rtl          7 of 7 items passed, 503 s
+   PASS  gatesim      24 of 24 items passed, 578 s
+   PASS  electrical   13 of 13 items passed, 1055 s
+   PASS  parasitics   3 of 3 items passed, 1058 s
+   PASS  corners      11 of 11 items passed, 1059 s
+   PASS  slack        36 of 36 items passed, 1060 s
+   PASS  lvs          7 of 7 items passed, 1092 s
+   PASS  grid         7 of 7 items passed, 1237 s
+   PASS  power        3 of 3 items passed, 1389 s
+   PASS  mutants      2 of 2 items passed, 1737 s
+   PASS  exceptions   3 of 3 items passed, 1765 s
+   PASS  clocks       10 of 10 items passed, 1766 s
+   PASS  constrained  19 of 19 items passed, 1766 s
+   PASS  sdc          21 of 21 items passed, 1766 s
+   PASS  macros       15 of 15 items passed, 1848 s
+   PASS  drc          3 of 3 items passed, 1986 s
+   PASS  routing      6 of 6 items passed, 2451 s
+   PASS  ir           2 of 2 items passed, 3398 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        7 of 7 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
