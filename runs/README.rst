@@ -177,9 +177,9 @@ A4    4504c28       36        top routing trial   n/a     n/a    n/a    n/a     
 N3    fdd458e       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
 R25   4504c28       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
 R26   4504c28       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
-N4    0940308       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
-R27   0940308       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
-R28   0940308       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
+N4    ecf6658       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
+R27   ecf6658       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
+R28   ecf6658       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2

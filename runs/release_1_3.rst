@@ -17,7 +17,7 @@ at commit 4504c28, and N3 at fdd458e. After those runs the layout scripts
 were found to call commands and options of the place-and-route tool's own,
 which now sit behind the layout hooks; both layouts were rebuilt with the
 hooks, byte for byte, and the release runs R27 and R28, which release 1.3
-rests on, and N4 ran at commit 0940308 (Layout hooks, and release runs R27
+rests on, and N4 ran at commit ecf6658 (Layout hooks, and release runs R27
 and R28).
 
 Rebuild on an empty build folder
@@ -394,7 +394,7 @@ place-and-route tool's alone: the detailed router's time limit
 -case_ports`` and two reports in ``flow/repair.tcl``, and
 ``extract_parasitics -for_timing`` in ``flow/patch.tcl`` and
 ``flow/eco.tcl``. They now sit behind procedures of
-``tools/layout_hooks.tcl`` (commits bd36fea and 29cdbf2), which
+``tools/layout_hooks.tcl`` (commits b14201e and 60aed28), which
 ``flow/settings.tcl`` loads from ``LAYOUT_HOOKS``; the commands that run
 are the same. Release 1.0's own scripts, rebuilt from commit e91b11a,
 still call them directly. ``drt::check_drc`` and ``set_thread_count`` were
@@ -411,7 +411,9 @@ abstract-check``, ``make top-trial`` and ``make own-checks`` of both blocks
 passed again, and all seven views of each block equal the committed ones.
 ``make own-checks-negative`` (N4) passed 46 of 46 and 23 of 23 cases.
 
-Both release runs then ran side by side in the tree of commit 0940308:
+Both release runs then ran side by side in the tree of commit ecf6658
+(the runs started at a commit with the same tree, whose tools commit was
+later given a reworded message, which made it ecf6658):
 
 .. code-block:: text
 
