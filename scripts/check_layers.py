@@ -2,8 +2,6 @@
 # Layer and track check
 
 import argparse
-import bisect
-import itertools
 import os
 import re
 import sys
