@@ -29,7 +29,8 @@ Port           Dir   Width  Description
 =============  ====  =====  ====================================================
 
 A request is transferred at a rising edge of ``clk`` where ``req_valid`` and
-``req_ready`` are both 1. Every transferred request gets exactly one response.
+``req_ready`` are both 1. Until then, ``req_valid`` may fall and ``req_data``
+may change. Every transferred request gets exactly one response.
 Keep ``scan_mode`` and ``scan_en`` at 0 in functional operation.
 
 Request packets
@@ -146,7 +147,7 @@ Code  Status      Meaning
 ====  ==========  ================================================================
 
 The bucket and occupancy fields are 0 for NODE_WRITE, NODE_COPY and BAD, and
-for an INSERT or DELETE whose key reads no bucket. Otherwise they are given
+for a NO_BUCKET or NOT_FOUND whose key reads no bucket. Otherwise they are given
 in the tables of the operations below.
 
 Tables
@@ -335,6 +336,9 @@ still reads each installed route that matches it exactly once:
 - The source's bucket must hold every installed route that covers the
   target, and no other entry that matches the target's keys.
 
+Breaking them also voids the order rule of Lookups against updates for the
+keys of the rows concerned.
+
 A DELETE that answers SHARED has released its own row, and the bucket holds
 nothing more for that row's keys. Once the routes of the other rows are
 deleted too, release the bucket from each of them with a DELETE steered by a
@@ -360,8 +364,8 @@ Lookups
 
 A lookup transferred at edge 0 is answered at edge 12, which means that
 ``rsp_valid`` is 1 at the twelfth rising edge after the transfer. Lookups are
-answered in transfer order. While no configuration packet is waiting,
-``req_ready`` stays 1 and a lookup can be transferred at every edge.
+answered in transfer order. While no configuration packet is waiting or in
+progress, ``req_ready`` stays 1 and a lookup can be transferred at every edge.
 
 Slots
 ~~~~~
@@ -370,8 +374,9 @@ The engine reaches the tables only through the lookup pipeline. Each access
 costs one slot, which is a cycle in which ``req_ready`` is 0 and no request
 can be transferred. A configuration packet that finds no other packet waiting
 or in progress reads its path in its own transfer cycle, which costs no slot.
-A packet that waits behind another costs one more slot for that read. The
-slots taken in each case are as follows.
+A packet that waits behind another costs one more slot for that read. A packet
+is in progress until 11 cycles after its last slot, or after its own transfer
+when it used none. The slots taken in each case are as follows.
 
 ======================================================  =====
 Operation and outcome                                   Slots
@@ -404,7 +409,8 @@ Update status
 The status of a configuration packet goes out in the response slot of the last
 slot that the packet used. That is 12 cycles after its last slot, or after its
 own transfer when it used none. A status therefore never coincides with a
-lookup response.
+lookup response. A status comes at most 519 cycles after its packet's
+transfer.
 
 Lookups against updates
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,7 +436,7 @@ consecutive rising edges.
 
 - ``req_ready`` and ``rsp_valid`` are 0 from the first edge that samples
   ``rst_n`` at 0. A request transferred at that edge is void. It gets no
-  response and changes nothing.
+  response and changes nothing. A response sampled at that edge is valid.
 - A request that was transferred before and not yet answered is dropped, and
   a configuration packet in progress may be left half done. The tables are
   cleared anyway.

@@ -359,9 +359,10 @@ Decisions taken to write the models
 - NODE_COPY raises the source bucket's count when the walk has read the source
   row, and lowers the old target's count when the write returns the old row,
   so a row copied onto itself never frees its bucket.
-- A packet is in progress from its transfer until its status leaves the
-  respond stage. A packet that arrives in that time waits in the queue and pays
-  the walk bubble.
+- A packet is in progress from its transfer until its status enters the
+  respond stage, 11 cycles after its last slot, as in the interface's Slots
+  section. A packet that arrives in that time waits in the queue and pays the
+  walk bubble.
 - The engine updates the free list and node counts when it decides (edge 9 of
   the walk or merge read, or the node edge of the NODE_COPY write), and a freed
   bucket's row keeps its contents.

@@ -201,14 +201,29 @@ row (found by the release 1.1 testbench).
 In S1, C's node stage comes before the bucket stage, so a lookup behind the
 bubble that reads C's new pointer also reads the new F.
 
+Each bubble after the walk waits for a stage of the bubble before, and a
+free-list operation keeps the list busy for one cycle, so a sequence takes a
+fixed number of cycles whatever the lookups do. The longest is the delete
+that releases a shared B holding the route and the buckets at both depths
+above (W and X1 to X5): its last bubble comes 90 cycles after its walk, and
+its status 102 cycles after. A waiting packet walks 2 cycles after the status
+of the packet before. The longest time to a status is that of a packet
+transferred into the fourth queue entry one cycle before the engine walks for
+the first of four such packets ahead of it: 1 + 102 + 3 x 104 + 104 = 519
+cycles, the bound in the interface's Update status. These cycle counts were
+read from a simulator trace of the RTL at 30 and 36 prefixes, with six such
+DELETEs sent back to back. No committed test measures them, and the
+testbench's own hang check allows 1,000 cycles.
+
 Race argument
 ~~~~~~~~~~~~~
 
 At every stage, a lookup meets the writes of all bubbles ahead of it and none
 behind it, so it sees the tables exactly as earlier bubbles left them. A
 pointer flip and the reuse of the bucket that it orphaned are ordered by the
-bubbles that carry them, and no drain counter is needed. For each key, an
-update has at most one visible write:
+bubbles that carry them, and no drain counter is needed. While the control
+plane keeps to the sharing rules of the interface (Shared buckets), an update
+has at most one visible write for each key:
 
 - A split's S1 changes only the keys under C, which see their routes and the
   new route in F. S2 changes only keys that read B, by the new route if it
@@ -218,7 +233,9 @@ update has at most one visible write:
 - A delete that releases a shared B changes, in W, only the keys that match
   the deleted route. From W to X2 the keys under O read an empty B and get
   the default, and after X2 they read A without the routes covering O, which
-  gives them the same result.
+  gives them the same result. A copy against the third sharing rule can leave
+  a route under O in A, which those keys get after X2 and not from W to X2,
+  so they see a state that is neither before nor after.
 - A delete that frees B changes keys under O and the keys that read A in the
   one bubble X2. When X2 empties A, the keys that read A see no route from X2
   on, and X4 and X5 change what they read to the next bucket up, without the
@@ -432,7 +449,7 @@ Timing budget
 =========================================  =================================================
 Path                                       Plan at SS
 =========================================  =================================================
-Request port to in register                380 ps outside, registered at the pin
+Request port to in register                380 ps outside, registered at the pin; ``req_valid`` and the opcode bits of ``req_data`` also reach the next state of ``req_ready`` and the enable of the packet clock gate, under the same 380 ps
 root_q to level-two address                Sum of eight counts and a 9-bit add, about 350 ps, plus 55 ps macro setup
 l3_q to the bucket address pins            Pointer select and a fan-out to ten macros, about 600 ps
 Bucket macro to capture                    218 ps read plus 10% derate, plus the bus, about 450 ps
