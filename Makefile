@@ -100,6 +100,38 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff-bench
 
+# Status bound (interface, Update status)
+# The bench's status_bound run sends the longest update sequence alone and six
+# times back to back, and fails when a status comes later than STATUS_BOUND
+# cycles after its transfer. The target runs it at the interface's bound,
+# which must pass, and at one cycle less, which must fail with the bound's
+# line, so the check is seen to catch a bound that the block does not keep.
+STATUS_BOUND := 519
+STATUS_BOUND_DIR = $(BUILD)/status-bound
+STATUS_BOUND_SOURCES = $(LEVEL_DEFINES) $(RTL) $(MACRO_MODELS) tb/lpm_ref_pkg.sv tb/lpm_tb.sv tb/lpm_gate_check.sv
+
+define status_bound_run
+	@$(call simulate,lpm_gate_tb,$(STATUS_BOUND_DIR)/bound_$(1).log,$(CELL_MODELS),,$(STATUS_BOUND_SOURCES),\
+	    +test=status_bound +status_bound=$(1)) < /dev/null; echo $$? > $(STATUS_BOUND_DIR)/bound_$(1).status
+endef
+
+.PHONY: status-bound
+status-bound:
+	@rm -rf $(STATUS_BOUND_DIR)
+	@mkdir -p $(STATUS_BOUND_DIR)
+	$(call status_bound_run,$(STATUS_BOUND))
+	$(call status_bound_run,$(shell echo $$(( $(STATUS_BOUND) - 1 ))))
+	@good=$(STATUS_BOUND_DIR)/bound_$(STATUS_BOUND).log; bad=$(STATUS_BOUND_DIR)/bound_$$(( $(STATUS_BOUND) - 1 )).log; \
+	    grep -h -E "^lpm_tb: status_bound: (status [A-Z_]+ [0-9]+ cycles|longest time)" $$good | sed 's/^lpm_tb: //'; \
+	    status=0; \
+	    if [ "$$(cat $${good%.log}.status)" = 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$good | tail -1)" = "BENCH PASS" ]; then \
+	        echo "status_bound: bound $(STATUS_BOUND) kept"; else echo "status_bound: FAIL: bound $(STATUS_BOUND) not kept, see $$good"; status=1; fi; \
+	    line=$$(grep -h -m 1 -E "cycles after its transfer, bound $$(( $(STATUS_BOUND) - 1 ))" $$bad); \
+	    if [ "$$(cat $${bad%.log}.status)" != 0 ] && [ -n "$$line" ]; then \
+	        echo "status_bound: bound $$(( $(STATUS_BOUND) - 1 )) fails as it must: $$(echo "$$line" | cut -c1-200)"; \
+	    else echo "status_bound: FAIL: bound $$(( $(STATUS_BOUND) - 1 )) did not fail with its line, see $$bad"; status=1; fi; \
+	    exit $$status
+
 # The project's own checks of the routed block
 # lpm's outputs end in hold delay cells (Integration notes, Known limits of
 # the views), so the output check runs on the derivative alone.

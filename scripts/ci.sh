@@ -32,6 +32,9 @@ step function signoff run signoff/lpm.toml --only lock,design,bench,coverage,mut
 # Run the bench again with the bucket memories' capture gate check
 step gates make bench-size
 
+# Check the interface's bound on the time to a status, and that the check fails one cycle below it
+step status-bound make status-bound
+
 # Run the flow through global placement and scan stitching, with its gate
 step flow make ci-flow
 
@@ -50,6 +53,9 @@ step function-lpm36 signoff run signoff/lpm36.toml --only lock,design,bench,cove
 
 # Run lpm36's bench again with the capture gate check
 step gates-lpm36 make bench-size LEVEL=lpm36
+
+# Check the bound on the time to a status at 36 prefixes
+step status-bound-lpm36 make LEVEL=lpm36 status-bound
 
 # Run the derivative lpm36 through global placement, equivalence, the early
 # sign-off checks and the floorplan check

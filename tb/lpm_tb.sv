@@ -57,6 +57,9 @@ module lpm_tb;
   int     fail_limit = 1;
   longint trace_from = -1;
   longint trace_to = -1;
+  // Longest time from a configuration packet's transfer to its status. The status_bound run sets it to
+  // the interface's bound; other runs keep the hang check's figure.
+  int     status_bound = STATUS_TIMEOUT;
 
   // Clocks
   real    period_ns = 0.943;
@@ -132,6 +135,8 @@ module lpm_tb;
 
   // Figures and counts
   int         latency_max = 0;
+  int         status_latency_max = 0;
+  bit         report_statuses = 1'b0;
   int         splits = 0;
   int         merges = 0;
   int         split_merge_slots = 0;
@@ -230,6 +235,15 @@ module lpm_tb;
     if (edge_num < item.edge_num + LATENCY)
       fail($sformatf("status of %s (edge %0d) came %0d cycles after its transfer", packet_text(item.packet),
                      item.edge_num, edge_num - item.edge_num));
+    if (edge_num - item.edge_num > status_bound)
+      fail($sformatf("status of %s (edge %0d) came %0d cycles after its transfer, bound %0d",
+                     packet_text(item.packet), item.edge_num, edge_num - item.edge_num, status_bound));
+    if (edge_num - item.edge_num > status_latency_max) status_latency_max = int'(edge_num - item.edge_num);
+    if (report_statuses)
+      note($sformatf("status %s %0d cycles after its transfer at edge %0d%s", status_name(data[46:44]),
+                     edge_num - item.edge_num, item.edge_num,
+                     item.isolated ? $sformatf(", alone, %0d slots, the last %0d cycles after the transfer",
+                                               item.low_count, item.last_low - item.edge_num) : ""));
     if (item.isolated) begin
       if (item.low_count != item.slots)
         fail($sformatf("%s (edge %0d, %s) took %0d slots, expected %0d", packet_text(item.packet), item.edge_num,
@@ -2592,8 +2606,32 @@ module lpm_tb;
       bit [63:0] under_a [$];
       bit [63:0] under_a0 [$];
       bit [63:0] beside [$];
-      bit [63:0] key;
       int free_before = model.free_count();
+
+      chain_of_copies(vrf, level2_row, level3_row, under_a0, under_a, beside);
+      intent(model.free_count() == free_before - 3, "three buckets hold only the /0 route");
+      look_around(vrf, under_a0);
+
+      // delete it through A0
+      delete_route(vrf, key_at(0, 0, 52'(rand64())), 0);
+      intent(model.last_freed && model.last_released_above == 2 && model.free_count() == free_before,
+             "delete frees the level-three, level-two and root buckets");
+      expect_slots(5, "delete that frees three buckets");
+      delete_route(vrf, key_at(0, 9, 52'(rand64())), 0);
+      expect_status(ST_NOT_FOUND, 0, 0, "nothing left in A");
+      expect_bucket(0, 0, "no bucket left in A");
+      delete_route(vrf, key_at(9, 0, 52'(rand64())), 0);
+      expect_status(ST_NOT_FOUND, 0, 0, "nothing left at the root");
+      expect_bucket(0, 0, "no bucket left at the root");
+      look_around(vrf, under_a0);
+      look_around(vrf, under_a);
+      look_around(vrf, beside);
+    endtask
+
+    // A route /0 left alone in the buckets of a level-three row A0, its level-two row A and the root.
+    task chain_of_copies(bit [7:0] vrf, int level2_row, int level3_row, ref bit [63:0] under_a0 [$],
+                         ref bit [63:0] under_a [$], ref bit [63:0] beside [$]);
+      bit [63:0] key;
 
       put(write_packet(2, level3_row, 1'b1, 64'd0, 0));
       put(write_packet(1, level2_row, 1'b1, bit64(0), level3_row));
@@ -2631,23 +2669,36 @@ module lpm_tb;
       foreach (under_a0[i]) delete_route(vrf, under_a0[i], 24);
       foreach (under_a[i]) delete_route(vrf, under_a[i], 24);
       foreach (beside[i]) delete_route(vrf, beside[i], 24);
-      intent(model.free_count() == free_before - 3, "three buckets hold only the /0 route");
-      look_around(vrf, under_a0);
+    endtask
 
-      // delete it through A0
-      delete_route(vrf, key_at(0, 0, 52'(rand64())), 0);
-      intent(model.last_freed && model.last_released_above == 2 && model.free_count() == free_before,
-             "delete frees the level-three, level-two and root buckets");
-      expect_slots(5, "delete that frees three buckets");
-      delete_route(vrf, key_at(0, 9, 52'(rand64())), 0);
-      expect_status(ST_NOT_FOUND, 0, 0, "nothing left in A");
-      expect_bucket(0, 0, "no bucket left in A");
-      delete_route(vrf, key_at(9, 0, 52'(rand64())), 0);
-      expect_status(ST_NOT_FOUND, 0, 0, "nothing left at the root");
-      expect_bucket(0, 0, "no bucket left at the root");
-      look_around(vrf, under_a0);
-      look_around(vrf, under_a);
-      look_around(vrf, beside);
+    // Status bound (interface, Update status). The longest sequence is a DELETE that releases a shared
+    // bucket holding the route and the buckets above it at both depths. It is sent alone, then six of
+    // them back to back: the first walks in its own cycle, four fill the queue, and the sixth enters
+    // the fourth queue entry as the engine takes the first of the four ahead of it.
+    task run_status_bound();
+      bit [63:0] under_a [$];
+      bit [63:0] under_a0 [$];
+      bit [63:0] beside [$];
+      int bucket;
+      background = 30;
+      for (int i = 0; i < 7; i++) begin
+        node_write(2, 301 + 2 * i, 1'b1, 64'd0, 0);
+        chain_of_copies(8'(60 + i), 100 + 2 * i, 300 + 2 * i, under_a0, under_a, beside);
+        node_copy(2, 300 + 2 * i, 301 + 2 * i);
+        bucket = model.bucket_of(8'(60 + i), key_at(0, 0, 0));
+        intent(model.node_count[bucket] == 2 && model.holds(bucket, 64'd0, 0), "A0 shares its bucket, which holds /0");
+      end
+      settle();
+      report_statuses = 1'b1;
+      note("status bound: one DELETE alone");
+      delete_route(60, key_at(0, 0, 52'(rand64())), 0);
+      expect_status(ST_SHARED, 0, 0, "release of a shared bucket holding the route");
+      expect_slots(6, "release of a shared bucket holding the route and the buckets at both depths above");
+      intent(model.last_released_above == 2, "the DELETE releases the buckets at both depths above");
+      note("status bound: six DELETEs back to back");
+      for (int i = 1; i < 7; i++) put(delete_packet(8'(60 + i), key_at(0, 0, 52'(rand64())), 0));
+      settle();
+      report_statuses = 1'b0;
     endtask
 
     // Level-two siblings A (root bit 4) and B (bit 5). A owns Q and its child A0 at slice 3 owns R,
@@ -3749,6 +3800,7 @@ module lpm_tb;
     if ($value$plusargs("edge_limit=%d", edge_limit)) ;
     if ($value$plusargs("trace_from=%d", trace_from)) ;
     if ($value$plusargs("trace_to=%d", trace_to)) ;
+    if ($value$plusargs("status_bound=%d", status_bound)) ;
     void'($urandom(seed));
     note($sformatf("seed %0d, clock %0.3f ns", seed, period_ns));
 
@@ -3763,6 +3815,7 @@ module lpm_tb;
       "nodes": runs.run_nodes();
       "race": runs.run_race();
       "bad": runs.run_bad();
+      "status_bound": runs.run_status_bound();
       "reset": begin
         runs.run_reset();
         run_scan();
@@ -3787,6 +3840,8 @@ module lpm_tb;
     note($sformatf("%0d lookups and %0d statuses checked, %0d slot counts, %0d resets", lookups_checked,
                    statuses_checked, isolated_checked, resets_done));
     note($sformatf("%0d lookups saw tables without an update still in flight", older_views));
+    note($sformatf("longest time from a configuration packet's transfer to its status: %0d cycles, bound %0d",
+                   status_latency_max, status_bound));
     $display("FIGURE lookup_latency_cycles %0d", latency_max);
     if (splits > 0 || merges > 0) begin
       $display("FIGURE splits %0d", splits);
