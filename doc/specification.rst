@@ -206,14 +206,15 @@ free-list operation keeps the list busy for one cycle, so a sequence takes a
 fixed number of cycles whatever the lookups do. The longest is the delete
 that releases a shared B holding the route and the buckets at both depths
 above (W and X1 to X5): its last bubble comes 90 cycles after its walk, and
-its status 102 cycles after. A waiting packet walks 2 cycles after the status
-of the packet before. The longest time to a status is that of a packet
-transferred into the fourth queue entry one cycle before the engine walks for
-the first of four such packets ahead of it: 1 + 102 + 3 x 104 + 104 = 519
-cycles, the bound in the interface's Update status. These cycle counts were
-read from a simulator trace of the RTL at 30 and 36 prefixes, with six such
-DELETEs sent back to back. No committed test measures them, and the
-testbench's own hang check allows 1,000 cycles.
+its status 102 cycles after. Queued behind each other, such deletes answer
+104 cycles apart, so a waiting packet walks 2 cycles after the status of the
+packet before. The longest time to a status is that of a packet transferred
+into the fourth queue entry one cycle before the engine walks for the first
+of four such packets ahead of it: 1 + 102 + 3 x 104 + 104 = 519 cycles, the
+bound in the interface's Update status. Runs Q1 and Q2 (``make
+status-bound`` at 30 and 36 prefixes, run record Status bound) measured
+these counts with background lookups, and the same run fails at a bound of
+518.
 
 Race argument
 ~~~~~~~~~~~~~

@@ -180,6 +180,8 @@ R26   4504c28       30        release sign-off    +41.3   0      +14.4  0       
 N4    ecf6658       30, 36    own checks, copies  n/a     n/a    n/a    n/a       n/a    n/a      ``release_1_3.rst``
 R27   ecf6658       36        release sign-off    +78.2   0      +13.6  0         0      7,723    ``release_1_3.rst``
 R28   ecf6658       30        release sign-off    +41.3   0      +14.4  0         0      6,693    ``release_1_3.rst``
+Q1    d2a22ea       30        status bound        n/a     n/a    n/a    n/a       n/a    n/a      ``status_bound.rst``
+Q2    d2a22ea       36        status bound        n/a     n/a    n/a    n/a       n/a    n/a      ``status_bound.rst``
 ====  ============  ========  ==================  ======  =====  =====  ========  =====  =======  ================================
 
 The area of R2 and R3 includes the tap cells. The WNS of R1 is the synthesis tool's own estimate of the placed design. R2
@@ -224,3 +226,6 @@ suite with release 1.2's abstracts among its cases, and R25 and R26 the
 first release runs of release 1.3 for ``lpm36`` and ``lpm``, in one tree.
 N4, R27 and R28 ran again after the layout hooks, on the same layouts
 rebuilt byte for byte; R27 and R28 are the release runs of release 1.3.
+Q1 and Q2 run the bench's status bound at both sizes: the longest update
+sequence alone and six times back to back, against the interface's 519
+cycles and, as the failing case, 518.
